@@ -1,0 +1,198 @@
+Moorcroft-DFE interface
+=======================
+
+This is what you see at the die's ports and registers, enough to drive and
+check the die from outside. The arithmetic behind the soft symbols and
+coefficients is in *Moorcroft-DFE specification*.
+
+Ports
+-----
+
+=================== ===== ======== ==================================================
+Port                Dir   Clock    Function
+=================== ===== ======== ==================================================
+``clk_core``        in    --       core clock, 137 MHz
+``smp_clk``         in    --       sample clock from the demodulator, 21.52 MHz
+``smp_i[9:0]``      in    smp_clk  in-phase sample, two's complement; ``smp_i[3:0]``
+                                   are the scan inputs in ``shift``
+``smp_q[9:0]``      in    smp_clk  quadrature sample, two's complement
+``smp_seg_sync``    in    smp_clk  1 on the on-time sample of a segment's first symbol
+``smp_fld_sync``    in    smp_clk  1 with ``smp_seg_sync`` in a field-sync segment
+``out_soft[9:0]``   out   smp_clk  soft symbol, two's complement, 32 per level step;
+                                   ``out_soft[3:0]`` are the scan outputs in
+                                   ``test_mode``
+``out_dec[2:0]``    out   smp_clk  decision code *d*, level 2\ *d* - 7
+``out_valid``       out   smp_clk  1 for one cycle with each new symbol
+``out_seg_sync``    out   smp_clk  segment flag of the symbol
+``out_fld_sync``    out   smp_clk  field-sync flag of the symbol
+``out_lock``        out   smp_clk  lock flag of the symbol
+``bist_done``       out   --       memory BIST finished (0 while ``bist_mode`` is 0)
+``bist_fail``       out   --       memory BIST found a fault (0 while ``bist_mode`` is 0)
+``spi_sclk``        in    --       SPI clock, up to 20 MHz
+``spi_cs_n``        in    --       SPI chip select, active low
+``spi_mosi``        in    spi_sclk SPI data in, sampled on the rising edge
+``spi_miso``        out   spi_sclk SPI data out, launched on the rising edge
+``rst_n``           in    async    chip reset, active low
+``test_mode``       in    static   1 in scan: bypasses reset synchronizers and selects
+                                   the scan outputs
+``scan_en``         in    static   1 while scan chains shift; clock-gate test enable
+``bist_mode``       in    async    1 runs memory BIST
+=================== ===== ======== ==================================================
+
+Output timing
+~~~~~~~~~~~~~
+
+Outputs change on the rising edge of ``smp_clk`` and are valid within 12 ns of
+it into 10 pF. A new symbol is presented at most once every two ``smp_clk``
+cycles. ``out_soft``, ``out_dec`` and the three flags hold their values until the
+next symbol, and ``out_valid`` is 1 in the first cycle of each. After any reset
+all outputs are 0.
+
+Input timing
+~~~~~~~~~~~~
+
+Demodulator inputs have 22 ns of input delay and 2 ns of hold against the
+rising edge of ``smp_clk``. ``spi_mosi`` and ``spi_cs_n`` have 20 ns of input
+delay against the rising edge of ``spi_sclk``, and ``spi_miso`` is given 25 ns of
+output delay.
+
+SPI
+---
+
+The die is an SPI mode 0 slave (SCLK idle low, data sampled on the rising
+edge), most significant bit first. A frame starts at the falling edge of
+``spi_cs_n``, which must come at least 25 ns before the first rising edge of
+``spi_sclk``. Edges are numbered from 1 at the first rising edge of the frame.
+
+===================== ========================================================
+Bits (rising edges)   Contents
+===================== ========================================================
+1 to 8                command: 0x02 write, 0x03 read; any other aborts the frame
+9 to 24               address
+25 to 40              write: data
+25 to 32              read: dummy byte (``spi_mosi`` ignored)
+33 to 48              read: data, sampled by the host on these edges
+49 to 56              read: status byte, optional
+===================== ========================================================
+
+The die launches each ``spi_miso`` bit on a rising edge and you sample it on the
+next rising edge, so data bit 15 is launched at edge 32 and read at edge 33.
+``spi_miso`` is 0 outside the data and status bits. A write takes effect after
+edge 40; you may raise ``spi_cs_n`` at any time after the falling edge that
+follows it. A frame that ends early has no effect, apart from a read request
+already issued at edge 24, which completes without being seen.
+
+Status byte
+~~~~~~~~~~~
+
+===== ============ ============================================================
+Bit   Name         Meaning
+===== ============ ============================================================
+7     VALID        the data is the register or memory word asked for
+6     CORE_RESET   the core is in reset, so the data is 0
+5     BIST         a memory read during memory BIST, so the data is 0
+4     LATE         the core had not answered by edge 32, so the data is 0
+3:0   --           0
+===== ============ ============================================================
+
+Reads of ``RESET_CTRL`` and writes to it are always served. Writes to other
+registers during a core reset are dropped.
+
+Registers
+---------
+
+All registers are 16 bits. ``RESET_CTRL`` lives in the SPI domain and is reset
+only by ``rst_n``; every other register is in the core domain and returns to its
+reset value on any core reset. Unused bits read 0, unmapped addresses read 0
+with VALID set, and writes to them are ignored.
+
+=========== ================= ==== ======== =====================================
+Address     Name              Type Reset    Bits
+=========== ================= ==== ======== =====================================
+0x0000      ID                RO   0xDF01
+0x0001      CONFIG            RO   --       [7:0] FB slices (``FB_TAPS``/32),
+                                            [11:8] update delay *D* = 2
+0x0002      CTRL              RW   0x000D   [0] ADAPT_EN, [1] LEAK_EN,
+                                            [2] STEP_AUTO, [3] TRAIN_EN,
+                                            [8] RESTART (write 1; reads 0)
+0x0003      LEAK_SHIFT        RW   0x0004   [3:0] *lk*, leak 2^-(*lk* + 10)
+0x0004      STEP_FIXED        RW   0x0006   [3:0] step shift with STEP_AUTO 0
+0x0005      STEP_TABLE        RW   0x8642   [4\ *c* + 3:4\ *c*] step shift of
+                                            class *c*
+0x0006      THRESH0           RW   0x0800   class 0 threshold
+0x0007      THRESH1           RW   0x0400   class 1 threshold
+0x0008      THRESH2           RW   0x0200   class 2 threshold
+0x0009      REGION_OFFSET0    RW   0x0000   [2\ *r* + 1:2\ *r*] offset of region
+                                            *r*, 0 to 7
+0x000A      REGION_OFFSET1    RW   0x0000   [1:0] offset of region 8
+0x0010      STATUS            RO   0x0000   [0] LOCK, [1] SNAP_BUSY,
+                                            [2] CAPT_BUSY, [3] INIT_BUSY,
+                                            [4] RUNNING, [5] BIST_ACTIVE,
+                                            [6] IN_OVERFLOW (sticky),
+                                            [8] BIST_DONE, [9] BIST_FAIL
+0x0011      STATUS_CLEAR      W1C  --       [6] clears IN_OVERFLOW
+0x0012      SYMBOL_COUNT      RO   0x0000   symbols processed since the last
+                                            restart, modulo 65536
+0x0013      DROP_COUNT        RO   0x0000   input pairs dropped at overflow,
+                                            modulo 65536
+0x0014      ERR_METRIC        RO   0x0000   *M* of the last complete window
+0x0015      STEP_CLASS        RO   0x0000   [1:0] class in force
+0x0016      BIST_FAIL_MAP     RO   0x0000   [0], [1] FF SRAMs, [2 + *s*] FB SRAM
+                                            *s*, [15] capture SRAM
+0x0018      SNAP_AT           RW   0x0000   symbol at which the snapshot starts
+0x0019      SNAP_CTRL         RW   0x0000   write [0] ARM; read [0] BUSY
+0x001A      SNAP_SYMBOL       RO   0x0000   symbol of the last snapshot
+0x001C      CAPT_CTRL         RW   0x0000   write [0] START; read [0] BUSY
+0x001D      CAPT_SYMBOL       RO   0x0000   symbol count of the first captured
+                                            symbol
+0x001E      CAPT_COUNT        RO   0x0000   complete capture words, 0 to 256
+0x00F0      RESET_CTRL        RW   0x0000   [0] CORE, [1] SMP: 1 holds that
+                                            domain in reset until written 0
+0x1000 up   coefficient words RO   --       [11:8] SRAM (0, 1 FF slices,
+                                            2 + *s* FB slice *s*), [5:2] word
+                                            0 to 15, [1:0] 16-bit lane
+0x2000 up   capture words     RO   --       [9:2] word 0 to 255, [1:0] lane
+=========== ================= ==== ======== =====================================
+
+Lane *i* of a 64-bit word is bits 16\ *i* + 15 to 16\ *i*. Coefficient words 0 to
+7 are live and change while the filter adapts; words 8 to 15 hold the last
+snapshot.
+
+When requests meet
+------------------
+
+======================================= =======================================
+Case                                    Outcome
+======================================= =======================================
+host read and snapshot copy on one      the copy uses cycle 10 and the read
+SRAM                                    cycle 11 of the same slot, so both
+                                        complete; a read of a word being copied
+                                        returns the word before or after the
+                                        copy, either order is allowed
+snapshot armed during a snapshot        ignored; BUSY stays set for the first
+capture start during a capture          the capture starts again at the next
+                                        slot with CAPT_COUNT at 0
+capture read during a capture           returns the SRAM word; words below
+                                        CAPT_COUNT hold the current capture
+SPI write to a register the core uses   takes effect from the next slot that
+                                        starts two or more cycles after the
+                                        write; ``CTRL.RESTART`` gives a defined
+                                        start with the new value
+host read with no input                 served in an idle cycle within 12
+                                        cycles
+``bist_mode`` in mid-traffic            the current slot ends, BIST runs, and
+                                        on exit the core restarts at the next
+                                        segment sync
+core register access during core reset  reads: data 0 with CORE_RESET; writes
+                                        dropped; ``RESET_CTRL`` is served
+SPI write followed at once by           the write takes effect exactly once,
+``spi_cs_n`` high                       because the handshake registers are
+                                        reset only by ``rst_n``
+``rst_n`` pulse                         every domain resets; keep ``spi_cs_n``
+                                        high while ``rst_n`` is released, and the
+                                        first frame afterwards is served
+input FIFO full                         the newest pair is dropped whole,
+                                        DROP_COUNT counts it and IN_OVERFLOW
+                                        sets
+output FIFO empty                       ``out_valid`` stays 0
+======================================= =======================================

@@ -1,0 +1,556 @@
+Moorcroft-DFE specification
+===========================
+
+Moorcroft-DFE is the decision-feedback equalizer die of an 8-VSB monitoring
+receiver, built in IHP SG13G2 as one flat level named ``moorcroft_dfe``. The top
+module holds the pad ring and one core module, ``dfe_core``. The core equalizes
+the demodulator's T/2-spaced complex stream with a 32-tap complex feedforward
+(FF) filter and a real feedback (FB) filter of ``FB_TAPS`` taps (192 planned),
+adapts both by partial-update LMS, and returns soft symbols and 3-bit decisions
+on the sample clock. The core clock runs at 137 MHz and one symbol takes a slot
+of 12 core cycles, so the core processes 11.42 MBd against the 10.76 MBd line
+rate.
+
+This document is the plan of record. Ports, registers and the SPI frame are in
+the interface description (*Moorcroft-DFE interface*). The reference model in
+``model/`` implements the arithmetic below bit for bit, and where this text and
+the model disagree, the fault is reported and one of them is corrected.
+
+Normal operation
+----------------
+
+You bring the die up as follows. Hold ``rst_n`` low with ``spi_cs_n`` high, start
+``clk_core`` and ``smp_clk``, and release ``rst_n``. The core runs an
+initialization pass of 48 core cycles that writes the start set into every
+coefficient SRAM, and then waits for the first sample that carries
+``smp_seg_sync``. That sample starts symbol 0. From then on every pair of
+samples is one symbol, and one soft symbol and one decision leave on the sample
+clock for every symbol that enters. You can change the adaptation settings over
+SPI and then write ``CTRL.RESTART``, which runs the initialization pass again
+with the new settings and restarts at the next segment sync.
+
+Every symbol passes through these steps:
+
+#. The input FIFO crosses the sample pair into ``clk_core``.
+#. A slot of 12 core cycles starts when a pair is waiting and the previous slot
+   has ended. The pair is shifted into the FF delay line, and the decision two
+   symbols old is shifted into the FB decision history.
+#. The FF and FB slices read their live coefficient words 0 to 7 in slot cycles
+   0 to 7 and multiply and accumulate.
+#. ``dfe_combine`` adds the partial sums, forms eight candidates for FB tap 1,
+   slices them, and selects one with the previous decision.
+#. The update unit of each slice updates one quarter of its taps with the error
+   of the symbol two slots earlier.
+#. The soft symbol, decision, sync flags and lock flag enter the output FIFO
+   and leave on ``smp_clk``.
+
+Symbol stream
+-------------
+
+Input samples arrive one per ``smp_clk`` cycle (21.52 MS/s, two per symbol) as
+10-bit two's complement ``smp_i`` and ``smp_q``. ``smp_seg_sync`` is 1 on the
+on-time sample of the first symbol of every data segment (832 symbols).
+``smp_fld_sync`` is 1 together with ``smp_seg_sync`` when that segment is a
+field-sync segment. The on-time sample is the even sample of a pair: the sample
+with ``smp_seg_sync`` is sample 0 of a pair and the next is sample 1.
+
+The sample sequence of one run is written *X*\[*t*], *t* = 0, 1, 2 and so on,
+where *X*\[0] is the on-time sample of symbol 0. Symbol *n* brings samples
+*X*\[2\ *n*] and *X*\[2\ *n* + 1]. The flags of symbol *n* are those of
+*X*\[2\ *n*].
+
+Signal levels
+~~~~~~~~~~~~~
+
+The 8-VSB level *L* (one of -7, -5, -3, -1, 1, 3, 5, 7) corresponds to an
+input and soft-symbol value of 32 *L*. A decision code *d* (0 to 7) stands for
+the level 2 *d* - 7.
+
+Filter
+------
+
+Delay line
+~~~~~~~~~~
+
+At slot *n*, after the pair is shifted in, the FF delay line holds
+*DL*\[*k*] = *X*\[2\ *n* + 1 - *k*] for *k* = 0 to 35, where samples before
+*X*\[0] are 0. Taps 0 to 31 use *DL*\[0] to *DL*\[31]; the four extra entries
+hold the regressor of the delayed update (2\ *D* with *D* = 2).
+
+The FB decision history holds *H*\[*j*] = *L*\[*n* - 2 - *j*] for *j* = 0 to
+``FB_TAPS``, the level of the decision of symbol *n* - 2 - *j*, and 0 for a
+symbol before symbol 0. History entries are 4-bit levels, so that the cleared
+history contributes nothing.
+
+Coefficients
+~~~~~~~~~~~~
+
+Coefficients are 16-bit two's complement with 14 fraction bits (16384 is a gain
+of 1). FF tap *k* (0 to 31) is complex, *cI*\ :sub:`k` + j\ *cQ*\ :sub:`k`. FB
+tap *k* (1 to ``FB_TAPS``) is real, *b*\ :sub:`k`. The start set has
+*cI*\ :sub:`9` = 16384 and every other coefficient 0. FF tap 9 is the reference
+tap, and *DL*\[9] = *X*\[2\ *n* - 8] is the on-time sample of symbol *n* - 4.
+Output symbol *n* therefore estimates the transmitted symbol that entered as
+symbol *n* - 4, and it carries the flags of input symbol *n* - 4 (no flag for
+*n* < 4).
+
+*C*\ (*n*) is the set of coefficients that symbol *n* uses. *C*\ (0) is the
+start set.
+
+Soft symbol and decision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With all products exact and the accumulator wide enough never to overflow
+(34 bits)::
+
+    acc(n) = sum over k = 0..31 of ( cI_k * re(DL[k]) - cQ_k * im(DL[k]) )
+           + sum over k = 1..FB_TAPS of ( b_k * lev(k) ) * 32
+
+    lev(1) = L[n-1]          (the previous decision, by look-ahead)
+    lev(k) = H[k-2]          for k >= 2
+
+    s(n)   = sat10( (acc(n) + 8192) >>> 14 )        soft symbol, -512..511
+    d(n)   = clamp( floor( (s(n) + 256) / 64 ), 0, 7 )   decision code
+
+``>>>`` is an arithmetic shift right (floor), and ``sat10`` clamps to the
+10-bit range. The decision boundaries lie at multiples of 64 between the level
+values, and a soft value on a boundary goes to the higher level.
+
+Look-ahead for tap 1
+~~~~~~~~~~~~~~~~~~~~
+
+*b*\ :sub:`1` multiplies the previous decision, which is registered only 12
+cycles before the current one. ``dfe_combine`` therefore adds the FF sum and the
+FB sum of taps 2 to ``FB_TAPS`` into *P*\ (*n*), forms the eight candidates
+*P*\ (*n*) + 32 *b*\ :sub:`1` *L*\ :sub:`j` for every level *L*\ :sub:`j`, and
+rounds, saturates and slices each. When the decision of symbol *n* - 1 is
+registered, it selects one candidate's soft value, decision and error, so the
+select closes in one cycle. The result equals the formula above. *b*\ :sub:`1`
+is stored in word 0 of FB slice 0 like the other taps, is multiplied by 0 in the
+slice, and reaches ``dfe_combine`` in a register that is loaded from the same
+read of word 0 that symbol *n* uses.
+
+Error and training
+~~~~~~~~~~~~~~~~~~
+
+::
+
+    e(n) = 32 * ref(n) - s(n)        11-bit, -735..736, never saturates
+
+``ref(n)`` is the decision level *L*\[*n*] unless symbol *n* is a training
+symbol and ``CTRL.TRAIN_EN`` is 1. Output symbol *n* is a training symbol when
+its segment position *p* is at most 514 and its segment is a field-sync
+segment. The position *p* is 0 at an output symbol whose segment flag is set,
+and counts up by one per symbol after it; the field-sync flag of that symbol
+marks the segment. Before the first segment flag reaches the output, no symbol
+is a training symbol. The training reference is:
+
+=========== ==========================================
+Position    Reference level
+=========== ==========================================
+0 to 3      +5, -5, -5, +5 (segment sync)
+4 to 514    +5 where PN511 bit *p* - 4 is 1, else -5
+=========== ==========================================
+
+The PN511 bits come from a 9-bit register *r* that starts at 0x100. Bit *i* is
+*r* & 1, and then *r* becomes (*r* >> 1) | (((*r* ^ (*r* >> 4)) & 1) << 8).
+The sequence repeats every 511 bits.
+
+Adaptation
+----------
+
+Partial update
+~~~~~~~~~~~~~~
+
+Each coefficient SRAM holds eight live words. An FF word holds two complex
+taps, and an FB word holds four real taps (see Memories). The taps fall into
+four quarters, quarter *q* being live words 2\ *q* and 2\ *q* + 1 of every
+SRAM. Slot *m* updates quarter *m* mod 4 when
+
+* ``CTRL.ADAPT_EN`` is 1,
+* *m* is at least 2, and
+* slot *m* is not paused by a snapshot.
+
+The update of slot *m* uses the error of symbol *m* - 2 (delayed LMS, *D* = 2)
+and the regressor of symbol *m* - 2, and it applies from symbol *m* + 1::
+
+    C(m+1) = C(m) with quarter (m mod 4) replaced by the update of slot m
+
+Slot *m* + 1 writes the two updated words back in its cycles 8 and 9, after its
+own filter reads. Its filter reads of those two words therefore take the new
+words from a bypass register and not from the SRAM.
+
+Update of one coefficient
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each coefficient *c* of the quarter, with step shift *sh* (0 to 15), leak
+shift *lk* and dither *u* (0 to 255)::
+
+    FF tap k, real part:       g = e(m-2) * re(DL_m[k+4])
+    FF tap k, imaginary part:  g = -( e(m-2) * im(DL_m[k+4]) )
+    FB tap k:                  g = e(m-2) * H_m[k] * 32
+
+    v    = (g <<< 8) >>> (sh + 6)
+    leak = LEAK_EN ? ((c <<< 8) >>> (lk + 10)) : 0
+    t    = (c <<< 8) - leak + v + u
+    c'   = sat16( t >>> 8 )
+
+*DL*\ :sub:`m`\[*k* + 4] = *X*\[2(*m* - 2) + 1 - *k*] and
+*H*\ :sub:`m`\[*k*] = *L*\[*m* - 2 - *k*] are the regressor entries of symbol
+*m* - 2 as they stand in slot *m*. The update carries 8 fraction bits below the
+coefficient LSB. The dither makes the rounding stochastic, so that an update
+smaller than one LSB is not lost on average. Saturation comes after the
+rounding, so a coefficient at +32767 with a positive update stays there.
+
+Dither
+~~~~~~
+
+Each slice has a 16-bit register *z* that the initialization pass sets to
+0xACE1 ^ (0x1111 * *i*), where *i* is the slice number (0 and 1 for the FF
+slices, 2 + *s* for FB slice *s*). In a slot that updates, coefficient *j* of the
+slice's quarter (0 to 7, in the order below) takes *u* = (*z* >> *j*) & 0xFF,
+and then *z* advances once: if *z* & 1, *z* = (*z* >> 1) ^ 0xB400, else
+*z* = *z* >> 1. *z* does not advance in a slot without update.
+
+========================= =========================================
+Coefficient *j*           FF slice / FB slice
+========================= =========================================
+0, 1, 2, 3                word 2\ *q*: FF *cI*, *cQ* of the first tap,
+                          *cI*, *cQ* of the second / FB taps 1 to 4
+                          of the word
+4, 5, 6, 7                word 2\ *q* + 1, in the same order
+========================= =========================================
+
+Step sizes
+~~~~~~~~~~
+
+``dfe_step_ctrl`` sets the step shift of each tap region from windowed error
+statistics. Region 0 is FF slice 0 (taps 0 to 15), region 1 FF slice 1 (taps 16
+to 31), and region 2 + *s* is FB slice *s*, so there are 2 + ``FB_TAPS``/32
+regions (eight at 192 taps).
+
+Window *w* covers the errors of symbols 1024\ *w* to 1024\ *w* + 1023, training
+symbols included. At its end the metric *M*\ :sub:`w` = (sum of \|\ *e*\ \|) >> 4
+is compared with the thresholds (16 bits, unsigned):
+
+====================== ========
+Condition              Class
+====================== ========
+*M* >= ``THRESH0``     0 (acquisition)
+*M* >= ``THRESH1``     1
+*M* >= ``THRESH2``     2
+otherwise              3 (tracking)
+====================== ========
+
+The class of window *w* takes effect for the updates of slots
+*m* >= 1024(*w* + 1) + 8. Until then the class is 0. With ``CTRL.STEP_AUTO`` at
+1 the step shift of region *r* is min(15, ``STEP_TABLE``\[class] +
+``REGION_OFFSET``\[*r*]); with it at 0 every region uses ``STEP_FIXED``.
+
+The lock flag is 1 when the two most recent complete windows both gave class 3,
+and it changes at the same slot as the class. It travels with the symbols
+through the output FIFO, so ``out_lock`` belongs to the symbol on ``out_soft``.
+
+Slot schedule
+-------------
+
+A slot starts at a core clock edge when a complete pair is waiting in the input
+FIFO and the previous slot has ended. Each coefficient SRAM sees the same
+schedule in every slot:
+
+============ ================================================================
+Slot cycle   SRAM operation
+============ ================================================================
+0 to 7       read live word *c* (filters), and capture the two words of the
+             current quarter for the update
+8, 9         write back the two updated words of the previous slot's quarter
+10           snapshot copy (write word 8 + *j*)
+11           host read
+============ ================================================================
+
+While no pair is waiting, the sequencer is idle between slots. In an idle cycle
+it serves a waiting host read, and it writes back an update that is still
+pending, which the bypass makes invisible to the arithmetic. Host reads
+therefore wait at most 12 cycles for a free SRAM cycle, with or without input.
+
+Pipeline budget
+~~~~~~~~~~~~~~~
+
+The only recursion is the decision chain. A decision must be registered by slot
+cycle 20 of its own slot (cycle 8 of the next) so that it is in the history
+when the slot after next starts, because tap 2 uses the decision two symbols
+old. The error of symbol *n* - 2 is needed from cycle 0 of slot *n*. The SRAM
+read data passes into a register beside the macro pins, since the macro's clock
+to output is 5.2 ns of the 7.3 ns period at the slow corner. Multipliers and the
+update datapath are pipelined in two stages, and partial sums are registered at
+both ends of their path to ``dfe_combine``.
+
+Initialization pass
+-------------------
+
+After every core reset, every exit from memory BIST and every ``CTRL.RESTART``,
+the sequencer runs the initialization pass. In four slots of 12 cycles it
+writes words 0 to 15 of every coefficient SRAM with the start set, one word in
+each of slot cycles 8 to 11. It clears the delay line, the decision history,
+the tap 1 register, the step statistics (class 0, lock 0), the symbol counter
+and the snapshot and capture state, and it sets the dither registers. Input
+pairs are discarded during the pass and until the first pair whose on-time
+sample carries ``smp_seg_sync``; that pair is symbol 0. ``out_valid`` stays low
+meanwhile. The capture SRAM is not written.
+
+Snapshot and capture
+--------------------
+
+Snapshot
+~~~~~~~~
+
+The host arms a snapshot for a chosen symbol so that the adaptation stays
+predictable. When ``SNAP_CTRL.ARM`` is written, the snapshot starts at the
+first slot *n* whose symbol count modulo 65536 equals ``SNAP_AT``. Slots *n* to
+*n* + 7 make no update. In slot *n* + *j* every coefficient SRAM copies live
+word *j* (as the filter reads it, bypass included) into word 8 + *j* in slot
+cycle 10. Words 8 to 15 then hold *C*\ (*n*), one consistent set, and
+``SNAP_SYMBOL`` reads *n* modulo 65536. ``SNAP_CTRL.BUSY`` is 1 from the arm
+until the last copy. An arm while busy is ignored. A snapshot waits for its
+symbol, so with the input stopped it stays busy.
+
+Capture
+~~~~~~~
+
+When ``CAPT_CTRL.START`` is written, the capture unit stores the soft symbols of
+the next 1,536 slots, starting at the first slot that begins after the request
+reaches the core. Word *w* (0 to 255) of the capture SRAM holds symbols
+6\ *w* to 6\ *w* + 5 of the capture, symbol *i* in bits 10\ *i* + 9 to 10\ *i*, and
+bits 63 to 60 are 0. ``CAPT_SYMBOL`` reads the symbol count of the first
+captured symbol, and ``CAPT_COUNT`` the number of complete words written. A
+start during a capture starts it again at the next slot, with the count at 0.
+The host may read any word at any time; words below ``CAPT_COUNT`` hold the
+current capture.
+
+Memories
+--------
+
+Every SRAM is a kit macro behind a wrapper that holds the macro, its read
+register and its BIST collar. ``A_DLY`` is tied to 1 and the bit masks to all
+ones.
+
+=============================== ======= =========================================
+SRAM                            Count   Contents
+=============================== ======= =========================================
+RM_IHPSG13_1P_64x64_c2_bm_bist  2       FF slice *f*: word *w* (0 to 7) holds
+                                        taps 16\ *f* + 2\ *w* (bits 31:0) and
+                                        16\ *f* + 2\ *w* + 1 (bits 63:32), each
+                                        as *cI* (low 16 bits) and *cQ*
+RM_IHPSG13_1P_64x64_c2_bm_bist  6       FB slice *s*: word *w* holds taps
+                                        32\ *s* + 4\ *w* + 1 + *i* in bits
+                                        16\ *i* + 15 to 16\ *i*
+RM_IHPSG13_1P_256x64_c2_bm_bist 1       soft-symbol capture
+=============================== ======= =========================================
+
+Words 8 to 15 hold the snapshot in the same layout, and words 16 to 63 are
+unused. The number of FB slices and FB SRAMs is ``FB_TAPS``/32 (4 to 7 for the
+accepted range of 128 to 224 in steps of 32), and the FB taps per cycle are
+``FB_TAPS``/8, so the 8-cycle read phase and the 12-cycle slot never change.
+
+Resets and clock domains
+------------------------
+
+============ ==================== ============================================
+Domain       Clock                Reset
+============ ==================== ============================================
+core         ``clk_core``         ``rst_n`` or ``RESET_CTRL.CORE``, through a
+                                  reset synchronizer
+sample       ``smp_clk``          ``rst_n`` or ``RESET_CTRL.SMP``, through a
+                                  reset synchronizer
+SPI frame    ``spi_sclk``         ``rst_n`` low or ``spi_cs_n`` high
+SPI hold     ``spi_sclk``         ``rst_n`` only
+============ ==================== ============================================
+
+Each reset synchronizer asserts asynchronously and releases after two edges of
+its clock. With ``test_mode`` at 1 it is bypassed and ``rst_n`` drives the
+registers directly.
+
+A reset of the core alone puts every core register, the coefficient datapath
+and the register file back to their reset values. On release the initialization
+pass runs and the core restarts at the next segment sync. A reset of the sample
+domain alone clears the write side of the input FIFO, the read side of the
+output FIFO and the output registers (``out_valid`` low).
+
+Each asynchronous FIFO is one reset domain. The reset of either side reaches
+the other side through a two-flop synchronizer, and each side then clears its
+own pointers synchronously, so a running domain sees only synchronous changes.
+Transfers stop while either side is in reset and resume only when both sides
+have seen the other side's clear and release. While the input FIFO is in
+reset, the sample side discards samples. After a FIFO reset the write side
+discards samples until the next ``smp_seg_sync``, so pairs stay aligned. A
+sample-domain reset of a running core therefore leaves the core waiting for
+input, with its state kept; when input returns, the core continues with the
+next pair as the next symbol.
+
+The SPI frame logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is
+high and leaves reset at the falling edge of ``spi_cs_n``, so the first SCLK
+edge of a frame already shifts a bit. The host keeps ``spi_cs_n`` high around
+the release of ``rst_n``. The request toggle, address and write data of the
+handshake and the reset control register sit in the SPI hold domain, so raising
+``spi_cs_n`` straight after the last data bit never loses a write. The core acts
+on every change of the request toggle, and on leaving its own reset it takes the
+toggle's present level without acting.
+
+Memory BIST
+-----------
+
+``bist_mode`` is synchronized into ``clk_core``. When it rises, the sequencer
+ends the current slot and stays idle, input pairs are discarded, and every SRAM
+is held idle for one cycle before and after its ``A_BIST_EN`` changes, as the
+SRAM datasheet requires. The BIST controller then runs March C- over every SRAM
+at once (64 words for the coefficient SRAMs, 256 for the capture SRAM) with all-0
+and all-1 data backgrounds. Each collar compares its own SRAM's read data and
+keeps a fail flag, so only controls and fail flags cross the die.
+``bist_done`` rises when the test ends, and ``bist_fail`` is the OR of the fail
+flags. Both pads are 0 while ``bist_mode`` is 0, and the result stays readable
+in ``STATUS`` and ``BIST_FAIL_MAP`` until the next core reset or BIST run.
+
+=================== ===========================================================
+March C- element    Operation, addresses ascending (up) or descending (down)
+=================== ===========================================================
+1                   any order: write 0
+2                   up: read 0, write 1
+3                   up: read 1, write 0
+4                   down: read 0, write 1
+5                   down: read 1, write 0
+6                   any order: read 0
+=================== ===========================================================
+
+When ``bist_mode`` falls, the SRAMs leave BIST with the same guard cycles and
+the initialization pass runs, so the core restarts at the next segment sync. SPI
+reads of SRAM words during BIST are answered with the BIST status flag.
+
+Scan
+----
+
+Every register is a scan flop in four chains stitched after placement. Scan
+inputs share ``smp_i[3:0]`` and scan outputs share ``out_soft[3:0]`` behind the
+``test_mode`` multiplexer in the output FIFO. In ``shift`` mode ``test_mode``
+and ``scan_en`` are 1 and the tester drives all three clock pads with one
+20 MHz clock. A chain passes from one clock's registers to another's only
+through a lockup latch, and no chain ends on a synchronizer's first stage.
+Clock gates take their test enable from ``scan_en``.
+
+Capture cycles (``test_mode`` 1, ``scan_en`` 0) pulse one clock pad at a time
+while the other two are held low. With all three pulsed together, a crossing
+register launched by one clock could change ahead of the capture edge of
+another whose tree is longer, and no timing mode checks those hold paths.
+
+Clocks and modes
+----------------
+
+================ =========== ========== ============================================
+Clock            func, bist  shift      Loads
+================ =========== ========== ============================================
+``clk_core``     7.299 ns    50 ns      core registers, SRAM ``A_CLK`` and
+                                        ``A_BIST_CLK``
+``smp_clk``      46.468 ns   50 ns      input FIFO write side, output FIFO read
+                                        side, output registers
+``spi_sclk``     50 ns       50 ns      SPI frame and hold registers
+================ =========== ========== ============================================
+
+The three clocks are mutually asynchronous in ``func`` and ``bist``. Crossings
+are bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, never with clock groups. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps.
+
+Crossings
+~~~~~~~~~
+
+==================================== ============ ===========================
+Signal                               Scheme       Notes
+==================================== ============ ===========================
+input FIFO write pointer (Gray)      synchronizer sample to core
+input FIFO read pointer (Gray)       synchronizer core to sample
+output FIFO pointers (Gray)          synchronizer both ways
+FIFO words                           qualified    by the synchronized pointers
+SPI request toggle                   synchronizer SPI hold to core
+SPI address and write data           qualified    stable while the toggle
+                                                  travels
+SPI acknowledge toggle               synchronizer core to SPI
+read data and status to SPI          qualified    stable after the acknowledge
+reset requests of the other domain   synchronizer both FIFO sides
+``bist_mode``, ``rst_n`` releases    synchronizer reset synchronizers
+==================================== ============ ===========================
+
+Sizes and budgets
+-----------------
+
+Area allowance
+~~~~~~~~~~~~~~
+
+The plan allows about 32,000 cells at 18 um2 and 83,000 um2 for scan flops,
+clock leaves, hold cells into the SRAMs and repair, about 720,000 um2 in all.
+The eight 64x64 SRAMs take 8 x 50,489 um2 and the 256x64 SRAM 93,181 um2, so the
+macros take 497,000 um2. At 54% utilization over the L this gives about
+2.25 mm2. The allowance is derived again from the first synthesis and recorded
+in the run table, and the outline is fixed at RTL freeze.
+
+Outline
+~~~~~~~
+
+The SRAMs are 784 um wide strips that block Metal1 to Metal4, so each arm is
+about 1,000 um wide (the SRAM plus a corridor of at least 200 um), and the
+height follows from the area. The L's bounding box is about 2,000 um by 1,500 um.
+At other values of ``FB_TAPS`` the arm width stays and the height changes. With
+bond pads, I/O cells and the seal ring the die is about 2.8 mm by 2.3 mm. The
+northeast quarter of the bounding box stays empty for the next revision's
+receive ADC.
+
+The hub (southwest quarter) holds the input FIFO beside the west inputs, both FF
+slices with their SRAMs against the west edge, ``dfe_combine``,
+``dfe_sequencer`` and the output FIFO beside the south outputs. The northwest arm
+holds FB slices 0 to 2, ``dfe_step_ctrl``, ``dfe_regs`` and the BIST
+controller. The southeast arm holds FB slices 3 to 5, the capture SRAM along the
+south edge and ``dfe_spi`` beside the east pads. SRAMs stay in R0 or MX, in pairs
+with their pin edges facing a logic channel of about 190 um, and each slice sits
+in the channel at its own SRAM's pins.
+
+Pads
+~~~~
+
+=================================== =========================================== =====
+Side                                Pads                                        Count
+=================================== =========================================== =====
+West, and north west of the notch   ``clk_core``, ``smp_clk``, ``smp_i[9:0]``,  30
+                                    ``smp_q[9:0]``, ``smp_seg_sync``,
+                                    ``smp_fld_sync``, 3 VDD, 3 VSS
+South                               ``out_soft[9:0]``, ``out_dec[2:0]``,        25
+                                    ``out_valid``, ``out_seg_sync``,
+                                    ``out_fld_sync``, ``out_lock``,
+                                    ``bist_done``, ``bist_fail``, 3 VDD, 3 VSS
+East, below the notch               ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,   8
+                                    ``spi_miso``, ``rst_n``, ``test_mode``,
+                                    ``scan_en``, ``bist_mode``
+Notch edges                         8 ADC no-connects, 3 IOVDD, 3 IOVSS         14
+=================================== =========================================== =====
+
+That is 51 signal pads, 12 core supply pads, 6 I/O supply pads and 8 ADC pads,
+77 in all. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, which
+drives 10 pF in about 4.8 ns at the slow corner, and the ADC sites
+``sg13g2_IOPadAnalog`` with nothing connected.
+
+Power
+~~~~~
+
+The 1.25 times peak power is about 100 mW, or 80 mA per rail, of which the
+coefficient SRAMs take about 36 mW at peak. The IR-drop limit of 2% at 1.25
+times peak power is 1.6% at peak power, because static drop scales with
+current. Current density is held to 50% of the technology LEF's DC limits, read
+per micron of width for wires and per cut for vias (TopMetal1 7.5 mA/um,
+TopMetal2 8 mA/um, TopVia1 0.7 mA and Via1 to Via4 0.2 mA per cut after
+derating).
+
+SPI read latency
+~~~~~~~~~~~~~~~~
+
+A read request leaves the SPI side at the 24th rising SCLK edge and its data is
+loaded at the 32nd, 400 ns later. The core needs up to 3 cycles to synchronize
+the request, at most 12 cycles for a free SRAM cycle and 3 cycles for the read
+and its register, about 130 ns, and the acknowledge needs two SCLK edges
+(100 ns) to be synchronized. That leaves about 170 ns of margin.
