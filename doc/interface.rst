@@ -154,6 +154,10 @@ Address     Name              Type Reset    Bits
 0x2000 up   capture words     RO   --       [9:2] word 0 to 255, [1:0] lane
 =========== ================= ==== ======== =====================================
 
+A coefficient address with bits [7:6] not 0 or an SRAM number of
+2 + ``FB_TAPS``/32 or more, and a capture address with bits [11:10] not 0, is
+unmapped.
+
 Lane *i* of a 64-bit word is bits 16\ *i* + 15 to 16\ *i*. Coefficient words 0 to
 7 are live and change while the filter adapts; words 8 to 15 hold the last
 snapshot.

@@ -387,6 +387,13 @@ sample-domain reset of a running core therefore leaves the core waiting for
 input, with its state kept; when input returns, the core continues with the
 next pair as the next symbol.
 
+A reset reaches the other side of a FIFO only through that side's
+synchronizer. After a core reset, up to two symbols that the core wrote before
+the reset can still leave on the outputs within three ``smp_clk`` cycles, and
+after a sample-domain reset the core can still take one pair. No symbol or pair
+is split, and no symbol written before a reset appears after the outputs have
+cleared.
+
 The SPI frame logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is
 high and leaves reset at the falling edge of ``spi_cs_n``, so the first SCLK
 edge of a frame already shifts a bit. The host keeps ``spi_cs_n`` high around
@@ -472,6 +479,7 @@ FIFO words                           qualified    by the synchronized pointers
 SPI request toggle                   synchronizer SPI hold to core
 SPI address and write data           qualified    stable while the toggle
                                                   travels
+input FIFO drop toggle               synchronizer sample to core
 SPI acknowledge toggle               synchronizer core to SPI
 read data and status to SPI          qualified    stable after the acknowledge
 reset requests of the other domain   synchronizer both FIFO sides
