@@ -1,0 +1,137 @@
+// Step size control from windowed error statistics
+
+module dfe_step_ctrl #(
+  parameter int REGIONS = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic init_clear,
+  input  logic slot_start,
+  input  logic [9:0] slot_position,
+  input  logic error_valid,
+  input  logic [10:0] error,
+  input  logic cfg_step_auto,
+  input  logic [3:0] cfg_step_fixed,
+  input  logic [15:0] cfg_step_table,
+  input  logic [15:0] cfg_thresh0,
+  input  logic [15:0] cfg_thresh1,
+  input  logic [15:0] cfg_thresh2,
+  input  logic [17:0] cfg_region_offset,
+  output logic [REGIONS-1:0][3:0] step_shift,
+  output logic lock,
+  output logic [1:0] step_class,
+  output logic [15:0] err_metric
+);
+
+  // Window statistics
+  logic [9:0] magnitude;
+  logic [19:0] error_sum;
+  logic [19:0] error_sum_next;
+  logic [9:0] error_count;
+  logic evaluate;
+  logic window_done;
+  logic last_class3;
+  logic [1:0] window_class;
+  logic [1:0] class_pending;
+  logic lock_pending;
+
+  // Class in force for the slot
+  logic apply;
+  logic [1:0] class_next;
+  logic [3:0] table_shift;
+  logic [REGIONS-1:0][4:0] region_shift;
+
+  // Sum the error magnitudes of 1024 symbols
+  assign magnitude = error[10] ? 10'(-error) : error[9:0];
+  assign error_sum_next = error_sum + 20'(magnitude);
+
+  always_comb begin
+    if (err_metric >= cfg_thresh0) begin
+      window_class = 2'd0;
+    end else if (err_metric >= cfg_thresh1) begin
+      window_class = 2'd1;
+    end else if (err_metric >= cfg_thresh2) begin
+      window_class = 2'd2;
+    end else begin
+      window_class = 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_sum <= 20'd0;
+      error_count <= 10'd0;
+      err_metric <= 16'd0;
+      evaluate <= 1'b0;
+      window_done <= 1'b0;
+      last_class3 <= 1'b0;
+      class_pending <= 2'd0;
+      lock_pending <= 1'b0;
+    end else if (init_clear) begin
+      error_sum <= 20'd0;
+      error_count <= 10'd0;
+      err_metric <= 16'd0;
+      evaluate <= 1'b0;
+      window_done <= 1'b0;
+      last_class3 <= 1'b0;
+      class_pending <= 2'd0;
+      lock_pending <= 1'b0;
+    end else begin
+      evaluate <= 1'b0;
+      if (error_valid) begin
+        error_count <= error_count + 10'd1;
+        if (error_count == 10'h3ff) begin
+          error_sum <= 20'd0;
+          err_metric <= error_sum_next[19:4];
+          evaluate <= 1'b1;
+        end else begin
+          error_sum <= error_sum_next;
+        end
+      end
+
+      // Classify the window one cycle after it closes
+      if (evaluate) begin
+        class_pending <= window_class;
+        lock_pending <= window_class == 2'd3 && last_class3;
+        last_class3 <= window_class == 2'd3;
+        window_done <= 1'b1;
+      end
+    end
+  end
+
+  // Apply the last window's class from slot 1024 (w + 1) + 8
+  assign apply = window_done && slot_position == 10'd8;
+  assign class_next = apply ? class_pending : step_class;
+  assign table_shift = cfg_step_table[4*class_next +: 4];
+
+  // Add region offsets, saturating at 15
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      region_shift[region] = 5'(table_shift) + 5'(cfg_region_offset[2*region +: 2]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_class <= 2'd0;
+      lock <= 1'b0;
+      step_shift <= '0;
+    end else if (init_clear) begin
+      step_class <= 2'd0;
+      lock <= 1'b0;
+    end else if (slot_start) begin
+      step_class <= class_next;
+      if (apply) begin
+        lock <= lock_pending;
+      end
+      for (int region = 0; region < REGIONS; region++) begin
+        if (cfg_step_auto) begin
+          step_shift[region] <= region_shift[region][3:0] | {4{region_shift[region][4]}};
+        end else begin
+          step_shift[region] <= cfg_step_fixed;
+        end
+      end
+    end
+  end
+
+endmodule
