@@ -1,0 +1,350 @@
+Moorcroft-DFE test plan
+=======================
+
+The self-checking testbench ``tb`` drives the die ``moorcroft_dfe`` at its pads
+and compares everything that leaves it with the reference model. The model was
+written from *Moorcroft-DFE specification* and *Moorcroft-DFE interface* alone,
+independently of the RTL. Every run starts from ``rst_n`` with no SRAM preload,
+and every soft symbol, decision, segment flag, field-sync flag and lock flag at
+``out_valid`` is compared bit for bit, from the first symbol on. The only
+exceptions are the symbols after a possible input overflow, listed under What
+is not checked.
+
+How the testbench works
+-----------------------
+
+The reference model (``model/dfe_model.py``) processes one symbol per call.
+It implements the soft symbol and the decision with the look-ahead for tap 1,
+the error with the PN511 training reference, the delayed LMS update of one
+quarter per slot (*D* = 2) with the bypass rule *C*\ (*m* + 1) = *C*\ (*m*) with
+quarter *m* mod 4 replaced, the dither register of each slice, leakage,
+saturation after the dithered rounding, the step classes of each 1,024-symbol
+window from slot 1024(*w* + 1) + 8 on, the lock flag, the snapshot with its
+eight slots without update, and the capture packing.
+
+``model/gen_cases.py`` writes the steps of each run as a small program for the
+bench, and it runs the model through the same steps to write the expected
+results next to it. All files are plain hex text in ``tests/cases`` that
+``$readmemh`` reads.
+
+=========================== ==========================================================
+File                        Contents
+=========================== ==========================================================
+``stream_multipath.hex``    ten segments of the heavy-multipath stream, one 22-bit
+                            word per sample (``smp_fld_sync``, ``smp_seg_sync``,
+                            ``smp_q``, ``smp_i``)
+``stream_rail.hex``         four segments of small symbols for the saturation run
+``stream_impulse.hex``      zeros with 16 single-sample impulses
+``RUN_lagN_program.hex``    the steps of the run, five words each
+``RUN_lagN_data.hex``       coefficient windows and restart tables of the run
+``RUN_lagN_expect.hex``     expected output symbols of every epoch of the run
+=========================== ==========================================================
+
+The bench plays the stimulus at 2 samples per symbol on ``smp_clk``
+(46.468 ns), with ``clk_core`` at the period that ``+period_ns`` gives. It is an
+SPI mode 0 host at 20 MHz that samples ``spi_miso`` on the rising edge after
+the die launches it, reads the status byte of every read, and raises
+``spi_cs_n`` together with the last falling edge of every frame, 25 ns after
+the last rising edge. It checks that ``spi_miso`` is 0 outside the data and
+status bits, that ``out_valid`` is never high in two consecutive cycles, that
+the outputs hold their values between symbols, that no output is unknown, and
+that ``bist_done`` and ``bist_fail`` stay 0 while ``bist_mode`` is 0.
+
+Stimulus
+~~~~~~~~
+
+The heavy-multipath stream carries 8-VSB segments of 832 symbols at two
+samples per symbol, with a field-sync segment every second segment so that
+training comes early in a short run. Segment sync is +5 -5 -5 +5. A field-sync
+segment continues with PN511 and then a PN63 sequence as defined symbols, and
+data segments carry random levels. The half-symbol samples come from a raised
+cosine pulse with 11.5% roll-off, and the quadrature rail is a Hilbert-filtered
+copy of the in-phase rail at a quarter of its amplitude. The channel has a
+pre-echo and four post-echoes, typed into ``model/stimulus.py``:
+
+================ ======== ========
+Delay (T/2)      Gain     Phase
+================ ======== ========
+-5               -14 dB   40 deg
+0                0 dB     0 deg
+3                -10 dB   -70 deg
+15               -3 dB    150 deg
+27               -12 dB   60 deg
+40               -16 dB   -120 deg
+================ ======== ========
+
+Noise is added for 28 dB SNR from a seeded generator, and the samples are
+quantized to 10 bits at 32 per level unit. Because one quarter of the taps
+adapts per slot, acquisition at shift 2 is slow. The error falls by about
+3 dB in 5,000 symbols, and the equalizer does not lock on this channel within
+the length of a run. The ``host`` run reaches lock by raising the thresholds.
+
+Epochs
+~~~~~~
+
+Each stretch of output that one model run predicts is an epoch. A restart (a
+reset, ``CTRL.RESTART`` or the exit from BIST) ends an epoch, and the next one
+starts from the initialization pass at a segment sync that the bench chooses,
+so the model knows where the core restarts. The bench feeds zeros without sync
+flags around a restart and starts the new stream a few microseconds after the
+reset ends, at the first sample of a segment.
+
+When a reset ends an epoch, the symbols still in flight may be lost, but the
+bench checks how many. After a core reset at most two old symbols may leave,
+within three ``smp_clk`` cycles of the write that set ``RESET_CTRL.CORE``.
+After a sample-domain reset and after ``rst_n`` no old symbol may leave at all.
+Every later ``out_valid`` must carry the first symbol of the new epoch, so a
+stale symbol, a false sync flag or an early start fails the run.
+
+A sample-domain reset keeps the core state, and the core continues with the
+next pair. How many pairs the core took before the reset depends on where they
+were in the FIFO, so the model prepares a continuation for each possible
+count. The bench reads ``SYMBOL_COUNT`` while the sample domain is in reset
+and picks the matching one. A count outside the prepared set fails the run.
+
+Settings that change the adaptation are written only before symbol 0 (with
+``CTRL.RESTART``) or while ``smp_clk`` is stopped. With the clock stopped the
+sample side of the die still holds the pairs of its input registers, which the
+core takes when the clock runs again. Every run therefore starts with a short
+calibration. It plays 12 pairs, stops ``smp_clk`` and reads ``SYMBOL_COUNT``,
+which tells how many pairs the sample side holds (one in the present RTL). It
+then loads the case files for that number (``lag0``, ``lag1`` or ``lag2``). The
+steps up to that point are the same in all three.
+
+Coefficient reads
+~~~~~~~~~~~~~~~~~
+
+Live words 0 to 7 change every slot, so a live read during traffic must equal
+*C*\ (*n*) of the model for some slot *n* between the symbol count at edge 24
+minus 4 and the count at edge 32 plus 1. With the input stopped the read must
+equal *C*\ (*k*) exactly, where *k* is the symbol count. Snapshot words 8 to 15
+must equal *C*\ (``SNAP_AT``). A snapshot word read during its own copy may
+return the word before or after the copy. Capture words are packed from the
+model's soft symbols from ``CAPT_SYMBOL`` on, and ``CAPT_SYMBOL`` must lie
+within three symbols of the count at edge 40 of the write that started the
+capture.
+
+Runs
+----
+
+There are ten runs. Each is a few thousand symbols long, has its own watchdog
+and ends with ``BENCH PASS`` or ``BENCH FAIL``. The IDs in the last column are
+those of *Moorcroft-DFE design review* (DR for the plan review, SR for the
+second review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - Acquisition on the heavy-multipath stream, 3,960 symbols, with every
+       region at step class 0 (shift 2, the largest that stays stable). The
+       capture runs, and the SPI host reads live taps, snapshot words and
+       capture words without pause. This run gives the activity for power.
+     - DR-06
+   * - ``throughput``
+     - ``smp_clk`` at 40 ns, faster than the core. Prints ``FIGURE
+       core_cycles_per_symbol`` over 1,100 output symbols, which must lie
+       between 11.9 and 12.1. ``SYMBOL_COUNT``, ``DROP_COUNT`` and the held
+       pairs must add up to the pairs presented, and ``IN_OVERFLOW`` must set
+       and clear. A second stretch of 1,150 pairs at 40 ns runs with the
+       adaptation off, then 150 pairs at the line rate, and then ``smp_clk``
+       stops for 8 us. Every output must be a model symbol in order, and the
+       pairs left out must equal the rise of ``DROP_COUNT``.
+     - DR-04
+   * - ``fifo``
+     - Input gaps of 0.5 to 3 us and a slow stretch (underflow). A core reset
+       and a sample-domain reset, each with the core clock stopped and 7 or 5
+       samples, a segment sync among them, in the input FIFO. A core reset
+       and a sample-domain reset with symbols waiting in the output FIFO
+       behind a stopped ``smp_clk``. Last, an overflow burst at 20 ns with
+       the adaptation off and eight stops of ``smp_clk`` at different slot
+       phases, checked like the second stretch of ``throughput``.
+     - DR-04, SR-2
+   * - ``reset_chip``
+     - Snapshot arm and capture start, written with the shortest chip select
+       hold, act exactly once. ``rst_n`` in mid-traffic, then a write in the
+       very first frame and a read back. Frames cut after 5, 13 and 39 bits,
+       a frame with an unknown command and a read cut after edge 28 change
+       nothing, and the next full frames work.
+     - DR-03, SR-1
+   * - ``reset_core``
+     - ``RESET_CTRL.CORE`` written 1 then 0 in mid-traffic, twice, at
+       different FIFO pointers. During the reset a register read returns 0
+       with ``CORE_RESET``, a write is dropped and ``RESET_CTRL`` reads back.
+       A register read follows the release at once, and every register is
+       back at its reset value.
+     - DR-02, DR-04
+   * - ``reset_smp``
+     - ``RESET_CTRL.SMP`` in mid-traffic. During the reset the core answers
+       register and tap reads (the tap equals *C*\ (*k*)). The core then
+       continues at the next segment sync. A second sample-domain reset with
+       the input stopped follows, with the stream running on to the next
+       segment sync.
+     - DR-02, DR-04, SR-2, SR-3
+   * - ``host``
+     - Register reads and capture reads started at 13 phases one core cycle
+       apart, which covers the 12 slot phases, and snapshot reads the same
+       way. A read of a snapshot word during its copy, a live read during
+       another copy, an arm while a snapshot waits and an arm during a copy
+       (both ignored), and a capture restarted during a capture. Thresholds
+       are set so that the lock flag rises at symbol 2,056. With the input
+       stopped, ``SYMBOL_COUNT``, ``ERR_METRIC``, ``STEP_CLASS``,
+       ``STATUS.LOCK`` and taps are read, then again with the sample domain
+       held in reset. Unmapped register, coefficient and capture addresses
+       read 0 with VALID.
+     - DR-07, SR-3
+   * - ``bist``
+     - ``bist_mode`` raised in mid-traffic. During BIST a coefficient read
+       and a capture read return 0 with the BIST flag, registers answer, and
+       ``STATUS.BIST_ACTIVE`` is set. ``bist_done`` rises with ``bist_fail``
+       0, and ``BIST_FAIL_MAP`` is 0. ``bist_mode`` falls in mid-traffic, and
+       the core restarts at the next segment sync with the start set.
+     - DR-01, DR-10
+   * - ``saturation``
+     - Small symbols ask for a reference gain above 2 with every region at
+       shift 0 and leakage off. The model reaches both rails (five positive
+       and three negative saturations by symbol 1,900, tap 9 at +32767). Taps
+       are read with the input stopped. Leakage is then switched on at shift
+       0 for 600 symbols.
+     - DR-11
+   * - ``impulse``
+     - 700 symbols of training on the multipath stream, then 16 single
+       samples of +511 or -512 on I or Q, on the even or the odd sample of a
+       pair, each walking through all 36 delay-line entries. The first eight
+       pass frozen taps, the last eight adapting taps.
+     - DR-01, DR-13
+
+Every run starts from ``rst_n`` without any SRAM preload and compares the
+outputs from the first symbol, so every run also covers DR-01. An access
+follows each reset at once. After a core reset it is a register read in the
+next frame, after a sample-domain reset it is the sample in every following
+``smp_clk`` cycle (discarded up to the next segment sync), and after ``rst_n``
+it is a write in the first frame.
+
+Exactly-once writes (SR-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every write of the bench raises ``spi_cs_n`` with the last falling edge, so
+every configuration write of every run depends on SR-1. A lost write shows as
+a wrong read back or as a model mismatch. A write that acted twice shows where
+a second action changes something: a second snapshot arm after the copy leaves
+``SNAP_CTRL.BUSY`` set, a second capture start moves ``CAPT_SYMBOL`` out of its
+window, and a second ``CTRL.RESTART`` restarts the core away from the model.
+
+Model self-test
+---------------
+
+``model/test_model.py`` checks the model itself and prints one line per check.
+
+=================================================== ================================
+Check                                               Result
+=================================================== ================================
+PN511 repeats after exactly 511 bits                passes
+Training reference is the segment sync and 511 PN   passes
+levels
+A coefficient at a rail with an update towards the  passes
+rail stays there, for three dither values
+Planted fault: wrap instead of saturation           caught
+The rail stream reaches both rails                  5 positive, 3 negative
+Capture words pack six soft symbols each            passes
+Mean square error against the sent levels on the    4,902 to 2,234 (3.4 dB) over
+heavy-multipath stream with training                4,992 symbols
+The model reproduces the first 1,000 expected       passes
+symbols of the ``workload`` run
+Planted fault: update with the error of *m* - 1     caught at symbol 6
+=================================================== ================================
+
+Planned final-netlist scan test (SR-4)
+--------------------------------------
+
+Scan is not built yet. Once the chains are stitched, a final-netlist scan
+simulation will shift patterns in through ``smp_i[3:0]`` and out through
+``out_soft[3:0]`` with ``test_mode`` and ``scan_en`` at 1 and one 20 MHz clock
+on all three clock pads. Each capture cycle (``test_mode`` 1, ``scan_en`` 0)
+must pulse exactly one clock pad while the other two stay low. The test
+captures once on each of ``clk_core``, ``smp_clk`` and ``spi_sclk`` and
+compares the unloaded chains with the expected values, so a register that
+crosses from one clock domain to another is always launched and captured in
+separate cycles.
+
+What is not checked
+-------------------
+
+* In the first stretch of the ``throughput`` run only the symbols before the
+  first possible dropped pair are compared with the model (46 in the present
+  RTL), because which pair is dropped depends on the synchronizer timing. The
+  later symbols are counted and go into the figure, and the counts of
+  processed and dropped pairs are checked. With the adaptation on, a dropped
+  pair changes every later symbol, so they cannot be compared. The second
+  stretch and the overflow of the ``fifo`` run, with the adaptation off, are
+  compared in full.
+* A live read during traffic is checked against a window of slots, not one
+  slot.
+* ``STATUS.INIT_BUSY`` and ``STATUS.RUNNING`` are not read, because the
+  specification does not fix their timing.
+* ``LATE`` is never expected. A read that the core does not answer by edge 32
+  fails the run.
+* Scan (see above), the final-netlist BIST simulation, timing and the layout
+  checks are outside this testbench.
+* ``FB_TAPS`` other than 192 are not simulated.
+
+Results
+-------
+
+These are the results of the ten runs on the present RTL, in Verilator at a
+``clk_core`` period of 7.299 ns. The same runs give the same results in the
+simulator in four-state mode.
+
+============== ======== ============ ========= ==================== =========
+Run            Result   Symbols      Reads     Simulated time       Run time
+                        compared
+============== ======== ============ ========= ==================== =========
+``workload``   pass     3,971        125       386 us               1.1 s
+``throughput`` fail     46 and 1,229 21        280 us               0.7 s
+``fifo``       pass     2,875        12        357 us               1.1 s
+``reset_chip`` pass     1,591        26        185 us               0.4 s
+``reset_core`` pass     1,512        18        234 us               0.5 s
+``reset_smp``  pass     1,224        7         187 us               0.4 s
+``host``       pass     3,157        84        380 us               0.7 s
+``bist``       pass     1,110        10        155 us               0.4 s
+``saturation`` pass     2,511        8         269 us               0.6 s
+``impulse``    pass     1,499        2         156 us               0.5 s
+============== ======== ============ ========= ==================== =========
+
+The ``throughput`` run measures 12.00 core cycles per symbol and then fails in
+its second stretch::
+
+    tb: 277.404 us: 1300 pairs presented, 1205 processed, 94 dropped
+    tb: 280.404 us: 1229 outputs matched the model in order, 95 pairs left out, DROP_COUNT rose by 94
+    tb: 280.404 us: FAIL 95 pairs missing from the outputs, DROP_COUNT rose by 94: 1 of the symbols that the core took never left
+
+The core took pair 1,294 of the stretch and counted it in ``SYMBOL_COUNT``, but
+its symbol never left. When ``smp_clk`` stopped, nine symbols were on their way
+to the outputs, and eight left after it ran again. The specification asks for
+one output symbol for every symbol that enters, and the interface description
+gives no outcome for a full output FIFO, so the run stays in and fails until
+one of the two changes.
+
+From a random start of the die registers (the simulator's two-state random
+mode, seeds 1 to 3) the first read after ``rst_n`` fails in every run, because
+``spi_miso`` is not 0 before the data bits. With that check left out, the same
+read returns data 0 with a status byte of 0, neither VALID nor LATE. Sign-off
+runs the bench from random starts on the netlists, so these runs will fail
+there until every register of the SPI frame and handshake path is reset.
+
+Running the tests
+-----------------
+
+You regenerate the case files with ``make cases``. The files are the same on
+every run, since all seeds are fixed. You run the model self-test with::
+
+    python3 model/test_model.py
+
+Sign-off builds the bench in Verilator and runs the ten runs listed in
+``design.json``. All ten take about 6 s of Verilator run time together. To run
+one case by hand, build the bench as the README shows and start it from the
+repository root with ``+test=NAME +period_ns=7.299``.
