@@ -255,7 +255,11 @@ Slot schedule
 -------------
 
 A slot starts at a core clock edge when a complete pair is waiting in the input
-FIFO and the previous slot has ended. Each coefficient SRAM sees the same
+FIFO, the previous slot has ended, and the output FIFO has room for this
+slot's symbol and the one still in the pipeline. The output FIFO holds 16
+symbols, more than the input FIFO and the pipeline hold together, so it fills
+only when ``smp_clk`` stops, and then the pairs wait in the input FIFO instead
+of being lost. Each coefficient SRAM sees the same
 schedule in every slot:
 
 ============ ================================================================

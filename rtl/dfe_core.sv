@@ -152,6 +152,7 @@ module dfe_core #(
   logic sym_seg;
   logic sym_fld;
   logic sym_lock;
+  logic out_room;
   logic sym_parity;
   logic [10:0] sym_error;
   logic lock;
@@ -223,6 +224,7 @@ module dfe_core #(
     .sym_seg(sym_seg),
     .sym_fld(sym_fld),
     .sym_lock(sym_lock),
+    .sym_room(out_room),
     .smp_clk(smp_clk),
     .smp_rst_n(smp_rst_n),
     .test_mode(test_mode),
@@ -343,6 +345,7 @@ module dfe_core #(
     .pair_seg(pair_seg),
     .pair_fld(pair_fld),
     .pair_take(pair_take),
+    .out_room(out_room),
     .cfg_adapt_en(cfg_adapt_en),
     .cfg_train_en(cfg_train_en),
     .cfg_leak_en(cfg_leak_en),

@@ -9,6 +9,7 @@ module dfe_out_fifo (
   input  logic sym_seg,
   input  logic sym_fld,
   input  logic sym_lock,
+  output logic sym_room,
   input  logic smp_clk,
   input  logic smp_rst_n,
   input  logic test_mode,
@@ -21,25 +22,27 @@ module dfe_out_fifo (
   output logic out_lock
 );
 
-  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
-    gray_to_binary[3] = gray[3];
-    gray_to_binary[2] = gray[3] ^ gray[2];
-    gray_to_binary[1] = gray[3] ^ gray[2] ^ gray[1];
-    gray_to_binary[0] = gray[3] ^ gray[2] ^ gray[1] ^ gray[0];
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    gray_to_binary[4] = gray[4];
+    gray_to_binary[3] = gray[4] ^ gray[3];
+    gray_to_binary[2] = gray[4] ^ gray[3] ^ gray[2];
+    gray_to_binary[1] = gray[4] ^ gray[3] ^ gray[2] ^ gray[1];
+    gray_to_binary[0] = gray[4] ^ gray[3] ^ gray[2] ^ gray[1] ^ gray[0];
   endfunction
 
-  // Storage, eight symbols
-  logic [15:0] entry [8];
+  // Storage, sixteen symbols, enough for every pair that the input FIFO
+  // holds when smp_clk stops
+  logic [15:0] entry [16];
 
   // Core side
   logic write_request;
   logic write_acknowledge;
   logic write_clear;
   logic write_run;
-  logic [3:0] read_gray_sync;
-  logic [3:0] read_slot_sync;
-  logic [3:0] write_slot;
-  logic [3:0] write_gray;
+  logic [4:0] read_gray_sync;
+  logic [4:0] read_slot_sync;
+  logic [4:0] write_slot;
+  logic [4:0] write_gray;
   logic full;
   logic store;
 
@@ -48,10 +51,10 @@ module dfe_out_fifo (
   logic read_acknowledge;
   logic read_clear;
   logic read_run;
-  logic [3:0] write_gray_sync;
-  logic [3:0] write_slot_sync;
-  logic [3:0] read_slot;
-  logic [3:0] read_gray;
+  logic [4:0] write_gray_sync;
+  logic [4:0] write_slot_sync;
+  logic [4:0] read_slot;
+  logic [4:0] read_gray;
   logic pop;
   logic [9:0] soft_symbol;
 
@@ -67,7 +70,7 @@ module dfe_out_fifo (
   );
 
   dfe_sync #(
-    .WIDTH(4)
+    .WIDTH(5)
   ) u_read_gray_sync (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -76,13 +79,17 @@ module dfe_out_fifo (
   );
 
   assign read_slot_sync = gray_to_binary(read_gray_sync);
-  assign full = (write_slot[3] != read_slot_sync[3]) & (write_slot[2:0] == read_slot_sync[2:0]);
+  assign full = (write_slot[4] != read_slot_sync[4]) & (write_slot[3:0] == read_slot_sync[3:0]);
   assign store = write_run & sym_write & ~full;
+
+  // Room for a new slot, counting one symbol still in the pipeline. The
+  // synchronized read pointer lags, so the count errs on the full side.
+  assign sym_room = write_run & ((write_slot - read_slot_sync) <= 5'd13);
 
   // Write symbols
   always_ff @(posedge clk_core) begin
     if (store) begin
-      entry[write_slot[2:0]] <= {sym_soft, sym_dec, sym_seg, sym_fld, sym_lock};
+      entry[write_slot[3:0]] <= {sym_soft, sym_dec, sym_seg, sym_fld, sym_lock};
     end
   end
 
@@ -94,7 +101,7 @@ module dfe_out_fifo (
       write_gray <= '0;
     end else begin
       if (store) begin
-        write_slot <= write_slot + 4'd1;
+        write_slot <= write_slot + 5'd1;
       end
       if (write_run) begin
         write_gray <= write_slot ^ (write_slot >> 1);
@@ -114,7 +121,7 @@ module dfe_out_fifo (
   );
 
   dfe_sync #(
-    .WIDTH(4)
+    .WIDTH(5)
   ) u_write_gray_sync (
     .clk(smp_clk),
     .rst_n(smp_rst_n),
@@ -133,7 +140,7 @@ module dfe_out_fifo (
       read_gray <= '0;
     end else begin
       if (pop) begin
-        read_slot <= read_slot + 4'd1;
+        read_slot <= read_slot + 5'd1;
       end
       if (read_run) begin
         read_gray <= read_slot ^ (read_slot >> 1);
@@ -160,7 +167,7 @@ module dfe_out_fifo (
     end else begin
       out_valid <= pop;
       if (pop) begin
-        {soft_symbol, out_dec, out_seg_sync, out_fld_sync, out_lock} <= entry[read_slot[2:0]];
+        {soft_symbol, out_dec, out_seg_sync, out_fld_sync, out_lock} <= entry[read_slot[3:0]];
       end
     end
   end

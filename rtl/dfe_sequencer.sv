@@ -7,6 +7,7 @@ module dfe_sequencer (
   input  logic pair_seg,
   input  logic pair_fld,
   output logic pair_take,
+  input  logic out_room,
   input  logic cfg_adapt_en,
   input  logic cfg_train_en,
   input  logic cfg_leak_en,
@@ -157,10 +158,10 @@ module dfe_sequencer (
       end
 
       MODE_SEARCH: begin
-        pair_take = pair_valid;
+        pair_take = pair_valid && (out_room || !pair_seg);
         if (restart_pending) begin
           mode_next = MODE_INIT;
-        end else if (pair_valid && pair_seg) begin
+        end else if (pair_valid && pair_seg && out_room) begin
           mode_next = MODE_RUN;
           start_slot = 1'b1;
         end
@@ -169,7 +170,7 @@ module dfe_sequencer (
       MODE_RUN: begin
         if (slot_free && restart_pending) begin
           mode_next = MODE_INIT;
-        end else if (slot_free && pair_valid) begin
+        end else if (slot_free && pair_valid && out_room) begin
           start_slot = 1'b1;
           pair_take = 1'b1;
         end
