@@ -128,7 +128,7 @@ module dfe_capture (
     end
   end
 
-  // Pack six soft symbols per word
+  // Pack six soft symbols per word, the first in the low bits
   dfe_clock_gate u_gate_pack (
     .clk(clk),
     .enable(take),
@@ -140,7 +140,7 @@ module dfe_capture (
     if (!rst_n) begin
       packed_symbols <= 60'd0;
     end else begin
-      packed_symbols[10*lane +: 10] <= sym_soft;
+      packed_symbols <= {sym_soft, packed_symbols[59:10]};
     end
   end
 

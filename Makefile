@@ -1,0 +1,58 @@
+# Moorcroft-DFE
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG = signoff/moorcroft_dfe.toml
+JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all cases model-test bench signoff-ci early ci signoff clean
+
+all: place
+
+# Stimulus and expected results
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Bench in Verilator, every run
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS = $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+RTL_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+build/bench/obj/tb: $(RTL_SOURCES) tb/tb.sv
+	@mkdir -p build/bench
+	verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN -DFUNCTIONAL --top-module tb -Irtl \
+		$(BENCH_MODELS) $(RTL_SOURCES) tb/tb.sv --Mdir build/bench/obj -o tb -j $(THREADS) > build/bench/build.log
+
+bench: build/bench/obj/tb
+	@for run in $(BENCH_RUNS); do \
+		echo "bench: $$run"; \
+		build/bench/obj/tb +test=$$run +period_ns=7.299 > build/bench/$$run.log 2>&1; \
+		grep -v "^- " build/bench/$$run.log | tail -1 | grep -qx "BENCH PASS" || { echo "bench: $$run failed, see build/bench/$$run.log"; exit 1; }; \
+	done
+	@echo "bench: every run passed"
+
+# Sign-off checks that CI runs
+signoff-ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_ci -j $(JOBS)
+
+early: $(FLOW_DIR)/place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
+
+# The test command
+ci: model-test signoff-ci place check-floorplan eqcheck early
+
+clean:
+	rm -rf build/*
