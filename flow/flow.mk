@@ -1,0 +1,78 @@
+# Synthesis and layout through placement
+
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+FB_TAPS ?= 192
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/stage.tcl $(CONSTRAINTS)
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl
+
+.PHONY: synth floorplan place check-floorplan content-changed
+.DELETE_ON_ERROR:
+
+# Each stage keeps a sum of its inputs' content, which takes in the sum of the stage before it.
+# The sum file is rewritten only when the content changes, so a stage reruns on new content, not new dates.
+define content_sum
+	@mkdir -p $(@D)
+	@{ $(2) sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one layout stage: STAGE_SCRIPTS on STAGE_INPUT, saved to STAGE_OUTPUT
+define layout_stage
+	@echo "flow: $(1) from $(2)"
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) STAGE_SCRIPTS="$(4)" $(PNR_RUN) $(FLOW_DIR)/$(1).log flow/stage.tcl
+endef
+
+# Synthesis
+$(SYNTH_DIR)/synth.sum: content-changed
+	$(call content_sum,$(SYNTH_INPUTS),echo FB_TAPS=$(FB_TAPS) $(RTL_SOURCES);)
+
+$(SYNTH_DIR)/moorcroft_dfe.v: $(SYNTH_DIR)/synth.sum
+	@echo "synth: FB_TAPS=$(FB_TAPS) from $(words $(RTL_SOURCES)) RTL files"
+	SYNTH_OUT=$(SYNTH_DIR) FB_TAPS=$(FB_TAPS) RTL_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=constraints/func.sdc \
+		$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep "^synthesis:" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+synth: $(SYNTH_DIR)/moorcroft_dfe.v
+
+# Floorplan: outline, pads, SRAMs and power grid
+$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/synth.sum content-changed
+	$(call content_sum,$(SYNTH_DIR)/synth.sum $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum | $(SYNTH_DIR)/moorcroft_dfe.v
+	$(call layout_stage,floorplan,$(SYNTH_DIR)/moorcroft_dfe.v,$@,$(FLOORPLAN_SCRIPTS))
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+# Scan flops
+$(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.sum content-changed
+	$(call content_sum,$(FLOW_DIR)/floorplan.sum $(LAYOUT_COMMON) flow/scan_swap.tcl)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.sum | $(FLOW_DIR)/floorplan.odb
+	$(call layout_stage,scan,$(FLOW_DIR)/floorplan.odb,$@,flow/scan_swap.tcl)
+
+# Global and detailed placement, with the DEF for sign-off and the netlist for the equivalence check
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan.sum content-changed
+	$(call content_sum,$(FLOW_DIR)/scan.sum $(LAYOUT_COMMON) flow/place.tcl)
+
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/place.sum | $(FLOW_DIR)/scan.odb
+	$(call layout_stage,place,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/place.odb,flow/place.tcl)
+
+# Constraints, SRAMs, supplies and slack of the placed design
+$(FLOW_DIR)/checks.sum: $(FLOW_DIR)/place.sum content-changed
+	$(call content_sum,$(FLOW_DIR)/place.sum $(LAYOUT_COMMON) flow/checks.tcl)
+
+$(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/checks.sum | $(FLOW_DIR)/place.odb
+	$(call layout_stage,checks,$(FLOW_DIR)/place.odb,,flow/checks.tcl)
+	@if grep -E '$(PNR_SDC_MISSES)' $(FLOW_DIR)/checks.log; then \
+		echo "flow: a constraint names nothing"; exit 1; fi
+
+place: $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/place.def
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(FLOW_DIR)/place.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def

@@ -1,0 +1,149 @@
+# SRAM stacks, slice channels and the north-west units
+
+# Place one SRAM with its lower left corner at x y
+proc place_sram {name x y orientation} {
+    global block dbu
+    set inst [$block findInst $name]
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "macros: %s %s at (%.2f, %.2f)" $name $orientation $x $y]
+}
+
+# Each quarter's SRAMs stand against one edge and stack away from a start line
+set quarter_layout [dict create \
+    hub [list $core_x [expr {$notch_y - $sram_gap / 2}] -1 $notch_x] \
+    north_west [list $core_x [expr {$notch_y + $sram_gap / 2}] 1 $notch_x] \
+    south_east [list $notch_x [expr {$core_y + $sram_halo}] 1 $core_right]]
+
+# Stack the pairs, pins facing the channel between them, and give each slice its share of the channel
+set region_boxes [dict create]
+set region_units [dict create]
+set channels {}
+dict for {quarter pairs} $sram_pairs {
+    lassign [dict get $quarter_layout $quarter] x edge direction arm_right
+    foreach pair $pairs {
+        lassign $pair lower upper channel
+        set lower_height [lindex [sram_size $lower] 1]
+        set upper_height [expr {$upper eq "" ? 0.0 : [lindex [sram_size $upper] 1]}]
+        set pair_height [expr {$lower_height + $channel + $upper_height}]
+        if {$direction > 0} {
+            set bottom [expr {$core_y + [snap_up [expr {$edge - $core_y}] $row_height]}]
+            set edge [expr {$bottom + $pair_height + $sram_gap}]
+        } else {
+            set bottom [expr {$core_y + floor(($edge - $pair_height - $core_y) / $row_height) * $row_height}]
+            set edge [expr {$bottom - $sram_gap}]
+        }
+        set channel_bottom [expr {$bottom + $lower_height}]
+        set channel_top [expr {$channel_bottom + $channel}]
+        lappend channels [list $quarter $channel_bottom $channel_top]
+        place_sram $lower $x $bottom MX
+        if {$upper ne ""} {
+            place_sram $upper $x $channel_top R0
+        }
+
+        # Share the channel by slice area, the lower slice against the lower SRAM's pins
+        set arm_left [expr {$quarter eq "south_east" ? $notch_x : $core_x}]
+        set lower_unit [unit_of "$lower."]
+        set split $channel_top
+        if {$upper ne ""} {
+            set upper_unit [unit_of "$upper."]
+            set lower_area [dict get $unit_area $lower_unit]
+            set share [expr {$lower_area / ($lower_area + [dict get $unit_area $upper_unit])}]
+            set share [expr {min(0.85, max(0.15, $share))}]
+            set split [expr {$channel_bottom + [snap_up [expr {$share * $channel}] $row_height]}]
+            dict set region_boxes $upper_unit [list [list $arm_left $split $arm_right $channel_top]]
+            dict set region_units $upper_unit [list $upper_unit]
+        }
+        dict set region_boxes $lower_unit [list [list $arm_left $channel_bottom $arm_right $split]]
+        dict set region_units $lower_unit [list $lower_unit]
+
+        # Keep the channel's open ends clear for the wires that leave it
+        set mouths [list [expr {$x + $widest_sram - $mouth_width}]]
+        if {$x > $core_x} {
+            lappend mouths $x
+        }
+        foreach mouth $mouths {
+            set mouth_box [list $mouth $channel_bottom [expr {$mouth + $mouth_width}] $channel_top]
+            create_blockage -soft -region $mouth_box
+        }
+    }
+}
+
+# Cut the rows under and beside the SRAMs
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Keep the north-west units in that arm, in the bands that no channel takes
+set free_bands [list [list $notch_y $core_top]]
+foreach channel $channels {
+    lassign $channel quarter channel_bottom channel_top
+    if {$quarter ne "north_west"} {
+        continue
+    }
+    set bands {}
+    foreach band $free_bands {
+        lassign $band low high
+        if {$channel_top <= $low || $channel_bottom >= $high} {
+            lappend bands $band
+            continue
+        }
+        if {$channel_bottom > $low} {
+            lappend bands [list $low $channel_bottom]
+        }
+        if {$channel_top < $high} {
+            lappend bands [list $channel_top $high]
+        }
+    }
+    set free_bands $bands
+}
+set north_west_boxes {}
+foreach band $free_bands {
+    lappend north_west_boxes [list $core_x [lindex $band 0] $notch_x [lindex $band 1]]
+}
+dict set region_boxes north_west_units $north_west_boxes
+dict set region_units north_west_units [lmap unit $north_west_units {string cat u_core. $unit}]
+
+# Make a region and group for each slice and for the north-west units
+set unit_groups [dict create]
+dict for {label boxes} $region_boxes {
+    set name [string map {. _ [ _ ] _} $label]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach unit [dict get $region_units $label] {
+        dict set unit_groups $unit $group
+    }
+}
+
+# Put each unit's cells, found by the names that synthesis gave them, into its group
+set grouped [dict create]
+foreach inst [$block getInsts] {
+    set unit [unit_of [$inst getName]]
+    if {![[$inst getMaster] isBlock] && [dict exists $unit_groups $unit]} {
+        [dict get $unit_groups $unit] addInst $inst
+        dict incr grouped $unit
+    }
+}
+dict for {label boxes} $region_boxes {
+    set region_area 0.0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set region_area [expr {$region_area + ($x2 - $x1) * ($y2 - $y1)}]
+    }
+    set cells 0
+    set area 0.0
+    foreach unit [dict get $region_units $label] {
+        if {![dict exists $grouped $unit]} {
+            error "macros: no cells found for $unit"
+        }
+        incr cells [dict get $grouped $unit]
+        set area [expr {$area + [dict get $unit_area $unit]}]
+    }
+    puts [format "macros: %-26s %6d cells in %7.0f um2, %3.0f%% full after growth" \
+        $label $cells $region_area [expr {100 * $area * $growth / $region_area}]]
+}

@@ -1,0 +1,87 @@
+# Power grid
+
+# Join the cells' and SRAMs' supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Keep the grid and all routing out of the notch, beyond the band that the ring takes along its edges
+set ring_band [expr {$ring_core_offset + 2 * ($ring_width + $ring_spacing)}]
+set notch_keepout [list [expr {$notch_x + $ring_band}] [expr {$notch_y + $ring_band}] \
+    [expr {$die_width - $row_start}] [expr {$die_height - $row_start}]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    create_obstruction -region $notch_keepout -layer $layer
+}
+
+# Ring around the core, fed from the core supply pads, with straps over the cell rails
+define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_core_offset -connect_to_pads
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
+    -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# Cross every SRAM with Metal5 straps that pick up its upright Metal4 supply pins
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
+    -offset [expr {$sram_strap_pitch / 2}]
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Close the ring along the notch's two edges. Each leg copies the cross-section of the ring's side
+# that faces the same way (east and north), moved onto the notch edge, so the nets keep their order.
+set corner_shift_x [expr {round(($core_right - $notch_x) * $dbu)}]
+set corner_shift_y [expr {round(($core_top - $notch_y) * $dbu)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set east_side {}
+    set north_side {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getWireShapeType] ne "RING"} {
+                continue
+            }
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            set layer [[$shape getTechLayer] getName]
+            if {$layer eq "TopMetal1" && ($east_side eq "" || [lindex $box 0] > [lindex $east_side 0])} {
+                set east_side $box
+            }
+            if {$layer eq "TopMetal2" && ($north_side eq "" || [lindex $box 1] > [lindex $north_side 1])} {
+                set north_side $box
+            }
+        }
+    }
+    lassign $east_side east_x1 east_y1 east_x2 east_y2
+    lassign $north_side north_x1 north_y1 north_x2 north_y2
+    set leg_x1 [expr {$east_x1 - $corner_shift_x}]
+    set leg_x2 [expr {$east_x2 - $corner_shift_x}]
+    set leg_y1 [expr {$north_y1 - $corner_shift_y}]
+    set leg_y2 [expr {$north_y2 - $corner_shift_y}]
+    set legs [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $legs [[$block getTech] findLayer TopMetal1] $leg_x1 $leg_y1 $leg_x2 $north_y2 RING
+    odb::dbSBox_create $legs [[$block getTech] findLayer TopMetal2] $leg_x1 $leg_y1 $east_x2 $leg_y2 RING
+    puts [format "pdn: %s ring legs at x %.2f and y %.2f along the notch" $net_name \
+        [expr {$leg_x1 / double($dbu)}] [expr {$leg_y1 / double($dbu)}]]
+}
+
+# Join the legs to the ring and straps that they cross
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing -name notch_legs
+add_pdn_connect -grid notch_legs -layers {TopMetal1 TopMetal2}
+pdngen
+
+# Stop on any part of the grid that is not joined to the rest
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}

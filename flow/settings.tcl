@@ -1,0 +1,99 @@
+# Layout settings by stage
+
+# Design
+set top_module moorcroft_dfe
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set capture_sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set modes {func bist shift}
+
+# Views of the kit as the flow's platform holds them, which sign-off reads too. The analog pad
+# has no timing view there, and is linked from its LEF alone.
+set views $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set lef_files [list $views/lef/sg13g2_tech.lef $views/lef/sg13g2_stdcell.lef $views/lef/sg13g2_io.lef \
+    $views/lef/bondpad_70x70.lef]
+
+# Corners, slow first
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+set liberty_files(slow_1p08V_125C) [list $views/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $views/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set liberty_files(fast_1p32V_m40C) [list $views/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $views/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach sram $sram_masters {
+    lappend lef_files $views/lef/$sram.lef
+    lappend liberty_files(slow_1p08V_125C) $views/lib/${sram}_slow_1p08V_125C.lib
+    # The SRAMs have no -40 C view; their fast view is at -55 C
+    lappend liberty_files(fast_1p32V_m40C) $views/lib/${sram}_fast_1p32V_m55C.lib
+}
+
+# Floorplan
+set utilization_target 0.54
+# Clock leaves, hold cells into the SRAMs and repair, as a share of logic and scan
+set growth_allowance 0.10
+set arm_width 1000.0
+set corridor_min 200.0
+set channel_min 190.0
+# Cell density that a slice may reach in its channel
+set channel_density 0.6
+set sram_gap 40.0
+set sram_halo 2.0
+set mouth_width 20.0
+set row_site CoreSite
+set track_pitch {0.48 0.42}
+# Units kept in the north-west arm, off the hub. The hub's own units and the SPI follow their pads.
+set north_west_units {u_step_ctrl u_regs u_mbist}
+
+# Pad ring, from the die edge inwards
+set seal_ring_offset 70.0
+set bond_pad_master bondpad_70x70
+set ring_clearance 80.0
+set supply_pad_clearance 5.0
+
+# Pad order along each side, from its lower or left end. Signal pads are named by their
+# port; VDD, VSS, IOVDD, IOVSS and ADC take the next pad of that kind.
+set pads_west {
+    VSS VDD smp_i[0] smp_i[1] smp_clk clk_core smp_i[2] smp_i[3] smp_i[4] smp_i[5]
+    smp_i[6] smp_i[7] smp_i[8] smp_i[9] VDD VSS smp_seg_sync smp_fld_sync smp_q[0]
+}
+set pads_north_west {
+    smp_q[1] smp_q[2] smp_q[3] smp_q[4] VDD VSS smp_q[5] smp_q[6] smp_q[7] smp_q[8] smp_q[9]
+}
+set pads_south {
+    out_soft[0] out_soft[1] out_soft[2] out_soft[3] out_soft[4] VDD VSS out_soft[5] out_soft[6]
+    out_soft[7] out_soft[8] out_soft[9] out_dec[0] out_dec[1] out_dec[2] VDD VSS out_valid
+    out_seg_sync out_fld_sync out_lock bist_done bist_fail VDD VSS
+}
+set pads_east_below_notch {
+    spi_sclk spi_cs_n spi_mosi spi_miso rst_n test_mode scan_en bist_mode
+}
+set pads_north_east {ADC ADC IOVDD IOVSS ADC ADC IOVDD}
+set pads_east_above_notch {IOVSS ADC ADC IOVDD IOVSS ADC ADC}
+set io_filler_masters {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400
+    sg13g2_Filler200
+}
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_core_offset 5.0
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 100.0
+set sram_strap_width 2.0
+set sram_strap_pitch 10.0
+
+# Scan flops that replace each plain flop after the floorplan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Placement
+set place_density 0.62
+set place_seed 1

@@ -1,0 +1,16 @@
+run,date_utc,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synth-01,2026-12-20,synth,-32.31,,,,,1003462,first synthesis of the RTL with bist_done and bist_fail timed against smp_clk across the crossing bound
+synth-02,2026-12-20,synth,0.14,,,,,1008312,bist_done and bist_fail bounded from clk_core with 64717 logic cells without buffers and ties
+place-01,2026-12-20,place,-2.033,-43.455,-0.669,0.0953,,1211128,kit views from libs.ref with 52.5% of the L in use
+early-01,2026-12-20,early,,,,,,,sign-off could not read the DEF of place-01 whose vias name the kit tech LEF's rules
+place-02,2026-12-20,place,-3.478,-3127.066,-0.663,0.0974,,,platform views with rst_n reaching every reset through the gates of the reset bypass
+place-03,2026-12-20,place,-1.525,-254.944,-0.663,,,1207774,port terminals on Metal5 at the pads in place of TopMetal2 on the bond pads
+early-02,2026-12-20,early,,,,,,,scratch configuration with pad Liberty per corner passes constrained and exceptions and fails sdc on shift port budgets
+eq-01,2026-12-20,equivalence,,,,,,,placed netlist equivalent to the RTL with scan_en held at 0
+synth-03,2026-12-20,synth,0.15,,,,,1018369,RTL update with 9610 registers and 65236 logic cells without buffers and ties
+place-04,2026-12-20,place,-3.131,-116.027,-0.662,0.0955,,1222528,region of g_fb[3] 73% full with the channel share held at 30% or more
+place-05,2026-12-20,place,-1.381,-86.307,-0.646,0.0970,,1223412,channel share held at 15% or more with 52.3% of the L in use and the floorplan and equivalence checks passing
+early-03,2026-12-20,early,,,,,,,place-05 in the scratch configuration with the same result as early-02
+check-01,2026-12-20,check,,,,,,,floorplan check finds the 7 faults planted in tests/cases/floorplan_bad.def
+synth-04,2026-12-20,synth,0.09,,,,,1015307,clean rebuild with the pad library copied by the synthesis script and 65163 logic cells without buffers and ties
+place-06,2026-12-20,place,-2.920,-88.439,-0.540,0.0957,,1222004,clean rebuild in 3.0 min with 52.4% of the L in use and the worst path from u_mbist to u_sequencer
