@@ -2,7 +2,7 @@
 
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
-FB_TAPS ?= 192
+FB_TAPS ?= 128
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)

@@ -1,7 +1,7 @@
 // Equalizer core
 
 module dfe_core #(
-  parameter int FB_TAPS = 192
+  parameter int FB_TAPS = 128
 ) (
   input  logic clk_core,
   input  logic smp_clk,

@@ -1,7 +1,7 @@
 // Core register file
 
 module dfe_regs #(
-  parameter int FB_TAPS = 192
+  parameter int FB_TAPS = 128
 ) (
   input  logic clk_core,
   input  logic rst_n,

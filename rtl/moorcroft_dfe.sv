@@ -1,7 +1,7 @@
 // Moorcroft-DFE die with pad ring
 
 module moorcroft_dfe #(
-  parameter int FB_TAPS = 192
+  parameter int FB_TAPS = 128
 ) (
   input  logic clk_core,
   input  logic smp_clk,

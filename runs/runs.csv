@@ -14,3 +14,7 @@ early-03,2026-12-20,early,,,,,,,place-05 in the scratch configuration with the s
 check-01,2026-12-20,check,,,,,,,floorplan check finds the 7 faults planted in tests/cases/floorplan_bad.def
 synth-04,2026-12-20,synth,0.09,,,,,1015307,clean rebuild with the pad library copied by the synthesis script and 65163 logic cells without buffers and ties
 place-06,2026-12-20,place,-2.920,-88.439,-0.540,0.0957,,1222004,clean rebuild in 3.0 min with 52.4% of the L in use and the worst path from u_mbist to u_sequencer
+synth-fb128,2026-12-20,synth,,,,,,809933,FB_TAPS=128: 52656 logic cells without buffers and ties (8004 registers) and 7 SRAMs
+synth-fb160,2026-12-20,synth,,,,,,901989,FB_TAPS=160: 59137 logic cells without buffers and ties (8807 registers) and 8 SRAMs
+synth-fb192,2026-12-20,synth,0.09,,,,,1015307,FB_TAPS=192: 65163 logic cells without buffers and ties (9610 registers) and 9 SRAMs (synth-04)
+synth-fb224,2026-12-20,synth,,,,,,1082708,FB_TAPS=224: 71587 logic cells without buffers and ties (10413 registers) and 10 SRAMs
