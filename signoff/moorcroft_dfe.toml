@@ -45,3 +45,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en and test_mode select scan shift and the test multiplexers"
+
+# Scan shift budgets, derived in the shift constraints: the tester drives inputs
+# 20 ns after a shift edge and holds them 2 ns, and strobes outputs 25 ns after it
+[[timing.port]]
+name = ["smp_*", "spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_ns = [2.0, 20.0]
+
+[[timing.port]]
+name = ["out_*", "spi_miso", "bist_done", "bist_fail"]
+modes = ["shift"]
+output_ns = [0.0, 25.0]
