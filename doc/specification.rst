@@ -283,11 +283,49 @@ Pipeline budget
 The only recursion is the decision chain. A decision must be registered by slot
 cycle 20 of its own slot (cycle 8 of the next) so that it is in the history
 when the slot after next starts, because tap 2 uses the decision two symbols
-old. The error of symbol *n* - 2 is needed from cycle 0 of slot *n*. The SRAM
-read data passes into a register beside the macro pins, since the macro's clock
-to output is 5.2 ns of the 7.3 ns period at the slow corner. Multipliers and the
-update datapath are pipelined in two stages, and partial sums are registered at
-both ends of their path to ``dfe_combine``.
+old. The error of symbol *n* - 2 is needed from cycle 0 of slot *n*. A symbol
+is also written into the output FIFO before the slot after next starts, so at
+most one symbol is in the pipeline when a slot starts, as the FIFO's room count
+assumes.
+
+Every signal that passes between the hub and an arm leaves a register and
+arrives in one, so that a wire of up to 1 mm has a whole period to itself. This
+holds for the partial sums, the sequencer's controls, the error, the step
+sizes, the decision chain, the BIST controls and fail flags, the host readout
+and the status. Each slice, the capture unit and ``dfe_step_ctrl`` register the
+sequencer's controls, so they run one cycle behind the sequencer, and the SRAM
+schedule above holds in their own slot cycles. Each SRAM wrapper registers the
+BIST controls. The logic between two registers is planned for about 5.5 ns of
+cells at the slow corner (20 to 25 simple gates), which leaves the rest of the
+period to wires and the clock tree. The SRAM read data passes into a register
+beside the macro pins, since the macro's clock to output is 5.2 ns of the
+7.3 ns period.
+
+The table counts slot cycles from the sequencer's start of slot *n*, and a step
+is registered at the clock edge that ends its cycle. Live word *w* is read in
+cycle *w* + 1.
+
+=============================================== ==============
+Step                                            Slot cycle
+=============================================== ==============
+Read data registered beside the macro           *w* + 2
+Coefficient registered ahead of the multipliers *w* + 3
+Products registered                             *w* + 4
+Word sum registered                             *w* + 5
+Word added to the slice's sum                   *w* + 6
+Partial sums registered in the slices           13
+Partial sums registered in ``dfe_combine``      14
+Totals, candidates and slicing                  15 to 18
+Decision, soft symbol and error registered      19
+Symbol written into the output FIFO             20
+Updated words registered in the FB slices       13 and 14
+Updated words registered in the FF slices       14 and 15
+=============================================== ==============
+
+The FF update leaves no spare cycle. When slot *n* updates quarter 0 and the
+next slot starts in cycle 12, the next slot's coefficient registers take words
+0 and 1 through the bypass in cycles 15 and 16, one cycle after each updated
+word is registered.
 
 Initialization pass
 -------------------
@@ -563,6 +601,7 @@ SPI read latency
 
 A read request leaves the SPI side at the 24th rising SCLK edge and its data is
 loaded at the 32nd, 400 ns later. The core needs up to 3 cycles to synchronize
-the request, at most 12 cycles for a free SRAM cycle and 3 cycles for the read
-and its register, about 130 ns, and the acknowledge needs two SCLK edges
-(100 ns) to be synchronized. That leaves about 170 ns of margin.
+the request, at most 12 cycles for a free SRAM cycle and 6 cycles for the read
+and the registers at both ends of its path, about 155 ns, and the acknowledge
+needs two SCLK edges (100 ns) to be synchronized. That leaves about 145 ns of
+margin.

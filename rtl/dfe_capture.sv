@@ -33,6 +33,20 @@ module dfe_capture (
   output logic bist_fail
 );
 
+  // Controls and symbols from the hub, registered on arrival
+  logic local_clear;
+  logic local_start_pulse;
+  logic local_slot_start;
+  logic [15:0] local_slot_index;
+  logic local_sym_write;
+  logic [9:0] local_sym_soft;
+  logic local_sym_parity;
+  logic local_host_read;
+  logic local_host_load;
+  logic local_host_capture;
+  logic [7:0] local_host_word;
+  logic [1:0] local_host_lane;
+
   // Capture state
   logic pending;
   logic collecting;
@@ -54,14 +68,47 @@ module dfe_capture (
   logic pack_clk;
   logic host_clk;
 
-  assign start = slot_start && pending;
+  // Register everything that crosses from the hub. The unit then runs a
+  // cycle behind the sequencer and the combiner, in step with the slices for
+  // host reads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_clear <= 1'b0;
+      local_start_pulse <= 1'b0;
+      local_slot_start <= 1'b0;
+      local_slot_index <= 16'd0;
+      local_sym_write <= 1'b0;
+      local_sym_soft <= 10'd0;
+      local_sym_parity <= 1'b0;
+      local_host_read <= 1'b0;
+      local_host_load <= 1'b0;
+      local_host_capture <= 1'b0;
+      local_host_word <= 8'd0;
+      local_host_lane <= 2'd0;
+    end else begin
+      local_clear <= init_clear;
+      local_start_pulse <= capt_start_pulse;
+      local_slot_start <= slot_start;
+      local_slot_index <= slot_index;
+      local_sym_write <= sym_write;
+      local_sym_soft <= sym_soft;
+      local_sym_parity <= sym_parity;
+      local_host_read <= host_read;
+      local_host_load <= host_load;
+      local_host_capture <= host_capture;
+      local_host_word <= host_word;
+      local_host_lane <= host_lane;
+    end
+  end
+
+  assign start = local_slot_start && pending;
 
   // The slot before the first may still be in the pipeline, so its symbol is
   // told apart by parity.
-  assign take = sym_write && collecting && (!wait_first || sym_parity == first_parity);
+  assign take = local_sym_write && collecting && (!wait_first || local_sym_parity == first_parity);
 
   // Give host reads priority
-  assign host_hit = host_read && host_capture;
+  assign host_hit = local_host_read && local_host_capture;
   assign write_now = write_pending && !host_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,14 +124,14 @@ module dfe_capture (
       write_addr <= 8'd0;
       st_capt_symbol <= 16'd0;
       st_capt_count <= 9'd0;
-    end else if (init_clear) begin
+    end else if (local_clear) begin
       pending <= 1'b0;
       collecting <= 1'b0;
       write_pending <= 1'b0;
       st_capt_symbol <= 16'd0;
       st_capt_count <= 9'd0;
     end else begin
-      if (capt_start_pulse) begin
+      if (local_start_pulse) begin
         pending <= 1'b1;
       end else if (start) begin
         pending <= 1'b0;
@@ -94,10 +141,10 @@ module dfe_capture (
       if (start) begin
         collecting <= 1'b1;
         wait_first <= 1'b1;
-        first_parity <= slot_index[0];
+        first_parity <= local_slot_index[0];
         lane <= 3'd0;
         word_index <= 8'd0;
-        st_capt_symbol <= slot_index;
+        st_capt_symbol <= local_slot_index;
       end else if (take) begin
         wait_first <= 1'b0;
         if (lane == 3'd5) begin
@@ -140,7 +187,7 @@ module dfe_capture (
     if (!rst_n) begin
       packed_symbols <= 60'd0;
     end else begin
-      packed_symbols <= {sym_soft, packed_symbols[59:10]};
+      packed_symbols <= {local_sym_soft, packed_symbols[59:10]};
     end
   end
 
@@ -149,11 +196,12 @@ module dfe_capture (
 
   dfe_sram_256x64 u_sram (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .men(host_hit | write_now),
     .wen(write_now),
     .ren(host_hit),
-    .addr(host_hit ? host_word : write_addr),
+    .addr(host_hit ? local_host_word : write_addr),
     .din({4'h0, packed_symbols}),
     .rdata(rdata),
     .bist_en(bist_en),
@@ -171,7 +219,7 @@ module dfe_capture (
   // Return the host lane, zero when another SRAM was read
   dfe_clock_gate u_gate_host (
     .clk(clk),
-    .enable(host_load),
+    .enable(local_host_load),
     .test_enable(scan_en),
     .gated_clk(host_clk)
   );
@@ -179,8 +227,8 @@ module dfe_capture (
   always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rdata <= 16'd0;
-    end else if (host_capture) begin
-      host_rdata <= rdata[16*host_lane +: 16];
+    end else if (local_host_capture) begin
+      host_rdata <= rdata[16*local_host_lane +: 16];
     end else begin
       host_rdata <= 16'd0;
     end

@@ -8,16 +8,15 @@ module dfe_coef_base (
   output logic signed [24:0] base
 );
 
-  logic signed [23:0] scaled;
-  logic signed [23:0] leak;
+  logic signed [15:0] leak;
   logic signed [23:0] dithered;
 
   // Coefficient with eight fraction bits
-  assign scaled = {coefficient, 8'h00};
   assign dithered = {coefficient, dither};
 
-  // Leak toward zero
-  assign leak = leak_enable ? (scaled >>> (5'(leak_shift) + 5'd10)) : 24'sd0;
+  // Leak toward zero. Shifting the coefficient by lk + 2 equals shifting it
+  // with its fraction bits by lk + 10, and needs no adder on the shift amount.
+  assign leak = leak_enable ? ((signed'(coefficient) >>> 2) >>> leak_shift) : 16'sd0;
 
   assign base = 25'(dithered) - 25'(leak);
 

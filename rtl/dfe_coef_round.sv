@@ -1,27 +1,15 @@
 // Coefficient update rounding
 
-module dfe_coef_round #(
-  parameter int GRADIENT_WIDTH = 21,
-  parameter int GRADIENT_SCALE = 8
-) (
-  input  logic signed [GRADIENT_WIDTH-1:0] gradient,
+module dfe_coef_round (
+  input  logic signed [25:0] step,
   input  logic signed [24:0] base,
-  input  logic [3:0] step_shift,
   output logic [15:0] coefficient
 );
 
-  localparam int SCALED_WIDTH = GRADIENT_WIDTH + GRADIENT_SCALE;
-
-  logic signed [SCALED_WIDTH-1:0] scaled;
-  logic signed [25:0] step;
   logic signed [25:0] total;
   logic signed [17:0] rounded;
 
-  // Scale the gradient and apply the step shift
-  assign scaled = SCALED_WIDTH'(gradient) <<< GRADIENT_SCALE;
-  assign step = 26'(scaled >>> (5'(step_shift) + 5'd6));
-
-  // Add to the dithered base and drop the fraction bits
+  // Add the scaled gradient to the dithered base and drop the fraction bits
   assign total = 26'(base) + step;
   assign rounded = 18'(total >>> 8);
 

@@ -33,11 +33,11 @@ module dfe_combine #(
   localparam logic signed [33:0] ROUNDING = 34'sd8192;
 
   // Stage strobes
-  logic stage13;
-  logic stage14;
   logic stage15;
   logic stage16;
   logic stage17;
+  logic stage18;
+  logic stage19;
 
   // Partial sums and tags of the slot
   logic [1:0][30:0] ff_input;
@@ -78,19 +78,19 @@ module dfe_combine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage13 <= 1'b0;
-      stage14 <= 1'b0;
       stage15 <= 1'b0;
       stage16 <= 1'b0;
       stage17 <= 1'b0;
+      stage18 <= 1'b0;
+      stage19 <= 1'b0;
       sym_write <= 1'b0;
     end else begin
-      stage13 <= sums_ready;
-      stage14 <= stage13;
-      stage15 <= stage14;
+      stage15 <= sums_ready;
       stage16 <= stage15;
       stage17 <= stage16;
-      sym_write <= stage17;
+      stage18 <= stage17;
+      stage19 <= stage18;
+      sym_write <= stage19;
     end
   end
 
@@ -138,7 +138,7 @@ module dfe_combine #(
 
   dfe_clock_gate u_gate_partial (
     .clk(clk),
-    .enable(stage13),
+    .enable(stage15),
     .test_enable(scan_en),
     .gated_clk(partial_clk)
   );
@@ -161,7 +161,7 @@ module dfe_combine #(
   // Sum all taps but tap 1
   dfe_clock_gate u_gate_total (
     .clk(clk),
-    .enable(stage14),
+    .enable(stage16),
     .test_enable(scan_en),
     .gated_clk(total_clk)
   );
@@ -184,7 +184,7 @@ module dfe_combine #(
 
   dfe_clock_gate u_gate_offset (
     .clk(clk),
-    .enable(stage15),
+    .enable(stage17),
     .test_enable(scan_en),
     .gated_clk(offset_clk)
   );
@@ -235,7 +235,7 @@ module dfe_combine #(
 
   dfe_clock_gate u_gate_slice (
     .clk(clk),
-    .enable(stage16),
+    .enable(stage18),
     .test_enable(scan_en),
     .gated_clk(slice_clk)
   );
@@ -256,7 +256,7 @@ module dfe_combine #(
   // parity, because the slot two later may start before or after this one ends.
   dfe_clock_gate u_gate_decision (
     .clk(clk),
-    .enable(stage17 | init_clear),
+    .enable(stage19 | init_clear),
     .test_enable(scan_en),
     .gated_clk(decision_clk)
   );
@@ -281,7 +281,16 @@ module dfe_combine #(
     end
   end
 
-  assign history_level = level_history[slot_parity];
-  assign update_error = error_history[slot_parity];
+  // Register the decision and error that the slot in progress needs, since
+  // they cross to the slices in the arms
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_level <= 4'd0;
+      update_error <= 11'd0;
+    end else begin
+      history_level <= level_history[slot_parity];
+      update_error <= error_history[slot_parity];
+    end
+  end
 
 endmodule

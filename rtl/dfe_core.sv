@@ -84,6 +84,7 @@ module dfe_core #(
   logic mem_ack;
   logic [15:0] mem_rdata;
   logic mem_refused;
+  logic [15:0] host_lanes;
 
   // Memory BIST
   logic bist_mode_sync;
@@ -130,6 +131,7 @@ module dfe_core #(
   logic tag_fld;
   logic tag_train;
   logic tag_train_high;
+  logic tag_lock;
   logic tag_parity;
   logic capture_idle;
 
@@ -357,12 +359,15 @@ module dfe_core #(
     .bist_restart(bist_restart),
     .datapath_idle(datapath_idle),
     .capture_idle(capture_idle),
+    .lock(lock),
     .mem_req(mem_req),
     .mem_capture(mem_capture),
     .mem_sram(mem_sram),
     .mem_word(mem_word),
     .mem_lane(mem_lane),
+    .host_rdata(host_lanes),
     .mem_ack(mem_ack),
+    .mem_rdata(mem_rdata),
     .mem_refused(mem_refused),
     .shift_pair(shift_pair),
     .slot_start(slot_start),
@@ -390,6 +395,7 @@ module dfe_core #(
     .tag_fld(tag_fld),
     .tag_train(tag_train),
     .tag_train_high(tag_train_high),
+    .tag_lock(tag_lock),
     .tag_parity(tag_parity),
     .st_snap_busy(st_snap_busy),
     .st_init_busy(st_init_busy),
@@ -527,7 +533,7 @@ module dfe_core #(
     .tag_fld(tag_fld),
     .tag_train(tag_train),
     .tag_train_high(tag_train_high),
-    .tag_lock(lock),
+    .tag_lock(tag_lock),
     .tag_parity(tag_parity),
     .slot_parity(slot_index[0]),
     .history_level(history_level),
@@ -607,9 +613,9 @@ module dfe_core #(
 
   // Merge host lanes
   always_comb begin
-    mem_rdata = 16'd0;
+    host_lanes = 16'd0;
     for (int sram = 0; sram < SRAMS; sram++) begin
-      mem_rdata = mem_rdata | host_rdata[sram];
+      host_lanes = host_lanes | host_rdata[sram];
     end
   end
 

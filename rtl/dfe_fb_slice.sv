@@ -49,14 +49,31 @@ module dfe_fb_slice #(
   localparam int SRAM_INDEX = 2 + SLICE;
   localparam logic [15:0] DITHER_SEED = 16'hACE1 ^ (16'h1111 * 16'(SRAM_INDEX));
 
+  // Sequencer controls, registered beside the slice
+  logic local_start;
+  logic local_clear;
+  logic local_men;
+  logic local_wen;
+  logic local_ren;
+  logic [3:0] local_addr;
+  logic [1:0] local_source;
+  logic local_host_read;
+  logic local_host_load;
+  logic [3:0] local_host_sram;
+  logic [3:0] local_host_word;
+  logic [1:0] local_host_lane;
+
   // Slot timing
   logic [3:0] slot_cycle;
   logic cycle12;
   logic param_load;
   logic operand_load;
-  logic filter_sum;
-  logic update_product;
-  logic update_result;
+  logic coefficient_load;
+  logic product_load;
+  logic sum_load;
+  logic sum_first;
+  logic filter_product;
+  logic [2:0] update_step;
   logic quarter_load;
 
   // Slot parameters
@@ -84,11 +101,13 @@ module dfe_fb_slice #(
   logic bypass_select;
   logic bypass_half;
   logic [63:0] filter_word;
-  logic [3:0][15:0] multiplicand;
+  logic [3:0][15:0] coefficient;
   logic signed [19:0] product [4];
+  logic signed [21:0] word_sum;
   logic signed [23:0] accumulator;
   logic signed [23:0] accumulator_next;
   logic [1:0][63:0] quarter_word;
+  logic signed [25:0] step [4];
   logic signed [24:0] base [4];
   logic signed [24:0] base_next [4];
   logic [3:0][15:0] rounded;
@@ -105,6 +124,7 @@ module dfe_fb_slice #(
   logic history_clk;
   logic param_clk;
   logic operand_clk;
+  logic coefficient_clk;
   logic product_clk;
   logic sum_clk;
   logic output_clk;
@@ -112,13 +132,45 @@ module dfe_fb_slice #(
   logic update_clk;
   logic host_clk;
 
-  // Count slot cycles and update tail
+  // Register the sequencer's controls, which cross from the hub. The whole
+  // slot therefore runs one cycle behind the sequencer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_start <= 1'b0;
+      local_clear <= 1'b0;
+      local_men <= 1'b0;
+      local_wen <= 1'b0;
+      local_ren <= 1'b0;
+      local_addr <= 4'd0;
+      local_source <= SOURCE_RESULT0;
+      local_host_read <= 1'b0;
+      local_host_load <= 1'b0;
+      local_host_sram <= 4'd0;
+      local_host_word <= 4'd0;
+      local_host_lane <= 2'd0;
+    end else begin
+      local_start <= slot_start;
+      local_clear <= init_clear;
+      local_men <= sram_men;
+      local_wen <= sram_wen;
+      local_ren <= sram_ren;
+      local_addr <= sram_addr;
+      local_source <= sram_source;
+      local_host_read <= host_read;
+      local_host_load <= host_load;
+      local_host_sram <= host_sram;
+      local_host_word <= host_word;
+      local_host_lane <= host_lane;
+    end
+  end
+
+  // Count slot cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= 4'd0;
       cycle12 <= 1'b0;
     end else begin
-      if (slot_start) begin
+      if (local_start) begin
         slot_cycle <= 4'd1;
       end else if (slot_cycle == 4'd11) begin
         slot_cycle <= 4'd0;
@@ -129,12 +181,28 @@ module dfe_fb_slice #(
     end
   end
 
+  // Stage strobes. The update runs in cycles 11 to 13, past the slot end, so
+  // it carries its own strobe and never reads update_active there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_select <= 1'b0;
+      filter_product <= 1'b0;
+      sum_first <= 1'b0;
+      update_step <= 3'd0;
+    end else begin
+      filter_select <= slot_cycle >= 4'd1 && slot_cycle <= 4'd8;
+      filter_product <= filter_select;
+      sum_first <= slot_cycle == 4'd4;
+      update_step <= {update_step[1:0], update_active && slot_cycle == 4'd10};
+    end
+  end
+
   assign param_load = slot_cycle == 4'd1;
-  assign operand_load = (slot_cycle >= 4'd1 && slot_cycle <= 4'd8) || (update_active && (slot_cycle == 4'd9 || slot_cycle == 4'd10));
-  assign filter_sum = slot_cycle >= 4'd3 && slot_cycle <= 4'd10;
-  assign update_product = update_active && (slot_cycle == 4'd10 || slot_cycle == 4'd11);
-  assign update_result = update_active && (slot_cycle == 4'd11 || cycle12);
-  assign quarter_load = filter_select && (update_active || snap_active);
+  assign coefficient_load = filter_select || (update_active && slot_cycle == 4'd10);
+  assign operand_load = (slot_cycle >= 4'd2 && slot_cycle <= 4'd9) || (update_active && slot_cycle >= 4'd10);
+  assign product_load = filter_product || update_step[0] || update_step[1];
+  assign sum_load = slot_cycle >= 4'd4 || cycle12;
+  assign quarter_load = (filter_select && (update_active || snap_active)) || update_step[0];
 
   // Hold the slot parameters
   dfe_clock_gate u_gate_param (
@@ -169,7 +237,7 @@ module dfe_fb_slice #(
   // Shift the decision history
   dfe_clock_gate u_gate_history (
     .clk(clk),
-    .enable(slot_start | init_clear),
+    .enable(local_start | local_clear),
     .test_enable(scan_en),
     .gated_clk(history_clk)
   );
@@ -177,28 +245,48 @@ module dfe_fb_slice #(
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
-    end else if (init_clear) begin
+    end else if (local_clear) begin
       history <= '0;
     end else begin
-      history[0] <= history_in;
+      history[0] <= (SLICE == 0) ? history_in : window[0];
       for (int entry = 1; entry < 33; entry++) begin
         history[entry] <= history[entry-1];
       end
     end
   end
 
-  assign history_out = history[31];
-
-  // Slice 0 multiplies tap 1 by zero, because the combiner resolves it by look-ahead.
-  assign window[0] = (SLICE == 0) ? 4'd0 : history_in;
   assign window[33:1] = history;
+
+  // Slice 0 multiplies tap 1 by zero, because the combiner resolves it by
+  // look-ahead. A later slice keeps its own copy of the last entry of the
+  // slice ahead, loaded from the entry before it in the same shift, so the
+  // decision chain crosses the die from register to register.
+  if (SLICE == 0) begin : g_first_entry
+    assign window[0] = 4'd0;
+  end else begin : g_head_entry
+    logic [3:0] history_head;
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history_head <= 4'd0;
+      end else if (local_clear) begin
+        history_head <= 4'd0;
+      end else begin
+        history_head <= history_in;
+      end
+    end
+
+    assign window[0] = history_head;
+  end
+
+  assign history_out = history[30];
 
   // Select word levels or update regressor
   always_comb begin
-    if (slot_cycle <= 4'd8) begin
-      operand_start = {slot_cycle[2:0] - 3'd1, 1'b0};
+    if (slot_cycle <= 4'd9) begin
+      operand_start = {slot_cycle[2:0] - 3'd2, 1'b0};
     end else begin
-      operand_start = {update_quarter, ~slot_cycle[0], 1'b1};
+      operand_start = {update_quarter, slot_cycle[0], 1'b1};
     end
   end
 
@@ -228,17 +316,15 @@ module dfe_fb_slice #(
     end
   end
 
-  // Register the operand selects a cycle early to keep the multiplier path short.
+  // Register the bypass selects a cycle early to keep the coefficient path short.
   assign data_word = slot_cycle[2:0] - 3'd2;
   assign next_word = slot_cycle[2:0] - 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filter_select <= 1'b0;
       bypass_select <= 1'b0;
       bypass_half <= 1'b0;
     end else begin
-      filter_select <= slot_cycle >= 4'd1 && slot_cycle <= 4'd8;
       bypass_select <= result_valid && next_word[2:1] == result_quarter;
       bypass_half <= next_word[0];
     end
@@ -247,18 +333,28 @@ module dfe_fb_slice #(
   // Bypass the pending update words
   assign filter_word = bypass_select ? result_word[bypass_half] : rdata;
 
-  // Multiply coefficients or the error
-  always_comb begin
-    if (filter_select) begin
-      multiplicand = filter_word;
+  // Register the coefficients or the error ahead of the multipliers
+  dfe_clock_gate u_gate_coefficient (
+    .clk(clk),
+    .enable(coefficient_load),
+    .test_enable(scan_en),
+    .gated_clk(coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient <= '0;
+    end else if (filter_select) begin
+      coefficient <= filter_word;
     end else begin
-      multiplicand = {4{error_word}};
+      coefficient <= {4{error_word}};
     end
   end
 
+  // Multiply
   dfe_clock_gate u_gate_product (
     .clk(clk),
-    .enable(filter_select | update_product),
+    .enable(product_load),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
@@ -268,32 +364,34 @@ module dfe_fb_slice #(
       product <= '{default: '0};
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        product[lane] <= 20'(signed'(multiplicand[lane])) * 20'(signed'(operand[lane]));
+        product[lane] <= 20'(signed'(coefficient[lane])) * 20'(signed'(operand[lane]));
       end
     end
   end
 
-  // Accumulate the slice
-  assign accumulator_next = (slot_cycle == 4'd3 ? 24'sd0 : accumulator) + 24'(product[0]) + 24'(product[1]) + 24'(product[2]) + 24'(product[3]);
+  // Sum the word, then accumulate the slice
+  assign accumulator_next = (sum_first ? 24'sd0 : accumulator) + 24'(word_sum);
 
   dfe_clock_gate u_gate_sum (
     .clk(clk),
-    .enable(filter_sum),
+    .enable(sum_load),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_sum <= '0;
       accumulator <= '0;
     end else begin
+      word_sum <= 22'(product[0]) + 22'(product[1]) + 22'(product[2]) + 22'(product[3]);
       accumulator <= accumulator_next;
     end
   end
 
   dfe_clock_gate u_gate_output (
     .clk(clk),
-    .enable(slot_cycle == 4'd10),
+    .enable(cycle12),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -312,7 +410,7 @@ module dfe_fb_slice #(
 
     dfe_clock_gate u_gate_tap1 (
       .clk(clk),
-      .enable((slot_cycle == 4'd2) | init_clear),
+      .enable((slot_cycle == 4'd2) | local_clear),
       .test_enable(scan_en),
       .gated_clk(tap1_clk)
     );
@@ -320,7 +418,7 @@ module dfe_fb_slice #(
     always_ff @(posedge tap1_clk or negedge rst_n) begin
       if (!rst_n) begin
         tap1 <= 16'd0;
-      end else if (init_clear) begin
+      end else if (local_clear) begin
         tap1 <= 16'd0;
       end else begin
         tap1 <= filter_word[15:0];
@@ -330,7 +428,8 @@ module dfe_fb_slice #(
     assign tap1 = 16'd0;
   end
 
-  // Keep quarter or snapshot words
+  // Keep quarter or snapshot words. The update takes the first quarter word
+  // and then moves the second into its place.
   dfe_clock_gate u_gate_quarter (
     .clk(clk),
     .enable(quarter_load),
@@ -341,6 +440,8 @@ module dfe_fb_slice #(
   always_ff @(posedge quarter_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_word <= '0;
+    end else if (update_step[0]) begin
+      quarter_word[0] <= quarter_word[1];
     end else if (snap_active) begin
       if (data_word == snap_index) begin
         quarter_word[0] <= filter_word;
@@ -350,30 +451,32 @@ module dfe_fb_slice #(
     end
   end
 
-  // Update the quarter
+  // Update the quarter, one word per cycle: form the base, then add the
+  // scaled gradient and round. The gradient e * H carries 13 fraction bits
+  // below the 8 of the base, and the step shift takes 6 more. Shifting left
+  // by 7 and then right by the step shift is the same, without an adder on
+  // the shift amount.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign step[lane] = (26'(signed'(product[lane][14:0])) <<< 7) >>> step_active;
+
     dfe_coef_base u_base (
-      .coefficient(quarter_word[slot_cycle[0]][16*lane +: 16]),
-      .dither(dither[4*slot_cycle[0] + lane +: 8]),
+      .coefficient(quarter_word[0][16*lane +: 16]),
+      .dither(dither[4*update_step[1] + lane +: 8]),
       .leak_enable(leak_active),
       .leak_shift(leak_active_shift),
       .base(base_next[lane])
     );
 
-    dfe_coef_round #(
-      .GRADIENT_WIDTH(15),
-      .GRADIENT_SCALE(13)
-    ) u_round (
-      .gradient(product[lane][14:0]),
+    dfe_coef_round u_round (
+      .step(step[lane]),
       .base(base[lane]),
-      .step_shift(step_active),
       .coefficient(rounded[lane])
     );
   end
 
   dfe_clock_gate u_gate_update (
     .clk(clk),
-    .enable(update_product | update_result | init_clear),
+    .enable((|update_step) | local_clear),
     .test_enable(scan_en),
     .gated_clk(update_clk)
   );
@@ -385,17 +488,23 @@ module dfe_fb_slice #(
       result_valid <= 1'b0;
       result_quarter <= 2'd0;
       dither <= DITHER_SEED;
-    end else if (init_clear) begin
+    end else if (local_clear) begin
       result_valid <= 1'b0;
       dither <= DITHER_SEED;
     end else begin
-      if (update_product) begin
+      if (update_step[0] || update_step[1]) begin
         base <= base_next;
       end
-      if (update_result) begin
-        result_word[cycle12] <= rounded;
+      if (update_step[1]) begin
+        result_word[0] <= rounded;
       end
-      if (update_result && !cycle12) begin
+      if (update_step[2]) begin
+        result_word[1] <= rounded;
+      end
+
+      // Switch the bypass to the new quarter before its first word is read,
+      // and advance the dither after its last use
+      if (update_step[1]) begin
         result_valid <= 1'b1;
         result_quarter <= update_quarter;
         dither <= dither[0] ? ((dither >> 1) ^ 16'hB400) : (dither >> 1);
@@ -404,10 +513,10 @@ module dfe_fb_slice #(
   end
 
   // Drive the SRAM
-  assign host_hit = host_read && host_sram == 4'(SRAM_INDEX);
+  assign host_hit = local_host_read && local_host_sram == 4'(SRAM_INDEX);
 
   always_comb begin
-    case (sram_source)
+    case (local_source)
       SOURCE_RESULT0: write_data = result_word[0];
       SOURCE_RESULT1: write_data = result_word[1];
       SOURCE_SNAPSHOT: write_data = quarter_word[0];
@@ -417,11 +526,12 @@ module dfe_fb_slice #(
 
   dfe_sram_64x64 u_sram (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
-    .men(sram_men | host_hit),
-    .wen(sram_wen),
-    .ren(sram_ren | host_hit),
-    .addr(host_hit ? {2'b00, host_word} : {2'b00, sram_addr}),
+    .men(local_men | host_hit),
+    .wen(local_wen),
+    .ren(local_ren | host_hit),
+    .addr(host_hit ? {2'b00, local_host_word} : {2'b00, local_addr}),
     .din(write_data),
     .rdata(rdata),
     .bist_en(bist_en),
@@ -439,7 +549,7 @@ module dfe_fb_slice #(
   // Load zero for reads of another SRAM, because the core ORs all host lanes.
   dfe_clock_gate u_gate_host (
     .clk(clk),
-    .enable(host_load),
+    .enable(local_host_load),
     .test_enable(scan_en),
     .gated_clk(host_clk)
   );
@@ -447,8 +557,8 @@ module dfe_fb_slice #(
   always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rdata <= 16'd0;
-    end else if (host_sram == 4'(SRAM_INDEX)) begin
-      host_rdata <= rdata[16*host_lane +: 16];
+    end else if (local_host_sram == 4'(SRAM_INDEX)) begin
+      host_rdata <= rdata[16*local_host_lane +: 16];
     end else begin
       host_rdata <= 16'd0;
     end

@@ -49,16 +49,32 @@ module dfe_ff_slice #(
   localparam logic [63:0] UNITY_WORD = 64'h0000_4000_0000_0000;
   localparam logic [15:0] DITHER_SEED = 16'hACE1 ^ (16'h1111 * 16'(SLICE));
 
+  // Sequencer controls, registered beside the slice
+  logic local_shift;
+  logic local_start;
+  logic local_clear;
+  logic local_men;
+  logic local_wen;
+  logic local_ren;
+  logic [3:0] local_addr;
+  logic [1:0] local_source;
+  logic local_host_read;
+  logic local_host_load;
+  logic [3:0] local_host_sram;
+  logic [3:0] local_host_word;
+  logic [1:0] local_host_lane;
+
   // Slot timing
   logic [3:0] slot_cycle;
   logic cycle12;
-  logic cycle13;
   logic param_load;
   logic operand_load;
-  logic filter_sum;
-  logic update_product;
-  logic update_base;
-  logic update_result;
+  logic coefficient_load;
+  logic product_load;
+  logic sum_load;
+  logic sum_first;
+  logic filter_product;
+  logic [3:0] update_step;
   logic quarter_load;
 
   // Slot parameters
@@ -73,6 +89,7 @@ module dfe_ff_slice #(
   logic [15:0] error_negated;
 
   // Delay line and operands
+  logic [1:0][19:0] sample_hold;
   logic [19:0][19:0] delay_line;
   logic [3:0] operand_base;
   logic [19:0] operand_first;
@@ -87,15 +104,16 @@ module dfe_ff_slice #(
   logic bypass_select;
   logic bypass_half;
   logic [63:0] filter_word;
-  logic [3:0][15:0] multiplicand;
+  logic [3:0][15:0] coefficient;
   logic signed [20:0] product_high [4];
   logic signed [20:0] product_low [4];
   logic signed [25:0] term [4];
-  logic signed [27:0] word_sum;
+  logic signed [22:0] high_sum;
+  logic signed [22:0] low_sum;
   logic signed [30:0] accumulator;
   logic signed [30:0] accumulator_next;
   logic [1:0][63:0] quarter_word;
-  logic signed [20:0] gradient [4];
+  logic signed [22:0] step [4];
   logic signed [24:0] base [4];
   logic signed [24:0] base_next [4];
   logic [3:0][15:0] rounded;
@@ -109,9 +127,11 @@ module dfe_ff_slice #(
   logic [63:0] write_data;
 
   // Gated clocks
+  logic hold_clk;
   logic delay_clk;
   logic param_clk;
   logic operand_clk;
+  logic coefficient_clk;
   logic product_clk;
   logic sum_clk;
   logic output_clk;
@@ -119,14 +139,47 @@ module dfe_ff_slice #(
   logic update_clk;
   logic host_clk;
 
-  // Count slot cycles and update tail
+  // Register the sequencer's controls, as the feedback slices in the arms
+  // must. The slot therefore runs one cycle behind the sequencer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_shift <= 1'b0;
+      local_start <= 1'b0;
+      local_clear <= 1'b0;
+      local_men <= 1'b0;
+      local_wen <= 1'b0;
+      local_ren <= 1'b0;
+      local_addr <= 4'd0;
+      local_source <= SOURCE_RESULT0;
+      local_host_read <= 1'b0;
+      local_host_load <= 1'b0;
+      local_host_sram <= 4'd0;
+      local_host_word <= 4'd0;
+      local_host_lane <= 2'd0;
+    end else begin
+      local_shift <= shift_pair;
+      local_start <= slot_start;
+      local_clear <= init_clear;
+      local_men <= sram_men;
+      local_wen <= sram_wen;
+      local_ren <= sram_ren;
+      local_addr <= sram_addr;
+      local_source <= sram_source;
+      local_host_read <= host_read;
+      local_host_load <= host_load;
+      local_host_sram <= host_sram;
+      local_host_word <= host_word;
+      local_host_lane <= host_lane;
+    end
+  end
+
+  // Count slot cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= 4'd0;
       cycle12 <= 1'b0;
-      cycle13 <= 1'b0;
     end else begin
-      if (slot_start) begin
+      if (local_start) begin
         slot_cycle <= 4'd1;
       end else if (slot_cycle == 4'd11) begin
         slot_cycle <= 4'd0;
@@ -134,17 +187,31 @@ module dfe_ff_slice #(
         slot_cycle <= slot_cycle + 4'd1;
       end
       cycle12 <= slot_cycle == 4'd11;
-      cycle13 <= cycle12;
+    end
+  end
+
+  // Stage strobes. The update runs in cycles 11 to 14, past the slot end, so
+  // it carries its own strobe and never reads update_active there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_select <= 1'b0;
+      filter_product <= 1'b0;
+      sum_first <= 1'b0;
+      update_step <= 4'd0;
+    end else begin
+      filter_select <= slot_cycle >= 4'd1 && slot_cycle <= 4'd8;
+      filter_product <= filter_select;
+      sum_first <= slot_cycle == 4'd4;
+      update_step <= {update_step[2:0], update_active && slot_cycle == 4'd10};
     end
   end
 
   assign param_load = slot_cycle == 4'd1;
-  assign operand_load = (slot_cycle >= 4'd1 && slot_cycle <= 4'd8) || (update_active && (slot_cycle == 4'd9 || slot_cycle == 4'd10));
-  assign filter_sum = slot_cycle >= 4'd3 && slot_cycle <= 4'd11;
-  assign update_product = update_active && (slot_cycle == 4'd10 || slot_cycle == 4'd11);
-  assign update_base = update_active && (slot_cycle == 4'd11 || cycle12);
-  assign update_result = update_active && (cycle12 || cycle13);
-  assign quarter_load = filter_select && (update_active || snap_active);
+  assign coefficient_load = filter_select || (update_active && slot_cycle == 4'd10);
+  assign operand_load = (slot_cycle >= 4'd2 && slot_cycle <= 4'd9) || (update_active && slot_cycle >= 4'd10);
+  assign product_load = filter_product || update_step[0] || update_step[1];
+  assign sum_load = slot_cycle >= 4'd4 || cycle12;
+  assign quarter_load = (filter_select && (update_active || snap_active)) || update_step[1];
 
   // Hold the slot parameters
   dfe_clock_gate u_gate_param (
@@ -164,7 +231,6 @@ module dfe_ff_slice #(
       leak_active <= 1'b0;
       leak_active_shift <= 4'd0;
       error_word <= 16'd0;
-      error_negated <= 16'd0;
     end else begin
       update_active <= update_enable;
       update_quarter <= quarter;
@@ -174,14 +240,31 @@ module dfe_ff_slice #(
       leak_active <= leak_enable;
       leak_active_shift <= leak_shift;
       error_word <= {{5{update_error[10]}}, update_error};
-      error_negated <= 16'd0 - {{5{update_error[10]}}, update_error};
     end
   end
 
-  // Shift the pair in
+  assign error_negated = 16'd0 - error_word;
+
+  // Hold the pair that the slot takes, and shift it in a cycle later with the
+  // other controls
+  dfe_clock_gate u_gate_hold (
+    .clk(clk),
+    .enable(shift_pair),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_hold <= '0;
+    end else begin
+      sample_hold <= sample_in;
+    end
+  end
+
   dfe_clock_gate u_gate_delay (
     .clk(clk),
-    .enable(shift_pair | init_clear),
+    .enable(local_shift | local_clear),
     .test_enable(scan_en),
     .gated_clk(delay_clk)
   );
@@ -189,11 +272,11 @@ module dfe_ff_slice #(
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_line <= '0;
-    end else if (init_clear) begin
+    end else if (local_clear) begin
       delay_line <= '0;
     end else begin
-      delay_line[0] <= sample_in[0];
-      delay_line[1] <= sample_in[1];
+      delay_line[0] <= sample_hold[0];
+      delay_line[1] <= sample_hold[1];
       for (int entry = 2; entry < 20; entry++) begin
         delay_line[entry] <= delay_line[entry-2];
       end
@@ -205,10 +288,10 @@ module dfe_ff_slice #(
 
   // Select word samples or update regressor
   always_comb begin
-    if (slot_cycle <= 4'd8) begin
-      operand_base = slot_cycle - 4'd1;
+    if (slot_cycle <= 4'd9) begin
+      operand_base = slot_cycle - 4'd2;
     end else begin
-      operand_base = {1'b0, update_quarter, 1'b0} + slot_cycle - 4'd7;
+      operand_base = {1'b0, update_quarter, 1'b0} + slot_cycle - 4'd8;
     end
   end
 
@@ -241,17 +324,15 @@ module dfe_ff_slice #(
     end
   end
 
-  // Register the operand selects a cycle early to keep the multiplier path short.
+  // Register the bypass selects a cycle early to keep the coefficient path short.
   assign data_word = slot_cycle[2:0] - 3'd2;
   assign next_word = slot_cycle[2:0] - 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filter_select <= 1'b0;
       bypass_select <= 1'b0;
       bypass_half <= 1'b0;
     end else begin
-      filter_select <= slot_cycle >= 4'd1 && slot_cycle <= 4'd8;
       bypass_select <= result_valid && next_word[2:1] == result_quarter;
       bypass_half <= next_word[0];
     end
@@ -260,69 +341,78 @@ module dfe_ff_slice #(
   // Bypass the pending update words
   assign filter_word = bypass_select ? result_word[bypass_half] : rdata;
 
-  // Multiply coefficients or the error
-  always_comb begin
-    if (filter_select) begin
-      multiplicand = filter_word;
+  // Register the coefficients or the error ahead of the multipliers
+  dfe_clock_gate u_gate_coefficient (
+    .clk(clk),
+    .enable(coefficient_load),
+    .test_enable(scan_en),
+    .gated_clk(coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient <= '0;
+    end else if (filter_select) begin
+      coefficient <= filter_word;
     end else begin
-      multiplicand[0] = error_word;
-      multiplicand[1] = error_negated;
-      multiplicand[2] = error_word;
-      multiplicand[3] = error_negated;
+      coefficient <= {error_negated, error_word, error_negated, error_word};
     end
   end
 
   dfe_clock_gate u_gate_product (
     .clk(clk),
-    .enable(filter_select | update_product),
+    .enable(product_load),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
 
   // Split each sample into a signed high and an unsigned low part, so that
-  // the multiplier spans two stages.
+  // the products stay narrow and are joined in the next stage.
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_high <= '{default: '0};
       product_low <= '{default: '0};
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        product_high[lane] <= 21'(signed'(multiplicand[lane])) * 21'(signed'(operand[lane][9:5]));
-        product_low[lane] <= 21'(signed'(multiplicand[lane])) * 21'(signed'({1'b0, operand[lane][4:0]}));
+        product_high[lane] <= 21'(signed'(coefficient[lane])) * 21'(signed'(operand[lane][9:5]));
+        product_low[lane] <= 21'(signed'(coefficient[lane])) * 21'(signed'({1'b0, operand[lane][4:0]}));
       end
     end
   end
 
-  // Join the product halves
+  // Join the product halves of the update
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       term[lane] = (26'(product_high[lane]) <<< 5) + 26'(product_low[lane]);
     end
   end
 
-  // Sum the word and accumulate
-  assign accumulator_next = (slot_cycle == 4'd4 ? 31'sd0 : accumulator) + 31'(word_sum);
+  // Sum the high and the low halves of the word apart, then join them as
+  // the slice accumulates
+  assign accumulator_next = (sum_first ? 31'sd0 : accumulator) + (31'(high_sum) <<< 5) + 31'(low_sum);
 
   dfe_clock_gate u_gate_sum (
     .clk(clk),
-    .enable(filter_sum),
+    .enable(sum_load),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_sum <= '0;
+      high_sum <= '0;
+      low_sum <= '0;
       accumulator <= '0;
     end else begin
-      word_sum <= 28'(term[0]) - 28'(term[1]) + 28'(term[2]) - 28'(term[3]);
+      high_sum <= 23'(product_high[0]) - 23'(product_high[1]) + 23'(product_high[2]) - 23'(product_high[3]);
+      low_sum <= 23'(product_low[0]) - 23'(product_low[1]) + 23'(product_low[2]) - 23'(product_low[3]);
       accumulator <= accumulator_next;
     end
   end
 
   dfe_clock_gate u_gate_output (
     .clk(clk),
-    .enable(slot_cycle == 4'd11),
+    .enable(cycle12),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -335,7 +425,8 @@ module dfe_ff_slice #(
     end
   end
 
-  // Keep quarter or snapshot words
+  // Keep quarter or snapshot words. The update takes the first quarter word
+  // and then moves the second into its place.
   dfe_clock_gate u_gate_quarter (
     .clk(clk),
     .enable(quarter_load),
@@ -346,6 +437,8 @@ module dfe_ff_slice #(
   always_ff @(posedge quarter_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_word <= '0;
+    end else if (update_step[1]) begin
+      quarter_word[0] <= quarter_word[1];
     end else if (snap_active) begin
       if (data_word == snap_index) begin
         quarter_word[0] <= filter_word;
@@ -355,82 +448,90 @@ module dfe_ff_slice #(
     end
   end
 
-  // Update the quarter
+  // Update the quarter, one word per cycle: scale the gradient and form the
+  // base, then round
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     dfe_coef_base u_base (
-      .coefficient(quarter_word[cycle12][16*lane +: 16]),
-      .dither(dither[4*cycle12 + lane +: 8]),
+      .coefficient(quarter_word[0][16*lane +: 16]),
+      .dither(dither[4*update_step[2] + lane +: 8]),
       .leak_enable(leak_active),
       .leak_shift(leak_active_shift),
       .base(base_next[lane])
     );
 
-    dfe_coef_round #(
-      .GRADIENT_WIDTH(21),
-      .GRADIENT_SCALE(8)
-    ) u_round (
-      .gradient(gradient[lane]),
+    dfe_coef_round u_round (
+      .step(26'(step[lane])),
       .base(base[lane]),
-      .step_shift(step_active),
       .coefficient(rounded[lane])
     );
   end
 
   dfe_clock_gate u_gate_update (
     .clk(clk),
-    .enable(update_base | update_result | init_clear),
+    .enable((|update_step[3:1]) | local_clear),
     .test_enable(scan_en),
     .gated_clk(update_clk)
   );
 
+  // The gradient e * x carries 8 fraction bits below the 8 of the base, and
+  // the step shift takes 6 more. Shifting left by 2 and then right by the step
+  // shift is the same, without an adder on the shift amount.
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gradient <= '{default: '0};
+      step <= '{default: '0};
       base <= '{default: '0};
       result_word <= '0;
       result_valid <= 1'b0;
       result_quarter <= 2'd0;
       dither <= DITHER_SEED;
-    end else if (init_clear) begin
+    end else if (local_clear) begin
       result_valid <= 1'b0;
       dither <= DITHER_SEED;
     end else begin
-      if (update_base) begin
+      if (update_step[1] || update_step[2]) begin
         for (int lane = 0; lane < 4; lane++) begin
-          gradient[lane] <= term[lane][20:0];
+          step[lane] <= (23'(signed'(term[lane][20:0])) <<< 2) >>> step_active;
         end
         base <= base_next;
       end
-      if (update_result) begin
-        result_word[cycle13] <= rounded;
+      if (update_step[2]) begin
+        result_word[0] <= rounded;
       end
-      if (update_result && cycle12) begin
+      if (update_step[3]) begin
+        result_word[1] <= rounded;
+      end
+
+      // Switch the bypass to the new quarter before its first word is read
+      if (update_step[1]) begin
         result_valid <= 1'b1;
         result_quarter <= update_quarter;
+      end
+      if (update_step[2]) begin
         dither <= dither[0] ? ((dither >> 1) ^ 16'hB400) : (dither >> 1);
       end
     end
   end
 
   // Drive the SRAM
-  assign host_hit = host_read && host_sram == 4'(SLICE);
+  assign host_hit = local_host_read && local_host_sram == 4'(SLICE);
 
   always_comb begin
-    case (sram_source)
+    case (local_source)
       SOURCE_RESULT0: write_data = result_word[0];
       SOURCE_RESULT1: write_data = result_word[1];
       SOURCE_SNAPSHOT: write_data = quarter_word[0];
-      default: write_data = (SLICE == 0 && sram_addr[2:0] == 3'd4) ? UNITY_WORD : 64'd0;
+      default: write_data = (SLICE == 0 && local_addr[2:0] == 3'd4) ? UNITY_WORD : 64'd0;
     endcase
   end
 
   dfe_sram_64x64 u_sram (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
-    .men(sram_men | host_hit),
-    .wen(sram_wen),
-    .ren(sram_ren | host_hit),
-    .addr(host_hit ? {2'b00, host_word} : {2'b00, sram_addr}),
+    .men(local_men | host_hit),
+    .wen(local_wen),
+    .ren(local_ren | host_hit),
+    .addr(host_hit ? {2'b00, local_host_word} : {2'b00, local_addr}),
     .din(write_data),
     .rdata(rdata),
     .bist_en(bist_en),
@@ -448,7 +549,7 @@ module dfe_ff_slice #(
   // Load zero for reads of another SRAM, because the core ORs all host lanes.
   dfe_clock_gate u_gate_host (
     .clk(clk),
-    .enable(host_load),
+    .enable(local_host_load),
     .test_enable(scan_en),
     .gated_clk(host_clk)
   );
@@ -456,8 +557,8 @@ module dfe_ff_slice #(
   always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rdata <= 16'd0;
-    end else if (host_sram == 4'(SLICE)) begin
-      host_rdata <= rdata[16*host_lane +: 16];
+    end else if (local_host_sram == 4'(SLICE)) begin
+      host_rdata <= rdata[16*local_host_lane +: 16];
     end else begin
       host_rdata <= 16'd0;
     end

@@ -36,7 +36,9 @@ module dfe_mbist #(
   } state_t;
 
   state_t state;
-  logic [1:0] guard_count;
+  logic local_idle;
+  logic [SRAMS-1:0] local_fail;
+  logic [2:0] guard_count;
   logic [2:0] element;
   logic [7:0] address;
   logic phase;
@@ -61,15 +63,30 @@ module dfe_mbist #(
   assign address_last = down ? (address == 8'd0) : (address == 8'd255);
   assign march_end = (element == 3'd5) & address_last;
 
+  // Register the sequencer's idle flag and the collars' fail flags, which
+  // cross from the hub and the other arm
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      local_idle <= 1'b0;
+      local_fail <= '0;
+    end else begin
+      local_idle <= datapath_idle;
+      local_fail <= collar_fail;
+    end
+  end
+
   // Map collars to register bits, capture SRAM on bit 15
   always_comb begin
     fail_map = '0;
-    fail_map[SRAMS-2:0] = collar_fail[SRAMS-2:0];
-    fail_map[15] = collar_fail[SRAMS-1];
+    fail_map[SRAMS-2:0] = local_fail[SRAMS-2:0];
+    fail_map[15] = local_fail[SRAMS-1];
   end
 
   // Sequence the test. Every SRAM stays idle for a cycle on each side of a
-  // change of bist_en, as the SRAM datasheet requires.
+  // change of bist_en, as the SRAM datasheet requires. The idle flag comes
+  // back two cycles after the hold reaches the sequencer, so it counts only
+  // from the fourth cycle of the drain, when it can no longer be the flag of
+  // an earlier hold.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -107,16 +124,19 @@ module dfe_mbist #(
           end
         end
         DRAIN: begin
-          guard_count <= '0;
           if (!bist_mode_sync) begin
             bist_active <= 1'b0;
+            guard_count <= '0;
             state <= LEAVE;
-          end else if (datapath_idle) begin
+          end else if (guard_count != 3'd3) begin
+            guard_count <= guard_count + 3'd1;
+          end else if (local_idle) begin
+            guard_count <= '0;
             state <= ENTER;
           end
         end
         ENTER: begin
-          guard_count <= guard_count + 2'd1;
+          guard_count <= guard_count + 3'd1;
           element <= '0;
           address <= '0;
           phase <= 1'b0;
@@ -124,9 +144,9 @@ module dfe_mbist #(
             bist_active <= 1'b0;
             guard_count <= '0;
             state <= LEAVE;
-          end else if (guard_count == 2'd0) begin
+          end else if (guard_count == 3'd0) begin
             bist_en <= 1'b1;
-          end else if (guard_count == 2'd2) begin
+          end else if (guard_count == 3'd2) begin
             bist_clear <= 1'b0;
             state <= MARCH;
           end
@@ -157,12 +177,13 @@ module dfe_mbist #(
             end
           end
         end
+        // Wait for the last compare to reach the collars and its flag to come back
         FLUSH: begin
-          guard_count <= guard_count + 2'd1;
-          if (guard_count == 2'd3) begin
+          guard_count <= guard_count + 3'd1;
+          if (guard_count == 3'd5) begin
             bist_active <= 1'b0;
             done <= 1'b1;
-            fail <= |collar_fail;
+            fail <= |local_fail;
             bist_fail_map <= fail_map;
             state <= DONE;
           end
@@ -174,10 +195,11 @@ module dfe_mbist #(
           end
         end
         LEAVE: begin
-          guard_count <= guard_count + 2'd1;
-          if (guard_count == 2'd0) begin
+          guard_count <= guard_count + 3'd1;
+          if (guard_count == 3'd0) begin
             bist_en <= 1'b0;
-          end else if (guard_count == 2'd3) begin
+          end else if (guard_count == 3'd3) begin
+            guard_count <= '0;
             bist_hold <= 1'b0;
             bist_restart <= 1'b1;
             bist_clear <= 1'b1;

@@ -24,7 +24,7 @@ module dfe_mbist_collar #(
 
   assign mismatch = |(rdata ^ {WIDTH{bist_expect}});
 
-  // The wrapper has no reset. The controller holds bist_clear high in reset
+  // The collar has no reset. The controller holds bist_clear high in reset
   // and while idle, so the flag is defined from the first core clock edge.
   always_ff @(posedge clk) begin
     if (bist_clear) begin

@@ -44,6 +44,7 @@ module dfe_out_fifo (
   logic [4:0] write_slot;
   logic [4:0] write_gray;
   logic full;
+  logic room_left;
   logic store;
 
   // Sample side
@@ -83,8 +84,19 @@ module dfe_out_fifo (
   assign store = write_run & sym_write & ~full;
 
   // Room for a new slot, counting one symbol still in the pipeline. The
-  // synchronized read pointer lags, so the count errs on the full side.
-  assign sym_room = write_run & ((write_slot - read_slot_sync) <= 5'd13);
+  // synchronized read pointer lags, so the count errs on the full side. The
+  // count is compared a cycle early to keep the synchronizer out of the
+  // sequencer's paths. A symbol stored meanwhile was the one in the
+  // pipeline, so the FIFO still has room.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      room_left <= 1'b0;
+    end else begin
+      room_left <= (write_slot - read_slot_sync) <= 5'd13;
+    end
+  end
+
+  assign sym_room = write_run & room_left;
 
   // Write symbols
   always_ff @(posedge clk_core) begin

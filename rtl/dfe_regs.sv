@@ -69,6 +69,21 @@ module dfe_regs #(
     ANSWER
   } state_t;
 
+  // Status and read answers from the hub and the other arm
+  logic local_snap_busy;
+  logic local_capt_busy;
+  logic local_init_busy;
+  logic local_running;
+  logic [15:0] local_symbol_count;
+  logic [15:0] local_drop_count;
+  logic local_overflow_pulse;
+  logic [15:0] local_snap_symbol;
+  logic [15:0] local_capt_symbol;
+  logic [8:0] local_capt_count;
+  logic local_mem_ack;
+  logic [15:0] local_mem_rdata;
+  logic local_mem_refused;
+
   state_t state;
   logic request_sync;
   logic request_seen;
@@ -92,6 +107,40 @@ module dfe_regs #(
     .d(req_toggle),
     .q(request_sync)
   );
+
+  // Register the status and answers that cross from the hub, so that the
+  // read multiplexer starts from local registers
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      local_snap_busy <= 1'b0;
+      local_capt_busy <= 1'b0;
+      local_init_busy <= 1'b0;
+      local_running <= 1'b0;
+      local_symbol_count <= 16'd0;
+      local_drop_count <= 16'd0;
+      local_overflow_pulse <= 1'b0;
+      local_snap_symbol <= 16'd0;
+      local_capt_symbol <= 16'd0;
+      local_capt_count <= 9'd0;
+      local_mem_ack <= 1'b0;
+      local_mem_rdata <= 16'd0;
+      local_mem_refused <= 1'b0;
+    end else begin
+      local_snap_busy <= st_snap_busy;
+      local_capt_busy <= st_capt_busy;
+      local_init_busy <= st_init_busy;
+      local_running <= st_running;
+      local_symbol_count <= st_symbol_count;
+      local_drop_count <= st_drop_count;
+      local_overflow_pulse <= st_overflow_pulse;
+      local_snap_symbol <= st_snap_symbol;
+      local_capt_symbol <= st_capt_symbol;
+      local_capt_count <= st_capt_count;
+      local_mem_ack <= mem_ack;
+      local_mem_rdata <= mem_rdata;
+      local_mem_refused <= mem_refused;
+    end
+  end
 
   // The synchronizer shows 0 for two cycles after reset, so the toggle level
   // is adopted for three cycles before any change counts as a request.
@@ -147,10 +196,10 @@ module dfe_regs #(
           end
         end
         MEMORY: begin
-          if (mem_ack) begin
+          if (local_mem_ack) begin
             mem_req <= 1'b0;
-            ack_rdata <= mem_refused ? 16'd0 : mem_rdata;
-            ack_status <= mem_refused ? STATUS_BIST : STATUS_VALID;
+            ack_rdata <= local_mem_refused ? 16'd0 : local_mem_rdata;
+            ack_status <= local_mem_refused ? STATUS_BIST : STATUS_VALID;
             state <= ANSWER;
           end
         end
@@ -223,7 +272,7 @@ module dfe_regs #(
       bist_done_status <= 1'b0;
       bist_fail_status <= 1'b0;
     end else begin
-      if (st_overflow_pulse) begin
+      if (local_overflow_pulse) begin
         in_overflow <= 1'b1;
       end else if (write_strobe & (host_addr == 16'h0011) & host_wdata[6]) begin
         in_overflow <= 1'b0;
@@ -238,7 +287,7 @@ module dfe_regs #(
     end
   end
 
-  assign status_word = {6'd0, bist_fail_status, bist_done_status, 1'b0, in_overflow, st_bist_active, st_running, st_init_busy, st_capt_busy, st_snap_busy, st_lock};
+  assign status_word = {6'd0, bist_fail_status, bist_done_status, 1'b0, in_overflow, st_bist_active, local_running, local_init_busy, local_capt_busy, local_snap_busy, st_lock};
 
   // Read registers
   always_comb begin
@@ -255,17 +304,17 @@ module dfe_regs #(
       16'h0009: register_data = cfg_region_offset[15:0];
       16'h000A: register_data = {14'd0, cfg_region_offset[17:16]};
       16'h0010: register_data = status_word;
-      16'h0012: register_data = st_symbol_count;
-      16'h0013: register_data = st_drop_count;
+      16'h0012: register_data = local_symbol_count;
+      16'h0013: register_data = local_drop_count;
       16'h0014: register_data = st_err_metric;
       16'h0015: register_data = {14'd0, st_step_class};
       16'h0016: register_data = st_bist_fail_map;
       16'h0018: register_data = cfg_snap_at;
-      16'h0019: register_data = {15'd0, st_snap_busy};
-      16'h001A: register_data = st_snap_symbol;
-      16'h001C: register_data = {15'd0, st_capt_busy};
-      16'h001D: register_data = st_capt_symbol;
-      16'h001E: register_data = {7'd0, st_capt_count};
+      16'h0019: register_data = {15'd0, local_snap_busy};
+      16'h001A: register_data = local_snap_symbol;
+      16'h001C: register_data = {15'd0, local_capt_busy};
+      16'h001D: register_data = local_capt_symbol;
+      16'h001E: register_data = {7'd0, local_capt_count};
       default: register_data = '0;
     endcase
   end

@@ -19,12 +19,15 @@ module dfe_sequencer (
   input  logic bist_restart,
   output logic datapath_idle,
   input  logic capture_idle,
+  input  logic lock,
   input  logic mem_req,
   input  logic mem_capture,
   input  logic [3:0] mem_sram,
   input  logic [7:0] mem_word,
   input  logic [1:0] mem_lane,
+  input  logic [15:0] host_rdata,
   output logic mem_ack,
+  output logic [15:0] mem_rdata,
   output logic mem_refused,
   output logic shift_pair,
   output logic slot_start,
@@ -52,6 +55,7 @@ module dfe_sequencer (
   output logic tag_fld,
   output logic tag_train,
   output logic tag_train_high,
+  output logic tag_lock,
   output logic tag_parity,
   output logic st_snap_busy,
   output logic st_init_busy,
@@ -64,7 +68,7 @@ module dfe_sequencer (
   localparam logic [1:0] SOURCE_RESULT1 = 2'd1;
   localparam logic [1:0] SOURCE_SNAPSHOT = 2'd2;
   localparam logic [1:0] SOURCE_START = 2'd3;
-  localparam logic [4:0] DRAIN_CYCLES = 5'd20;
+  localparam logic [4:0] DRAIN_CYCLES = 5'd23;
 
   typedef enum logic [1:0] {
     MODE_INIT,
@@ -72,6 +76,23 @@ module dfe_sequencer (
     MODE_RUN,
     MODE_HOLD
   } mode_t;
+
+  // Inputs from the arms, registered on arrival
+  logic local_adapt_en;
+  logic local_train_en;
+  logic local_leak_en;
+  logic [3:0] local_leak_shift;
+  logic [15:0] local_snap_at;
+  logic local_restart;
+  logic local_snap_arm;
+  logic local_bist_hold;
+  logic local_bist_restart;
+  logic local_capture_idle;
+  logic local_mem_req;
+  logic local_mem_capture;
+  logic [3:0] local_mem_sram;
+  logic [7:0] local_mem_word;
+  logic [1:0] local_mem_lane;
 
   // Sequencer state
   mode_t mode;
@@ -85,9 +106,11 @@ module dfe_sequencer (
   logic [3:0] cycle;
   logic [3:0] cycle_next;
   logic slot_free;
+  logic slot_last;
   logic start_slot;
   logic restart_pending;
   logic [4:0] drain;
+  logic [1:0] sum_wait;
 
   // Symbol counter and input flags
   logic [15:0] symbol_count;
@@ -106,6 +129,13 @@ module dfe_sequencer (
   logic [9:0] position_next;
   logic [8:0] pn_state_next;
 
+  // Tags of the slot in progress
+  logic slot_seg;
+  logic slot_fld;
+  logic slot_train;
+  logic slot_train_high;
+  logic slot_parity;
+
   // Adaptation and snapshot
   logic adapt_ready;
   logic snap_pending;
@@ -115,6 +145,7 @@ module dfe_sequencer (
   logic [1:0] writeback_pending;
   logic [1:0] writeback_pending_next;
   logic [1:0] writeback_quarter;
+  logic writeback_due;
   logic writeback_arm_first;
   logic writeback_arm_second;
 
@@ -129,7 +160,46 @@ module dfe_sequencer (
   logic host_refuse;
   logic host_busy;
   logic host_stage;
-  logic host_done;
+  logic [1:0] host_return;
+  logic [1:0] host_done;
+
+  // Register what arrives from the arms, so that no path crosses the die
+  // through the sequencer's logic
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_adapt_en <= 1'b0;
+      local_train_en <= 1'b0;
+      local_leak_en <= 1'b0;
+      local_leak_shift <= 4'd0;
+      local_snap_at <= 16'd0;
+      local_restart <= 1'b0;
+      local_snap_arm <= 1'b0;
+      local_bist_hold <= 1'b0;
+      local_bist_restart <= 1'b0;
+      local_capture_idle <= 1'b0;
+      local_mem_req <= 1'b0;
+      local_mem_capture <= 1'b0;
+      local_mem_sram <= 4'd0;
+      local_mem_word <= 8'd0;
+      local_mem_lane <= 2'd0;
+    end else begin
+      local_adapt_en <= cfg_adapt_en;
+      local_train_en <= cfg_train_en;
+      local_leak_en <= cfg_leak_en;
+      local_leak_shift <= cfg_leak_shift;
+      local_snap_at <= cfg_snap_at;
+      local_restart <= restart_pulse;
+      local_snap_arm <= snap_arm_pulse;
+      local_bist_hold <= bist_hold;
+      local_bist_restart <= bist_restart;
+      local_capture_idle <= capture_idle;
+      local_mem_req <= mem_req;
+      local_mem_capture <= mem_capture;
+      local_mem_sram <= mem_sram;
+      local_mem_word <= mem_word;
+      local_mem_lane <= mem_lane;
+    end
+  end
 
   // Choose the next mode and slot cycle
   always_comb begin
@@ -178,14 +248,14 @@ module dfe_sequencer (
 
       default: begin
         pair_take = pair_valid;
-        if (bist_restart || !bist_hold) begin
+        if (local_bist_restart || !local_bist_hold) begin
           mode_next = MODE_INIT;
         end
       end
     endcase
 
     // Stop for BIST once no slot is in progress
-    if (bist_hold && slot_free && mode != MODE_HOLD) begin
+    if (local_bist_hold && slot_free && mode != MODE_HOLD) begin
       mode_next = MODE_HOLD;
       start_slot = 1'b0;
       pair_take = pair_valid;
@@ -203,6 +273,7 @@ module dfe_sequencer (
   end
 
   assign shift_pair = start_slot;
+  assign slot_last = in_slot && cycle == 4'd11;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,9 +284,11 @@ module dfe_sequencer (
       cycle <= 4'd0;
       restart_pending <= 1'b0;
       slot_start <= 1'b0;
+      sum_wait <= 2'b00;
       sums_ready <= 1'b0;
       init_clear <= 1'b0;
       drain <= 5'd0;
+      datapath_idle <= 1'b0;
     end else begin
       mode <= mode_next;
       init_slot <= init_slot_next;
@@ -223,26 +296,29 @@ module dfe_sequencer (
       in_slot <= in_slot_next;
       cycle <= cycle_next;
       slot_start <= start_slot;
-      sums_ready <= in_slot && cycle == 4'd11;
+      sum_wait <= {sum_wait[0], slot_last};
+      sums_ready <= sum_wait[1];
       init_clear <= mode_next == MODE_INIT && init_slot_next == 2'd3 && init_phase_next == 4'd11;
 
       // Defer restarts to the slot end
       if (mode_next == MODE_INIT) begin
         restart_pending <= 1'b0;
-      end else if (restart_pulse) begin
+      end else if (local_restart) begin
         restart_pending <= 1'b1;
       end
 
-      // Count down the slot pipeline
+      // Count down the slot pipeline. The count covers the last symbol up to
+      // its capture write, because capture_idle shows that write only after it
+      // has crossed to the capture unit and back.
       if (start_slot) begin
         drain <= DRAIN_CYCLES;
       end else if (drain != 5'd0) begin
         drain <= drain - 5'd1;
       end
+
+      datapath_idle <= mode == MODE_HOLD && drain == 5'd0 && !host_busy && local_capture_idle;
     end
   end
-
-  assign datapath_idle = mode == MODE_HOLD && drain == 5'd0 && !host_busy && capture_idle;
 
   // Number slots and delay input flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -286,7 +362,7 @@ module dfe_sequencer (
     end
   end
 
-  assign snap_start = snap_pending && slot_index == cfg_snap_at;
+  assign snap_start = snap_pending && slot_index == local_snap_at;
 
   // Set slot parameters in cycle 0
   always_ff @(posedge clk or negedge rst_n) begin
@@ -305,11 +381,11 @@ module dfe_sequencer (
       leak_enable <= 1'b0;
       leak_shift <= 4'd0;
       quarter <= 2'd0;
-      tag_seg <= 1'b0;
-      tag_fld <= 1'b0;
-      tag_train <= 1'b0;
-      tag_train_high <= 1'b0;
-      tag_parity <= 1'b0;
+      slot_seg <= 1'b0;
+      slot_fld <= 1'b0;
+      slot_train <= 1'b0;
+      slot_train_high <= 1'b0;
+      slot_parity <= 1'b0;
     end else if (init_clear) begin
       segment_seen <= 1'b0;
       adapt_ready <= 1'b0;
@@ -323,18 +399,18 @@ module dfe_sequencer (
         segment_field <= segment_field_next;
         position <= position_next;
         pn_state <= pn_state_next;
-        tag_seg <= out_seg;
-        tag_fld <= out_fld;
-        tag_train <= cfg_train_en && segment_seen_next && segment_field_next && position_next <= 10'd514;
-        tag_train_high <= (position_next < 10'd4) ? (position_next == 10'd0 || position_next == 10'd3) : pn_state_next[0];
-        tag_parity <= slot_index[0];
+        slot_seg <= out_seg;
+        slot_fld <= out_fld;
+        slot_train <= local_train_en && segment_seen_next && segment_field_next && position_next <= 10'd514;
+        slot_train_high <= (position_next < 10'd4) ? (position_next == 10'd0 || position_next == 10'd3) : pn_state_next[0];
+        slot_parity <= slot_index[0];
         quarter <= slot_index[1:0];
-        leak_enable <= cfg_leak_en;
-        leak_shift <= cfg_leak_shift;
+        leak_enable <= local_leak_en;
+        leak_shift <= local_leak_shift;
         if (slot_index == 16'd1) begin
           adapt_ready <= 1'b1;
         end
-        update_enable <= cfg_adapt_en && adapt_ready && !(snap_active || snap_start);
+        update_enable <= local_adapt_en && adapt_ready && !(snap_active || snap_start);
         if (snap_active) begin
           snap_copy <= 1'b1;
           snap_word <= snap_word + 3'd1;
@@ -356,9 +432,29 @@ module dfe_sequencer (
       // Ignore arms while busy
       if (slot_start && snap_start) begin
         snap_pending <= 1'b0;
-      end else if (snap_arm_pulse && !snap_active) begin
+      end else if (local_snap_arm && !snap_active) begin
         snap_pending <= 1'b1;
       end
+    end
+  end
+
+  // Hand the tags to the combiner with the partial sums. The lock flag is
+  // taken here too, as it stands for this slot, before the next slot moves it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_seg <= 1'b0;
+      tag_fld <= 1'b0;
+      tag_train <= 1'b0;
+      tag_train_high <= 1'b0;
+      tag_lock <= 1'b0;
+      tag_parity <= 1'b0;
+    end else if (slot_last) begin
+      tag_seg <= slot_seg;
+      tag_fld <= slot_fld;
+      tag_train <= slot_train;
+      tag_train_high <= slot_train_high;
+      tag_lock <= lock;
+      tag_parity <= slot_parity;
     end
   end
 
@@ -430,7 +526,7 @@ module dfe_sequencer (
     endcase
   end
 
-  assign host_issue = mem_req && !host_busy && host_slot;
+  assign host_issue = local_mem_req && !host_busy && host_slot;
   assign host_refuse = host_issue && mode_next == MODE_HOLD;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -442,6 +538,7 @@ module dfe_sequencer (
       sram_source <= SOURCE_START;
       writeback_pending <= 2'b00;
       writeback_quarter <= 2'd0;
+      writeback_due <= 1'b0;
       writeback_arm_first <= 1'b0;
       writeback_arm_second <= 1'b0;
     end else begin
@@ -450,9 +547,12 @@ module dfe_sequencer (
       sram_ren <= next_ren;
       sram_addr <= next_addr;
       sram_source <= next_source;
-      writeback_arm_first <= in_slot && cycle == 4'd11 && update_enable;
+
+      // Arm the write-back once the slices hold each updated word
+      writeback_due <= slot_last && update_enable;
+      writeback_arm_first <= writeback_due;
       writeback_arm_second <= writeback_arm_first;
-      if (in_slot && cycle == 4'd11 && update_enable) begin
+      if (slot_last && update_enable) begin
         writeback_quarter <= quarter;
       end
       if (init_clear) begin
@@ -465,45 +565,63 @@ module dfe_sequencer (
   end
 
   // Serve host reads. A capture read parks the coefficient select on 15,
-  // which no slice answers.
+  // which no slice answers. The units register the read and its lane, and
+  // the merged lanes are registered here before they cross to the register
+  // file.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_read <= 1'b0;
       host_stage <= 1'b0;
       host_load <= 1'b0;
+      host_return <= 2'b00;
       host_capture <= 1'b0;
       host_sram <= 4'd0;
       host_word <= 8'd0;
       host_lane <= 2'd0;
       host_busy <= 1'b0;
-      host_done <= 1'b0;
+      host_done <= 2'b00;
       mem_ack <= 1'b0;
+      mem_rdata <= 16'd0;
       mem_refused <= 1'b0;
     end else begin
       host_read <= host_issue && !host_refuse;
       host_stage <= host_read;
       host_load <= host_stage;
-      mem_ack <= host_load || host_refuse;
+      host_return <= {host_return[0], host_load};
+      mem_ack <= host_return[1] || host_refuse;
+      mem_rdata <= host_rdata;
       mem_refused <= host_refuse;
-      host_done <= mem_ack;
+      host_done <= {host_done[0], mem_ack};
       if (host_issue) begin
-        host_capture <= mem_capture;
-        host_sram <= mem_capture ? 4'hf : mem_sram;
-        host_word <= mem_word;
-        host_lane <= mem_lane;
+        host_capture <= local_mem_capture;
+        host_sram <= local_mem_capture ? 4'hf : local_mem_sram;
+        host_word <= local_mem_word;
+        host_lane <= local_mem_lane;
       end
+
+      // Stay busy until the register file has dropped the request and the
+      // sequencer has seen it drop
       if (host_issue) begin
         host_busy <= 1'b1;
-      end else if (host_done) begin
+      end else if (host_done[1]) begin
         host_busy <= 1'b0;
       end
     end
   end
 
-  // Status
-  assign st_snap_busy = snap_pending || snap_active;
-  assign st_init_busy = mode == MODE_INIT;
-  assign st_running = mode == MODE_RUN;
+  // Register the status for its way to the register file
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_snap_busy <= 1'b0;
+      st_init_busy <= 1'b0;
+      st_running <= 1'b0;
+    end else begin
+      st_snap_busy <= snap_pending || snap_active;
+      st_init_busy <= mode == MODE_INIT;
+      st_running <= mode == MODE_RUN;
+    end
+  end
+
   assign st_symbol_count = symbol_count;
   assign st_snap_symbol = snap_symbol;
 

@@ -2,6 +2,7 @@
 
 module dfe_sram_64x64 (
   input  logic clk,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic men,
   input  logic wen,
@@ -21,6 +22,15 @@ module dfe_sram_64x64 (
   output logic bist_fail
 );
 
+  logic local_bist_en;
+  logic local_bist_men;
+  logic local_bist_wen;
+  logic local_bist_ren;
+  logic [7:0] local_bist_addr;
+  logic local_bist_pattern;
+  logic local_bist_compare;
+  logic local_bist_expect;
+  logic local_bist_clear;
   logic bist_access;
   logic bist_read;
   logic macro_enable;
@@ -29,9 +39,35 @@ module dfe_sram_64x64 (
   logic read_clk;
   logic [63:0] macro_dout;
 
+  // Register the BIST controls beside the macro, because the controller sits
+  // in another region of the die. Clear starts set, as the controller's does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_bist_en <= 1'b0;
+      local_bist_men <= 1'b0;
+      local_bist_wen <= 1'b0;
+      local_bist_ren <= 1'b0;
+      local_bist_addr <= 8'd0;
+      local_bist_pattern <= 1'b0;
+      local_bist_compare <= 1'b0;
+      local_bist_expect <= 1'b0;
+      local_bist_clear <= 1'b1;
+    end else begin
+      local_bist_en <= bist_en;
+      local_bist_men <= bist_men;
+      local_bist_wen <= bist_wen;
+      local_bist_ren <= bist_ren;
+      local_bist_addr <= bist_addr;
+      local_bist_pattern <= bist_pattern;
+      local_bist_compare <= bist_compare;
+      local_bist_expect <= bist_expect;
+      local_bist_clear <= bist_clear;
+    end
+  end
+
   // Skip BIST addresses above the last word
-  assign bist_access = bist_men & (bist_addr[7:6] == 2'b00);
-  assign bist_read = bist_en & bist_access & bist_ren;
+  assign bist_access = local_bist_men & (local_bist_addr[7:6] == 2'b00);
+  assign bist_read = local_bist_en & bist_access & local_bist_ren;
   assign macro_enable = men | bist_access;
 
   // Clock the macro only when it is accessed
@@ -53,19 +89,19 @@ module dfe_sram_64x64 (
     .A_DOUT(macro_dout),
     .A_BM({64{1'b1}}),
     .A_BIST_CLK(macro_clk),
-    .A_BIST_EN(bist_en),
+    .A_BIST_EN(local_bist_en),
     .A_BIST_MEN(bist_access),
-    .A_BIST_WEN(bist_wen),
-    .A_BIST_REN(bist_ren),
-    .A_BIST_ADDR(bist_addr[5:0]),
-    .A_BIST_DIN({64{bist_pattern}}),
+    .A_BIST_WEN(local_bist_wen),
+    .A_BIST_REN(local_bist_ren),
+    .A_BIST_ADDR(local_bist_addr[5:0]),
+    .A_BIST_DIN({64{local_bist_pattern}}),
     .A_BIST_BM({64{1'b1}})
   );
 
-  // Mark the cycle after each read. The wrapper has no reset, and the flag
-  // follows men and ren from the first clock edge.
+  // Mark the cycle after each read. The flag takes no reset and follows men
+  // and ren from the first clock edge.
   always_ff @(posedge clk) begin
-    read_pending <= bist_read | (~bist_en & men & ren);
+    read_pending <= bist_read | (~local_bist_en & men & ren);
   end
 
   // Register the read data beside the macro pins
@@ -86,9 +122,9 @@ module dfe_sram_64x64 (
     .clk(clk),
     .bist_read(bist_read),
     .rdata(rdata),
-    .bist_compare(bist_compare),
-    .bist_expect(bist_expect),
-    .bist_clear(bist_clear),
+    .bist_compare(local_bist_compare),
+    .bist_expect(local_bist_expect),
+    .bist_clear(local_bist_clear),
     .bist_fail(bist_fail)
   );
 

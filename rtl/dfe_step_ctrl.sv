@@ -23,6 +23,13 @@ module dfe_step_ctrl #(
   output logic [15:0] err_metric
 );
 
+  // Slot controls and errors from the hub, registered on arrival
+  logic local_clear;
+  logic local_start;
+  logic [9:0] local_position;
+  logic local_error_valid;
+  logic [10:0] local_error;
+
   // Window statistics
   logic [9:0] magnitude;
   logic [19:0] error_sum;
@@ -41,8 +48,27 @@ module dfe_step_ctrl #(
   logic [3:0] table_shift;
   logic [REGIONS-1:0][4:0] region_shift;
 
+  // Register the inputs that cross from the hub. Every step below then runs
+  // a cycle later than the slot start it follows, and the step shifts still
+  // reach the slices before they load them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_clear <= 1'b0;
+      local_start <= 1'b0;
+      local_position <= 10'd0;
+      local_error_valid <= 1'b0;
+      local_error <= 11'd0;
+    end else begin
+      local_clear <= init_clear;
+      local_start <= slot_start;
+      local_position <= slot_position;
+      local_error_valid <= error_valid;
+      local_error <= error;
+    end
+  end
+
   // Sum the error magnitudes of 1024 symbols
-  assign magnitude = error[10] ? 10'(-error) : error[9:0];
+  assign magnitude = local_error[10] ? 10'(-local_error) : local_error[9:0];
   assign error_sum_next = error_sum + 20'(magnitude);
 
   always_comb begin
@@ -67,7 +93,7 @@ module dfe_step_ctrl #(
       last_class3 <= 1'b0;
       class_pending <= 2'd0;
       lock_pending <= 1'b0;
-    end else if (init_clear) begin
+    end else if (local_clear) begin
       error_sum <= 20'd0;
       error_count <= 10'd0;
       err_metric <= 16'd0;
@@ -78,7 +104,7 @@ module dfe_step_ctrl #(
       lock_pending <= 1'b0;
     end else begin
       evaluate <= 1'b0;
-      if (error_valid) begin
+      if (local_error_valid) begin
         error_count <= error_count + 10'd1;
         if (error_count == 10'h3ff) begin
           error_sum <= 20'd0;
@@ -100,7 +126,7 @@ module dfe_step_ctrl #(
   end
 
   // Apply the last window's class from slot 1024 (w + 1) + 8
-  assign apply = window_done && slot_position == 10'd8;
+  assign apply = window_done && local_position == 10'd8;
   assign class_next = apply ? class_pending : step_class;
   assign table_shift = cfg_step_table[4*class_next +: 4];
 
@@ -116,10 +142,10 @@ module dfe_step_ctrl #(
       step_class <= 2'd0;
       lock <= 1'b0;
       step_shift <= '0;
-    end else if (init_clear) begin
+    end else if (local_clear) begin
       step_class <= 2'd0;
       lock <= 1'b0;
-    end else if (slot_start) begin
+    end else if (local_start) begin
       step_class <= class_next;
       if (apply) begin
         lock <= lock_pending;
