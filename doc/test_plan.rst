@@ -10,6 +10,10 @@ and every soft symbol, decision, segment flag, field-sync flag and lock flag at
 exceptions are the symbols after a possible input overflow, listed under What
 is not checked.
 
+The die and the model both have ``FB_TAPS`` = 128, which gives four FB slices.
+SRAMs 0 and 1 belong to the FF slices and SRAMs 2 to 5 to the FB slices, the
+capture SRAM is bit 15 of ``BIST_FAIL_MAP``, and ``CONFIG`` reads 0x0204.
+
 How the testbench works
 -----------------------
 
@@ -33,7 +37,8 @@ File                        Contents
 ``stream_multipath.hex``    ten segments of the heavy-multipath stream, one 22-bit
                             word per sample (``smp_fld_sync``, ``smp_seg_sync``,
                             ``smp_q``, ``smp_i``)
-``stream_rail.hex``         four segments of small symbols for the saturation run
+``stream_rail.hex``         four segments of small symbols with a strong echo, for
+                            the saturation run
 ``stream_impulse.hex``      zeros with 16 single-sample impulses
 ``RUN_lagN_program.hex``    the steps of the run, five words each
 ``RUN_lagN_data.hex``       coefficient windows and restart tables of the run
@@ -48,7 +53,10 @@ the die launches it, reads the status byte of every read, and raises
 the last rising edge. It checks that ``spi_miso`` is 0 outside the data and
 status bits, that ``out_valid`` is never high in two consecutive cycles, that
 the outputs hold their values between symbols, that no output is unknown, and
-that ``bist_done`` and ``bist_fail`` stay 0 while ``bist_mode`` is 0.
+that ``bist_done`` and ``bist_fail`` stay 0 while ``bist_mode`` is 0. The SRAM
+models are fault-free, so ``bist_fail`` must also never rise once ``rst_n`` has
+acted. The bench watches every edge of it, because a false fail flag can last a
+single core cycle.
 
 Stimulus
 ~~~~~~~~
@@ -76,8 +84,14 @@ Delay (T/2)      Gain     Phase
 Noise is added for 28 dB SNR from a seeded generator, and the samples are
 quantized to 10 bits at 32 per level unit. Because one quarter of the taps
 adapts per slot, acquisition at shift 2 is slow. The error falls by about
-3 dB in 5,000 symbols, and the equalizer does not lock on this channel within
+4 dB in 5,000 symbols, and the equalizer does not lock on this channel within
 the length of a run. The ``host`` run reaches lock by raising the thresholds.
+
+The rail stream of the ``saturation`` run has a field-sync segment in every
+segment. Its on-time samples are 12 per level unit up to position 514 and 0
+after it, and each symbol returns as an echo of 24 per level unit 16 symbols
+later, beyond the reach of the FF taps. Tap 9 then needs a gain above 2, and the
+echo drives FF and FB taps past both rails.
 
 Epochs
 ~~~~~~
@@ -87,7 +101,8 @@ reset, ``CTRL.RESTART`` or the exit from BIST) ends an epoch, and the next one
 starts from the initialization pass at a segment sync that the bench chooses,
 so the model knows where the core restarts. The bench feeds zeros without sync
 flags around a restart and starts the new stream a few microseconds after the
-reset ends, at the first sample of a segment.
+reset ends, at the first sample of a segment. In some runs the stream runs on
+instead, and the new epoch starts at its next segment sync.
 
 When a reset ends an epoch, the symbols still in flight may be lost, but the
 bench checks how many. After a core reset at most two old symbols may leave,
@@ -102,10 +117,10 @@ were in the FIFO, so the model prepares a continuation for each possible
 count. The bench reads ``SYMBOL_COUNT`` while the sample domain is in reset
 and picks the matching one. A count outside the prepared set fails the run.
 
-Settings that change the adaptation are written only before symbol 0 (with
-``CTRL.RESTART``) or while ``smp_clk`` is stopped. With the clock stopped the
-sample side of the die still holds the pairs of its input registers, which the
-core takes when the clock runs again. Every run therefore starts with a short
+Settings that change the adaptation are written only before symbol 0, in the
+same write as ``CTRL.RESTART``, or while ``smp_clk`` is stopped. With the clock
+stopped the sample side of the die still holds the pairs of its input registers,
+which the core takes when the clock runs again. Every run therefore starts with a short
 calibration. It plays 12 pairs, stops ``smp_clk`` and reads ``SYMBOL_COUNT``,
 which tells how many pairs the sample side holds (one in the present RTL). It
 then loads the case files for that number (``lag0``, ``lag1`` or ``lag2``). The
@@ -176,7 +191,10 @@ second review).
        different FIFO pointers. During the reset a register read returns 0
        with ``CORE_RESET``, a write is dropped and ``RESET_CTRL`` reads back.
        A register read follows the release at once, and every register is
-       back at its reset value.
+       back at its reset value. After the first reset a write to ``THRESH2``
+       (bits 3:0 at 0) is followed by two reads of ``CTRL``, so a read that
+       writes the last write data into its register shows in the second read
+       and in the symbols.
      - DR-02, DR-04
    * - ``reset_smp``
      - ``RESET_CTRL.SMP`` in mid-traffic. During the reset the core answers
@@ -195,21 +213,30 @@ second review).
        stopped, ``SYMBOL_COUNT``, ``ERR_METRIC``, ``STEP_CLASS``,
        ``STATUS.LOCK`` and taps are read, then again with the sample domain
        held in reset. Unmapped register, coefficient and capture addresses
-       read 0 with VALID.
+       read 0 with VALID. Last, ``CTRL.RESTART`` is written while locked and
+       with the input running, in the middle of a window. ``STATUS.LOCK``,
+       ``STEP_CLASS`` and ``ERR_METRIC`` then read 0, class 3 is in force
+       again at symbol 1,100 of the new start, and the lock flag rises again
+       at symbol 2,056.
      - DR-07, SR-3
    * - ``bist``
-     - ``bist_mode`` raised in mid-traffic. During BIST a coefficient read
-       and a capture read return 0 with the BIST flag, registers answer, and
-       ``STATUS.BIST_ACTIVE`` is set. ``bist_done`` rises with ``bist_fail``
-       0, and ``BIST_FAIL_MAP`` is 0. ``bist_mode`` falls in mid-traffic, and
-       the core restarts at the next segment sync with the start set.
+     - ``STATUS`` and ``BIST_FAIL_MAP`` show no result before the first BIST.
+       ``bist_mode`` is raised in mid-traffic, and only registers are read
+       until ``bist_done`` rises, so that no SRAM read can be what lets the
+       test start. ``STATUS.BIST_ACTIVE`` is set meanwhile, and ``bist_fail``
+       never rises. With ``bist_mode`` still 1 a coefficient read and a
+       capture read return 0 with the BIST flag, and ``BIST_FAIL_MAP`` is 0.
+       ``bist_mode`` falls in mid-traffic, the core restarts at the next
+       segment sync with the start set, and ``STATUS.BIST_DONE`` stays set
+       until a core reset clears it. Last, BIST is entered at 13 phases one
+       core cycle apart and left at once. The symbols in flight must be the
+       model's, so no SRAM may enter BIST before its slot has ended.
      - DR-01, DR-10
    * - ``saturation``
-     - Small symbols ask for a reference gain above 2 with every region at
-       shift 0 and leakage off. The model reaches both rails (five positive
-       and three negative saturations by symbol 1,900, tap 9 at +32767). Taps
-       are read with the input stopped. Leakage is then switched on at shift
-       0 for 600 symbols.
+     - The rail stream with every region at shift 0 and leakage off. By
+       symbol 1,900 the model saturates 16 times at +32767 and 14 times at
+       -32768, in FF and in FB slices. Taps are read with the input stopped.
+       Leakage is then switched on at shift 0 for 600 symbols.
      - DR-11
    * - ``impulse``
      - 700 symbols of training on the multipath stream, then 16 single
@@ -249,9 +276,9 @@ levels
 A coefficient at a rail with an update towards the  passes
 rail stays there, for three dither values
 Planted fault: wrap instead of saturation           caught
-The rail stream reaches both rails                  5 positive, 3 negative
+The rail stream reaches both rails                  16 positive, 14 negative
 Capture words pack six soft symbols each            passes
-Mean square error against the sent levels on the    4,902 to 2,234 (3.4 dB) over
+Mean square error against the sent levels on the    4,750 to 1,736 (4.4 dB) over
 heavy-multipath stream with training                4,992 symbols
 The model reproduces the first 1,000 expected       passes
 symbols of the ``workload`` run
@@ -290,51 +317,149 @@ What is not checked
   fails the run.
 * Scan (see above), the final-netlist BIST simulation, timing and the layout
   checks are outside this testbench.
-* ``FB_TAPS`` other than 192 are not simulated.
+* The SRAM models are fault-free, so the bench cannot show that BIST finds a
+  fault. It checks only that a test of good SRAMs passes and ends, and the
+  status that it leaves.
+* The time from ``bist_mode`` to ``bist_done`` (about 19 us) is not checked,
+  because no document fixes it.
+* Only ``FB_TAPS`` = 128 is simulated. The cases take the value from the
+  model, so another value needs the model and the die changed together and
+  ``make cases`` run again.
+
+Mutants
+-------
+
+Sign-off draws mutants from the RTL (one bit of an operator, condition, constant
+or register inverted or stuck, or a lost reset) and runs every run of the bench
+on each, from registers that start at all ones. A mutant is caught when a run
+fails. Each survivor is answered with a test, or with the reason why no test
+can catch it. The design is never changed to remove a mutant. Line numbers move
+with the RTL, so the table names the module and the signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Answer
+   * - ``dfe_regs``, write strobe inverted in the write of ``cfg_adapt_en``
+     - Caught by ``reset_core``. A read of ``CTRL`` after a write to
+       ``THRESH2`` writes bit 0 of that data into ``ADAPT_EN``, so the second
+       read of ``CTRL`` and the symbols differ.
+   * - ``dfe_mbist``, ``fail`` never reset
+     - Caught by ``bist``. From an all-ones start the flag is 1 until the
+       first BIST clears it, and ``bist_fail`` is high for one core cycle
+       when ``bist_mode`` reaches the controller. The bench watches every edge
+       of ``bist_fail``. ``STATUS`` and ``BIST_FAIL_MAP`` cannot show it, since
+       their own registers are reset.
+   * - ``dfe_mbist``, the registered idle flag of the sequencer inverted
+     - Caught by ``bist``. The test then starts before the last slot has
+       ended, or never while the core stays idle. The bench reads no SRAM word
+       until ``bist_done`` rises, since such a read would let the test start,
+       and it enters BIST at 13 slot phases, where an early start changes a
+       symbol still in flight.
+   * - ``dfe_step_ctrl``, ``window_done`` set instead of cleared by the
+       initialization pass
+     - No output can change. The pass clears the pending class and lock as
+       well, so every early application before the first window closes loads
+       class 0 and lock 0, the values already in force. From the first window
+       on, both designs hold the flag at 1. Sign-off has since proved it
+       equivalent. The restart while locked in ``host`` checks that class,
+       lock and metric start again.
+   * - ``dfe_clock_gate``, test enable inverted at the operand clock gate of
+       FB slice 1
+     - No output can change. The operand register then loads in every cycle.
+       Each load of the product register takes the operand loaded in the
+       cycle before, and the gate is open in that cycle in both designs, so
+       the extra loads are never used. The rule for clock-gate test pins does
+       not set it aside, because the pin is inverted and not raised in scan.
+   * - ``dfe_combine``, ``fb_input`` never reset
+     - No output can change. The register loads at ``sums_ready`` and is read
+       only in the next cycle by the stage that ``sums_ready`` starts, whose
+       strobe is reset. After any reset it is therefore loaded before it is
+       read.
+   * - ``dfe_sequencer``, ``host_issue`` inverted as the load condition of
+       ``host_word``, ``host_sram``, ``host_lane`` and ``host_capture``
+     - No output can change. The registers then follow the request in every
+       cycle but the issue cycle. The request's SRAM, word and lane are stable
+       from the cycle before the request reaches the sequencer until the
+       acknowledge, and only the read that the issue starts uses the
+       registers, so they hold the same values whenever they are used.
+   * - ``dfe_in_fifo``, ``pair_seg`` never reset
+     - No output can change. It loads in the same cycle in which
+       ``pair_valid`` rises, and the sequencer reads it only together with
+       ``pair_valid``, which is reset.
+   * - ``dfe_fb_slice``, ``slot_cycle <= 10`` stuck at 1 in the accumulator
+       enable
+     - No output could change. The accumulator also loaded in slot cycle 11,
+       and that value was dropped in cycle 3 of the next slot, before the
+       partial sum was taken again in cycle 10. The slice has since been
+       pipelined again, and the mutant is no longer drawn.
+   * - Capture SRAM wrapper, ``local_bist_men`` never reset
+     - No output can change. The register loads the controller's
+       ``bist_men``, which is 0 in reset, at every clock edge, so it is 0 from
+       the first edge of any reset. Before that edge ``A_BIST_EN`` is 0, and
+       the macro ignores its BIST pins.
+   * - Coefficient SRAM wrapper, ``local_bist_men`` stuck at 0 (FF slice 0)
+       and ``local_bist_en`` stuck at 0 (FB slice 1)
+     - No output can change while the SRAMs are fault-free. BIST then skips
+       that SRAM and still passes. The initialization pass rewrites words 0
+       to 15 after BIST, and words 16 to 63 cannot be read, so no trace of the
+       skipped test remains. Only a faulty SRAM model could show it, and
+       sign-off simulates the kit's.
+   * - Capture SRAM wrapper, ``local_bist_wen`` stuck at 1
+     - No output can change while the SRAM is fault-free. Every BIST read
+       becomes a write of the expected data, which the macro passes through to
+       its output, so the compare passes and the contents end the same.
+   * - ``dfe_mbist``, bit 2 of ``guard_count`` inverted in the drain count
+     - Not answered. The drain lasts eight cycles instead of four, so
+       ``bist_done`` rises four core cycles (29 ns) later. No document fixes
+       the BIST duration, so the bench does not check it.
 
 Results
 -------
 
-These are the results of the ten runs on the present RTL, in Verilator at a
+These are the results of the bench at ``FB_TAPS`` = 128, in Verilator at a
 ``clk_core`` period of 7.299 ns. The same runs give the same results in the
-simulator in four-state mode.
+simulator in four-state mode, and in Verilator from an all-ones start and from
+random starts (seeds 1 to 3), as sign-off runs them for mutants and netlists.
 
 ============== ======== ============ ========= ==================== =========
 Run            Result   Symbols      Reads     Simulated time       Run time
                         compared
 ============== ======== ============ ========= ==================== =========
-``workload``   pass     3,971        125       386 us               1.1 s
-``throughput`` fail     46 and 1,229 21        280 us               0.7 s
-``fifo``       pass     2,875        12        357 us               1.1 s
-``reset_chip`` pass     1,591        26        185 us               0.4 s
-``reset_core`` pass     1,512        18        234 us               0.5 s
-``reset_smp``  pass     1,224        7         187 us               0.4 s
-``host``       pass     3,157        84        380 us               0.7 s
-``bist``       pass     1,110        10        155 us               0.4 s
-``saturation`` pass     2,511        8         269 us               0.6 s
-``impulse``    pass     1,499        2         156 us               0.5 s
+``workload``   pass     3,971        125       386 us               1.0 s
+``throughput`` pass     46 and 1,229 21        280 us               0.6 s
+``fifo``       pass     2,874        12        357 us               0.5 s
+``reset_chip`` pass     1,589        26        185 us               0.4 s
+``reset_core`` pass     1,512        21        234 us               0.5 s
+``reset_smp``  pass     1,224        7         187 us               0.5 s
+``host``       pass     5,309        90        624 us               1.2 s
+``bist``       pass     1,655        14        269 us               0.4 s
+``saturation`` pass     2,511        8         269 us               0.5 s
+``impulse``    pass     1,499        2         156 us               0.2 s
 ============== ======== ============ ========= ==================== =========
 
-The ``throughput`` run measures 12.00 core cycles per symbol and then fails in
-its second stretch::
+The ten runs take 5.7 s of Verilator run time together, and the build about
+17 s. The ``throughput`` run measures 12.00 core cycles per symbol, and its
+second stretch ends with::
 
     tb: 277.404 us: 1300 pairs presented, 1205 processed, 94 dropped
-    tb: 280.404 us: 1229 outputs matched the model in order, 95 pairs left out, DROP_COUNT rose by 94
-    tb: 280.404 us: FAIL 95 pairs missing from the outputs, DROP_COUNT rose by 94: 1 of the symbols that the core took never left
+    tb: 280.404 us: 1229 outputs matched the model in order, 94 pairs left out, DROP_COUNT rose by 94
 
-The core took pair 1,294 of the stretch and counted it in ``SYMBOL_COUNT``, but
-its symbol never left. When ``smp_clk`` stopped, nine symbols were on their way
-to the outputs, and eight left after it ran again. The specification asks for
-one output symbol for every symbol that enters, and the interface description
-gives no outcome for a full output FIFO, so the run stays in and fails until
-one of the two changes.
+The mutant check passes both bars. The RTL gained pipeline registers between
+the two checks, so the drawn sets differ.
 
-From a random start of the die registers (the simulator's two-state random
-mode, seeds 1 to 3) the first read after ``rst_n`` fails in every run, because
-``spi_miso`` is not 0 before the data bits. With that check left out, the same
-read returns data 0 with a status byte of 0, neither VALID nor LATE. Sign-off
-runs the bench from random starts on the netlists, so these runs will fail
-there until every register of the SPI frame and handshake path is reset.
+=============================== ========================== ==========================
+Mutant check                    All mutants (bar 85%)      Control logic (bar 70%)
+=============================== ========================== ==========================
+Before, at ``FB_TAPS`` = 192    26 of 30, 1 equivalent     16 of 20, 1 set aside
+Bench at ``FB_TAPS`` = 128      26 of 30, 2 equivalent     15 of 20, 1 set aside
+=============================== ========================== ==========================
+
+The nine survivors of the latest check are those of the mutant table from
+``dfe_clock_gate`` on, two of them in the row of the coefficient SRAM wrappers.
+The accumulator enable of ``dfe_fb_slice`` is no longer drawn.
 
 Running the tests
 -----------------
@@ -344,7 +469,21 @@ every run, since all seeds are fixed. You run the model self-test with::
 
     python3 model/test_model.py
 
-Sign-off builds the bench in Verilator and runs the ten runs listed in
-``design.json``. All ten take about 6 s of Verilator run time together. To run
-one case by hand, build the bench as the README shows and start it from the
-repository root with ``+test=NAME +period_ns=7.299``.
+``make bench`` builds the bench in Verilator into ``build/bench/``, runs the ten
+runs listed in ``design.json`` and stops at the first that fails. Each run
+writes its log to ``build/bench/RUN.log`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``. To run one case by hand, start the built bench from the
+repository root::
+
+    build/bench/obj/tb +test=host +period_ns=7.299
+
+Sign-off runs the same ten runs with::
+
+    signoff run signoff/moorcroft_dfe.toml --only lock,design,bench --out build/signoff_bench -j 6
+
+and the mutant check, which takes about 6 minutes, with::
+
+    signoff run signoff/moorcroft_dfe.toml --only mutants --out build/signoff_mutants -j 6
+
+``mutants/mutants.csv`` in the output folder gives each mutant's verdict, and
+``mutants/runs/NUMBER.log.cmd`` repeats its last run.

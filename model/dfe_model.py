@@ -4,7 +4,7 @@ import copy
 
 import numpy as np
 
-FB_TAPS = 192
+FB_TAPS = 128
 FB_SLICES = FB_TAPS // 32
 FF_TAPS = 32
 SLICES = 2 + FB_SLICES

@@ -302,7 +302,9 @@ class Run:
             self.note_write(name_or_address, value)
 
     def note_write(self, name, value):
-        # Change adaptation settings only before symbol 0 or while the input is held
+        # Change adaptation settings only before symbol 0, while the input is held or with a restart
+        if name == "CTRL" and value & CTRL_RESTART:
+            return
         running = self.epoch is not None and self.streaming and not self.held
         if running and self.symbol_at(self.now) >= 0:
             raise RuntimeError(f"{self.name}: {name} written while the input runs")
@@ -852,6 +854,14 @@ def run_reset_core(streams):
         run.read("THRESH2", 0x0200)
         run.read("CTRL", 0x000D)
         run.read("CONFIG", CONFIG_VALUE)
+
+        # Read CTRL twice after a write elsewhere, so that a read which writes the data of the last
+        # write (bits 3:0 all 0) into its register shows in the second read and in the symbols
+        if number == 0:
+            run.write("THRESH2", 0x0200)
+            run.read("CTRL", 0x000D)
+            run.read("CTRL", 0x000D)
+            run.read("THRESH1", 0x0400)
         run.restart_margin(boundary)
     run.wait_pairs(2 * segment + 700)
     run.end()
@@ -1007,7 +1017,7 @@ def run_host(streams):
     if capture_restart + model.CAPTURE_SLOTS + 20 > hold:
         raise RuntimeError("host: the restarted capture is still busy at the hold")
     run.read("STATUS", equalizer.lock(hold), 0x0367 | STATUS_UNUSED)
-    for sram, word, lane in ((0, 4, 2), (1, 0, 1), (2, 0, 0), (7, 7, 3)):
+    for sram, word, lane in ((0, 4, 2), (1, 0, 1), (2, 0, 0), (model.SLICES - 1, 7, 3)):
         run.read_live(sram, word, lane, exact=hold)
 
     # Access unmapped addresses
@@ -1030,6 +1040,29 @@ def run_host(streams):
     run.start_stream(resume - 6, hold - resume)
     run.release()
     run.wait_pairs(resume + 300)
+
+    # Restart in mid-window while locked
+    symbol = run.symbol_at(run.now + edge_time(32))
+    continued.advance(symbol + 10)
+    if not all(continued.model.lock(n) for n in range(symbol - 10, symbol + 10)):
+        raise RuntimeError(f"host: not locked at symbol {symbol} for the restart")
+    run.read("STATUS", 0x0001, 0x0001 | STATUS_UNUSED)
+    boundary = 5 * segment
+    restarted = run.new_epoch(registers, boundary, "after restart while locked")
+    run.write("CTRL", 0x000D | CTRL_RESTART)
+    run.switch(restarted, "restart")
+    run.set_offset(-boundary)
+    run.read("STATUS", 0x0000, 0x0001 | STATUS_UNUSED)
+    run.read("STEP_CLASS", 0)
+    run.read("ERR_METRIC", 0)
+    run.restart_margin(boundary)
+
+    # Check that the windows count again from symbol 0
+    run.wait_pairs(boundary + 1100)
+    restarted.advance(1100)
+    run.read("STEP_CLASS", restarted.model.step_class(1100))
+    run.read("ERR_METRIC", restarted.model.metric())
+    run.wait_pairs(boundary + 2100)
     run.end()
     return run
 
@@ -1040,17 +1073,24 @@ def run_bist(streams):
     start_epoch(run, {}, 0, "before BIST")
     segment = model.SEGMENT
 
-    run.wait_pairs(400)
+    # Check the BIST result before any BIST
+    run.read("STATUS", 0x0000, 0x0320 | STATUS_UNUSED)
+    run.read("BIST_FAIL_MAP", 0)
+
+    # Run BIST with register reads only, since an SRAM read must not be what starts the test
+    run.wait_pairs(300)
     restarted = run.new_epoch({}, segment, "after BIST")
     run.op("BIST", 1)
     run.switch(restarted, "bist", max_tail=12)
     run.read("STATUS", 0x0020, 0x0020 | STATUS_UNUSED)
-    run.read(coefficient_address(0, 4, 2), 0, status=BIST)
-    run.read(capture_address(3, 1), 0, status=BIST)
     run.read("ID", ID_VALUE)
     run.op("WAIT_BIST_DONE", 200000)
     run.now += 20000
     run.op("BIST_PADS", 1, 0)
+
+    # Read SRAM words while bist_mode is still 1
+    run.read(coefficient_address(0, 4, 2), 0, status=BIST)
+    run.read(capture_address(3, 1), 0, status=BIST)
     run.read("STATUS", 0x0100, 0x0320 | STATUS_UNUSED)
     run.read("BIST_FAIL_MAP", 0)
     run.wait_pairs(segment - 40)
@@ -1060,7 +1100,33 @@ def run_bist(streams):
     run.wait_pairs(segment + 100)
     run.read("STATUS", 0x0100, 0x0300 | STATUS_UNUSED)
     run.read_live(0, 4, 2)
-    run.wait_pairs(segment + 700)
+    run.wait_pairs(segment + 600)
+
+    # Clear the BIST result with a core reset
+    boundary = 2 * segment
+    after_reset = run.new_epoch({}, boundary, "after core reset")
+    core_reset(run, after_reset)
+    run.set_offset(-boundary)
+    run.write("RESET_CTRL", 0)
+    run.read("STATUS", 0x0000, 0x0320 | STATUS_UNUSED)
+    run.read("BIST_FAIL_MAP", 0)
+    run.restart_margin(boundary)
+    run.wait_pairs(boundary + 200)
+
+    # Enter BIST at 13 slot phases, one core cycle apart, and leave it at once. The symbols
+    # still in flight must be the model's, so no SRAM may change mode in mid-slot.
+    step_ps = int(round(CORE_PERIOD * 1000))
+    for phase in range(13):
+        run.align(phase * step_ps)
+        following = run.new_epoch({}, 0, f"after BIST entered at phase {phase}")
+        run.op("BIST", 1)
+        run.switch(following, "bist", max_tail=12)
+        run.wait_ns(1000)
+        run.op("BIST", 0)
+        run.filler()
+        run.wait_ns(1500)
+        run.start_stream(0, 0)
+        run.wait_pairs(40)
     run.end()
     return run
 
@@ -1141,10 +1207,13 @@ def impulse_samples(pairs):
     return {"i": i, "q": q, "seg": seg, "fld": fld}
 
 
-def rail_samples(scale=12, segments=4, seed=23):
+def rail_samples(scale=12, echo=24, echo_delay=16, segments=4, seed=23):
     """Small on-time symbols that ask for a gain above the coefficient range."""
     levels, seg, fld = stimulus.symbol_levels(segments, seed, field_every=1)
     on_time = scale * levels.astype(float)
+
+    # Echo each symbol beyond the reach of the FF taps, which drives FF and FB taps to both rails
+    on_time[echo_delay:] += echo * levels[:-echo_delay]
     on_time[np.arange(len(levels)) % model.SEGMENT > 514] = 0.0
     rng = np.random.default_rng(seed + 1)
     i = np.zeros(2 * len(levels))
