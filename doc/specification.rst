@@ -5,7 +5,8 @@ Moorcroft-DFE is the decision-feedback equalizer die of an 8-VSB monitoring
 receiver, built in IHP SG13G2 as one flat level named ``moorcroft_dfe``. The top
 module holds the pad ring and one core module, ``dfe_core``. The core equalizes
 the demodulator's T/2-spaced complex stream with a 32-tap complex feedforward
-(FF) filter and a real feedback (FB) filter of ``FB_TAPS`` taps (192 planned),
+(FF) filter and a real feedback (FB) filter of ``FB_TAPS`` taps (128 in this
+design, chosen from the cell counts within the accepted 128 to 224),
 adapts both by partial-update LMS, and returns soft symbols and 3-bit decisions
 on the sample clock. The core clock runs at 137 MHz and one symbol takes a slot
 of 12 core cycles, so the core processes 11.42 MBd against the 10.76 MBd line
@@ -227,7 +228,7 @@ Step sizes
 ``dfe_step_ctrl`` sets the step shift of each tap region from windowed error
 statistics. Region 0 is FF slice 0 (taps 0 to 15), region 1 FF slice 1 (taps 16
 to 31), and region 2 + *s* is FB slice *s*, so there are 2 + ``FB_TAPS``/32
-regions (eight at 192 taps).
+regions (six at 128 taps).
 
 Window *w* covers the errors of symbols 1024\ *w* to 1024\ *w* + 1023, training
 symbols included. At its end the metric *M*\ :sub:`w` = (sum of \|\ *e*\ \|) >> 4
@@ -383,14 +384,14 @@ RM_IHPSG13_1P_64x64_c2_bm_bist  2       FF slice *f*: word *w* (0 to 7) holds
                                         taps 16\ *f* + 2\ *w* (bits 31:0) and
                                         16\ *f* + 2\ *w* + 1 (bits 63:32), each
                                         as *cI* (low 16 bits) and *cQ*
-RM_IHPSG13_1P_64x64_c2_bm_bist  6       FB slice *s*: word *w* holds taps
+RM_IHPSG13_1P_64x64_c2_bm_bist  4       FB slice *s*: word *w* holds taps
                                         32\ *s* + 4\ *w* + 1 + *i* in bits
                                         16\ *i* + 15 to 16\ *i*
 RM_IHPSG13_1P_256x64_c2_bm_bist 1       soft-symbol capture
 =============================== ======= =========================================
 
 Words 8 to 15 hold the snapshot in the same layout, and words 16 to 63 are
-unused. The number of FB slices and FB SRAMs is ``FB_TAPS``/32 (4 to 7 for the
+unused. The number of FB slices and FB SRAMs is ``FB_TAPS``/32 (4 here, and 4 to 7 for the
 accepted range of 128 to 224 in steps of 32), and the FB taps per cycle are
 ``FB_TAPS``/8, so the 8-cycle read phase and the 12-cycle slot never change.
 
