@@ -21,7 +21,13 @@ module dfe_reset_sync (
     end
   end
 
-  // Bypass in scan
-  assign rst_n = test_mode ? arst_n : stage2;
+  // Bypass in scan. A kit multiplexer keeps the bypass one cell, so that
+  // test_mode at 0 cuts the path from the reset pin in timing analysis.
+  sg13g2_mux2_1 u_bypass (
+    .X(rst_n),
+    .A0(stage2),
+    .A1(arst_n),
+    .S(test_mode)
+  );
 
 endmodule
