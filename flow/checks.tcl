@@ -102,6 +102,34 @@ foreach mode $modes {
         report_checks -scenes $scene -path_delay min -group_path_count 5 > $report_dir/hold_$scene.txt
     }
 }
+
+# Count the registers that rst_n resets in each mode, beyond those that it resets directly. In func and
+# bist any such register is reached through the test bypass of a reset synchronizer.
+foreach mode $modes {
+    set_mode $mode
+    set bypassed {}
+    foreach path [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -scenes ${mode}_[lindex $corners 0]] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {![regexp {^(.*)/(RESET_B|SET_B)$} $pin -> register]} {
+            continue
+        }
+        set direct 0
+        foreach unit $reset_direct_units {
+            if {[string match u_core.$unit.* $register]} {
+                set direct 1
+            }
+        }
+        if {!$direct} {
+            lappend bypassed $register
+        }
+    }
+    set listing [open $report_dir/reset_bypass_$mode.txt w]
+    puts $listing [join [lsort $bypassed] \n]
+    close $listing
+    lappend lines [format "%s rst_n_bypass_registers %d" $mode [llength $bypassed]]
+}
+
 set summary [open $report_dir/summary.txt w]
 puts $summary [join $lines \n]
 close $summary

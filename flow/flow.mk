@@ -9,7 +9,7 @@ SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/stage.tcl $(CONSTRAINTS)
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place check-floorplan content-changed
+.PHONY: synth floorplan place check-floorplan picture content-changed
 .DELETE_ON_ERROR:
 
 # Each stage keeps a sum of its inputs' content, which takes in the sum of the stage before it.
@@ -76,3 +76,10 @@ place: $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/place.def
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW_DIR)/place.def
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
+
+# Picture of the placed die, drawn by OpenROAD's viewer without a display
+OPENROAD ?= openroad
+picture: $(FLOW_DIR)/place.def
+	@echo "picture: doc/placed.png from $(FLOW_DIR)/place.def"
+	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_FILE=doc/placed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit -log $(FLOW_DIR)/picture.log flow/picture.tcl

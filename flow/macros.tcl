@@ -10,16 +10,17 @@ proc place_sram {name x y orientation} {
     puts [format "macros: %s %s at (%.2f, %.2f)" $name $orientation $x $y]
 }
 
-# Each quarter's SRAMs stand against one edge and stack away from a start line
+# Each quarter's SRAMs stand against one edge and stack away from a start line. The north-west stack
+# hangs from the top of the arm, so that the units kept there get one band next to the hub.
 set quarter_layout [dict create \
     hub [list $core_x [expr {$notch_y - $sram_gap / 2}] -1 $notch_x] \
-    north_west [list $core_x [expr {$notch_y + $sram_gap / 2}] 1 $notch_x] \
+    north_west [list $core_x [expr {$core_top - $sram_halo}] -1 $notch_x] \
     south_east [list $notch_x [expr {$core_y + $sram_halo}] 1 $core_right]]
 
 # Stack the pairs, pins facing the channel between them, and give each slice its share of the channel
 set region_boxes [dict create]
 set region_units [dict create]
-set channels {}
+set stack_bottom [dict create]
 dict for {quarter pairs} $sram_pairs {
     lassign [dict get $quarter_layout $quarter] x edge direction arm_right
     foreach pair $pairs {
@@ -36,7 +37,9 @@ dict for {quarter pairs} $sram_pairs {
         }
         set channel_bottom [expr {$bottom + $lower_height}]
         set channel_top [expr {$channel_bottom + $channel}]
-        lappend channels [list $quarter $channel_bottom $channel_top]
+        if {![dict exists $stack_bottom $quarter] || $bottom < [dict get $stack_bottom $quarter]} {
+            dict set stack_bottom $quarter $bottom
+        }
         place_sram $lower $x $bottom MX
         if {$upper ne ""} {
             place_sram $upper $x $channel_top R0
@@ -73,37 +76,44 @@ dict for {quarter pairs} $sram_pairs {
 # Cut the rows under and beside the SRAMs
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# Keep the north-west units in that arm, in the bands that no channel takes
-set free_bands [list [list $notch_y $core_top]]
-foreach channel $channels {
-    lassign $channel quarter channel_bottom channel_top
-    if {$quarter ne "north_west"} {
-        continue
-    }
-    set bands {}
-    foreach band $free_bands {
-        lassign $band low high
-        if {$channel_top <= $low || $channel_bottom >= $high} {
-            lappend bands $band
-            continue
-        }
-        if {$channel_bottom > $low} {
-            lappend bands [list $low $channel_bottom]
-        }
-        if {$channel_top < $high} {
-            lappend bands [list $channel_top $high]
-        }
-    }
-    set free_bands $bands
+# Keep the north-west units in the band between the hub and the arm's lowest SRAM
+set band_top [expr {[dict get $stack_bottom north_west] - $sram_halo}]
+set band_area 0.0
+foreach unit $north_west_units {
+    set band_area [expr {$band_area + [dict get $unit_area u_core.$unit]}]
 }
-set north_west_boxes {}
-foreach band $free_bands {
-    lappend north_west_boxes [list $core_x [lindex $band 0] $notch_x [lindex $band 1]]
+set band_needed [expr {$band_area * $growth / ($channel_density * $arm)}]
+if {$band_top - $notch_y < $band_needed} {
+    error [format "macros: the north-west units need %.0f um below the SRAMs, and %.0f um are left" \
+        $band_needed [expr {$band_top - $notch_y}]]
 }
+puts [format "macros: north-west units in a band of %.0f um, %.0f um of it needed" \
+    [expr {$band_top - $notch_y}] $band_needed]
+set north_west_boxes [list [list $core_x $notch_y $notch_x $band_top]]
 dict set region_boxes north_west_units $north_west_boxes
 dict set region_units north_west_units [lmap unit $north_west_units {string cat u_core. $unit}]
 
-# Make a region and group for each slice and for the north-west units
+# Keep the core reset synchronizer at the inner corner of the L, clear of the SRAMs and the other regions.
+# Its registers have no other pull, so the placer could leave them at a far edge of the die.
+set corner [list [expr {$notch_x - $corner_box}] [expr {$notch_y - $corner_box}] $notch_x $notch_y]
+lassign $corner corner_x1 corner_y1 corner_x2 corner_y2
+set occupied [lmap sram $srams {
+    set box [$sram getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}
+}]
+dict for {label boxes} $region_boxes {
+    lappend occupied {*}$boxes
+}
+foreach box $occupied {
+    lassign $box x1 y1 x2 y2
+    if {$x1 < $corner_x2 && $corner_x1 < $x2 && $y1 < $corner_y2 && $corner_y1 < $y2} {
+        error [format "macros: the box at the inner corner overlaps (%.2f, %.2f) (%.2f, %.2f)" $x1 $y1 $x2 $y2]
+    }
+}
+dict set region_boxes inner_corner_units [list $corner]
+dict set region_units inner_corner_units [lmap unit $corner_units {string cat u_core. $unit}]
+
+# Make a region and group for each slice and for the units kept in the north-west arm and at the corner
 set unit_groups [dict create]
 dict for {label boxes} $region_boxes {
     set name [string map {. _ [ _ ] _} $label]

@@ -41,6 +41,9 @@ set row_site CoreSite
 set track_pitch {0.48 0.42}
 # Units kept in the north-west arm, off the hub. The hub's own units and the SPI follow their pads.
 set north_west_units {u_step_ctrl u_regs u_mbist}
+# The core reset synchronizer stands in a box at the inner corner of the L, amid the registers it resets
+set corner_units {u_core_rst_sync}
+set corner_box 60.0
 
 # Pad ring, from the die edge inwards
 set seal_ring_offset 70.0
@@ -97,3 +100,7 @@ set scan_twins {
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Checks of the placed design
+# Units whose registers rst_n resets directly: the two reset synchronizers and the SPI
+set reset_direct_units {u_core_rst_sync u_smp_rst_sync u_spi}

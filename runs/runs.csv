@@ -18,3 +18,19 @@ synth-fb128,2026-12-20,synth,,,,,,809933,FB_TAPS=128: 52656 logic cells without 
 synth-fb160,2026-12-20,synth,,,,,,901989,FB_TAPS=160: 59137 logic cells without buffers and ties (8807 registers) and 8 SRAMs
 synth-fb192,2026-12-20,synth,0.09,,,,,1015307,FB_TAPS=192: 65163 logic cells without buffers and ties (9610 registers) and 9 SRAMs (synth-04)
 synth-fb224,2026-12-20,synth,,,,,,1082708,FB_TAPS=224: 71587 logic cells without buffers and ties (10413 registers) and 10 SRAMs
+synth-05,2026-12-20,synth,0.06,,,,,809933,FB_TAPS=128 from the RTL of synth-04 with 52656 logic cells without buffers and ties and 8004 registers
+place-07,2026-12-20,place,-1.528,-70.051,-0.501,0.0966,,998250,FB_TAPS=128 with the limits repair alone and its 4708 buffers pushed out of their regions by up to 701 um
+early-04,2026-12-20,early,,,,,,,place-07 with the kit's pad Liberty per corner fails sdc on the analog pads taken for cells with only a typical view
+place-08,2026-12-20,place,0.175,0.000,-0.499,0.0966,,997670,new cells join the region that they stand in and setup repair follows the limits repair
+place-09,2026-12-20,place,0.261,0.000,-0.492,0.0948,,989242,north-west SRAM pairs hang from the top of the arm and leave one band next to the hub for the step control and register file and BIST controller
+synth-06,2026-12-20,synth,0.18,,,,,873652,RTL with the long paths cut: 52486 logic cells without buffers and ties and 9579 registers
+place-10,2026-12-20,place,0.221,0.000,-0.642,0.0966,,1090569,RTL of synth-06 with the worst path on the core reset from its synchronizer at the top of the north-west arm through 32 buffers
+early-05,2026-12-20,early,,,,,,,place-10 with the analog pads derated by 10% gives SIGNOFF PARTIAL with lock and sdc and constrained and exceptions passing
+eq-02,2026-12-20,equivalence,,,,,,,placed netlist of place-10 after setup repair equivalent to the RTL
+place-11,2026-12-20,place,0.821,0.000,-0.634,0.0911,,1083647,core reset synchronizer kept in a 60 um box at the inner corner of the L
+synth-07,2026-12-20,synth,0.12,,,,,847617,RTL update with 51706 logic cells without buffers and ties and 9135 registers
+place-12,2026-12-20,place,1.088,0.000,-0.643,0.0964,,1052679,clean rebuild of synth-07 with 51.9% of the L in use and rst_n reaching 7936 registers through gate-built reset bypasses in func and bist
+eq-03,2026-12-20,equivalence,,,,,,,placed netlist of place-12 equivalent to the RTL in the clean rebuild
+early-06,2026-12-20,early,,,,,,,place-12 gives SIGNOFF PARTIAL with every check that an early run makes passing
+check-02,2026-12-20,check,,,,,,,floorplan check passes on place-12 and place-13
+place-13,2026-12-20,place,0.584,0.000,-0.659,0.0960,,1275552,FB_TAPS=192 from the RTL of synth-07 with 63722 logic cells and 11011 registers on a die of 2.80 mm by 3.08 mm
