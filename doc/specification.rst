@@ -535,32 +535,47 @@ Sizes and budgets
 Area allowance
 ~~~~~~~~~~~~~~
 
-The plan allows about 32,000 cells at 18 um2 and 83,000 um2 for scan flops,
+The plan allowed about 32,000 cells at 18 um2 and 83,000 um2 for scan flops,
 clock leaves, hold cells into the SRAMs and repair, about 720,000 um2 in all.
-The eight 64x64 SRAMs take 8 x 50,489 um2 and the 256x64 SRAM 93,181 um2, so the
-macros take 497,000 um2. At 54% utilization over the L this gives about
-2.25 mm2. The allowance is derived again from the first synthesis and recorded
-in the run table, and the outline is fixed at RTL freeze.
+The first synthesis gave far more (see the run table and its record of the
+feedback length), so the allowance is derived again from synthesis and
+placement at ``FB_TAPS`` = 128:
+
+=================================================== ============ ============
+Item                                                Cells        Area um2
+=================================================== ============ ============
+Logic cells without buffers and ties (synth-07)     51,706       847,618
+Placed cells with scan flops and repair (place-12)  --           1,052,679
+Clock tree, hold cells and later repair (estimate)  --           about 60,000
+Six 64x64 SRAMs and the 256x64 SRAM                 7            396,115
+=================================================== ============ ============
+
+At 54% utilization after the clock tree and repair, the L needs about
+2.8 mm2. The placed design uses 51.9% of it.
 
 Outline
 ~~~~~~~
 
 The SRAMs are 784 um wide strips that block Metal1 to Metal4, so each arm is
 about 1,000 um wide (the SRAM plus a corridor of at least 200 um), and the
-height follows from the area. The L's bounding box is about 2,000 um by 1,500 um.
-At other values of ``FB_TAPS`` the arm width stays and the height changes. With
-bond pads, I/O cells and the seal ring the die is about 2.8 mm by 2.3 mm. The
-northeast quarter of the bounding box stays empty for the next revision's
-receive ADC.
+height follows from the area. The floorplan script derives the outline from the
+synthesized area: at ``FB_TAPS`` = 128 the L's bounding box is 2,000.64 um by
+1,859.76 um and the die 2,801.28 um by 2,661.12 um (place-12). At other values of
+``FB_TAPS`` the arm width stays and the height changes (2.80 mm by 3.08 mm at
+192). The northeast quarter of the bounding box stays empty for the next
+revision's receive ADC. The outline is fixed at RTL freeze.
 
 The hub (southwest quarter) holds the input FIFO beside the west inputs, both FF
 slices with their SRAMs against the west edge, ``dfe_combine``,
 ``dfe_sequencer`` and the output FIFO beside the south outputs. The northwest arm
-holds FB slices 0 to 2, ``dfe_step_ctrl``, ``dfe_regs`` and the BIST
-controller. The southeast arm holds FB slices 3 to 5, the capture SRAM along the
-south edge and ``dfe_spi`` beside the east pads. SRAMs stay in R0 or MX, in pairs
-with their pin edges facing a logic channel of about 190 um, and each slice sits
-in the channel at its own SRAM's pins.
+holds FB slices 0 and 1, whose SRAM pairs hang from the top of the arm, and
+``dfe_step_ctrl``, ``dfe_regs`` and the BIST controller in one band between the
+hub and the lowest SRAM. The southeast arm holds FB slices 2 and 3, the capture
+SRAM along the south edge and ``dfe_spi`` beside the east pads. The core reset
+synchronizer stands at the inner corner of the L, among the registers that it
+resets. SRAMs stay in R0 or MX, in pairs with their pin edges facing a logic
+channel of about 190 um, and each slice sits in the channel at its own SRAM's
+pins.
 
 Pads
 ~~~~
