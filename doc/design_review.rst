@@ -26,31 +26,29 @@ Plan review
      - blocker
      - Initialization pass after every core reset, BIST exit and restart,
        writing the start set; training on the field-sync segment.
-     - bench run from reset with no SRAM preload; gate simulation from random
-       starts (not run yet)
+     - every bench run starts with no SRAM preload; ``bist`` and ``impulse``;
+       gate simulation from random starts not run yet
    * - DR-02
      - A self-clearing or core-domain soft reset bit locks the core in reset
        or gives a pulse shorter than a sample clock period.
      - blocker
      - ``RESET_CTRL`` in the SPI hold domain, reset only by ``rst_n``, level
        bits per domain.
-     - bench: core reset written 1 then 0 in mid-traffic, register access at
-       once
+     - bench ``reset_core`` and ``reset_smp``
    * - DR-03
      - A reset synchronizer on the stopped SCLK loses the first bits of the
        first frame.
      - major
      - SPI frame logic reset by ``rst_n`` or ``spi_cs_n`` high, released at the
        falling edge of ``spi_cs_n``.
-     - bench: write in the first frame after ``rst_n``; aborted frame, then a
-       full frame
+     - bench ``reset_chip``
    * - DR-04
      - A reset of one side of an asynchronous FIFO leaves its pointer pair
        inconsistent, so stale samples and false flags follow.
      - major
      - Each FIFO is one reset domain; both sides clear, then release
        together.
-     - bench: each domain reset alone at several fill levels
+     - bench ``fifo``, ``throughput``, ``reset_core`` and ``reset_smp``
    * - DR-05
      - A 60 um gap beside the northwest SRAMs cannot carry the north-south
        wiring.
@@ -63,14 +61,15 @@ Plan review
        budget.
      - major
      - MISO launched on the rising edge, sampled on the next rising edge.
-     - output setup of ``spi_miso`` in ``func``; bench SPI reads at 20 MHz
+     - bench SPI reads at 20 MHz in every run; ``spi_miso`` output setup met in
+       placed timing (place-12), routed timing not run yet
    * - DR-07
      - A read with data straight after the address cannot meet the SRAM
        latency, and a snapshot copy could block it for 700 ns.
      - major
      - Dummy byte before read data; snapshot writes in slot cycle 10, host
        reads in cycle 11.
-     - bench: reads at each of the 12 slot phases and during a copy
+     - bench ``host``
    * - DR-08
      - The area allowance was spent on scan alone.
      - major
@@ -81,20 +80,20 @@ Plan review
      - At 128 FB taps a square L gives arms narrower than an SRAM.
      - major
      - Arm width fixed by the SRAM and its corridor; height follows the area.
-     - floorplan run at the chosen ``FB_TAPS``
+     - place-12 at 128 taps and place-13 at 192 taps, floorplan check passing
+       on both
    * - DR-10
      - ``bist_mode`` is asynchronous, and the SRAM forbids access one cycle
        around an ``A_BIST_EN`` change.
      - major
      - ``bist_mode`` synchronized; one idle cycle each side; initialization
        pass on exit.
-     - bench: BIST entered and left in mid-traffic; final-netlist BIST
-       simulation (not run yet)
+     - bench ``bist``; final-netlist BIST simulation not run yet
    * - DR-11
      - A coefficient at +32767 wraps to -32768 when the dither carries.
      - major
      - Saturation after the dithered rounding, in the model too.
-     - bench: coefficients driven to the rail, leakage off
+     - bench ``saturation``
    * - DR-12
      - A drive-1 clock gate with eight sinks gives over 150 ps of clock slew.
      - minor
@@ -104,13 +103,14 @@ Plan review
      - Two samples per symbol pass between the FF slices, not one.
      - minor
      - 40 bits per symbol between FF slices.
-     - bench: impulse through all 32 FF taps
+     - bench ``impulse``
    * - DR-14
      - The south pad row of a square die had no room for fillers.
      - minor
      - Die set by the larger of core and pad rows; filler beside each supply
        pad; no supply pad on the east row.
-     - pad placement and the pad-side check
+     - pad-side check of the floorplan check (check-02); the kit's DRC on the
+       ring not run yet
    * - DR-15
      - Per-cut and per-area readings of via current limits differ 28 times.
      - minor
@@ -135,24 +135,25 @@ Second review
      - major
      - Request toggle, address and write data in the SPI hold domain, reset
        only by ``rst_n``; the core adopts the toggle level on leaving reset.
-     - bench: write with the shortest chip-select hold, read back
+     - bench ``reset_chip``
    * - SR-2
      - The asynchronous reset of one domain clears FIFO logic that the other,
        running domain reads.
      - major
      - The other side's reset passes a two-flop synchronizer, transfers stop,
        each side clears its own pointers synchronously.
-     - bench: sample-domain reset with pairs in the FIFO
+     - bench ``fifo`` and ``reset_smp``
    * - SR-3
      - With no input, no slot runs, so a host read waits for ever and the
        data phase shifts out stale data.
      - major
      - Host reads are served in idle cycles; LATE and BIST status flags mark
        data that is not valid. A snapshot waits for its symbol and says BUSY.
-     - bench: tap read with the sample domain held in reset
+     - bench ``host`` and ``reset_smp``
    * - SR-4
      - Scan capture with all three clocks pulsed in phase has unchecked hold
        paths between domains.
      - major
      - Each capture cycle pulses one clock pad while the others stay low.
-     - final-netlist scan simulation with capture cycles (scan not built yet)
+     - rule in the specification, section Scan; final-netlist scan simulation
+       with capture cycles planned in the test plan (scan not stitched yet)
