@@ -51,8 +51,18 @@ signoff-ci:
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
 
-# The test command
-ci: model-test signoff-ci place check-floorplan eqcheck early
+# The test command: every step runs, and the count of passed and failed steps closes the output
+CI_STEPS = model-test signoff-ci place check-floorplan eqcheck early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/*
