@@ -46,7 +46,7 @@ bench: build/bench/obj/tb
 
 # Sign-off checks that CI runs
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_ci -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(JOBS)
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)

@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model self-test, sign-off's lock, design, bench and mutant checks,
+It runs the model self-test, sign-off's lock, design, bench, coverage and mutant checks,
 synthesis and placement with their checks, the equivalence check of the placed
 netlist, the floorplan and scan check, and sign-off's early run on the placed
 layout. Other targets:
