@@ -285,18 +285,66 @@ symbols of the ``workload`` run
 Planted fault: update with the error of *m* - 1     caught at symbol 6
 =================================================== ================================
 
-Planned final-netlist scan test (SR-4)
---------------------------------------
+Checks outside the testbench
+----------------------------
 
-Scan is not built yet. Once the chains are stitched, a final-netlist scan
-simulation will shift patterns in through ``smp_i[3:0]`` and out through
-``out_soft[3:0]`` with ``test_mode`` and ``scan_en`` at 1 and one 20 MHz clock
-on all three clock pads. Each capture cycle (``test_mode`` 1, ``scan_en`` 0)
-must pulse exactly one clock pad while the other two stay low. The test
-captures once on each of ``clk_core``, ``smp_clk`` and ``spi_sclk`` and
-compares the unloaded chains with the expected values, so a register that
-crosses from one clock domain to another is always launched and captured in
-separate cycles.
+Four more checks cover what neither ``tb`` nor sign-off looks at. Each has its
+own make target in ``scripts/checks.mk`` and writes its logs to
+``build/checks/``. The benches run in the simulator in four states, with the
+kit's cell and SRAM models and every register and SRAM word unknown at the
+start. The netlist benches take ``build/flow/final.v`` once it exists, and the
+placed netlist until then.
+
+======================== ============================= ==========================================
+Target                   Bench or script               What it checks
+======================== ============================= ==========================================
+``xcheck``               ``tests/xcheck_tb.sv``        No control output is unknown after any
+                                                       edge of ``clk_core`` or ``smp_clk``, from
+                                                       reset through the initialization pass and
+                                                       the first statistics window (1,243
+                                                       symbols), on the RTL and the netlist. No
+                                                       soft symbol or decision is unknown at
+                                                       ``out_valid``, and ``spi_miso`` is known
+                                                       throughout every read.
+``xcheck-plant``         ``tests/xcheck_tb.sv``        The same bench must fail on ``out_lock``
+                                                       for a copy of the RTL whose lock register
+                                                       is never assigned.
+``bist-netlist``         ``tests/bist_tb.sv``          With good SRAMs ``bist_done`` rises and
+                                                       ``bist_fail`` never does. With bit 37 of
+                                                       word 21 of FB SRAM 1 stuck at 0
+                                                       (``tests/sram_64x64_fault.sv``),
+                                                       ``bist_fail`` rises and
+                                                       ``BIST_FAIL_MAP`` reads 0x0008. Both
+                                                       results stay readable after BIST.
+``scan-sim``             ``scripts/scan_chains.py``,   Each chain traced from its ``smp_i`` pad
+                         ``tests/scan_tb.sv``          matches the chain list. A pattern shifts
+                                                       through every chain, and a capture on
+                                                       each clock pad alone leaves every flop of
+                                                       the other two clocks unchanged.
+``current-density``      ``scripts/check_current.py``  Every supply wire and via of the routed
+                                                       grid stays within half the technology
+                                                       LEF's DC limit at 1.25 times the
+                                                       workload's current. The report lists the
+                                                       ring legs along the notch and the via
+                                                       stacks at the inner corner.
+``current-density-test`` ``scripts/check_current.py``  The script passes a small grid in
+                                                       ``tests/cases/current`` and fails it with
+                                                       one strap over the limit.
+======================== ============================= ==========================================
+
+Scan test (SR-4)
+~~~~~~~~~~~~~~~~
+
+In ``shift`` the bench holds ``test_mode`` and ``scan_en`` at 1 and drives all
+three clock pads with one 20 MHz clock. Inputs change 20 ns after each rising
+edge and outputs are strobed 25 ns after it. A pseudo-random pattern enters on
+``smp_i[3:0]``, and every bit must leave ``out_soft[3:0]`` exactly one chain
+length later. The bench then makes three capture cycles (``test_mode`` 1,
+``scan_en`` 0), one on each of ``clk_core``, ``smp_clk`` and ``spi_sclk``, with
+the other two clock pads held low. The chains are unloaded after each capture,
+so a register that crosses from one clock domain to another is launched and
+captured in separate cycles. The captured values are not compared with
+expected ones, which needs an ATPG tool.
 
 What is not checked
 -------------------
@@ -315,11 +363,18 @@ What is not checked
   specification does not fix their timing.
 * ``LATE`` is never expected. A read that the core does not answer by edge 32
   fails the run.
-* Scan (see above), the final-netlist BIST simulation, timing and the layout
-  checks are outside this testbench.
-* The SRAM models are fault-free, so the bench cannot show that BIST finds a
-  fault. It checks only that a test of good SRAMs passes and ends, and the
-  status that it leaves.
+* Scan, the netlist BIST simulation, timing and the layout checks are outside
+  this testbench (see Checks outside the testbench).
+* The SRAM models of ``tb`` are fault-free, so it shows only that a test of
+  good SRAMs passes and ends, and the status that it leaves. ``bist-netlist``
+  shows a stuck bit in FB SRAM 1 alone, not in the other SRAMs.
+* The scan simulation fails on the stitched netlist. ``RESET_CTRL.CORE`` and
+  ``RESET_CTRL.SMP`` are scan flops, and their pattern bits reach the core
+  and sample-domain resets through the reset synchronizers' test bypass
+  (checks-01). With the two requests tied to 0 in a copy of the netlist, the
+  shift and all three captures pass.
+* The current density of the routed grid is open until sign-off's ir check
+  writes its current files, which it did not for the first routed DEF.
 * The time from ``bist_mode`` to ``bist_done`` (about 19 us) is not checked,
   because no document fixes it.
 * Only ``FB_TAPS`` = 128 is simulated. The cases take the value from the
@@ -461,6 +516,29 @@ The nine survivors of the latest check are those of the mutant table from
 ``dfe_clock_gate`` on, two of them in the row of the coefficient SRAM wrappers.
 The accumulator enable of ``dfe_fb_slice`` is no longer drawn.
 
+The checks outside the testbench gave these results (checks-01), on the
+netlists from placement to routing.
+
+======================== ============== =========================================
+Target                   Result         Figures
+======================== ============== =========================================
+``xcheck``, RTL          pass           1,243 symbols, 18,743 output checks and
+                                        12 reads, 3 s
+``xcheck``, netlists     pass           the same, 24 s each
+``xcheck-plant``         caught         ``out_lock`` unknown at the first symbol
+``bist-netlist``         pass           ``bist_done`` after 18.9 us with good
+                                        SRAMs, and ``BIST_FAIL_MAP`` 0x0008 with
+                                        the stuck bit
+``scan-sim``             fail           114 bits wrong in the shift, from the
+                                        reset requests. With them tied to 0 in
+                                        a copy, the shift and the captures pass.
+``current-density-test`` pass           worst item at 62.5%, the planted strap
+                                        caught at 125%
+``current-density``      not run        sign-off's ir check wrote no current
+                                        files, as it read no view of the bond
+                                        pads
+======================== ============== =========================================
+
 Running the tests
 -----------------
 
@@ -487,3 +565,14 @@ and the mutant check, which takes about 6 minutes, with::
 
 ``mutants/mutants.csv`` in the output folder gives each mutant's verdict, and
 ``mutants/runs/NUMBER.log.cmd`` repeats its last run.
+
+The checks outside the testbench run with ``make xcheck``, ``make
+xcheck-plant``, ``make bist-netlist``, ``make scan-sim`` and ``make
+current-density-test``. ``make current-density`` reads the current files of
+sign-off's ir check, which you write first on the routed design with::
+
+    signoff run signoff/moorcroft_dfe.toml --only power,ir --out build/checks/ir
+
+The targets take ``FLOW_DIR`` for the layout's folder, and ``scan-sim`` takes
+``SCAN_NETLIST`` and ``SCAN_CHAIN_LIST`` where the stitched netlist and its
+chain list stand elsewhere.
