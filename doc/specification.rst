@@ -410,8 +410,9 @@ SPI hold     ``spi_sclk``         ``rst_n`` only
 ============ ==================== ============================================
 
 Each reset synchronizer asserts asynchronously and releases after two edges of
-its clock. With ``test_mode`` at 1 it is bypassed and ``rst_n`` drives the
-registers directly.
+its clock. With ``test_mode`` at 1 it is bypassed and ``rst_n`` alone drives the
+registers directly; the ``RESET_CTRL`` bits then have no effect, because their
+flops are on a scan chain and would reset a domain while the chains shift.
 
 A reset of the core alone puts every core register, the coefficient datapath
 and the register file back to their reset values. On release the initialization

@@ -171,17 +171,19 @@ module dfe_core #(
   logic [15:0] st_capt_symbol;
   logic [8:0] st_capt_count;
 
-  // Reset synchronizers
+  // Reset synchronizers. In test mode only rst_n resets a domain, because the
+  // reset control register is on a scan chain and would reset the core while
+  // it shifts.
   dfe_reset_sync u_core_rst_sync (
     .clk(clk_core),
-    .arst_n(rst_n & ~core_reset_request),
+    .arst_n(rst_n & (test_mode | ~core_reset_request)),
     .test_mode(test_mode),
     .rst_n(core_rst_n)
   );
 
   dfe_reset_sync u_smp_rst_sync (
     .clk(smp_clk),
-    .arst_n(rst_n & ~smp_reset_request),
+    .arst_n(rst_n & (test_mode | ~smp_reset_request)),
     .test_mode(test_mode),
     .rst_n(smp_rst_n)
   );
