@@ -31,6 +31,9 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log
 # Warnings by which the timer tells of a constraint that names nothing
 PNR_SDC_MISSES = \[WARNING STA-[0-9]+\] .*( not found| does nothing|there is no clock)
 
+# Warning by which the global router tells of a clock net routed without its non-default rule
+PNR_RULE_DROPS = \[WARNING GRT-0273\]
+
 # Simulation
 
 POPPY ?= poppy
