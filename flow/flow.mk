@@ -1,4 +1,4 @@
-# Synthesis and layout through placement
+# Synthesis and layout
 
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
@@ -9,7 +9,7 @@ SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/stage.tcl $(CONSTRAINTS)
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place check-floorplan picture content-changed
+.PHONY: synth floorplan place check-floorplan picture content-changed scan cts route gds picture-routed
 .DELETE_ON_ERROR:
 
 # Each stage keeps a sum of its inputs' content, which takes in the sum of the stage before it.
@@ -57,7 +57,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.sum | $(FLOW_DIR)/floorplan.odb
 
 # Global and detailed placement, with the DEF for sign-off and the netlist for the equivalence check
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan.sum content-changed
-	$(call content_sum,$(FLOW_DIR)/scan.sum $(LAYOUT_COMMON) flow/place.tcl)
+	$(call content_sum,$(FLOW_DIR)/scan.sum $(LAYOUT_COMMON) flow/procs.tcl flow/place.tcl)
 
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/place.sum | $(FLOW_DIR)/scan.odb
 	$(call layout_stage,place,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/place.odb,flow/place.tcl)
@@ -83,3 +83,67 @@ picture: $(FLOW_DIR)/place.def
 	@echo "picture: doc/placed.png from $(FLOW_DIR)/place.def"
 	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_FILE=doc/placed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit -log $(FLOW_DIR)/picture.log flow/picture.tcl
+
+# Scan chains stitched by location
+$(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/place.sum content-changed
+	$(call content_sum,$(FLOW_DIR)/place.sum $(LAYOUT_COMMON) flow/procs.tcl flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.sum | $(FLOW_DIR)/place.odb
+	$(call layout_stage,stitch,$(FLOW_DIR)/place.odb,$@,flow/scan_stitch.tcl)
+
+scan: $(FLOW_DIR)/stitch.odb
+
+# Clock trees and the repair of setup and hold behind them
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/stitch.sum content-changed
+	$(call content_sum,$(FLOW_DIR)/stitch.sum $(LAYOUT_COMMON) flow/procs.tcl flow/cts.tcl)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum | $(FLOW_DIR)/stitch.odb
+	$(call layout_stage,cts,$(FLOW_DIR)/stitch.odb,$@,flow/cts.tcl)
+
+cts: $(FLOW_DIR)/cts.odb
+
+# Global and detailed routing, antennas and fill, with the map of global-route congestion
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.sum content-changed
+	$(call content_sum,$(FLOW_DIR)/cts.sum $(LAYOUT_COMMON) flow/procs.tcl flow/route.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/reports/global_route.txt &: \
+		$(FLOW_DIR)/route.sum | $(FLOW_DIR)/cts.odb
+	$(call layout_stage,route,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/final.odb,flow/route.tcl)
+	@if grep -E '$(PNR_RULE_DROPS)' $(FLOW_DIR)/route.log; then \
+		echo "flow: a clock trunk was routed without its rule"; exit 1; fi
+
+doc/congestion.png: $(FLOW_DIR)/reports/global_route.txt flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py $(FLOW_DIR)/reports/global_route.txt $(FLOW_DIR)/reports/route_grid.txt $@
+
+route: $(FLOW_DIR)/final.odb doc/congestion.png
+
+# GDS from the routed DEF with the cells' layouts, a seal ring and metal fill in the top cell. The
+# seal ring's PCell lays its length parameter along x, so the die's width goes in as its height.
+# The Activ and GatPoly fill is left out, as it runs for over half an hour on a die of this size.
+KLAYOUT ?= klayout
+KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS = $(KLAYOUT_TECH)/tech/scripts
+GDS_DIR = $(FLOW_DIR)/gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+	@echo "gds: $@ from $(FLOW_DIR)/final.def"
+	mkdir -p $(GDS_DIR)
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd platform_dir=$(VIEWS) \
+		-rd output=$(GDS_DIR)/streamed.gds -rd die_file=$(GDS_DIR)/die_size.txt \
+		> $(GDS_DIR)/stream.log 2>&1 || { tail -20 $(GDS_DIR)/stream.log; exit 1; }
+	@grep '^stream: wrote' $(GDS_DIR)/stream.log
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+		-rd input=$(GDS_DIR)/streamed.gds -rd output=$(GDS_DIR)/sealed.gds \
+		-rd width=$$(cut -d' ' -f2 $(GDS_DIR)/die_size.txt) -rd height=$$(cut -d' ' -f1 $(GDS_DIR)/die_size.txt) \
+		> $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+		-rd output_file=$@ -rd no_activ $(GDS_DIR)/sealed.gds > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
+	@echo "gds: wrote $@"
+
+gds: $(FLOW_DIR)/final.gds
+
+# Picture of the routed die
+picture-routed: $(FLOW_DIR)/final.def
+	@echo "picture: doc/routed.png from $(FLOW_DIR)/final.def"
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=doc/routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit -log $(FLOW_DIR)/picture_routed.log flow/picture.tcl

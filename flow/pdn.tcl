@@ -36,7 +36,19 @@ add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width -pitch $sr
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
+# Keep the core straps out of the band along the notch that the ring's legs take, where a strap
+# would overlap the other net's leg. The obstructions go once the grid is drawn.
+set band_obstructions [list \
+    [create_obstruction -layer TopMetal2 \
+        -region [list $notch_x $notch_y [expr {$core_right + $ring_band}] [expr {$notch_y + $ring_band}]]] \
+    [create_obstruction -layer TopMetal1 \
+        -region [list $notch_x $notch_y [expr {$notch_x + $ring_band}] [expr {$core_top + $ring_band}]]]]
+
 pdngen
+
+foreach obstruction $band_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Close the ring along the notch's two edges. Each leg copies the cross-section of the ring's side
 # that faces the same way (east and north), moved onto the notch edge, so the nets keep their order.

@@ -101,6 +101,23 @@ set scan_twins {
 set place_density 0.62
 set place_seed 1
 
+# Clock tree
+set clock_leaf_size 8
+set clock_max_skew 0.3
+set clock_root_buffer sg13g2_buf_8
+set clock_gate_fanout 6
+set clock_gate_buffer sg13g2_buf_4
+set hold_margin 0.1
+
+# Routing
+set antenna_master sg13g2_antennanp
+set antenna_margin 10
+set clock_layers Metal2-Metal5
+set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
+# Setup slack on global routes below which detailed routing does not start
+set route_slack_floor -0.2
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Checks of the placed design
 # Units whose registers rst_n resets directly: the two reset synchronizers and the SPI
 set reset_direct_units {u_core_rst_sync u_smp_rst_sync u_spi}

@@ -34,3 +34,27 @@ eq-03,2026-12-20,equivalence,,,,,,,placed netlist of place-12 equivalent to the 
 early-06,2026-12-20,early,,,,,,,place-12 gives SIGNOFF PARTIAL with every check that an early run makes passing
 check-02,2026-12-20,check,,,,,,,floorplan check passes on place-12 and place-13
 place-13,2026-12-20,place,0.584,0.000,-0.659,0.0960,,1275552,FB_TAPS=192 from the RTL of synth-07 with 63722 logic cells and 11011 registers on a die of 2.80 mm by 3.08 mm
+scan-01,2026-12-20,scan,-17.240,-51.295,,,,,chains 1 to 3 opened on clk_core flops so their sample-input scan data met the core crossing bound
+scan-02,2026-12-20,scan,0.723,0.000,,,,1057323,every chain opens with a quarter of the smp_clk flops and five lockup latches join the clocks
+cts-01,2026-12-20,cts,-3.296,-16339.214,,,,,tree built with the slice regions in place: 1787 buffers and 703 mm of clock wire with 2.76 ns of skew
+cts-02,2026-12-20,cts,0.673,0.000,,,,1093666,regions released before the tree: register skew 0.31 ns and 911 hold buffers at a margin of 0.1 ns
+route-01,2026-12-20,route,0.857,0.000,0.095,0,49,1112098,estimates on ideal clocks with 48 shorts of the ADC pads to their bond pads and one VDD-VSS short of a core strap in the notch
+gds-01,2026-12-20,gds,,,,,,,seal ring of route-01 drawn 2661 um wide and 2801 um tall on a die 2801 um wide and metal fill in 4.5 min
+place-14,2026-12-20,place,0.793,0.000,,,,1056431,clean rebuild of the current RTL (51649 logic cells) with the core straps kept out of the band of the notch ring legs
+scan-03,2026-12-20,scan,0.248,0.000,,,,1055206,place-14 stitched into four chains of 2283 and 2284 flops
+cts-03,2026-12-20,cts,0.055,0.000,0.102,,,1092851,clk_core skew 0.206 ns and insertion 1.729 ns behind the pad at the slow corner with 1195 hold buffers
+route-02,2026-12-20,route,,,,failed,,,adjustments 0.65 0.5 0.15 0.15: 301 nets across the gap between the g_fb[2] and g_fb[3] SRAMs for 292 tracks
+route-03,2026-12-20,route,0.486,0.000,,63,,,global route only at adjustments 0.3 0.3 0.15 0.15 with eight clock trunks routed without their rule
+route-04,2026-12-20,route,0.514,0.000,,67,,,global route only at adjustments 0.5 0.3 0.15 0.15 with eight clock trunks routed without their rule
+route-05,2026-12-20,route,0.503,0.000,,39,,,global route only at adjustments 0.3 0.1 0.1 0.05: every crowded gcell on the ADC bond nets and every trunk ruled
+route-06,2026-12-20,route,0.499,0.000,,39,,,global route only at adjustments 0.2 0 0 0 with the same result as route-05
+route-07,2026-12-20,route,,,,0,0,,adjustments of route-05 with bond nets: detailed route clean and extraction refused the unrouted bond nets
+route-08,2026-12-20,route,0.940,0.000,0.104,0,0,1113120,extracted but on ideal clocks as the stage read the constraints without the built trees
+route-09,2026-12-20,route,0.548,0.000,0.085,0,0,1124275,clean rebuild routed with propagated clocks: clk_core insertion 2.34 ns from the port and skew 0.37 ns after extraction without the bond pads on the port nets
+slack-01,2026-12-20,signoff,0.499,,0.056,,0,,route-09 in a scratch sign-off configuration naming the platform's LEFs: slack routing antenna and clocks pass and electrical fails on the output pads' own limits
+place-15,2026-12-20,place,0.767,0.000,,,,1055377,clean rebuild of the RTL that ignores the reset control bits in test mode (51771 logic cells)
+scan-04,2026-12-20,scan,-0.187,-1.299,,,,1056786,place-15 stitched with all four test multiplexers in place of the output gates behind the repair buffers
+cts-04,2026-12-20,cts,0.628,0.000,0.100,,,1088872,clk_core skew 0.181 ns and insertion 1.684 ns behind the pad at the slow corner with 1184 hold buffers
+route-10,2026-12-20,route,0.535,0.000,0.095,0,0,1109350,clean rebuild routed: 4.00 m of signal wire and clk_core insertion 2.19 ns from the port with 0.245 ns of skew after extraction
+gds-02,2026-12-20,gds,,,,,,,route-10 streamed with the seal ring 2801 um wide at the die edge and metal fill on Metal1 to TopMetal2 in 5 min without Activ and GatPoly fill
+slack-02,2026-12-20,signoff,0.404,,0.065,,0,,route-10 in the scratch sign-off configuration: slack routing and clocks pass with clk_core registers within 0.223 ns
