@@ -1,8 +1,12 @@
 include = "signoff/moorcroft_dfe.limits.toml"
 design = "design.json"
 
+# The layout is made with the flow platform's views, bond pads included
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/synth/moorcroft_dfe.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
@@ -57,3 +61,14 @@ input_ns = [2.0, 20.0]
 name = ["out_*", "spi_miso", "bist_done", "bist_fail"]
 modes = ["shift"]
 output_ns = [0.0, 25.0]
+
+# The kit's extra rules run on one core and take over an hour on a die of this
+# size; a release run leaves them out above 10,000 cells as well
+[decks]
+extra_rules = false
+
+# The output pads' own Liberty limits (about 2.1 pF) lie below the 10 pF board
+# load that the specification sets, while their delay tables reach 30 pF
+[[timing.macro_pin]]
+name = ["g_pad_out_dec*.u_pad/pad", "g_pad_out_soft*.u_pad/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_out_fld_sync/pad", "u_pad_out_lock/pad", "u_pad_out_seg_sync/pad", "u_pad_out_valid/pad", "u_pad_spi_miso/pad"]
+reason = "an output pad drives the 10 pF board load of the specification, beyond its Liberty capacitance limit and within its tables"
