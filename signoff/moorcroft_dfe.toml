@@ -72,3 +72,9 @@ extra_rules = false
 [[timing.macro_pin]]
 name = ["g_pad_out_dec*.u_pad/pad", "g_pad_out_soft*.u_pad/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_out_fld_sync/pad", "u_pad_out_lock/pad", "u_pad_out_seg_sync/pad", "u_pad_out_valid/pad", "u_pad_spi_miso/pad"]
 reason = "an output pad drives the 10 pF board load of the specification, beyond its Liberty capacitance limit and within its tables"
+
+# Lockup latches where a scan chain passes from one clock to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last bit of one clock's registers for half a cycle where a chain passes to another clock"
