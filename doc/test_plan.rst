@@ -368,11 +368,10 @@ What is not checked
 * The SRAM models of ``tb`` are fault-free, so it shows only that a test of
   good SRAMs passes and ends, and the status that it leaves. ``bist-netlist``
   shows a stuck bit in FB SRAM 1 alone, not in the other SRAMs.
-* The scan simulation fails on the stitched netlist. ``RESET_CTRL.CORE`` and
-  ``RESET_CTRL.SMP`` are scan flops, and their pattern bits reach the core
-  and sample-domain resets through the reset synchronizers' test bypass
-  (checks-01). With the two requests tied to 0 in a copy of the netlist, the
-  shift and all three captures pass.
+* The scan simulation checks that every chain shifts its full length and that
+  a capture on one clock keeps every flop of the other two. It does not
+  compare captured values with expected ones, which needs an ATPG tool, and
+  34 ``clk_core`` flops capture an unknown value from unwritten SRAM outputs.
 * The current density of the routed grid is open until sign-off's ir check
   writes its current files, which it did not for the first routed DEF.
 * The time from ``bist_mode`` to ``bist_done`` (about 19 us) is not checked,
@@ -529,9 +528,12 @@ Target                   Result         Figures
 ``bist-netlist``         pass           ``bist_done`` after 18.9 us with good
                                         SRAMs, and ``BIST_FAIL_MAP`` 0x0008 with
                                         the stuck bit
-``scan-sim``             fail           114 bits wrong in the shift, from the
-                                        reset requests. With them tied to 0 in
-                                        a copy, the shift and the captures pass.
+``scan-sim``             pass           four chains of 2,283 to 2,284 flops shift
+                                        their full length on the routed netlist,
+                                        and each single-clock capture keeps the
+                                        other clocks' flops (checks-02). Before
+                                        the reset fix, 114 bits were wrong
+                                        (checks-01).
 ``current-density-test`` pass           worst item at 62.5%, the planted strap
                                         caught at 125%
 ``current-density``      not run        sign-off's ir check wrote no current
