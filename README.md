@@ -52,8 +52,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model self-test, sign-off's lock, design, bench, coverage and mutant checks,
 synthesis and placement with their checks, the equivalence check of the placed
-netlist, the floorplan and scan check, and sign-off's early run on the placed
-layout. Other targets:
+netlist, the floorplan and scan check, sign-off's early run on the placed
+layout, and the project's own checks that run without a routed layout: the
+four-state run from reset on the RTL and the placed netlist, memory BIST on the
+placed netlist with good and faulty SRAMs, and the current-density script on
+its test grid. Other targets:
 
 | Command | What it does |
 |---|---|
