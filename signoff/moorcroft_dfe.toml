@@ -78,3 +78,40 @@ reason = "an output pad drives the 10 pF board load of the specification, beyond
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of one clock's registers for half a cycle where a chain passes to another clock"
+
+# Clock-domain crossings, as the specification's Crossings table lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "an outside pin, synchronized into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_in_fifo.drop_toggle", "u_core.u_in_fifo.read_gray", "u_core.u_in_fifo.write_gray", "u_core.u_out_fifo.read_gray", "u_core.u_out_fifo.write_gray", "u_core.u_in_fifo.u_read_handshake.acknowledge", "u_core.u_in_fifo.u_read_handshake.request", "u_core.u_in_fifo.u_write_handshake.acknowledge", "u_core.u_in_fifo.u_write_handshake.request", "u_core.u_out_fifo.u_read_handshake.acknowledge", "u_core.u_out_fifo.u_read_handshake.request", "u_core.u_out_fifo.u_write_handshake.acknowledge", "u_core.u_out_fifo.u_write_handshake.request", "u_core.u_regs.ack_toggle", "u_core.u_spi.req_toggle"]
+reason = "Gray FIFO pointers, the drop toggle, the FIFO reset handshakes and the SPI request and acknowledge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_core_rst_sync.stage2", "u_core.u_spi.reset_control"]
+modes = ["func", "bist"]
+reason = "the chip reset and the reset control bits reach the registers through the reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.ack_status", "u_core.u_regs.ack_rdata"]
+reason = "read data and status are held in clk_core from the acknowledge toggle on, and the SPI side loads them only after its synchronizer has seen that toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_write", "u_core.u_spi.req_wdata", "u_core.u_spi.req_addr"]
+reason = "the request is held in the SPI hold domain from the request toggle on, and the register file loads it only after its synchronizer has seen that toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_out_fifo.entry", "u_core.u_in_fifo.sample_i", "u_core.u_in_fifo.sample_q", "u_core.u_in_fifo.pair_flags"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_mbist.fail", "u_core.u_mbist.done", "u_core.u_bist_mode_sync.q"]
+reason = "the BIST result pins are levels that the tester reads after bist_done has risen; they change only at the start and end of a test"

@@ -10,33 +10,41 @@ SPI slave gives access to the settings, the taps and a capture of 1,536 soft
 symbols. The die has 77 pads around an L-shaped core whose northeast quarter is
 kept free for the next revision's receive ADC.
 
-<img src="doc/placed.png" alt="Placed die" width="360">
+<img src="doc/routed.png" alt="Routed die" width="360">
 
-*Placed die at `FB_TAPS` = 128 (run place-12): SRAMs in green, the notch in the
-northeast corner.*
+*Routed die at `FB_TAPS` = 128 (run route-10): SRAMs in green, the empty notch
+in the northeast corner. The placed die and the congestion map are in
+`doc/placed.png` and `doc/congestion.png`.*
 
 ## Status
 
-The die is **not signed off**. It is at its trial-netlist milestone: the full
-RTL passes its bench, and the design is placed on its floorplan with setup
-timing met at the slow corner. The clock tree, routing, GDS and the full
-sign-off run are not done yet. The figures below come from commit
-`2acd3d7` and the runs named beside them (see `runs/runs.csv`).
+The die is **not signed off**. The full RTL passes its bench, and the die has
+been taken through scan stitching, clock tree, routing and a GDS with seal
+ring and metal fill. One whole `signoff run` on that layout gave SIGNOFF FAIL;
+its misses stand in `signoff/pending` with their causes. RTL freeze is not
+declared. The figures below come from the layout of commit `443d80f` (runs
+place-15, scan-04, cts-04, route-10 and gds-02) and the sign-off run on it,
+signoff-01; see `runs/runs.csv` and `runs/signoff-01.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 137 MHz (7.299 ns) | placed WNS +1.088 ns, func and bist, slow corner, 5% OCV | place-12 |
+| Core clock, setup and hold | 137 MHz, every mode and corner | sign-off slack passes in func, shift and bist at slow and fast (60 of 60 items); routed func WNS +0.535 ns, hold +0.095 ns | signoff-01, route-10 |
+| Core clock insertion | at most 3.5 ns from the pad | 2.19 ns, slow corner, extracted | route-10 |
+| Core clock skew | at most 0.6 ns, SRAM pins included | 0.245 ns over registers and SRAM pins; sign-off's `clock_skew_ns` reads 0.641 ns with the lockup latches' falling edge counted | route-10, signoff-01 |
 | Throughput | at most 12.0 core cycles per symbol | 12.00 | bench `throughput` |
-| Cell count | about 32,000 planned | 51,706 logic cells at `FB_TAPS` = 128 (65% over), 63,722 at 192 | synth-07, place-13 |
+| Cell count | about 32,000 planned | 51,771 logic cells at `FB_TAPS` = 128 (62% over) | place-15 |
 | Feedback taps | 128 to 224 accepted | 128, nearest the planned count | `runs/fb-taps.rst` |
-| Utilization over the L | 54% | 51.9% after placement (before clock tree and hold repair) | place-12 |
+| Utilization over the L | 54% | 53.9% after the clock tree and repair (51.9% placed) | route-10, place-12 |
 | Die | rectangular, L core with empty notch | 2,801.28 x 2,661.12 um, L box 2,000.64 x 1,859.76 um | place-12 |
-| Bench | every run passes, every output compared with the model | 10 of 10 runs pass | `make bench` |
-| Coverage | 90% of lines and branches | 98.3% lines, 97.0% branches | sign-off coverage |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | sign-off mutants |
-| Equivalence | placed netlist equal to the RTL | proved | eq-03 |
-| Core clock insertion and skew | 3.5 ns and 0.6 ns | not measured (no clock tree yet) | -- |
-| Hold, routing, DRC, LVS, IR drop, current density | sign-off limits | not run yet | -- |
+| Port budgets | the specification's, at the pads | fail: the constraints count them from the mean clock arrival, sign-off from the pin | signoff-01 |
+| Routing, antennas, grid, macros | no violation | pass | signoff-01 |
+| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 10 of 10; 98.3% lines, 97.0% branches; pass | signoff-01 |
+| Equivalence | final netlist equal to the synthesized one | pass | signoff-01 |
+| Scan | four chains, balanced within 5% | 2,283 to 2,284 flops, shift and single-clock capture pass | scan-04, checks-02 |
+| Memory BIST on the netlist | pass on good SRAMs, fault found | pass, stuck bit found in FB SRAM 1 | checks-01 |
+| Four-state run | no unknown control output after reset | pass on RTL and netlists | checks-01 |
+| IR drop and current density | 1.6% at peak power; 50% of the DC limits | not measured: sign-off's activity run did not build | signoff-01 |
+| DRC and LVS | no marker | see `runs/signoff-01.rst` | signoff-01 |
 
 The die is one flat level, so sign-off's timing is already flat timing.
 
@@ -66,7 +74,10 @@ its test grid. Other targets:
 | `make eqcheck` | proves the placed netlist equal to the RTL |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | sign-off's early run on the placed DEF |
-| `make picture` | draws `doc/placed.png` |
+| `make scan`, `make cts`, `make route`, `make gds` | the back end: chains, clock tree, routing, GDS with seal ring and fill |
+| `make picture`, `make picture-routed` | draw `doc/placed.png` and `doc/routed.png` |
+| `make xcheck`, `make bist-netlist`, `make scan-sim`, `make current-density` | the project's own checks outside sign-off |
+| `signoff run signoff/moorcroft_dfe.toml` | the whole sign-off on the routed layout |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
@@ -84,13 +95,14 @@ committed files.
 
 ## Open items
 
-- Cell count 65% over the planned 32,000 at the smallest accepted feedback
+- Cell count 62% over the planned 32,000 at the smallest accepted feedback
   length; the plan's per-slice estimates were low.
-- Clock tree, hold repair, routing, GDS with seal ring and fill, and the full
-  sign-off run in all three modes.
-- Scan chains are swapped but not stitched, so the scan shift simulation has
-  not run.
-- The project's scripts for clock insertion, skew, trunk width and current
-  density, the final-netlist BIST simulation and the four-state simulation.
+- The misses of the sign-off run, each in `signoff/pending`: port budgets
+  counted from the mean clock arrival instead of the pad pin, unlisted
+  clock-domain crossings, and a loop through the unconnected ADC pads that
+  stops gate simulation, power and IR drop.
+- IR drop and current density at the peak workload, which wait for the power
+  run.
+- RTL freeze, with the outline and pad map stated.
 - One surviving mutant without a test: the BIST guard count only delays
   `bist_done`, and no document fixes the BIST duration.
