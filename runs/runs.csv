@@ -59,4 +59,4 @@ route-10,2026-12-20,route,0.535,0.000,0.095,0,0,1109350,clean rebuild routed: 4.
 gds-02,2026-12-20,gds,,,,,,,route-10 streamed with the seal ring 2801 um wide at the die edge and metal fill on Metal1 to TopMetal2 in 5 min without Activ and GatPoly fill
 slack-02,2026-12-20,signoff,0.404,,0.065,,0,,route-10 in the scratch sign-off configuration: slack routing and clocks pass with clk_core registers within 0.223 ns
 checks-02,2026-12-20,check,,,,,,,scan shift and single-clock capture pass on the routed netlist of route-10 after the reset control bits are ignored in test mode
-signoff-01,2026-12-20,signoff,,,,0,,,whole sign-off on route-10 and gds-02: SIGNOFF FAIL on structure crossings gatesim power ir and sdc with slack routing antenna equiv and rtl passing
+signoff-01,2026-12-20,signoff,0.404,,0.065,0,42,1109400,whole sign-off on route-10 and gds-02: SIGNOFF FAIL on structure crossings gatesim power ir sdc drc (density and one NW.b1) and record with slack routing antenna lvs equiv and rtl passing

@@ -56,5 +56,23 @@ sdc            the constraints set the pad budgets from the mean clock         o
 The slack check passed in every mode and corner with the budgets as written,
 and ``clock_skew_ns`` read 0.641 ns, because it counts the lockup latches'
 falling-edge clock pins; over the registers and SRAM pins the skew is
-0.245 ns (route-10). DRC and LVS had not ended when this record was written;
-their result is in the run table when it is known.
+0.245 ns (route-10).
+
+The decks ended after 42 minutes. LVS passed (26 of 26 items). DRC failed on
+density and on one well marker::
+
+    FAIL  drc          3 of 12 items passed, 2542 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+            fail rule/AFil.g2: 14 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00.'
+            fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+            fail rule/M1Fil.h .. M5Fil.h: 2 to 8 windows of 800 um below 25% coverage
+            fail rule/NW.b1: 1 of 'Min. PWell width between NWell regions (different net) is 1.8 um' at (1792.88, 524.25)
+    PASS  lvs          26 of 26 items passed, 2505 s
+    ERROR record       runs/signoff.csv has no row for moorcroft_dfe
+    SIGNOFF FAIL moorcroft_dfe (not signed off): 22 passed; failed: gatesim, structure, crossings, power, ir, drc, sdc, record
+
+The GDS of gds-02 has no Activ or GatPoly fill, which the fill script left out
+for its run time, and its metal fill does not bring the windows over the SRAMs
+to 25%. The NW.b1 marker is not diagnosed yet. The figures of the run:
+setup slack 0.404 ns, hold slack 0.065 ns, die 7,454,500 um2, core
+3,720,700 um2, cell area 1,109,400 um2 and 4.00 m of signal wire.

@@ -44,7 +44,7 @@ signoff-01; see `runs/runs.csv` and `runs/signoff-01.rst`.
 | Memory BIST on the netlist | pass on good SRAMs, fault found | pass, stuck bit found in FB SRAM 1 | checks-01 |
 | Four-state run | no unknown control output after reset | pass on RTL and netlists | checks-01 |
 | IR drop and current density | 1.6% at peak power; 50% of the DC limits | not measured: sign-off's activity run did not build | signoff-01 |
-| DRC and LVS | no marker | see `runs/signoff-01.rst` | signoff-01 |
+| DRC and LVS | no marker | LVS passes; DRC fails on fill density (no Activ and GatPoly fill, low metal coverage over the SRAMs) and one NW.b1 marker | signoff-01 |
 
 The die is one flat level, so sign-off's timing is already flat timing.
 
@@ -99,8 +99,9 @@ committed files.
   length; the plan's per-slice estimates were low.
 - The misses of the sign-off run, each in `signoff/pending`: port budgets
   counted from the mean clock arrival instead of the pad pin, unlisted
-  clock-domain crossings, and a loop through the unconnected ADC pads that
-  stops gate simulation, power and IR drop.
+  clock-domain crossings, a loop through the unconnected ADC pads that stops
+  gate simulation, power and IR drop, fill density and one well-spacing
+  marker in DRC, and the record of the run's figures.
 - IR drop and current density at the peak workload, which wait for the power
   run.
 - RTL freeze, with the outline and pad map stated.
