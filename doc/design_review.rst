@@ -27,7 +27,8 @@ Plan review
      - Initialization pass after every core reset, BIST exit and restart,
        writing the start set; training on the field-sync segment.
      - every bench run starts with no SRAM preload; ``bist`` and ``impulse``;
-       gate simulation from random starts not run yet
+       gate simulation from random starts stopped on the ADC pad loop
+       (signoff-01)
    * - DR-02
      - A self-clearing or core-domain soft reset bit locks the core in reset
        or gives a pulse shorter than a sample clock period.
@@ -55,7 +56,8 @@ Plan review
      - major
      - Arms about 1,000 um wide with a corridor of at least 200 um; BIST
        collars compare locally.
-     - global route congestion map and corridor net count (not run yet)
+     - global route of route-10 with no overflow, congestion map in
+       ``doc/congestion.png``; the corridor net count is not scripted yet
    * - DR-06
      - MISO launched on the falling edge misses the host's 25 ns output
        budget.
@@ -88,7 +90,8 @@ Plan review
      - major
      - ``bist_mode`` synchronized; one idle cycle each side; initialization
        pass on exit.
-     - bench ``bist``; final-netlist BIST simulation not run yet
+     - bench ``bist``; BIST on the routed netlist with a faulty SRAM
+       (``make bist-netlist``, checks-01)
    * - DR-11
      - A coefficient at +32767 wraps to -32768 when the dither carries.
      - major
@@ -98,7 +101,7 @@ Plan review
      - A drive-1 clock gate with eight sinks gives over 150 ps of clock slew.
      - minor
      - At most six sinks per gate, or a buffer after it.
-     - sign-off clocks check (not run yet)
+     - sign-off clocks check passed, 27 of 27 items (signoff-01)
    * - DR-13
      - Two samples per symbol pass between the FF slices, not one.
      - minor
@@ -109,8 +112,9 @@ Plan review
      - minor
      - Die set by the larger of core and pad rows; filler beside each supply
        pad; no supply pad on the east row.
-     - pad-side check of the floorplan check (check-02); the kit's DRC on the
-       ring not run yet
+     - pad-side check of the floorplan check (check-02); the kit's DRC
+       (signoff-01) found no marker on the ring beyond the bond-pad markers
+       that sign-off does not count
    * - DR-15
      - Per-cut and per-area readings of via current limits differ 28 times.
      - minor
@@ -155,5 +159,5 @@ Second review
        paths between domains.
      - major
      - Each capture cycle pulses one clock pad while the others stay low.
-     - rule in the specification, section Scan; final-netlist scan simulation
-       with capture cycles planned in the test plan (scan not stitched yet)
+     - rule in the specification, section Scan; scan simulation with one
+       clock pulsed per capture on the routed netlist (checks-02)
