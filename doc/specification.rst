@@ -528,6 +528,8 @@ SPI acknowledge toggle               synchronizer core to SPI
 read data and status to SPI          qualified    stable after the acknowledge
 reset requests of the other domain   synchronizer both FIFO sides
 ``bist_mode``, ``rst_n`` releases    synchronizer reset synchronizers
+``rst_n`` into the SPI registers     other        released while ``spi_sclk``
+                                                  is idle
 ==================================== ============ ===========================
 
 Sizes and budgets

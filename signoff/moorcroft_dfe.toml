@@ -91,6 +91,13 @@ from = ["u_core.u_in_fifo.drop_toggle", "u_core.u_in_fifo.read_gray", "u_core.u_
 reason = "Gray FIFO pointers, the drop toggle, the FIFO reset handshakes and the SPI request and acknowledge toggles, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "the SPI frame and hold registers take rst_n as their asynchronous reset without a synchronizer, because spi_sclk does not run while rst_n is released (the host holds spi_cs_n high around the release, as the specification's Resets section requires)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_core_rst_sync.stage2", "u_core.u_spi.reset_control"]
 modes = ["func", "bist"]
