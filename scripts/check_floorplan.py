@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Floorplan and scan check of the placed design
+# Floorplan and scan check of the layout
 
 import argparse
 import os
@@ -19,7 +19,7 @@ TOP_SIGNAL_LAYER = "Metal5"
 
 def read_settings():
     """Source the flow's settings in tclsh and return the variables that the checks use."""
-    names = ["utilization_target", "signal_layers", "scan_twins", "supply_pad_clearance", "sram_masters"]
+    names = ["utilization_target", "signal_layers", "scan_twins", "supply_pad_clearance", "sram_masters", "fill_masters"]
     script = "source %s\n" % SETTINGS
     script += "".join('puts "%s\\t[string map {\\n { }} [set %s]]"\n' % (name, name) for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
@@ -135,6 +135,13 @@ def main():
     cell_area = 0.0
     sram_boxes = []
     pads = []
+    fill_masters = set(settings["fill_masters"].split())
+    regions = {
+        "hub": (core[0], core[1], notch[0], notch[1]),
+        "north-west arm": (core[0], notch[1], notch[0], core[3]),
+        "south-east arm": (notch[0], core[1], core[2], notch[1]),
+    }
+    region_cells = {name: [0, 0.0, 0.0] for name in regions}
     for component in design["components"]:
         master = component["master"]
         if master not in sizes:
@@ -147,10 +154,16 @@ def main():
         if master.startswith("sg13g2_IOPad"):
             pads.append((component, box))
             continue
-        if master.startswith(("sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        if master.startswith(("sg13g2_Filler", "sg13g2_Corner", "bondpad")) or master in fill_masters:
             continue
         width, height = sizes[master]
         cell_area += width * height
+        center = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+        for name, region in regions.items():
+            if region[0] <= center[0] < region[2] and region[1] <= center[1] < region[3]:
+                is_sram = master.startswith("RM_IHPSG13")
+                region_cells[name][0] += 0 if is_sram else 1
+                region_cells[name][1 if not is_sram else 2] += width * height
         if overlaps(box, notch):
             failures.append("%s lies in the notch" % component["name"])
         if master.startswith("RM_IHPSG13"):
@@ -164,6 +177,18 @@ def main():
     if utilization > target:
         failures.append("utilization %.1f%% leaves no room below the target of %.0f%%" % (100 * utilization, 100 * target))
     print("check_floorplan: %d SRAMs, all in R0 or MX unless listed below" % len(sram_boxes))
+
+    # Report each region's share of the cells and its utilization, over its area and over its free rows
+    total_cells = sum(counts[0] for counts in region_cells.values())
+    print("check_floorplan: region          cells  share  cell_um2  sram_um2  area_um2  row_um2  utilization  row_density")
+    for name, region in regions.items():
+        count, standard_area, sram_area = region_cells[name]
+        area = (region[2] - region[0]) * (region[3] - region[1]) / dbu ** 2
+        row_area = sum(max(0, min(box[2], region[2]) - max(box[0], region[0])) *
+                       max(0, min(box[3], region[3]) - max(box[1], region[1])) for box in row_boxes) / dbu ** 2
+        print("check_floorplan: %-14s %6d %5.1f%% %9.0f %9.0f %9.0f %8.0f %11.1f%% %11.1f%%" % (
+            name, count, 100 * count / max(total_cells, 1), standard_area, sram_area, area, row_area,
+            100 * (standard_area + sram_area) / area, 100 * standard_area / max(row_area, 1)))
 
     # Every register is a scan flop
     twins = settings["scan_twins"].split()
@@ -239,8 +264,8 @@ def main():
             failures.append("a signal net is wired on %s" % layer)
     print("check_floorplan: signal layers %s, %d layers wired" % (settings["signal_layers"], len(design["wire_layers"])))
 
-    # The scan chains are stitched after placement, so their count and balance are not judged yet
-    print("check_floorplan: scan chains not judged (not stitched at this stage)")
+    # The chains' count, balance and shift are judged by the scan simulation, not here
+    print("check_floorplan: scan chains not judged here")
 
     if failures:
         for failure in failures:
