@@ -22,7 +22,7 @@ source constraints/host_spi.sdc
 source constraints/reset.sdc
 
 # Give the BIST request a start on the core clock
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports bist_mode]
+set_input_delay -clock clk_core 0.0 [get_ports bist_mode]
 
 # bist_mode may change at any time and enters through a synchronizer on clk_core, so its path is only
 # bounded to one core period.

@@ -1,9 +1,7 @@
 # Reset pad
 
-source /opt/signoff/sdc.tcl
-
 # Give the reset pad a start on the core clock
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_n]
+set_input_delay -clock clk_core 0.0 [get_ports rst_n]
 
 # rst_n is asynchronous and each clocked domain releases it through its own reset synchronizer, so only
 # the spread of its arrival is bounded, to one core period.

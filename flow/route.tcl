@@ -138,6 +138,14 @@ check_placement
 # Report the wire by layer
 report_wire_length -summary
 
+# Drop the bond nets of the unconnected pads once routing is done. A net on the analog pad's pad pin
+# turns its model's two-way assignment into a loop in the final netlist, and the pins still abut.
+foreach net [$block getNets] {
+    if {[string match *_bond [$net getName]] && [$net isSpecial]} {
+        odb::dbNet_destroy $net
+    }
+}
+
 # Write the database, the DEF for sign-off and the netlist without the pad ring's layout cells and
 # the fill. They are written ahead of extraction, which drops the router's patches from the database,
 # so the stage has nothing left to save.
@@ -147,15 +155,9 @@ write_def $base.def
 write_verilog -remove_cells [concat $io_filler_masters sg13g2_Corner $bond_pad_master $fill_masters] $base.v
 set design_output ""
 
-# Report slack on extracted wires. The pads' bond nets, which have no wire, go first, since extraction
-# refuses them. The bond pads also leave the ports' nets, in memory only, because extraction counts
-# their pins' metal on six layers as wire (1.64 pF on each port), which slows every input by 2.2 ns
-# behind the board's driver and which sign-off's extraction does not count.
-foreach net [$block getNets] {
-    if {[string match *_bond [$net getName]] && [$net isSpecial]} {
-        odb::dbNet_destroy $net
-    }
-}
+# Report slack on extracted wires. The bond pads leave the ports' nets first, in memory only, because
+# extraction counts their pins' metal on six layers as wire (1.64 pF on each port), which slows every
+# input by 2.2 ns behind the board's driver and which sign-off's extraction does not count.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     $net setDoNotTouch 0
