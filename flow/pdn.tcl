@@ -21,7 +21,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_core_offset -connect_to_pads
-add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+# Stop the cell rails at the core's edge. Joined to the ring, the rails beside the SRAMs near the west
+# pads carried the SRAMs' current from the ring to the first straps, up to 1.5 times their current limit.
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \

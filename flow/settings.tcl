@@ -27,15 +27,17 @@ foreach sram $sram_masters {
 
 # Floorplan
 set utilization_target 0.54
-# Clock leaves, hold cells into the SRAMs and repair, as a share of logic and scan
-set growth_allowance 0.10
+# Clock leaves, hold cells into the SRAMs, antenna diodes and repair, as a share of logic and scan.
+# The routed cells of route-11 came to 11% over the placed scan netlist, and 10% gave 54.1% over the L.
+set growth_allowance 0.12
 set arm_width 1000.0
 set corridor_min 200.0
 set channel_min 190.0
 # Cell density that a slice may reach in its channel
 set channel_density 0.6
 set sram_gap 40.0
-set sram_halo 2.0
+# The capture SRAM's NWell reaches its pin edge, and 2 um left a row's NWell within 1.8 um of it (NW.b1)
+set sram_halo 4.0
 set mouth_width 20.0
 set row_site CoreSite
 set track_pitch {0.48 0.42}

@@ -60,3 +60,12 @@ gds-02,2026-12-20,gds,,,,,,,route-10 streamed with the seal ring 2801 um wide at
 slack-02,2026-12-20,signoff,0.404,,0.065,,0,,route-10 in the scratch sign-off configuration: slack routing and clocks pass with clk_core registers within 0.223 ns
 checks-02,2026-12-20,check,,,,,,,scan shift and single-clock capture pass on the routed netlist of route-10 after the reset control bits are ignored in test mode
 signoff-01,2026-12-20,signoff,0.404,,0.065,0,42,1109400,whole sign-off on route-10 and gds-02: SIGNOFF FAIL on structure crossings gatesim power ir sdc drc (density and one NW.b1) and record with slack routing antenna lvs equiv and rtl passing
+place-16,2026-12-20,place,0.903,0.000,,,,,pad port budgets from the clock pins and a 4 um SRAM halo: 51.9% over the L after placement
+scan-05,2026-12-20,scan,0.710,0.000,,,,,place-16 stitched into four chains
+cts-05,2026-12-20,cts,1.024,0.000,0.101,,,,clk_core skew 0.295 ns and insertion 1.868 ns behind the pad at the slow corner
+route-11,2026-12-20,route,1.093,0.000,0.090,0,0,1114519,ADC bond nets dropped after routing: 54.1% over the L with 2398 SRAM antenna diodes and rails over their current limit beside the west SRAMs
+slack-03,2026-12-20,signoff,,,,,0,,route-11 without the GDS checks: sdc gatesim power ir crossings structure slack and routing pass with IR drop 0.67% on VDD and 0.55% on VSS
+place-17,2026-12-20,place,0.574,0.000,,,,1047014,growth allowance 12% and cell rails kept off the core ring: L 2000.64 x 1882.44 um and die 2801.28 x 2683.80 um at 51.1% over the L
+scan-06,2026-12-20,scan,0.343,0.000,,,,,place-17 stitched into four chains
+cts-06,2026-12-20,cts,0.002,0.000,0.100,,,,clk_core skew 0.324 ns and insertion 1.708 ns behind the pad at the slow corner on estimated wires
+route-12,2026-12-20,route,0.479,0.000,0.067,0,0,1122194,clean rebuild routed with 53.8% over the L: clk_core skew 0.356 ns and insertion 2.262 ns to the registers from the pad with one Metal5 trunk jog at minimum width
