@@ -9,6 +9,7 @@ JOBS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/clock.mk
 
 .PHONY: all cases model-test bench signoff-ci early ci signoff clean
 

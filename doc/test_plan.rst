@@ -288,49 +288,69 @@ Planted fault: update with the error of *m* - 1     caught at symbol 6
 Checks outside the testbench
 ----------------------------
 
-Four more checks cover what neither ``tb`` nor sign-off looks at. Each has its
-own make target in ``scripts/checks.mk`` and writes its logs to
-``build/checks/``. The benches run in the simulator in four states, with the
+Six more checks cover what neither ``tb`` nor sign-off looks at. Each has its
+own make target in ``scripts/checks.mk`` or ``scripts/clock.mk`` and writes its
+logs to ``build/checks/``. The benches run in the simulator in four states, with the
 kit's cell and SRAM models and every register and SRAM word unknown at the
 start. The netlist benches take ``build/flow/final.v`` once it exists, and the
 placed netlist until then.
 
-======================== ============================= ==========================================
-Target                   Bench or script               What it checks
-======================== ============================= ==========================================
-``xcheck``               ``tests/xcheck_tb.sv``        No control output is unknown after any
-                                                       edge of ``clk_core`` or ``smp_clk``, from
-                                                       reset through the initialization pass and
-                                                       the first statistics window (1,243
-                                                       symbols), on the RTL and the netlist. No
-                                                       soft symbol or decision is unknown at
-                                                       ``out_valid``, and ``spi_miso`` is known
-                                                       throughout every read.
-``xcheck-plant``         ``tests/xcheck_tb.sv``        The same bench must fail on ``out_lock``
-                                                       for a copy of the RTL whose lock register
-                                                       is never assigned.
-``bist-netlist``         ``tests/bist_tb.sv``          With good SRAMs ``bist_done`` rises and
-                                                       ``bist_fail`` never does. With bit 37 of
-                                                       word 21 of FB SRAM 1 stuck at 0
-                                                       (``tests/sram_64x64_fault.sv``),
-                                                       ``bist_fail`` rises and
-                                                       ``BIST_FAIL_MAP`` reads 0x0008. Both
-                                                       results stay readable after BIST.
-``scan-sim``             ``scripts/scan_chains.py``,   Each chain traced from its ``smp_i`` pad
-                         ``tests/scan_tb.sv``          matches the chain list. A pattern shifts
-                                                       through every chain, and a capture on
-                                                       each clock pad alone leaves every flop of
-                                                       the other two clocks unchanged.
-``current-density``      ``scripts/check_current.py``  Every supply wire and via of the routed
-                                                       grid stays within half the technology
-                                                       LEF's DC limit at 1.25 times the
-                                                       workload's current. The report lists the
-                                                       ring legs along the notch and the via
-                                                       stacks at the inner corner.
-``current-density-test`` ``scripts/check_current.py``  The script passes a small grid in
-                                                       ``tests/cases/current`` and fails it with
-                                                       one strap over the limit.
-======================== ============================= ==========================================
+======================== ================================= ==========================================
+Target                   Bench or script                   What it checks
+======================== ================================= ==========================================
+``xcheck``               ``tests/xcheck_tb.sv``            No control output is unknown after any
+                                                           edge of ``clk_core`` or ``smp_clk``, from
+                                                           reset through the initialization pass and
+                                                           the first statistics window (1,243
+                                                           symbols), on the RTL and the netlist. No
+                                                           soft symbol or decision is unknown at
+                                                           ``out_valid``, and ``spi_miso`` is known
+                                                           throughout every read.
+``xcheck-plant``         ``tests/xcheck_tb.sv``            The same bench must fail on ``out_lock``
+                                                           for a copy of the RTL whose lock register
+                                                           is never assigned.
+``bist-netlist``         ``tests/bist_tb.sv``              With good SRAMs ``bist_done`` rises and
+                                                           ``bist_fail`` never does. With bit 37 of
+                                                           word 21 of FB SRAM 1 stuck at 0
+                                                           (``tests/sram_64x64_fault.sv``),
+                                                           ``bist_fail`` rises and
+                                                           ``BIST_FAIL_MAP`` reads 0x0008. Both
+                                                           results stay readable after BIST.
+``scan-sim``             ``scripts/scan_chains.py``,       Each chain traced from its ``smp_i`` pad
+                         ``tests/scan_tb.sv``              matches the chain list. A pattern shifts
+                                                           through every chain, and a capture on
+                                                           each clock pad alone leaves every flop of
+                                                           the other two clocks unchanged.
+``current-density``      ``scripts/check_current.py``      Every supply wire and via of the routed
+                                                           grid stays within half the technology
+                                                           LEF's DC limit at 1.25 times the
+                                                           workload's current. The report lists the
+                                                           ring legs along the notch and the via
+                                                           stacks at the inner corner.
+``current-density-test`` ``scripts/check_current.py``      The script passes a small grid in
+                                                           ``tests/cases/current`` and fails it with
+                                                           one strap over the limit.
+``clock-tree``           ``scripts/clock_tree.tcl``        On the routed layout, extracted at the
+                                                           slow corner: ``clk_core`` insertion from
+                                                           the pad at most 3.5 ns, skew over every
+                                                           register and SRAM clock pin at most
+                                                           0.6 ns (lockup latches listed apart),
+                                                           every segment of every net with the
+                                                           trunk rule at least twice the minimum
+                                                           width, and the rule on every net from
+                                                           the pad down to the leaf buffers.
+``clock-tree-test``      ``scripts/clock_tree.tcl``,       The unplanted layout is the baseline.
+                         ``scripts/clock_tree_plant.py``   Copies with one trunk segment narrowed,
+                                                           the rule taken off the pad's net, the
+                                                           pad's wire slowed past the insertion
+                                                           limit, one SRAM clock pin slowed past the
+                                                           skew limit and one SRAM clock net without
+                                                           parasitics must each fail that item where
+                                                           the baseline passes it, or with a larger
+                                                           count, with every other item as in the
+                                                           baseline. A run without its extraction
+                                                           must stop.
+======================== ================================= ==========================================
 
 Scan test (SR-4)
 ~~~~~~~~~~~~~~~~

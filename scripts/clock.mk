@@ -1,0 +1,100 @@
+# Clock tree check
+
+PYTHON ?= python3
+FLOW_DIR ?= build/flow
+CLOCK_TREE_DIR ?= build/checks/clock_tree
+# Extraction of the layout at the slow corner; left empty, the check extracts its own
+CLOCK_TREE_SPEF ?=
+
+# Pad whose core net the test narrows, unrules and slows by about 1.7 ns for every sink
+CLOCK_TREE_PAD = u_pad_clk_core
+CLOCK_TREE_PAD_OHMS = 100000
+# SRAM clock pin that the test slows by about 0.9 ns and leaves without parasitics
+CLOCK_TREE_SRAM_PIN = u_core.g_fb[0].u_slice.u_sram.u_macro/A_CLK
+CLOCK_TREE_SRAM_OHMS = 320000
+
+CLOCK_TREE_TEST_DIR = $(CLOCK_TREE_DIR)/test
+CLOCK_TREE_TEST_BASE = $(CLOCK_TREE_TEST_DIR)/baseline
+CLOCK_TREE_TEST_SPEF = $(or $(CLOCK_TREE_SPEF),$(CLOCK_TREE_TEST_BASE)/clock_tree_slow.spef)
+CLOCK_TREE_TEST_MISSES = $(CLOCK_TREE_TEST_DIR)/missed.txt
+CLOCK_TREE_VERDICTS = ^clock-tree: ([a-z ]+ (PASS|FAIL),|(PASS|FAIL)$$)
+comma := ,
+
+# Run the check on a layout with parasitics (empty to extract) into a folder
+clock_tree_check = mkdir -p $(3) && CLOCK_TREE_DB=$(1) CLOCK_TREE_SPEF=$(2) CLOCK_TREE_REPORT=$(3)/clock_tree.txt \
+	$(PNR_RUN) $(3)/clock_tree.log scripts/clock_tree.tcl > /dev/null 2>&1
+
+# Show the verdicts of a run, or the end of its log where it stopped before them
+clock_tree_verdicts = grep -E '$(CLOCK_TREE_VERDICTS)' $(1)/clock_tree.log || tail -12 $(1)/clock_tree.log
+
+# Run the check on a planted copy, which must move the planted item alone away from the baseline:
+# name, layout, parasitics, item, text that the item's verdict must hold
+clock_tree_caught = { $(call clock_tree_check,$(2),$(3),$(CLOCK_TREE_TEST_DIR)/$(1)); \
+	$(PYTHON) scripts/clock_tree_plant.py caught $(CLOCK_TREE_TEST_BASE)/clock_tree.log \
+	$(CLOCK_TREE_TEST_DIR)/$(1)/clock_tree.log --status $$? --item '$(4)' --text '$(5)'; }
+
+# Note a plant that could not be written or was not caught, and go on with the next
+clock_tree_missed = { echo "clock-tree-test: $(1) not caught"; echo $(1) >> $(CLOCK_TREE_TEST_MISSES); }
+
+.PHONY: clock-tree clock-tree-test
+
+# Insertion, skew and trunk widths of the core clock on the routed layout
+clock-tree:
+	@test -f $(FLOW_DIR)/final.odb || { echo "clock-tree: no $(FLOW_DIR)/final.odb"; exit 1; }
+	@echo "clock-tree: $(FLOW_DIR)/final.odb with $(or $(CLOCK_TREE_SPEF),its own extraction)"
+	@$(call clock_tree_check,$(FLOW_DIR)/final.odb,$(CLOCK_TREE_SPEF),$(CLOCK_TREE_DIR)); status=$$?; \
+		$(call clock_tree_verdicts,$(CLOCK_TREE_DIR)); \
+		test $$status -eq 0 && grep -qx 'clock-tree: PASS' $(CLOCK_TREE_DIR)/clock_tree.log
+
+# Every copy with one planted fault must move its own item away from the verdicts of the unplanted
+# layout, the baseline. The baseline can fail an item itself, and every copy must then keep that item's
+# verdict and count.
+clock-tree-test:
+	@test -f $(FLOW_DIR)/final.def || { echo "clock-tree-test: no $(FLOW_DIR)/final.def"; exit 1; }
+	@rm -rf $(CLOCK_TREE_TEST_DIR) && mkdir -p $(CLOCK_TREE_TEST_DIR) && touch $(CLOCK_TREE_TEST_MISSES)
+
+	@echo "clock-tree-test: baseline on $(FLOW_DIR)/final.def"
+	@$(call clock_tree_check,$(FLOW_DIR)/final.def,$(CLOCK_TREE_SPEF),$(CLOCK_TREE_TEST_BASE)); \
+		$(PYTHON) scripts/clock_tree_plant.py baseline $(CLOCK_TREE_TEST_BASE)/clock_tree.log --status $$? || { \
+		tail -12 $(CLOCK_TREE_TEST_BASE)/clock_tree.log; echo "clock-tree-test: the baseline gave no usable verdicts"; exit 1; }
+	@test -f $(CLOCK_TREE_TEST_SPEF) || { echo "clock-tree-test: no parasitics $(CLOCK_TREE_TEST_SPEF)"; exit 1; }
+
+	@echo "clock-tree-test: one segment of the pad's trunk net narrowed"
+	@$(PYTHON) scripts/clock_tree_plant.py narrow-trunk $(FLOW_DIR)/final.def $(CLOCK_TREE_TEST_DIR)/narrow.def \
+		--pad $(CLOCK_TREE_PAD) && \
+		$(call clock_tree_caught,narrow,$(CLOCK_TREE_TEST_DIR)/narrow.def,$(CLOCK_TREE_TEST_SPEF),trunk width) || \
+		$(call clock_tree_missed,narrow)
+
+	@echo "clock-tree-test: the pad's trunk net without its rule"
+	@$(PYTHON) scripts/clock_tree_plant.py unrule-trunk $(FLOW_DIR)/final.def $(CLOCK_TREE_TEST_DIR)/unrule.def \
+		--pad $(CLOCK_TREE_PAD) && \
+		$(call clock_tree_caught,unrule,$(CLOCK_TREE_TEST_DIR)/unrule.def,$(CLOCK_TREE_TEST_SPEF),trunk path) || \
+		$(call clock_tree_missed,unrule)
+
+	@echo "clock-tree-test: every sink late behind the pad's wire"
+	@$(PYTHON) scripts/clock_tree_plant.py slow-pin $(CLOCK_TREE_TEST_SPEF) $(CLOCK_TREE_TEST_DIR)/pad.spef \
+		--pin $(CLOCK_TREE_PAD)/p2c --ohms $(CLOCK_TREE_PAD_OHMS) && \
+		$(call clock_tree_caught,pad,$(FLOW_DIR)/final.def,$(CLOCK_TREE_TEST_DIR)/pad.spef,insertion) || \
+		$(call clock_tree_missed,pad)
+
+	@echo "clock-tree-test: one SRAM clock pin late"
+	@$(PYTHON) scripts/clock_tree_plant.py slow-pin $(CLOCK_TREE_TEST_SPEF) $(CLOCK_TREE_TEST_DIR)/sram.spef \
+		--pin '$(CLOCK_TREE_SRAM_PIN)' --ohms $(CLOCK_TREE_SRAM_OHMS) && \
+		$(call clock_tree_caught,sram,$(FLOW_DIR)/final.def,$(CLOCK_TREE_TEST_DIR)/sram.spef,skew,at $(CLOCK_TREE_SRAM_PIN)$(comma) limit) || \
+		$(call clock_tree_missed,sram)
+
+	@echo "clock-tree-test: one SRAM clock net without parasitics"
+	@$(PYTHON) scripts/clock_tree_plant.py drop-net $(CLOCK_TREE_TEST_SPEF) $(CLOCK_TREE_TEST_DIR)/drop.spef \
+		--pin '$(CLOCK_TREE_SRAM_PIN)' && \
+		$(call clock_tree_caught,drop,$(FLOW_DIR)/final.def,$(CLOCK_TREE_TEST_DIR)/drop.spef,parasitics) || \
+		$(call clock_tree_missed,drop)
+
+	@echo "clock-tree-test: extraction missing"
+	@if $(call clock_tree_check,$(FLOW_DIR)/final.def,$(CLOCK_TREE_TEST_DIR)/missing.spef,$(CLOCK_TREE_TEST_DIR)/missing); then \
+		echo "clock-tree-test: the run without its extraction passed"; $(call clock_tree_missed,missing); \
+	elif ! grep -m1 'cannot read' $(CLOCK_TREE_TEST_DIR)/missing/clock_tree.log; then \
+		tail -12 $(CLOCK_TREE_TEST_DIR)/missing/clock_tree.log; $(call clock_tree_missed,missing); fi
+
+	@test ! -s $(CLOCK_TREE_TEST_MISSES) || { \
+		echo "clock-tree-test: FAIL, not caught: $$(xargs < $(CLOCK_TREE_TEST_MISSES))"; exit 1; }
+	@echo "clock-tree-test: PASS, every planted fault caught"
