@@ -548,13 +548,14 @@ placement at ``FB_TAPS`` = 128:
 Item                                                Cells        Area um2
 =================================================== ============ ============
 Logic cells without buffers and ties (synth-07)     51,706       847,618
-Placed cells with scan flops and repair (place-12)  --           1,052,679
-Clock tree, hold cells and later repair (estimate)  --           about 60,000
+Placed cells with scan flops and repair (place-17)  60,408       1,047,014
+Tree, hold cells, antenna diodes, repair (route-12) 7,419        75,191
+All cells of the routed layout (route-12)           67,827       1,122,205
 Six 64x64 SRAMs and the 256x64 SRAM                 7            396,115
 =================================================== ============ ============
 
 At 54% utilization after the clock tree and repair, the L needs about
-2.8 mm2. The placed design uses 51.9% of it.
+2.8 mm2. The routed layout uses 53.8% of it, and the placed one 51.1%.
 
 Outline
 ~~~~~~~
@@ -562,11 +563,30 @@ Outline
 The SRAMs are 784 um wide strips that block Metal1 to Metal4, so each arm is
 about 1,000 um wide (the SRAM plus a corridor of at least 200 um), and the
 height follows from the area. The floorplan script derives the outline from the
-synthesized area: at ``FB_TAPS`` = 128 the L's bounding box is 2,000.64 um by
-1,859.76 um and the die 2,801.28 um by 2,661.12 um (place-12). At other values of
-``FB_TAPS`` the arm width stays and the height changes (2.80 mm by 3.08 mm at
-192). The northeast quarter of the bounding box stays empty for the next
-revision's receive ADC. The outline is fixed at RTL freeze.
+synthesized area, with a growth allowance of 12% for clock leaves, hold cells,
+antenna diodes at the SRAM pins and repair. The northeast quarter of the
+bounding box stays empty for the next revision's receive ADC.
+
+The outline is frozen at RTL freeze, at ``FB_TAPS`` = 128 (route-12):
+
+=========================== ==============================================
+Item                        Value
+=========================== ==============================================
+Die                         (0, 0) to (2,801.28, 2,683.80) um,
+                            7,518,076 um2
+Core (the L's bounding box) (400.32, 400.68) to (2,400.96, 2,283.12) um,
+                            2,000.64 by 1,882.44 um
+Notch (kept empty)          (1,400.64, 1,341.90) to (2,400.96, 2,283.12) um
+Arms                        1,000.32 um wide
+L                           2,824,564 um2
+Utilization over the L      53.8% after the clock tree and repair, 51.1%
+                            placed (target 54%)
+=========================== ==============================================
+
+Utilization counts every placed cell and SRAM but not the fill cells, over the
+L's area, as ``scripts/check_floorplan.py`` measures it on the routed layout.
+By region it is 57.9% in the hub, 41.4% in the northwest arm and 62.0% in the
+southeast arm, which holds the capture SRAM.
 
 The hub (southwest quarter) holds the input FIFO beside the west inputs, both FF
 slices with their SRAMs against the west edge, ``dfe_combine``,
@@ -603,6 +623,12 @@ That is 51 signal pads, 12 core supply pads, 6 I/O supply pads and 8 ADC pads,
 77 in all. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, which
 drives 10 pF in about 4.8 ns at the slow corner, and the ADC sites
 ``sg13g2_IOPadAnalog`` with nothing connected.
+
+The pad map below is part of the frozen outline. It lists every pad of the
+routed layout (route-12) by side, from the lower or left end, with its centre
+along that side.
+
+.. include:: pad_map.rst
 
 Power
 ~~~~~

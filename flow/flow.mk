@@ -9,7 +9,7 @@ SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/stage.tcl $(CONSTRAINTS)
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place check-floorplan picture content-changed scan cts route gds picture-routed
+.PHONY: synth floorplan place check-floorplan picture content-changed scan cts route gds picture-routed check-routed
 .DELETE_ON_ERROR:
 
 # Each stage keeps a sum of its inputs' content, which takes in the sum of the stage before it.
@@ -147,3 +147,13 @@ picture-routed: $(FLOW_DIR)/final.def
 	@echo "picture: doc/routed.png from $(FLOW_DIR)/final.def"
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=doc/routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit -log $(FLOW_DIR)/picture_routed.log flow/picture.tcl
+
+# Floorplan check with utilization by region, and the nets through the north-west corridor, on the routed layout
+SRAM_LEFS = $(foreach sram,$(SRAM_MASTERS),$(VIEWS)/lef/$(sram).lef)
+check-routed: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/corridor_nets.py $(FLOW_DIR)/final.def --lef $(SRAM_LEFS)
+
+# Pad map of the frozen outline, from the routed layout
+doc/pad_map.rst: $(FLOW_DIR)/final.def scripts/pad_map.py
+	$(PYTHON) scripts/pad_map.py $(FLOW_DIR)/final.def $@
