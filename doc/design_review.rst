@@ -56,8 +56,10 @@ Plan review
      - major
      - Arms about 1,000 um wide with a corridor of at least 200 um; BIST
        collars compare locally.
-     - global route of route-10 with no overflow, congestion map in
-       ``doc/congestion.png``; the corridor net count is not scripted yet
+     - global route of route-12 with no overflow, congestion map in
+       ``doc/congestion.png``; ``scripts/corridor_nets.py`` on route-12 counts
+       177 nets through the corridor beside FB SRAM 0, on 20% of its 898
+       vertical tracks (``make check-routed``)
    * - DR-06
      - MISO launched on the falling edge misses the host's 25 ns output
        budget.
@@ -77,13 +79,18 @@ Plan review
      - major
      - Allowance rebuilt bottom-up and derived again from the first
        synthesis; three units moved to the northwest arm.
-     - per-region utilization after scan insertion (not run yet)
+     - ``scripts/check_floorplan.py`` by region (``make check-floorplan``
+       and ``make check-routed``): after scan insertion (place-17) hub 54.7%,
+       northwest arm 39.5%, southeast arm 59.1%; after the clock tree and
+       repair (route-12) 57.9%, 41.4% and 62.0%, with 39.6% of the cells in
+       the hub and 53.8% over the L
    * - DR-09
      - At 128 FB taps a square L gives arms narrower than an SRAM.
      - major
      - Arm width fixed by the SRAM and its corridor; height follows the area.
      - place-12 at 128 taps and place-13 at 192 taps, floorplan check passing
-       on both
+       on both; route-12 with arms of 1,000.32 um and the corridor count of
+       DR-05
    * - DR-10
      - ``bist_mode`` is asynchronous, and the SRAM forbids access one cycle
        around an ``A_BIST_EN`` change.
@@ -101,7 +108,8 @@ Plan review
      - A drive-1 clock gate with eight sinks gives over 150 ps of clock slew.
      - minor
      - At most six sinks per gate, or a buffer after it.
-     - sign-off clocks check passed, 27 of 27 items (signoff-01)
+     - sign-off clocks check passed, 27 of 27 items (signoff-01 and the
+       partial run slack-03 on route-11)
    * - DR-13
      - Two samples per symbol pass between the FF slices, not one.
      - minor
@@ -119,7 +127,8 @@ Plan review
      - Per-cut and per-area readings of via current limits differ 28 times.
      - minor
      - Read per cut.
-     - current-density script (not written yet)
+     - ``scripts/check_current.py`` reads vias per cut (``make
+       current-density``)
 
 Second review
 -------------
