@@ -69,3 +69,7 @@ place-17,2026-12-20,place,0.574,0.000,,,,1047014,growth allowance 12% and cell r
 scan-06,2026-12-20,scan,0.343,0.000,,,,,place-17 stitched into four chains
 cts-06,2026-12-20,cts,0.002,0.000,0.100,,,,clk_core skew 0.324 ns and insertion 1.708 ns behind the pad at the slow corner on estimated wires
 route-12,2026-12-20,route,0.479,0.000,0.067,0,0,1122194,clean rebuild routed with 53.8% over the L: clk_core skew 0.356 ns and insertion 2.262 ns to the registers from the pad with one Metal5 trunk jog at minimum width
+gds-03,2026-12-21,gds,,,,,,,route-12 streamed with the seal ring and the tiled fill of flow/fill.py on Activ GatPoly and every metal in about 2.5 min
+signoff-02,2026-12-21,signoff,-0.164,,-0.102,0,0,1122205,whole run on route-12 and gds-03 with --record: DRC passes with the new fill and LVS fails on 8 ADC pad to bond pad shorts; setup hold and SRAM input slew fail after tree and routing stages timed ideal clocks
+eco-01,2026-12-21,eco,,,,,,,repair of route-12 on sign-off's extraction in scratch: 600 cells new or resized and 121 nets routed again; sign-off's slack 60 of 60 and electrical 28 of 28 on the result
+route-13,2026-12-21,route,0.289,0.000,0.078,0,0,,clocks propagated after the tree: on sign-off's extraction setup -0.004 ns and hold +0.066 ns before the repair stage
