@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/clock.mk
 
-.PHONY: all cases model-test bench signoff-ci early ci signoff clean
+.PHONY: all cases model-test bench signoff-ci early ci signoff signoff-record results clean
 
 all: place
 
@@ -49,6 +49,19 @@ bench: build/bench/obj/tb
 # Sign-off checks that CI runs
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(JOBS)
+
+# The whole sign-off on the routed layout and its GDS, and the same with its figures recorded in runs/signoff.csv
+SIGNOFF_DIR = build/signoff
+signoff: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS)
+
+signoff-record: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) --record
+
+# Every result from the committed files: layout, GDS, pictures, pad map, sign-off and the checks outside it.
+# Run it with -k, so that a failing check leaves the others to run.
+results: route gds picture picture-routed doc/pad_map.rst check-routed signoff clock-tree clock-tree-test \
+		xcheck bist-netlist scan-sim current-density
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)

@@ -21,9 +21,10 @@ define content_sum
 endef
 
 # Run one layout stage: STAGE_SCRIPTS on STAGE_INPUT, saved to STAGE_OUTPUT
+layout_stage_command = STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) STAGE_SCRIPTS="$(4)" $(PNR_RUN) $(FLOW_DIR)/$(1).log flow/stage.tcl
 define layout_stage
 	@echo "flow: $(1) from $(2)"
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) STAGE_SCRIPTS="$(4)" $(PNR_RUN) $(FLOW_DIR)/$(1).log flow/stage.tcl
+	$(call layout_stage_command,$(1),$(2),$(3),$(4))
 endef
 
 # Synthesis
@@ -106,26 +107,47 @@ cts: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.sum content-changed
 	$(call content_sum,$(FLOW_DIR)/cts.sum $(LAYOUT_COMMON) flow/procs.tcl flow/route.tcl)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/reports/global_route.txt &: \
+$(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def $(FLOW_DIR)/routed.v $(FLOW_DIR)/reports/global_route.txt &: \
 		$(FLOW_DIR)/route.sum | $(FLOW_DIR)/cts.odb
-	$(call layout_stage,route,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/final.odb,flow/route.tcl)
+	$(call layout_stage,route,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/routed.odb,flow/route.tcl)
 	@if grep -E '$(PNR_RULE_DROPS)' $(FLOW_DIR)/route.log; then \
 		echo "flow: a clock trunk was routed without its rule"; exit 1; fi
 
 doc/congestion.png: $(FLOW_DIR)/reports/global_route.txt flow/congestion_map.py
 	$(PYTHON) flow/congestion_map.py $(FLOW_DIR)/reports/global_route.txt $(FLOW_DIR)/reports/route_grid.txt $@
 
+# Sign-off's extraction of the routed layout, for the repair after routing
+ECO_SIGNOFF_DIR = $(FLOW_DIR)/eco_signoff
+$(FLOW_DIR)/eco_signoff.sum: $(FLOW_DIR)/routed.def content-changed
+	$(call content_sum,$(FLOW_DIR)/routed.def $(CONFIG) $(CONSTRAINTS))
+
+$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/eco_signoff.sum
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D layout=routed --out $(ECO_SIGNOFF_DIR) -j $(THREADS)
+
+# Repair of slew, setup and hold on that extraction, and the final layout
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.sum content-changed
+	$(call content_sum,$(FLOW_DIR)/route.sum $(LAYOUT_COMMON) flow/procs.tcl flow/eco.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.sum \
+		$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef | $(FLOW_DIR)/routed.odb
+	ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics \
+		$(call layout_stage_command,eco,$(FLOW_DIR)/routed.odb,$(FLOW_DIR)/final.odb,flow/eco.tcl)
+
 route: $(FLOW_DIR)/final.odb doc/congestion.png
 
-# GDS from the routed DEF with the cells' layouts, a seal ring and metal fill in the top cell. The
-# seal ring's PCell lays its length parameter along x, so the die's width goes in as its height.
-# The Activ and GatPoly fill is left out, as it runs for over half an hour on a die of this size.
+# GDS from the routed DEF with the cells' layouts, a seal ring and fill in the top cell. The seal
+# ring's PCell lays its length parameter along x, so the die's width goes in as its height. The
+# kit's fill script takes over half an hour for Activ on a die of this size, so flow/fill.py fills
+# every layer in tiles instead.
 KLAYOUT ?= klayout
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KLAYOUT_TECH)/tech/scripts
 GDS_DIR = $(FLOW_DIR)/gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def content-changed
+	$(call content_sum,$(FLOW_DIR)/final.def flow/stream_gds.py flow/fill.py)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
 	@echo "gds: $@ from $(FLOW_DIR)/final.def"
 	mkdir -p $(GDS_DIR)
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd platform_dir=$(VIEWS) \
@@ -136,8 +158,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
 		-rd input=$(GDS_DIR)/streamed.gds -rd output=$(GDS_DIR)/sealed.gds \
 		-rd width=$$(cut -d' ' -f2 $(GDS_DIR)/die_size.txt) -rd height=$$(cut -d' ' -f1 $(GDS_DIR)/die_size.txt) \
 		> $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-		-rd output_file=$@ -rd no_activ $(GDS_DIR)/sealed.gds > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
+	$(KLAYOUT) -b -r flow/fill.py -rd input=$(GDS_DIR)/sealed.gds -rd output=$@ -rd macros="$(SRAM_MASTERS)" \
+		-rd threads=$(THREADS) > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
+	@grep '^fill: wrote' $(GDS_DIR)/fill.log
 	@echo "gds: wrote $@"
 
 gds: $(FLOW_DIR)/final.gds

@@ -96,10 +96,12 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 global_connect
 
-# Put a bond pad outside each pad cell, within the seal ring's offset
+# Put a bond pad outside each pad cell, within the seal ring's offset. The ADC sites get none: their
+# pad pin has no net, and a bond pad on it would join in the layout what the netlist leaves apart.
 set pad_cells {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isPad] && [[$inst getMaster] getType] ne "PAD_SPACER"} {
+    set master [$inst getMaster]
+    if {[$master isPad] && [$master getType] ne "PAD_SPACER" && [$master getName] ne "sg13g2_IOPadAnalog"} {
         lappend pad_cells [$inst getName]
     }
 }

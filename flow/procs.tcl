@@ -10,13 +10,15 @@ proc report_slow_slack {stage step} {
     }
 }
 
-# Read every mode's constraints again once the clock trees stand, so that clocks are propagated and
-# port budgets follow the trees
+# Read every mode's constraints again once the clock trees stand, and propagate the clocks through
+# them, so that port budgets and hold follow the trees
 proc read_constraints_after_tree {} {
     global modes
     set ::clock_tree_built 1
     foreach mode $modes {
         read_sdc -mode $mode constraints/$mode.sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
     }
     set_mode [lindex $modes 0]
 }

@@ -47,26 +47,6 @@ detailed_placement
 check_placement
 puts "route: $diodes antenna diodes at the SRAMs"
 
-# Join every pad that has no net to its bond pad by a special net of their own, which the routers
-# leave alone. Their pins abut, and the router takes two abutting pins on no common net for a short.
-set bond_nets 0
-foreach pad [$block getInsts] {
-    set pin [$pad findITerm pad]
-    if {![[$pad getMaster] isPad] || $pin eq "NULL" || [$pin getNet] ne "NULL"} {
-        continue
-    }
-    set bond [$block findInst IO_BOND_[$pad getName]]
-    if {$bond eq "NULL"} {
-        error "route: no bond pad at [$pad getName]"
-    }
-    set net [odb::dbNet_create $block [$pad getName]_bond]
-    $net setSpecial
-    $pin connect $net
-    [$bond findITerm pad] connect $net
-    incr bond_nets
-}
-puts "route: $bond_nets unconnected pads joined to their bond pads"
-
 # Keep part of each layer's tracks free for the detailed router, most on the crowded Metal2
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -137,14 +117,6 @@ check_placement
 
 # Report the wire by layer
 report_wire_length -summary
-
-# Drop the bond nets of the unconnected pads once routing is done. A net on the analog pad's pad pin
-# turns its model's two-way assignment into a loop in the final netlist, and the pins still abut.
-foreach net [$block getNets] {
-    if {[string match *_bond [$net getName]] && [$net isSpecial]} {
-        odb::dbNet_destroy $net
-    }
-}
 
 # Write the database, the DEF for sign-off and the netlist without the pad ring's layout cells and
 # the fill. They are written ahead of extraction, which drops the router's patches from the database,

@@ -28,8 +28,9 @@ foreach sram $sram_masters {
 # Floorplan
 set utilization_target 0.54
 # Clock leaves, hold cells into the SRAMs, antenna diodes and repair, as a share of logic and scan.
-# The routed cells of route-11 came to 11% over the placed scan netlist, and 10% gave 54.1% over the L.
-set growth_allowance 0.12
+# With the clocks propagated and the repair on sign-off's extraction, the routed cells of route-14
+# came to 12.7% over the placed scan netlist, and 12% gave 54.1% over the L.
+set growth_allowance 0.14
 set arm_width 1000.0
 set corridor_min 200.0
 set channel_min 190.0
@@ -119,6 +120,10 @@ set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 # Setup slack on global routes below which detailed routing does not start
 set route_slack_floor -0.2
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair after routing, on sign-off's own extraction
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 
 # Checks of the placed design
 # Units whose registers rst_n resets directly: the two reset synchronizers and the SPI

@@ -73,3 +73,5 @@ gds-03,2026-12-21,gds,,,,,,,route-12 streamed with the seal ring and the tiled f
 signoff-02,2026-12-21,signoff,-0.164,,-0.102,0,0,1122205,whole run on route-12 and gds-03 with --record: DRC passes with the new fill and LVS fails on 8 ADC pad to bond pad shorts; setup hold and SRAM input slew fail after tree and routing stages timed ideal clocks
 eco-01,2026-12-21,eco,,,,,,,repair of route-12 on sign-off's extraction in scratch: 600 cells new or resized and 121 nets routed again; sign-off's slack 60 of 60 and electrical 28 of 28 on the result
 route-13,2026-12-21,route,0.289,0.000,0.078,0,0,,clocks propagated after the tree: on sign-off's extraction setup -0.004 ns and hold +0.066 ns before the repair stage
+route-14,2026-12-21,route,0.290,0.000,0.218,0,0,,ADC sites without bond pads and clocks propagated after the tree: on sign-off's extraction setup -0.157 ns and hold +0.059 ns before the repair stage
+eco-02,2026-12-21,eco,,,,,0,1131937,route-14 repaired on sign-off's extraction (194 cells new or resized and 128 nets routed again): 54.1% over the L and one Metal5 trunk jog at minimum width

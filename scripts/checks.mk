@@ -23,7 +23,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_CHAIN_LIST ?= $(FLOW_DIR)/reports/scan_chains.txt
 
 # Current files of sign-off's ir check and the routed DEF they belong to
-CURRENT_DIR ?= $(CHECKS_DIR)/ir/ir
+CURRENT_DIR ?= build/signoff/ir
 CURRENT_DEF ?= $(FLOW_DIR)/final.def
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 

@@ -5,9 +5,14 @@ design = "design.json"
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
+# The layout after the repair on sign-off's extraction; the flow reads that extraction from the
+# routed layout before the repair (-D layout=routed)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/moorcroft_dfe.v"
-def = "build/flow/final.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/final.gds"
 
 [[macro]]
@@ -61,6 +66,13 @@ input_ns = [2.0, 20.0]
 name = ["out_*", "spi_miso", "bist_done", "bist_fail"]
 modes = ["shift"]
 output_ns = [0.0, 25.0]
+
+# Power and drop at the bench's peak load: the workload run streams symbols through
+# every slice with adaptation, capture and SPI reads running. Each rail is fed at the
+# pins of its supply pads, which is the default for a die with a pad ring.
+[power]
+mode = "func"
+workload = "test=workload"
 
 # The kit's extra rules run on one core and take over an hour on a die of this
 # size; a release run leaves them out above 10,000 cells as well
