@@ -27,8 +27,8 @@ Plan review
      - Initialization pass after every core reset, BIST exit and restart,
        writing the start set; training on the field-sync segment.
      - every bench run starts with no SRAM preload; ``bist`` and ``impulse``;
-       gate simulation from random starts stopped on the ADC pad loop
-       (signoff-01)
+       gate simulation of every run from three random starts and from all
+       ones, on both netlists (signoff-03, gatesim 20 of 20)
    * - DR-02
      - A self-clearing or core-domain soft reset bit locks the core in reset
        or gives a pulse shorter than a sample clock period.
@@ -56,17 +56,17 @@ Plan review
      - major
      - Arms about 1,000 um wide with a corridor of at least 200 um; BIST
        collars compare locally.
-     - global route of route-12 with no overflow, congestion map in
-       ``doc/congestion.png``; ``scripts/corridor_nets.py`` on route-12 counts
-       177 nets through the corridor beside FB SRAM 0, on 20% of its 898
+     - global route of route-15 with no overflow, congestion map in
+       ``doc/congestion.png``; ``scripts/corridor_nets.py`` on eco-03 counts
+       172 nets through the corridor beside FB SRAM 0, on 19% of its 898
        vertical tracks (``make check-routed``)
    * - DR-06
      - MISO launched on the falling edge misses the host's 25 ns output
        budget.
      - major
      - MISO launched on the rising edge, sampled on the next rising edge.
-     - bench SPI reads at 20 MHz in every run; ``spi_miso`` output setup met in
-       placed timing (place-12), routed timing not run yet
+     - bench SPI reads at 20 MHz in every run; ``spi_miso`` output setup met
+       at every corner on the routed layout (signoff-03, slack 60 of 60)
    * - DR-07
      - A read with data straight after the address cannot meet the SRAM
        latency, and a snapshot copy could block it for 700 ns.
@@ -83,13 +83,15 @@ Plan review
        and ``make check-routed``): after scan insertion (place-17) hub 54.7%,
        northwest arm 39.5%, southeast arm 59.1%; after the clock tree and
        repair (route-12) 57.9%, 41.4% and 62.0%, with 39.6% of the cells in
-       the hub and 53.8% over the L
+       the hub and 53.8% over the L; on the frozen outline (place-19 and
+       eco-03) 54.3%, 39.0% and 58.5% placed, 56.5%, 41.0% and 61.4% routed,
+       52.9% over the L
    * - DR-09
      - At 128 FB taps a square L gives arms narrower than an SRAM.
      - major
      - Arm width fixed by the SRAM and its corridor; height follows the area.
      - place-12 at 128 taps and place-13 at 192 taps, floorplan check passing
-       on both; route-12 with arms of 1,000.32 um and the corridor count of
+       on both; route-15 with arms of 1,000.32 um and the corridor count of
        DR-05
    * - DR-10
      - ``bist_mode`` is asynchronous, and the SRAM forbids access one cycle
@@ -108,8 +110,8 @@ Plan review
      - A drive-1 clock gate with eight sinks gives over 150 ps of clock slew.
      - minor
      - At most six sinks per gate, or a buffer after it.
-     - sign-off clocks check passed, 27 of 27 items (signoff-01 and the
-       partial run slack-03 on route-11)
+     - sign-off clocks check passed, 27 of 27 items (signoff-01 to
+       signoff-03)
    * - DR-13
      - Two samples per symbol pass between the FF slices, not one.
      - minor
@@ -121,8 +123,9 @@ Plan review
      - Die set by the larger of core and pad rows; filler beside each supply
        pad; no supply pad on the east row.
      - pad-side check of the floorplan check (check-02); the kit's DRC
-       (signoff-01) found no marker on the ring beyond the bond-pad markers
-       that sign-off does not count
+       (signoff-02 and signoff-03) found no marker on the ring beyond the
+       markers where a bond pad meets its I/O cell, which sign-off does not
+       count
    * - DR-15
      - Per-cut and per-area readings of via current limits differ 28 times.
      - minor

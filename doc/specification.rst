@@ -548,14 +548,15 @@ placement at ``FB_TAPS`` = 128:
 Item                                                Cells        Area um2
 =================================================== ============ ============
 Logic cells without buffers and ties (synth-07)     51,706       847,618
-Placed cells with scan flops and repair (place-17)  60,408       1,047,014
-Tree, hold cells, antenna diodes, repair (route-12) 7,419        75,191
-All cells of the routed layout (route-12)           67,827       1,122,205
+Placed cells with scan flops and repair (place-19)  60,889       1,050,814
+Tree, hold cells, antenna diodes, repair (eco-03)   6,651        66,557
+All cells of the routed layout (eco-03)             67,540       1,117,371
 Six 64x64 SRAMs and the 256x64 SRAM                 7            396,115
 =================================================== ============ ============
 
 At 54% utilization after the clock tree and repair, the L needs about
-2.8 mm2. The routed layout uses 53.8% of it, and the placed one 51.1%.
+2.8 mm2. The L of the frozen outline is 2.86 mm2, of which the routed layout
+uses 52.9% and the placed one 50.6%.
 
 Outline
 ~~~~~~~
@@ -563,29 +564,30 @@ Outline
 The SRAMs are 784 um wide strips that block Metal1 to Metal4, so each arm is
 about 1,000 um wide (the SRAM plus a corridor of at least 200 um), and the
 height follows from the area. The floorplan script derives the outline from the
-synthesized area, with a growth allowance of 12% for clock leaves, hold cells,
+synthesized area, with a growth allowance of 14% for clock leaves, hold cells,
 antenna diodes at the SRAM pins and repair. The northeast quarter of the
 bounding box stays empty for the next revision's receive ADC.
 
-The outline is frozen at RTL freeze, at ``FB_TAPS`` = 128 (route-12):
+The outline is frozen at RTL freeze, at ``FB_TAPS`` = 128 (route-15 and its repair
+eco-03):
 
 =========================== ==============================================
 Item                        Value
 =========================== ==============================================
-Die                         (0, 0) to (2,801.28, 2,683.80) um,
-                            7,518,076 um2
-Core (the L's bounding box) (400.32, 400.68) to (2,400.96, 2,283.12) um,
-                            2,000.64 by 1,882.44 um
-Notch (kept empty)          (1,400.64, 1,341.90) to (2,400.96, 2,283.12) um
+Die                         (0, 0) to (2,801.28, 2,706.48) um,
+                            7,581,608 um2
+Core (the L's bounding box) (400.32, 400.68) to (2,400.96, 2,305.80) um,
+                            2,000.64 by 1,905.12 um
+Notch (kept empty)          (1,400.64, 1,353.24) to (2,400.96, 2,305.80) um
 Arms                        1,000.32 um wide
-L                           2,824,564 um2
-Utilization over the L      53.8% after the clock tree and repair, 51.1%
+L                           2,858,594 um2
+Utilization over the L      52.9% after the clock tree and repair, 50.6%
                             placed (target 54%)
 =========================== ==============================================
 
 Utilization counts every placed cell and SRAM but not the fill cells, over the
 L's area, as ``scripts/check_floorplan.py`` measures it on the routed layout.
-By region it is 57.9% in the hub, 41.4% in the northwest arm and 62.0% in the
+By region it is 56.5% in the hub, 41.0% in the northwest arm and 61.4% in the
 southeast arm, which holds the capture SRAM.
 
 The hub (southwest quarter) holds the input FIFO beside the west inputs, both FF
@@ -622,10 +624,11 @@ Notch edges                         8 ADC no-connects, 3 IOVDD, 3 IOVSS         
 That is 51 signal pads, 12 core supply pads, 6 I/O supply pads and 8 ADC pads,
 77 in all. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, which
 drives 10 pF in about 4.8 ns at the slow corner, and the ADC sites
-``sg13g2_IOPadAnalog`` with nothing connected.
+``sg13g2_IOPadAnalog`` with nothing connected and no bond pad. Every other pad
+has a 70 um bond pad outside it.
 
 The pad map below is part of the frozen outline. It lists every pad of the
-routed layout (route-12) by side, from the lower or left end, with its centre
+routed layout (route-15) by side, from the lower or left end, with its centre
 along that side.
 
 .. include:: pad_map.rst
@@ -640,6 +643,11 @@ current. Current density is held to 50% of the technology LEF's DC limits, read
 per micron of width for wires and per cut for vias (TopMetal1 7.5 mA/um,
 TopMetal2 8 mA/um, TopVia1 0.7 mA and Via1 to Via4 0.2 mA per cut after
 derating).
+
+At the bench's ``workload`` run, sign-off measures 144.2 mW at the typical
+corner, of which 71.5 mW is in the pads and the rest in the core, and an IR drop
+of 0.86% on VDD and 0.62% on VSS with each rail fed at its supply pads
+(signoff-03).
 
 SPI read latency
 ~~~~~~~~~~~~~~~~

@@ -543,22 +543,30 @@ Target                   Result         Figures
 ======================== ============== =========================================
 ``xcheck``, RTL          pass           1,243 symbols, 18,743 output checks and
                                         12 reads, 3 s
-``xcheck``, netlists     pass           the same, 24 s each
+``xcheck``, netlists     pass           the same, 24 s each, last on the final
+                                        netlist of eco-03
 ``xcheck-plant``         caught         ``out_lock`` unknown at the first symbol
 ``bist-netlist``         pass           ``bist_done`` after 18.9 us with good
                                         SRAMs, and ``BIST_FAIL_MAP`` 0x0008 with
-                                        the stuck bit
+                                        the stuck bit (final netlist of eco-03)
 ``scan-sim``             pass           four chains of 2,283 to 2,284 flops shift
-                                        their full length on the routed netlist,
-                                        and each single-clock capture keeps the
-                                        other clocks' flops (checks-02). Before
+                                        their full length on the final netlist
+                                        of eco-03, and each single-clock capture
+                                        keeps the other clocks' flops. Before
                                         the reset fix, 114 bits were wrong
                                         (checks-01).
 ``current-density-test`` pass           worst item at 62.5%, the planted strap
                                         caught at 125%
-``current-density``      not run        sign-off's ir check wrote no current
-                                        files, as it read no view of the bond
-                                        pads
+``current-density``      pass           on signoff-02 (route-12): worst rail at
+                                        52.8% of the limit; see the run record
+                                        of signoff-03 for the final layout
+``clock-tree``           fail           eco-03: insertion 2.306 ns to the
+                                        registers (2.680 ns to the falling-edge
+                                        lockup latch), skew 0.255 ns, and one
+                                        Metal5 jog of 0.33 um at minimum width
+                                        beside a strap's via stack
+``clock-tree-test``      pass           every planted fault caught against the
+                                        baseline of eco-03
 ======================== ============== =========================================
 
 Running the tests
@@ -591,9 +599,8 @@ and the mutant check, which takes about 6 minutes, with::
 The checks outside the testbench run with ``make xcheck``, ``make
 xcheck-plant``, ``make bist-netlist``, ``make scan-sim`` and ``make
 current-density-test``. ``make current-density`` reads the current files of
-sign-off's ir check, which you write first on the routed design with::
-
-    signoff run signoff/moorcroft_dfe.toml --only power,ir --out build/checks/ir
+sign-off's ir check, which ``make signoff`` writes to ``build/signoff/ir``.
+``make clock-tree`` and ``make clock-tree-test`` run on the routed layout.
 
 The targets take ``FLOW_DIR`` for the layout's folder, and ``scan-sim`` takes
 ``SCAN_NETLIST`` and ``SCAN_CHAIN_LIST`` where the stitched netlist and its

@@ -73,5 +73,10 @@ gds-03,2026-12-21,gds,,,,,,,route-12 streamed with the seal ring and the tiled f
 signoff-02,2026-12-21,signoff,-0.164,,-0.102,0,0,1122205,whole run on route-12 and gds-03 with --record: DRC passes with the new fill and LVS fails on 8 ADC pad to bond pad shorts; setup hold and SRAM input slew fail after tree and routing stages timed ideal clocks
 eco-01,2026-12-21,eco,,,,,,,repair of route-12 on sign-off's extraction in scratch: 600 cells new or resized and 121 nets routed again; sign-off's slack 60 of 60 and electrical 28 of 28 on the result
 route-13,2026-12-21,route,0.289,0.000,0.078,0,0,,clocks propagated after the tree: on sign-off's extraction setup -0.004 ns and hold +0.066 ns before the repair stage
-route-14,2026-12-21,route,0.290,0.000,0.218,0,0,,ADC sites without bond pads and clocks propagated after the tree: on sign-off's extraction setup -0.157 ns and hold +0.059 ns before the repair stage
+route-14,2026-12-21,route,0.290,0.000,0.078,0,0,,ADC sites without bond pads and clocks propagated after the tree: on sign-off's extraction setup -0.157 ns and hold +0.059 ns before the repair stage
 eco-02,2026-12-21,eco,,,,,0,1131937,route-14 repaired on sign-off's extraction (194 cells new or resized and 128 nets routed again): 54.1% over the L and one Metal5 trunk jog at minimum width
+place-19,2026-12-21,place,0.399,0.000,,,,1050814,growth allowance 14%: L 2000.64 x 1905.12 um and die 2801.28 x 2706.48 um at 50.6% over the L
+route-15,2026-12-21,route,0.284,0.000,0.093,0,0,,clocks propagated after the tree: on sign-off's extraction setup +0.100 ns and hold +0.067 ns before the repair stage
+eco-03,2026-12-21,eco,0.104,0.000,0.096,,0,1117371,route-15 repaired on sign-off's extraction with 327 cells new or resized and 77 nets routed again: 52.9% over the L
+gds-04,2026-12-21,gds,,,,,,,eco-03 streamed with the seal ring and the tiled fill
+signoff-03,2026-12-21,signoff,0.104,,0.096,0,0,1117371,whole run on eco-03 and gds-04 with --record: SIGNOFF PASS with 29 checks passing; IR drop 0.86% on VDD and 0.62% on VSS at 144.2 mW
