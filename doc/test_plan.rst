@@ -557,9 +557,10 @@ Target                   Result         Figures
                                         (checks-01).
 ``current-density-test`` pass           worst item at 62.5%, the planted strap
                                         caught at 125%
-``current-density``      pass           on signoff-02 (route-12): worst rail at
-                                        52.8% of the limit; see the run record
-                                        of signoff-03 for the final layout
+``current-density``      pass           on the current files of signoff-03
+                                        (eco-03): worst Metal1 rail at 57.6% of
+                                        the limit, notch ring legs at 7.8% at
+                                        most, corner via stacks at 2.7% at most
 ``clock-tree``           fail           eco-03: insertion 2.306 ns to the
                                         registers (2.680 ns to the falling-edge
                                         lockup latch), skew 0.255 ns, and one
