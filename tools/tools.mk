@@ -49,9 +49,9 @@ EQCHECK_WALL = 900
 # for boxes, which would hide the scan enable's constant behind its pad, so both designs read the
 # pads as the wires of eqcheck_pads.v instead. The stages of synthesis hold the pads as cells, so
 # the checker could not read them as hints, and the proof runs without them.
-.PHONY: eqcheck
-eqcheck: $(FLOW_DIR)/place.v $(SYNTH_DIR)/moorcroft_dfe.v
-	@echo "eqcheck: placed netlist against the RTL"
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/place.v $(SYNTH_DIR)/moorcroft_dfe.v
+	@echo "equivalence: placed netlist against the RTL"
 	rm -rf $(EQCHECK_DIR)/inputs
 	mkdir -p $(EQCHECK_DIR)/inputs
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(FLOW_DIR)/place.v tools/eqcheck_pads.v \
@@ -59,4 +59,4 @@ eqcheck: $(FLOW_DIR)/place.v $(SYNTH_DIR)/moorcroft_dfe.v
 	tclsh tools/eqcheck_job.tcl $(EQCHECK_DIR)/job.yaml $(EQCHECK_WALL) $(THREADS) \
 		$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
 	cd "$$(cd $(EQCHECK_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml
-	@echo "eqcheck: equivalent"
+	@echo "equivalence: equivalent"
