@@ -67,7 +67,7 @@ early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
 
 # The test command: every step runs, and the count of passed and failed steps closes the output
-CI_STEPS = model-test signoff-ci place check-floorplan eqcheck early xcheck xcheck-plant bist-netlist current-density-test
+CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist current-density-test
 
 ci:
 	@passed=0; failed=0; \

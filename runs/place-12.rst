@@ -97,7 +97,7 @@ Start                             End                        Gates Distance Slac
 ``g_ff[1].leak_active_shift[3]``  ``g_ff[1].base[0]``        31    93 um    +1.108
 ================================= ========================== ===== ======== =======
 
-place-12 is the clean rebuild that CI runs. ``make place check-floorplan eqcheck early`` took 5.1
+place-12 is the clean rebuild that CI runs. ``make place check-floorplan early`` with the equivalence check took 5.1
 and 5.6 min at four threads in two clean rebuilds, and the equivalence check and the early sign-off
 passed (eq-03, early-06). place-13 ran the same flow at ``FB_TAPS`` = 192, on a die of 2.80 mm by
 3.08 mm, and met with 0.584 ns to spare, so the floorplan follows the feedback length.

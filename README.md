@@ -89,7 +89,7 @@ its test grid. Other targets:
 | `make cases` | regenerates the stimulus and expected results in `tests/cases` from the model |
 | `make bench` | builds the bench in Verilator and runs every run (logs in `build/bench/`) |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, in `build/synth/` and `build/flow/` |
-| `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make equivalence` | proves the placed netlist equal to the RTL |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | sign-off's early run on the placed DEF |
 | `make scan`, `make cts`, `make route`, `make gds` | the back end: chains, clock tree, routing, GDS with seal ring and fill |
