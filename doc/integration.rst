@@ -11,7 +11,8 @@ Supplies and clocks
 
 The core runs from 1.2 V on six VDD and six VSS pads, and the pad ring from
 3.3 V on three IOVDD and three IOVSS pads on the notch edges. The eight ADC
-pads on the notch edges have no connection in this revision; leave them open.
+pads on the notch edges have no connection and no bond pad in this revision,
+so nothing can be bonded to them.
 
 ======================= ========================================================
 Clock                   Board requirement
