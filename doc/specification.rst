@@ -472,6 +472,42 @@ March C- element    Operation, addresses ascending (up) or descending (down)
 6                   any order: read 0
 =================== ===========================================================
 
+The controller steps through all 256 addresses for every SRAM, and the
+coefficient SRAMs ignore addresses 64 to 255, so the March takes ten cycles for
+each of 256 words whatever the SRAM. With the datapath idle (no slot in
+progress and the pipeline drained, as while the core waits for a segment sync
+or after the input has stopped), the run time from the ``clk_core`` edge at
+which the synchronizer's output rises to the edge at which ``bist_done`` rises
+at the pad is
+
+    *N* = 1 + 5 + 3 + 10\ *W* + 6 = 2,575 cycles for *W* = 256 words,
+
+or 18.795 us at 137 MHz. The synchronizer adds two cycles in front of this,
+because the first edge after the rise of the ``bist_mode`` pin loads its first
+stage and the second edge its output. Counted from the pin, you therefore see
+``bist_done`` rise at the 2,577th edge (18.81 us).
+
+=========================== ======== ==============================================
+Part of the run             Cycles   What sets it
+=========================== ======== ==============================================
+Start                       1        the controller raises the hold
+Drain                       5        the idle flag returns through the sequencer's
+                                     input register, its mode, its idle register
+                                     and the controller's input register
+Entry guard                 3        ``A_BIST_EN`` rises, one idle cycle, the
+                                     collars' clear is released
+March C-                    2,560    10 operations on each of 256 words
+Flush                       6        the last compare reaches the collars and
+                                     their fail flags come back
+Synchronizer                2        from the pin, in front of the count above
+=========================== ======== ==============================================
+
+The drain's own guard count (four cycles) ends before the idle flag returns,
+so with an idle datapath the flag sets the drain. If ``bist_mode`` rises while
+symbols are in flight, the drain also waits for the current slot to end and
+for its symbol to reach the capture unit, and the run is longer by a number of
+cycles that depends on the slot phase.
+
 When ``bist_mode`` falls, the SRAMs leave BIST with the same guard cycles and
 the initialization pass runs, so the core restarts at the next segment sync. SPI
 reads of SRAM words during BIST are answered with the BIST status flag.

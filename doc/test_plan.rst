@@ -230,7 +230,11 @@ second review).
        segment sync with the start set, and ``STATUS.BIST_DONE`` stays set
        until a core reset clears it. Last, BIST is entered at 13 phases one
        core cycle apart and left at once. The symbols in flight must be the
-       model's, so no SRAM may enter BIST before its slot has ended.
+       model's, so no SRAM may enter BIST before its slot has ended. After
+       the last exit, while the core waits for a segment sync, BIST runs
+       once more from an idle datapath. ``bist_mode`` rises half a cycle
+       before a ``clk_core`` edge, and ``bist_done`` must rise after exactly
+       2,577 edges, the run time of the specification's section Memory BIST.
      - DR-01, DR-10
    * - ``saturation``
      - The rail stream with every region at shift 0 and leakage off. By
@@ -288,7 +292,7 @@ Planted fault: update with the error of *m* - 1     caught at symbol 6
 Checks outside the testbench
 ----------------------------
 
-Six more checks cover what neither ``tb`` nor sign-off looks at. Each has its
+Seven more checks cover what neither ``tb`` nor sign-off looks at. Each has its
 own make target in ``scripts/checks.mk`` or ``scripts/clock.mk`` and writes its
 logs to ``build/checks/``. The benches run in the simulator in four states, with the
 kit's cell and SRAM models and every register and SRAM word unknown at the
@@ -309,13 +313,25 @@ Target                   Bench or script                   What it checks
 ``xcheck-plant``         ``tests/xcheck_tb.sv``            The same bench must fail on ``out_lock``
                                                            for a copy of the RTL whose lock register
                                                            is never assigned.
-``bist-netlist``         ``tests/bist_tb.sv``              With good SRAMs ``bist_done`` rises and
-                                                           ``bist_fail`` never does. With bit 37 of
-                                                           word 21 of FB SRAM 1 stuck at 0
-                                                           (``tests/sram_64x64_fault.sv``),
-                                                           ``bist_fail`` rises and
-                                                           ``BIST_FAIL_MAP`` reads 0x0008. Both
-                                                           results stay readable after BIST.
+``bist-netlist``         ``tests/bist_tb.sv``,             With good SRAMs ``bist_done`` rises
+                         ``tests/sram_64x64_fault.sv``,    exactly 2,577 ``clk_core`` cycles after
+                         ``tests/sram_256x64_fault.sv``    ``bist_mode`` and ``bist_fail`` never
+                                                           does. Then one bit is stuck in each of
+                                                           the seven SRAMs in turn, as listed
+                                                           below. Each run takes the same time,
+                                                           ``bist_fail`` rises with ``bist_done``,
+                                                           and ``BIST_FAIL_MAP`` holds exactly that
+                                                           SRAM's bit. Both results stay readable
+                                                           after BIST.
+``bist-mutants``         ``tests/bist_tb.sv`` on copies    The same bench on the RTL with a stuck
+                         of the RTL                        bit in FF SRAM 0, FB SRAM 1 and the
+                                                           capture SRAM passes. Copies of the RTL
+                                                           with the three wrapper mutants of the
+                                                           mutant table, each with the stuck bit in
+                                                           its own SRAM, must fail with
+                                                           ``bist_fail`` 0 at ``bist_done``, and a
+                                                           copy whose flush ends one cycle early
+                                                           must fail on the run time.
 ``scan-sim``             ``scripts/scan_chains.py``,       Each chain traced from its ``smp_i`` pad
                          ``tests/scan_tb.sv``              matches the chain list. A pattern shifts
                                                            through every chain, and a capture on
@@ -352,6 +368,31 @@ Target                   Bench or script                   What it checks
                                                            must stop.
 ======================== ================================= ==========================================
 
+The stuck bits of ``bist-netlist`` and ``bist-mutants`` come from
+``tests/sram_64x64_fault.sv`` and ``tests/sram_256x64_fault.sv``. They take the
+place of the kit's SRAM modules, keep the contents in the kit's array model,
+and write the stuck value into the cell at every falling clock edge, so a read
+returns the stuck value while a write-through returns the written data, as the
+kit's model does. A model that spoils the read output instead lets the capture
+wrapper's ``local_bist_wen`` mutant pass, because every BIST read then becomes
+a write-through of the expected data. The plusarg ``+sram_fault`` names the
+instance, and each run checks that exactly one SRAM took the fault.
+
+================ =============== ====== ===== ===== =================
+SRAM             Instance        Word   Bit   Stuck ``BIST_FAIL_MAP``
+================ =============== ====== ===== ===== =================
+FF SRAM 0        ``g_ff[0]``     0      0     0     0x0001
+FF SRAM 1        ``g_ff[1]``     63     63    1     0x0002
+FB SRAM 0        ``g_fb[0]``     9      12    0     0x0004
+FB SRAM 1        ``g_fb[1]``     21     37    0     0x0008
+FB SRAM 2        ``g_fb[2]``     40     50    1     0x0010
+FB SRAM 3        ``g_fb[3]``     55     1     0     0x0020
+Capture SRAM     ``u_capture``   200    29    0     0x8000
+================ =============== ====== ===== ===== =================
+
+``bist-mutants`` plants bit 37 of word 21 in FF SRAM 0 and FB SRAM 1 and the
+capture SRAM's fault of the table, each stuck at 0.
+
 Scan test (SR-4)
 ~~~~~~~~~~~~~~~~
 
@@ -386,16 +427,19 @@ What is not checked
 * Scan, the netlist BIST simulation, timing and the layout checks are outside
   this testbench (see Checks outside the testbench).
 * The SRAM models of ``tb`` are fault-free, so it shows only that a test of
-  good SRAMs passes and ends, and the status that it leaves. ``bist-netlist``
-  shows a stuck bit in FB SRAM 1 alone, not in the other SRAMs.
+  good SRAMs passes and ends on time, and the status that it leaves. Faults
+  are planted only in ``bist-netlist`` and ``bist-mutants``, one stuck bit in
+  one SRAM at a time. Coupling faults and faults in the functional port are
+  not planted.
 * The scan simulation checks that every chain shifts its full length and that
   a capture on one clock keeps every flop of the other two. It does not
   compare captured values with expected ones, which needs an ATPG tool, and
   34 ``clk_core`` flops capture an unknown value from unwritten SRAM outputs.
 * The current density of the routed grid is open until sign-off's ir check
   writes its current files, which it did not for the first routed DEF.
-* The time from ``bist_mode`` to ``bist_done`` (about 19 us) is not checked,
-  because no document fixes it.
+* The run time of BIST is checked only from an idle datapath. When
+  ``bist_mode`` rises in mid-traffic, the bench checks that ``bist_done``
+  rises, not when.
 * Only ``FB_TAPS`` = 128 is simulated. The cases take the value from the
   model, so another value needs the model and the die changed together and
   ``make cases`` run again.
@@ -476,19 +520,24 @@ with the RTL, so the table names the module and the signal.
        the macro ignores its BIST pins.
    * - Coefficient SRAM wrapper, ``local_bist_men`` stuck at 0 (FF slice 0)
        and ``local_bist_en`` stuck at 0 (FB slice 1)
-     - No output can change while the SRAMs are fault-free. BIST then skips
-       that SRAM and still passes. The initialization pass rewrites words 0
-       to 15 after BIST, and words 16 to 63 cannot be read, so no trace of the
-       skipped test remains. Only a faulty SRAM model could show it, and
-       sign-off simulates the kit's.
+     - Caught by ``make bist-mutants``. BIST then skips that SRAM, so a
+       stuck bit planted in it is not found and ``bist_fail`` stays 0 at
+       ``bist_done``. With fault-free SRAMs no output can change, because the
+       initialization pass rewrites words 0 to 15 after BIST and words 16 to
+       63 cannot be read. Sign-off's bench cannot plant a fault, because
+       it may not reach inside the die, so sign-off's mutant check still
+       counts both as survivors.
    * - Capture SRAM wrapper, ``local_bist_wen`` stuck at 1
-     - No output can change while the SRAM is fault-free. Every BIST read
-       becomes a write of the expected data, which the macro passes through to
-       its output, so the compare passes and the contents end the same.
+     - Caught by ``make bist-mutants``. Every BIST read becomes a write of
+       the expected data, which the macro passes through to its output, so a
+       stuck bit planted in the capture SRAM is never read and ``bist_fail``
+       stays 0 at ``bist_done``. With a fault-free SRAM no output can change,
+       so sign-off's mutant check still counts it as a survivor.
    * - ``dfe_mbist``, bit 2 of ``guard_count`` inverted in the drain count
-     - Not answered. The drain lasts eight cycles instead of four, so
-       ``bist_done`` rises four core cycles (29 ns) later. No document fixes
-       the BIST duration, so the bench does not check it.
+     - Caught by ``bist``. The guard count then runs to 7 instead of 3, so
+       from an idle datapath the controller takes the idle flag three cycles
+       after it has returned, and ``bist_done`` rises 2,580 ``clk_core``
+       cycles after ``bist_mode`` instead of 2,577 (22 ns late).
 
 Results
 -------
@@ -509,7 +558,7 @@ Run            Result   Symbols      Reads     Simulated time       Run time
 ``reset_core`` pass     1,512        21        234 us               0.5 s
 ``reset_smp``  pass     1,224        7         187 us               0.5 s
 ``host``       pass     5,309        90        624 us               1.2 s
-``bist``       pass     1,655        14        269 us               0.4 s
+``bist``       pass     1,655        15        292 us               0.8 s
 ``saturation`` pass     2,511        8         269 us               0.5 s
 ``impulse``    pass     1,499        2         156 us               0.2 s
 ============== ======== ============ ========= ==================== =========
@@ -529,11 +578,17 @@ Mutant check                    All mutants (bar 85%)      Control logic (bar 70
 =============================== ========================== ==========================
 Before, at ``FB_TAPS`` = 192    26 of 30, 1 equivalent     16 of 20, 1 set aside
 Bench at ``FB_TAPS`` = 128      26 of 30, 2 equivalent     15 of 20, 1 set aside
+Timed BIST in ``bist``          27 of 30, 2 equivalent     15 of 20, 1 set aside
 =============================== ========================== ==========================
 
-The nine survivors of the latest check are those of the mutant table from
-``dfe_clock_gate`` on, two of them in the row of the coefficient SRAM wrappers.
-The accumulator enable of ``dfe_fb_slice`` is no longer drawn.
+The last row comes from ``signoff run signoff/moorcroft_dfe.toml --only
+bench,mutants -j 4``, which took 11.5 minutes with the bench check at 34 s
+(6.5 s of it simulation) and the ``bist`` run catching the ``guard_count``
+mutant. Its eight survivors are those of the mutant table from
+``dfe_clock_gate`` to the capture wrapper's ``local_bist_wen``, two of them in
+the row of the coefficient SRAM wrappers. Three of the eight are caught by
+``make bist-mutants``. The accumulator enable of ``dfe_fb_slice`` is no longer
+drawn.
 
 The checks outside the testbench gave these results (checks-01), on the
 netlists from placement to routing.
@@ -546,9 +601,19 @@ Target                   Result         Figures
 ``xcheck``, netlists     pass           the same, 24 s each, last on the final
                                         netlist of eco-03
 ``xcheck-plant``         caught         ``out_lock`` unknown at the first symbol
-``bist-netlist``         pass           ``bist_done`` after 18.9 us with good
-                                        SRAMs, and ``BIST_FAIL_MAP`` 0x0008 with
-                                        the stuck bit (final netlist of eco-03)
+``bist-netlist``         pass           final netlist of eco-03: ``bist_done``
+                                        2,577 ``clk_core`` cycles (18.81 us)
+                                        after ``bist_mode`` in all eight runs,
+                                        and ``BIST_FAIL_MAP`` 0x0000 with good
+                                        SRAMs and 0x0001, 0x0002, 0x0004,
+                                        0x0008, 0x0010, 0x0020 and 0x8000 with
+                                        the stuck bit in FF SRAM 0 and 1, FB SRAM
+                                        0 to 3 and the capture SRAM, 23 s
+``bist-mutants``         caught         the three wrapper mutants with
+                                        ``bist_fail`` 0 at ``bist_done``, the
+                                        short flush with ``bist_done`` after
+                                        2,576 cycles, and the unchanged RTL
+                                        passes with each fault, 11 s
 ``scan-sim``             pass           four chains of 2,283 to 2,284 flops shift
                                         their full length on the final netlist
                                         of eco-03, and each single-clock capture
@@ -598,8 +663,8 @@ and the mutant check, which takes about 6 minutes, with::
 ``mutants/runs/NUMBER.log.cmd`` repeats its last run.
 
 The checks outside the testbench run with ``make xcheck``, ``make
-xcheck-plant``, ``make bist-netlist``, ``make scan-sim`` and ``make
-current-density-test``. ``make current-density`` reads the current files of
+xcheck-plant``, ``make bist-netlist``, ``make bist-mutants``, ``make scan-sim``
+and ``make current-density-test``. ``make current-density`` reads the current files of
 sign-off's ir check, which ``make signoff`` writes to ``build/signoff/ir``.
 ``make clock-tree`` and ``make clock-tree-test`` run on the routed layout.
 

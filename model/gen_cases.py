@@ -64,6 +64,16 @@ SPI_GAP = 100.0
 CORE_PERIOD = 7.299
 
 
+# Memory BIST run time in core cycles, from the bist_mode pin to bist_done with the datapath
+# idle: two synchronizer stages, 15 cycles of drain and guards, and ten March C- operations
+# on each of 256 words
+BIST_SYNC_CYCLES = 2
+BIST_GUARD_CYCLES = 15
+BIST_OPERATIONS = 10
+BIST_WORDS = 256
+BIST_CYCLES = BIST_SYNC_CYCLES + BIST_GUARD_CYCLES + BIST_OPERATIONS * BIST_WORDS
+
+
 def spi_duration(edges):
     return SPI_HALF + (edges - 1) * 2 * SPI_HALF + SPI_HALF + SPI_GAP
 
@@ -1125,10 +1135,23 @@ def run_bist(streams):
         run.op("BIST", 0)
         run.filler()
         run.wait_ns(1500)
+        if phase == 12:
+            timed_bist(run)
         run.start_stream(0, 0)
         run.wait_pairs(40)
     run.end()
     return run
+
+
+def timed_bist(run):
+    # The core waits for a segment sync on filler, so the datapath is idle and the run time
+    # is exact. The bench raises bist_mode between two clk_core edges and counts the edges.
+    run.op("BIST", 1, BIST_CYCLES)
+    run.now += (BIST_CYCLES + 1) * CORE_PERIOD
+    run.op("BIST_PADS", 1, 0)
+    run.read("BIST_FAIL_MAP", 0)
+    run.op("BIST", 0)
+    run.wait_ns(1500)
 
 
 def run_saturation(streams):

@@ -15,6 +15,8 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	tests/bondpad_70x70.v
 CHECK_SRAM_64 = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+BIST_FAULT_MODELS = $(filter-out %/RM_IHPSG13_1P_256x64_c2_bm_bist.v,$(CHECK_MODELS)) \
+	tests/sram_64x64_fault.sv tests/sram_256x64_fault.sv
 CHECK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # The final netlist once it exists, else the placed one
@@ -35,7 +37,7 @@ define check_run
 	@grep -v warning $(3) | grep -v "^$(5)" | tail -2
 endef
 
-.PHONY: xcheck xcheck-plant bist-netlist scan-sim current-density current-density-test
+.PHONY: xcheck xcheck-plant bist-netlist bist-mutants scan-sim current-density current-density-test
 
 # Unknown levels after reset, on the RTL and on the netlist
 xcheck:
@@ -57,12 +59,69 @@ xcheck-plant:
 	@grep -q "unknown control output.*out_lock x" $(PLANT_DIR)/xcheck.log || { echo "xcheck-plant: failed for another reason"; exit 1; }
 	@echo "xcheck-plant: caught"
 
-# Memory BIST on the netlist, with good SRAMs and with a stuck bit in FB SRAM 1 (BIST_FAIL_MAP bit 3)
+# Run the BIST bench with one stuck bit and check that exactly one SRAM took it: sources, log, instance,
+# word, bit, stuck value, expected BIST_FAIL_MAP
+define bist_fault_run
+	$(call check_run,bist_tb,$(1),$(2),'+sram_fault=$(3)' +sram_fault_word=$(4) +sram_fault_bit=$(5) +sram_fault_value=$(6) +expect_map=$(7),BIST PASS)
+	@test "$$(grep -c '^sram: .* stuck at' $(2))" = 1 || { echo "bist_tb: $(3) names no SRAM or more than one"; exit 1; }
+
+endef
+
+# Memory BIST on the netlist, with good SRAMs and then with a stuck bit in each SRAM in turn
 bist-netlist:
 	@mkdir -p $(CHECKS_DIR)
 	@echo "bist-netlist: $(CHECK_NETLIST)"
 	$(call check_run,bist_tb,$(CHECK_MODELS) $(CHECK_SRAM_64) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_good.log,,BIST PASS)
-	$(call check_run,bist_tb,$(CHECK_MODELS) tests/sram_64x64_fault.sv $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault.log,+sram_fault=g_fb[1] +expect_map=0008,BIST PASS)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_ff0.log,g_ff[0],0,0,0,0001)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_ff1.log,g_ff[1],63,63,1,0002)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_fb0.log,g_fb[0],9,12,0,0004)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_fb1.log,g_fb[1],21,37,0,0008)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_fb2.log,g_fb[2],40,50,1,0010)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_fb3.log,g_fb[3],55,1,0,0020)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_capture.log,u_capture,200,29,0,8000)
+
+# Plant one change in a copy of the RTL, run the BIST bench on it and require a failure with the given
+# message: name, sed commands run in the copy, plusargs, message
+MUTANT_DIR = $(CHECKS_DIR)/bist_mutants
+MUTANT_RTL = $(addprefix $(MUTANT_DIR)/$(1)/,$(CHECK_RTL))
+
+define bist_mutant
+	@rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)/rtl
+	@cp $(CHECK_RTL) $(MUTANT_DIR)/$(1)/rtl/
+	@cd $(MUTANT_DIR)/$(1)/rtl && $(2)
+	@diff -r rtl $(MUTANT_DIR)/$(1)/rtl > $(MUTANT_DIR)/$(1)/change.diff; test $$? = 1 || { \
+		echo "bist-mutants: $(1) changed nothing in the copy"; exit 1; }
+	@echo "bist-mutants: $(1): $(MUTANT_DIR)/$(1)/bist.log"
+	@if $(call four_state_run,bist_tb,$(BIST_FAULT_MODELS) $(call MUTANT_RTL,$(1)) tests/bist_tb.sv,$(MUTANT_DIR)/$(1)/bist.log,$(3)); then \
+		grep -v warning $(MUTANT_DIR)/$(1)/bist.log | tail -4; echo "bist-mutants: $(1) passed the bench"; exit 1; fi
+	@grep -qF "FAIL $(4)" $(MUTANT_DIR)/$(1)/bist.log || { grep -v warning $(MUTANT_DIR)/$(1)/bist.log | tail -4; \
+		echo "bist-mutants: $(1) failed for another reason than: $(4)"; exit 1; }
+	@echo "bist-mutants: $(1) caught: $(4)"
+
+endef
+
+# The changes. Each coefficient SRAM mutant takes a parameter, so that only one slice's wrapper changes.
+SRAM_64_MUTANT = sed -i "s/^module dfe_sram_64x64 (/module dfe_sram_64x64 \#(parameter bit MUTANT = 1'b0) (/" dfe_sram_64x64.sv
+FF0_BIST_MEN = $(SRAM_64_MUTANT) && \
+	sed -i "s/local_bist_men <= bist_men;/local_bist_men <= MUTANT ? 1'b0 : bist_men;/" dfe_sram_64x64.sv && \
+	sed -i "s/dfe_sram_64x64 u_sram (/dfe_sram_64x64 \#(.MUTANT(SLICE == 0)) u_sram (/" dfe_ff_slice.sv
+FB1_BIST_EN = $(SRAM_64_MUTANT) && \
+	sed -i "s/local_bist_en <= bist_en;/local_bist_en <= MUTANT ? 1'b0 : bist_en;/" dfe_sram_64x64.sv && \
+	sed -i "s/dfe_sram_64x64 u_sram (/dfe_sram_64x64 \#(.MUTANT(SLICE == 1)) u_sram (/" dfe_fb_slice.sv
+CAPTURE_BIST_WEN = sed -i "s/local_bist_wen <= .*;/local_bist_wen <= 1'b1;/" dfe_sram_256x64.sv
+FLUSH_SHORT = sed -i "s/if (guard_count == 3'd5) begin/if (guard_count == 3'd4) begin/" dfe_mbist.sv
+
+# Wrapper mutants that only a faulty SRAM shows, and a run time one cycle short, on copies of the RTL
+bist-mutants:
+	@mkdir -p $(MUTANT_DIR)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_RTL) tests/bist_tb.sv,$(MUTANT_DIR)/ff0.log,g_ff[0],21,37,0,0001)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_RTL) tests/bist_tb.sv,$(MUTANT_DIR)/fb1.log,g_fb[1],21,37,0,0008)
+	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_RTL) tests/bist_tb.sv,$(MUTANT_DIR)/capture.log,u_capture,200,29,0,8000)
+	$(call bist_mutant,ff0_bist_men,$(FF0_BIST_MEN),'+sram_fault=g_ff[0]' +expect_map=0001,bist_fail 0 at bist_done)
+	$(call bist_mutant,fb1_bist_en,$(FB1_BIST_EN),'+sram_fault=g_fb[1]' +expect_map=0008,bist_fail 0 at bist_done)
+	$(call bist_mutant,capture_bist_wen,$(CAPTURE_BIST_WEN),'+sram_fault=u_capture' +expect_map=8000,bist_fail 0 at bist_done)
+	$(call bist_mutant,flush_short,$(FLUSH_SHORT),,bist_done rose 2576 clk_core cycles after bist_mode)
+	@echo "bist-mutants: every change caught"
 
 # Scan shift through every chain and capture on one clock at a time, on the stitched netlist
 scan-sim:

@@ -7,7 +7,9 @@ module bist_tb;
   localparam real CORE_PERIOD = 7.299;
   localparam real SMP_PERIOD = 46.468;
   localparam real SPI_HALF = 25.0;
-  localparam real BIST_LIMIT_NS = 200000.0;
+
+  // Core cycles from the bist_mode pin to bist_done with the datapath idle
+  localparam int BIST_CYCLES = 2577;
 
   localparam logic [15:0] STATUS = 16'h0010;
   localparam logic [15:0] BIST_FAIL_MAP = 16'h0016;
@@ -116,6 +118,7 @@ module bist_tb;
 
   initial begin
     realtime bist_start;
+    int cycles;
     logic [15:0] status_result;
 
     void'($value$plusargs("expect_map=%h", expected_map));
@@ -135,18 +138,27 @@ module bist_tb;
     expect_register(STATUS, 16'h0300, 16'h0000);
     expect_register(BIST_FAIL_MAP, 16'hFFFF, 16'h0000);
 
-    // Run the test
+    // Run the test. bist_mode rises half a cycle before a clk_core edge, and the count of
+    // falling edges from there gives the run time.
+    @(negedge clk_core);
     bist_mode = 1;
     bist_start = $realtime;
     $display("bist: %0.3f us: bist_mode 1", $realtime / 1000.0);
-    while (bist_done !== 1'b1 && $realtime - bist_start < BIST_LIMIT_NS)
-      #(100.0);
+    cycles = 0;
+    while (bist_done !== 1'b1 && cycles <= BIST_CYCLES) begin
+      if (bist_fail !== 1'b0)
+        fail($sformatf("bist_fail %b before bist_done, %0d clk_core cycles after bist_mode", bist_fail, cycles));
+      @(negedge clk_core);
+      cycles++;
+    end
     if (bist_done !== 1'b1)
-      fail($sformatf("bist_done did not rise within %0.0f us", BIST_LIMIT_NS / 1000.0));
-    $display("bist: %0.3f us: bist_done after %0.1f us, bist_fail %b", $realtime / 1000.0,
-             ($realtime - bist_start) / 1000.0, bist_fail);
+      fail($sformatf("bist_done still low %0d clk_core cycles after bist_mode, expected after %0d", cycles, BIST_CYCLES));
+    $display("bist: %0.3f us: bist_done %0d clk_core cycles (%0.3f us) after bist_mode, bist_fail %b",
+             $realtime / 1000.0, cycles, ($realtime - bist_start) / 1000.0, bist_fail);
+    if (cycles != BIST_CYCLES)
+      fail($sformatf("bist_done rose %0d clk_core cycles after bist_mode, expected %0d", cycles, BIST_CYCLES));
     if (bist_fail !== (expected_map != 0))
-      fail($sformatf("bist_fail %b at bist_done", bist_fail));
+      fail($sformatf("bist_fail %b at bist_done, expected %b", bist_fail, expected_map != 0));
     if (fail_rose > 0.0)
       $display("bist: bist_fail rose %0.1f us into the test", (fail_rose - bist_start) / 1000.0);
 

@@ -22,13 +22,12 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   input  [63:0] A_BIST_BM
 );
 
-  wire [63:0] array_dout;
   reg faulty = 1'b0;
   integer fault_word = 21;
   integer fault_bit = 37;
-  reg [5:0] last_address = 6'd0;
+  integer fault_value = 0;
 
-  // Use the kit's array model for the contents
+  // Keep the contents in the kit's array model
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH(64),
     .P_ADDR_WIDTH(6)
@@ -40,7 +39,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     .A_ADDR(A_ADDR),
     .A_DLY(A_DLY),
     .A_DIN(A_DIN),
-    .A_DOUT(array_dout),
+    .A_DOUT(A_DOUT),
     .A_BM(A_BM),
     .A_BIST_CLK(A_BIST_CLK),
     .A_BIST_EN(A_BIST_EN),
@@ -63,20 +62,17 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
           faulty = 1'b1;
       void'($value$plusargs("sram_fault_word=%d", fault_word));
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));
+      void'($value$plusargs("sram_fault_value=%d", fault_value));
       if (faulty)
-        $display("sram: %s: bit %0d of word %0d stuck at 0", path, fault_bit, fault_word);
+        $display("sram: %s: bit %0d of word %0d stuck at %0d", path, fault_bit, fault_word, fault_value);
     end
   end
 
-  // Follow the word last accessed on either port
-  always @(posedge A_CLK)
-    if (!A_BIST_EN && A_MEN)
-      last_address <= A_ADDR;
-
-  always @(posedge A_BIST_CLK)
-    if (A_BIST_EN && A_BIST_MEN)
-      last_address <= A_BIST_ADDR;
-
-  assign A_DOUT = (faulty && last_address == fault_word[5:0]) ? array_dout & ~(64'd1 << fault_bit) : array_dout;
+  // Write the stuck value into the cell at every falling clock edge. A write lands on the
+  // rising edge, so only a later read can show the fault, and a write-through still returns
+  // the written data, as in the kit's model.
+  always @(negedge A_CLK or negedge A_BIST_CLK)
+    if (faulty)
+      u_array.memory[fault_word][fault_bit] = fault_value[0];
 
 endmodule
