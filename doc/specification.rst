@@ -252,6 +252,97 @@ The lock flag is 1 when the two most recent complete windows both gave class 3,
 and it changes at the same slot as the class. It travels with the symbols
 through the output FIFO, so ``out_lock`` belongs to the symbol on ``out_soft``.
 
+Acquisition on multipath
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model acquires the heavy-multipath stream of the testbench's
+``workload`` run at the reset values in about 44,000 symbols (4.1 ms of line
+time). The stream carries random 8-VSB data with a field-sync segment in every
+second segment, shaped by a raised-cosine pulse (roll-off 0.1152) with a
+quadrature rail at a quarter of the in-phase level. It passes through six
+paths, gets Gaussian noise 28 dB below the received power, and is scaled by 32
+and rounded to 10 bits.
+
+============ ========= ===========
+Delay (T/2)  Gain (dB) Phase (deg)
+============ ========= ===========
+-5           -14       40
+0            0         0
+3            -10       -70
+15           -3        150
+27           -12       60
+40           -16       -120
+============ ========= ===========
+
+The run is 144 segments (119,808 symbols) with seed 11, the bench's seed. Its
+first 10 segments carry the data of the bench's stream, but not its noise
+samples, because the noise is drawn for the whole stream at once. The MER of a
+window is 10 log10(sum of (32\ *a*)\ :sup:`2` / sum of
+(*s* - 32\ *a*)\ :sup:`2`), where *s* is the soft symbol of output *n* and *a*
+is the level sent as symbol *n* - 4. MER before is taken over symbols 4 to
+1,023, and MER after over the last eight complete windows (symbols 111,616 to
+119,807). The lock symbol is the first output symbol with the lock flag at 1.
+Every setting is written before the restart and leaves the other registers at
+their reset values.
+
+======================= ================================ ============== ====== =====
+Setting                 Registers                        Lock at symbol MER    MER
+                                                                        before after
+                                                                        (dB)   (dB)
+======================= ================================ ============== ====== =====
+Reset values            none                             44,040         8.4    26.6
+Reset values, seed 12   none                             47,112 (held   8.2    26.2
+                                                         from 54,280)
+Reset values, seed 13   none                             46,088         8.3    26.5
+Adaptation off          ``CTRL`` 0x0000                  never          3.6    3.5
+Workload                ``THRESH0`` 0x0000               never          8.4    25.2
+Workload, 3,960 symbols ``THRESH0`` 0x0000               never          8.6    9.4
+Largest step            ``CTRL`` 0x0009, ``STEP_FIXED``  never          -7.6   -9.4
+                        0x0000
+Step shift 1            ``CTRL`` 0x0009, ``STEP_FIXED``  never          6.7    -3.0
+                        0x0001
+Step shift 2            ``CTRL`` 0x0009, ``STEP_FIXED``  30,728         8.4    25.3
+                        0x0002
+Step shift 3            ``CTRL`` 0x0009, ``STEP_FIXED``  19,464         7.9    27.1
+                        0x0003
+Step shift 4            ``CTRL`` 0x0009, ``STEP_FIXED``  32,776         6.7    27.4
+                        0x0004
+Training off            ``CTRL`` 0x0005                  never          6.1    6.4
+Leakage on              ``CTRL`` 0x000F                  never          8.6    14.9
+Leakage on, weakest     ``CTRL`` 0x000F, ``LEAK_SHIFT``  40,968         8.6    27.0
+                        0x000F
+======================= ================================ ============== ====== =====
+
+At the reset values the lock flag stays at 1 from symbol 44,040 to the end of
+the run. The lock symbol moves by several thousand symbols with the noise
+samples alone. With seed 12 the metric stays near ``THRESH2`` for eight
+windows, so the flag comes and goes until symbol 54,280.
+
+The ``workload`` run writes ``THRESH0`` = 0, so every window gives class 0 and
+the lock flag can never be set, however small the error. The model with that
+setting reaches 25.2 dB without lock. The run's 3,960 symbols are also less
+than a tenth of the time to lock, and over them the metric falls only from
+2,253 to 1,300.
+
+The largest step that the registers allow, a shift of 0 (``STEP_FIXED`` 0, or
+``STEP_TABLE`` 0x0000 with ``STEP_AUTO``), diverges, and a shift of 1 never
+settles. The likely cause is the loop gain. One update at step shift *sh*
+changes the output by about 1.03 x 2\ :sup:`-sh` times the error, summed over
+the quarter that is updated. A shift of 0 therefore overcorrects, and with the
+error two symbols late a gain of 0.5 (shift 1) is already near the edge of
+stability. Shifts 2 to 4 lock, and a fixed shift of 3 locks soonest.
+
+Without training the decisions are too often wrong for the taps to find the
+channel, and the metric (about 990, class 2) hides a MER of about 6 dB. With
+leakage at the reset ``LEAK_SHIFT`` of 4 the taps settle short of the
+solution, because at step shift *sh* the leak weighs as much as a regressor
+power of 2\ :sup:`sh + 6` (1,024 at shift 4) against about 23,500 for an FB
+tap. At a ``LEAK_SHIFT`` of 15 the leak no longer matters.
+
+You can reproduce the table with ``make convergence``, which takes about six
+minutes with four jobs and writes it to ``build/convergence/convergence.rst``
+together with the metric, class and MER of every window.
+
 Slot schedule
 -------------
 

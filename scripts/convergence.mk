@@ -1,0 +1,12 @@
+# Acquisition on the heavy-multipath channel
+
+PYTHON ?= python3
+THREADS ?= 4
+CONVERGENCE_DIR ?= build/convergence
+
+.PHONY: convergence
+
+# Run the model on the long multipath stream at every setting, about six minutes at four jobs
+convergence:
+	@mkdir -p $(CONVERGENCE_DIR)
+	$(PYTHON) model/convergence.py --out $(CONVERGENCE_DIR) --jobs $(THREADS)
