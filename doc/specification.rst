@@ -665,16 +665,59 @@ Sizes and budgets
 Area allowance
 ~~~~~~~~~~~~~~
 
-The plan allowed about 32,000 cells at 18 um2 and 83,000 um2 for scan flops,
-clock leaves, hold cells into the SRAMs and repair, about 720,000 um2 in all.
-The first synthesis gave far more (see the run table and its record of the
-feedback length), so the allowance is derived again from synthesis and
-placement at ``FB_TAPS`` = 128:
+The original plan allowed about 32,000 logic cells at 18 um2 and 83,000 um2 for
+scan flops, clock leaves, hold cells into the SRAMs and repair, about
+720,000 um2 in all. The 32,000 cells were the requirements' estimate for the
+whole die at 192 feedback taps, with about 4,500 cells per FF slice and 2,300
+per FB slice, which leaves about 9,200 for the other units. At ``FB_TAPS`` = 128 the
+same estimate gives 27,400 cells. The synthesized netlist that sign-off checked
+has 51,771 logic cells without buffers and ties (signoff-03), and this count,
+with the allowance below, is the corrected plan. The ceiling of 64,000 cells in
+the sign-off limits stays as locked.
+
+Synthesis is flat, so the count of each unit is taken from the instance names
+of the netlist, which keep the unit's path.
+
+=========================== ================== ================== ==========
+Unit                        Original estimate  Synthesized         Registers
+                                               (signoff-03)
+=========================== ================== ================== ==========
+FB slices (4)               2,300 each, 9,200  5,895 each, 23,581  3,648
+FF slices (2)               4,500 each, 9,000  9,299 each, 18,598  2,914
+``dfe_combine``                                3,207               766
+Input FIFO                                     1,619               449
+Output FIFO                                    1,303               328
+``dfe_regs``                                   909                 278
+``dfe_sequencer``                              788                 234
+``dfe_step_ctrl``                              574                 103
+Capture                                        569                 254
+``dfe_spi``                                    281                 90
+BIST controller                                272                 65
+Synchronizers and top level                    70                  6
+Other units together        9,200              9,592               2,573
+Whole die at 128 taps       27,400             51,771              9,135
+Whole die at 192 taps       32,000             65,163 (synth-04)   9,610
+=========================== ================== ================== ==========
+
+The other units came out close to the estimate, and the whole miss is in the
+filter slices, at 2.6 times the estimate per FB slice and 2.1 times per FF
+slice. The estimate was low for two reasons. The slices are register-heavy.
+Each FB slice holds 912 flops and each FF slice 1,457, in the delay lines, the
+two-stage multiplier pipelines and the quarter-word and result registers of the
+update. The kit's flip-flops all have an asynchronous reset pin
+(``sg13g2_dfrbpq``, 49 um2), so the 9,135 registers take 447,629 um2, 53% of
+the logic area. The kit also has no full-adder or half-adder cell, so the
+adders of the multipliers and accumulators are built from many small XOR,
+XNOR and AND-OR-invert cells (1,732 ``xor2``, 2,164 ``xnor2``, 7,241
+``a22oi``, 6,605 ``o21ai`` and 6,003 inverters in the netlist).
+
+The area allowance is derived again from synthesis and placement at
+``FB_TAPS`` = 128:
 
 =================================================== ============ ============
 Item                                                Cells        Area um2
 =================================================== ============ ============
-Logic cells without buffers and ties (synth-07)     51,706       847,618
+Logic cells without buffers and ties (signoff-03)   51,771       847,918
 Placed cells with scan flops and repair (place-19)  60,889       1,050,814
 Tree, hold cells, antenna diodes, repair (eco-03)   6,651        66,557
 All cells of the routed layout (eco-03)             67,540       1,117,371
