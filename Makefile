@@ -10,8 +10,11 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/clock.mk
+include scripts/views.mk
+include scripts/power.mk
+include scripts/convergence.mk
 
-.PHONY: all cases model-test bench signoff-ci early ci signoff signoff-record results clean
+.PHONY: all cases model-test bench signoff-ci early ci signoff signoff-record release results clean
 
 all: place
 
@@ -50,24 +53,44 @@ bench: build/bench/obj/tb
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(JOBS)
 
-# The whole sign-off on the routed layout and its GDS, and the same with its figures recorded in runs/signoff.csv
+# The whole sign-off on the final layout, then the project's own checks, the hand-off views and the
+# power-integrity report on it. Every check runs, and the list of failures closes the output.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_DIR = build/signoff
+SIGNOFF_LOG = build/signoff.log
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = check-routed clock-tree scan-sim bist-netlist bist-mutants xcheck current-density \
+	worst-paths views views-check power-report
+
 signoff: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS)
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
+	grep -qx "SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off"; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, SIGNOFF PASS and $(words $(SIGNOFF_CHECKS)) own checks"
 
-signoff-record: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) --record
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# Every result from the committed files: layout, GDS, pictures, pad map, sign-off and the checks outside it.
-# Run it with -k, so that a failing check leaves the others to run.
-results: route gds picture picture-routed doc/pad_map.rst check-routed signoff clock-tree clock-tree-test \
-		xcheck bist-netlist scan-sim current-density
+# The release bars on the same layout, in a folder of their own
+release:
+	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release -j $(JOBS) 2>&1 | tee build/release.log
+	@grep -qx "SIGNOFF PASS" build/release.log
+
+# Every result from the committed files: layout, GDS, pictures, pad map, sign-off with the checks and
+# views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
+results: route gds picture picture-routed doc/pad_map.rst signoff clock-tree-test board-timing convergence
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
 
 # The test command: every step runs, and the count of passed and failed steps closes the output
-CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist current-density-test
+CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist bist-mutants \
+	current-density-test
 
 ci:
 	@passed=0; failed=0; \

@@ -149,3 +149,24 @@ current-density-test:
 		--currents tests/cases/current/over > $(CHECKS_DIR)/current_over.txt; then \
 		echo "current-density-test: the planted strap passed"; exit 1; fi
 	@tail -1 $(CHECKS_DIR)/current_over.txt
+
+# Five worst setup paths at the slow corner and hold paths at the fast corner in func and bist, on
+# sign-off's extraction of the final layout, one session for each mode and corner
+WORST_PATHS_DIR = $(CHECKS_DIR)/worst_paths
+WORST_PATHS_SPEF_DIR ?= build/signoff/parasitics
+WORST_PATHS_RUNS = func:setup:slow_1p08V_125C func:hold:fast_1p32V_m40C bist:setup:slow_1p08V_125C \
+	bist:hold:fast_1p32V_m40C
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR)
+	@for run in $(WORST_PATHS_RUNS); do \
+		IFS=: read mode check corner <<< "$$run"; \
+		report=$(WORST_PATHS_DIR)/$${mode}_$${check}_$${corner}.txt; \
+		WORST_PATHS_DB=$(FLOW_DIR)/final.odb WORST_PATHS_SPEF=$(WORST_PATHS_SPEF_DIR)/$$corner.spef \
+			WORST_PATHS_MODE=$$mode WORST_PATHS_CORNER=$$corner WORST_PATHS_CHECK=$$check WORST_PATHS_REPORT=$$report \
+			$(PNR_RUN) $${report%.txt}.log scripts/worst_paths.tcl > /dev/null 2>&1 || { \
+			grep -v '^\[' $${report%.txt}.log | tail -5; echo "worst-paths: $$mode $$check at $$corner failed"; exit 1; }; \
+		grep -q '^worst-paths: wrote' $${report%.txt}.log || { echo "worst-paths: no report for $$run"; exit 1; }; \
+		echo "worst-paths: $$mode $$check at $$corner"; grep -v '^#' $$report; \
+	done
