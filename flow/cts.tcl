@@ -68,6 +68,98 @@ read_constraints_after_tree
 estimate_parasitics -placement
 report_slow_slack cts "clock tree"
 
+# Hang each lockup latch's leaf buffer higher in the core clock's tree. The latch opens on the falling
+# edge, which leaves the clock pad about 0.6 ns later than the rising one at the slow corner, so on a
+# leaf of its own level the latch would arrive after every register. Latencies are read from func's
+# paths, because a pin's arrival property takes the latest over every mode.
+set core_scene func_[lindex $corners 0]
+proc core_clock_latencies {scene} {
+    set latencies {}
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -to [all_registers -clock clk_core -data_pins] \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$path_end is_unconstrained] || [$path_end is_path_delay] || [get_name [$path_end target_clk]] ne "clk_core"} {
+            continue
+        }
+        set instance [[$path_end pin] instance]
+        if {[string match sg13g2_*lgcp_* [get_property $instance ref_name]]} {
+            continue
+        }
+        set cell [get_full_name $instance]
+        lappend latencies [list $cell [$path_end is_latch_check] [sta::time_sta_ui [$path_end target_clk_delay]]]
+    }
+    return $latencies
+}
+set register_latencies {}
+foreach latency [core_clock_latencies $core_scene] {
+    if {![lindex $latency 1]} {
+        lappend register_latencies [lindex $latency 2]
+    }
+}
+set earliest [tcl::mathfunc::min {*}$register_latencies]
+set latest [tcl::mathfunc::max {*}$register_latencies]
+set target [expr {($earliest + $latest) / 2}]
+set core_clock_nets [clock_nets clk_core]
+foreach latch [get_cells -filter "ref_name == sg13g2_dllrq_1" scan_lockup_*] {
+    set latch_name [get_full_name $latch]
+    set gate_net [[[$block findInst $latch_name] findITerm GATE_N] getNet]
+    if {$gate_net ni $core_clock_nets} {
+        continue
+    }
+    set latency [lindex [lsearch -inline -index 0 [core_clock_latencies $core_scene] $latch_name] 2]
+    if {[llength [$gate_net getITerms]] != 2} {
+        insert_buffer -load_pins [get_pins $latch_name/GATE_N] -buffer_cell $clock_gate_buffer \
+            -buffer_name ${latch_name}_leaf -net_name ${latch_name}_clock
+        set gate_net [[[$block findInst $latch_name] findITerm GATE_N] getNet]
+    }
+    set leaf [[net_driver $gate_net] getInst]
+    set leaf_input [$leaf findITerm A]
+    set leaf_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_fall]
+
+    # Walk up the tree, and take the net of equal polarity that brings the latch nearest the middle of
+    # the registers' latencies, with room under the fanout limit
+    set best_net [$leaf_input getNet]
+    set best_error [expr {abs($latency - $target)}]
+    set net $best_net
+    set inversions 0
+    while {[set driver [net_driver $net]] ne "NULL"} {
+        set driver_inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver_inst getMaster] getName] -> cell]} {
+            break
+        }
+        set inversions [expr {$inversions ^ ($cell eq "inv")}]
+        set net [[$driver_inst findITerm A] getNet]
+        if {$inversions} {
+            continue
+        }
+        set estimate [expr {$latency - ($leaf_arrival - [get_property [get_pins [$driver_inst getName]/A] arrival_max_fall])}]
+        if {[llength [$net getITerms]] <= $clock_leaf_size && abs($estimate - $target) < $best_error} {
+            set best_net $net
+            set best_error [expr {abs($estimate - $target)}]
+        }
+    }
+    set old_net [$leaf_input getNet]
+    if {$best_net ne $old_net} {
+        $leaf_input disconnect
+        $leaf_input connect $best_net
+
+        # Remove the buffers that drove only the moved leaf
+        while {[llength [$old_net getITerms]] == 1} {
+            set driver_inst [[net_driver $old_net] getInst]
+            if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver_inst getMaster] getName]]} {
+                break
+            }
+            set upper_net [[$driver_inst findITerm A] getNet]
+            odb::dbInst_destroy $driver_inst
+            odb::dbNet_destroy $old_net
+            set old_net $upper_net
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s latency %.3f ns, now %.3f ns on %s, registers %.3f to %.3f ns" $latch_name $latency \
+        [lindex [lsearch -inline -index 0 [core_clock_latencies $core_scene] $latch_name] 2] [$best_net getName] \
+        $earliest $latest]
+}
+
 # Repair setup, then hold with a margin, which the SRAMs' read ports need at the fast corner
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

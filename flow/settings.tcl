@@ -115,7 +115,10 @@ set hold_margin 0.1
 # Routing
 set antenna_master sg13g2_antennanp
 set antenna_margin 10
-set clock_layers Metal2-Metal5
+# Clock nets stay below Metal5. The via stacks of the TopMetal1 straps land on Metal5 with pads that
+# leave no room for a trunk's double width beside them, and the router narrowed a trunk there to the
+# minimum width in every layout that let clocks use Metal5.
+set clock_layers Metal2-Metal4
 set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 # Setup slack on global routes below which detailed routing does not start
 set route_slack_floor -0.2

@@ -80,3 +80,5 @@ route-15,2026-12-21,route,0.284,0.000,0.093,0,0,,clocks propagated after the tre
 eco-03,2026-12-21,eco,0.104,0.000,0.096,,0,1117371,route-15 repaired on sign-off's extraction with 327 cells new or resized and 77 nets routed again: 52.9% over the L
 gds-04,2026-12-21,gds,,,,,,,eco-03 streamed with the seal ring and the tiled fill
 signoff-03,2026-12-21,signoff,0.104,,0.096,0,0,1117371,whole run on eco-03 and gds-04 with --record: SIGNOFF PASS with 29 checks passing; IR drop 0.86% on VDD and 0.62% on VSS at 144.2 mW
+route-16,2026-12-21,route,0.152,0.000,0.097,0,0,,place-19 with the lockup latch hung two levels up the core tree and clock nets on Metal2 to Metal4: skew 0.267 ns over every sink with the latch and no trunk segment under twice the minimum width (make clock-tree); slack from sign-off's extraction of the repaired layout
+route-16a,2026-12-21,route,,,,0,0,,the same with clock nets still on Metal2 to Metal5: skew 0.251 ns but three narrow trunk segments (one on Metal4 and two on Metal5)

@@ -217,8 +217,12 @@ set by_kind [dict create]
 foreach arrival [lsort -real -index 2 $arrivals] {
     dict lappend by_kind [lindex $arrival 1] $arrival
 }
-set skew_sinks [concat [expr {[dict exists $by_kind register] ? [dict get $by_kind register] : {}}] \
-    [expr {[dict exists $by_kind sram] ? [dict get $by_kind sram] : {}}]]
+set skew_sinks {}
+foreach kind {register sram latch} {
+    if {[dict exists $by_kind $kind]} {
+        set skew_sinks [concat $skew_sinks [dict get $by_kind $kind]]
+    }
+}
 set skew_sinks [lsort -real -index 2 $skew_sinks]
 set latest_of_all [lindex [lsort -real -index 2 $arrivals] end]
 
@@ -364,7 +368,7 @@ proc judge {item pass text} {
 judge parasitics [expr {![llength $bare_nets]}] \
     "[llength $bare_nets] of [llength $tree_nets] tree nets without parasitics from $parasitics"
 judge sinks [expr {[llength $skew_sinks] && ![llength $unmeasured] && ![llength $missed]}] \
-    "[llength $skew_sinks] registers and SRAM pins timed, [llength $unmeasured] without an arrival, [llength $missed] clock pins of the timer not reached from the pad"
+    "[llength $skew_sinks] registers, latches and SRAM pins timed, [llength $unmeasured] without an arrival, [llength $missed] clock pins of the timer not reached from the pad"
 if {[llength $arrivals]} {
     lassign $latest_of_all name kind insertion
     judge insertion [expr {$insertion <= $insertion_limit}] \
@@ -377,11 +381,11 @@ if {[llength $skew_sinks]} {
     set latest [lindex $skew_sinks end]
     set skew [expr {[lindex $latest 2] - [lindex $earliest 2]}]
     judge skew [expr {$skew <= $skew_limit}] \
-        [format "%.3f ns over %d registers and SRAM pins, %.3f ns at %s to %.3f ns at %s, limit %.1f ns" \
+        [format "%.3f ns over %d registers, latches and SRAM pins, %.3f ns at %s to %.3f ns at %s, limit %.1f ns" \
         $skew [llength $skew_sinks] [lindex $earliest 2] [lindex $earliest 0] [lindex $latest 2] [lindex $latest 0] \
         $skew_limit]
 } else {
-    judge skew 0 "no register or SRAM pin measured"
+    judge skew 0 "no register, latch or SRAM pin measured"
 }
 if {$rule eq "NULL" || ![llength $segments]} {
     judge "trunk width" 0 "no rule clock_trunk or no net with it in the layout"
@@ -417,7 +421,7 @@ puts $report ""
 puts $report "## Loads"
 puts $report ""
 puts $report [format "Pad %s, port to core side %.3f ns. Insertion counts from the port." [$pad getName] $pad_delay]
-puts $report "Skew counts registers and SRAM clock pins. Clock gates and latches are listed apart."
+puts $report "Skew counts registers, latches and SRAM clock pins. Clock gates are listed apart."
 puts $report ""
 puts $report [format "%-9s %6s %10s %10s" kind count earliest latest]
 foreach kind {register sram gate latch other} {
