@@ -13,6 +13,7 @@ include scripts/clock.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/convergence.mk
+include scripts/fill_timing.mk
 
 .PHONY: all cases model-test bench signoff-ci early ci signoff signoff-record release results clean
 
@@ -60,7 +61,9 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_LOG = build/signoff.log
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-routed clock-tree scan-sim bist-netlist bist-mutants xcheck current-density \
-	worst-paths views views-check power-report
+	worst-paths views views-check power-report fill-timing
+# The timing with fill compares with the whole sign-off run
+FILL_BARE_DIR = $(SIGNOFF_DIR)
 
 signoff: $(FLOW_DIR)/final.gds
 	@failed=""; \

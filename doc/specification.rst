@@ -772,6 +772,14 @@ resets. SRAMs stay in R0 or MX, in pairs with their pin edges facing a logic
 channel of about 190 um, and each slice sits in the channel at its own SRAM's
 pins.
 
+The band of the north-west units is 397 um high, of which they need 211 um,
+so about 1,000 by 380 um of it stays empty beside the inner corner. Moving
+``dfe_combine`` there gained 0.7 ns of setup at global route and evened out
+the regions, but the core clock tree grew 0.42 ns longer and its skew rose
+from 0.27 to 0.46 ns (place-20). The space is therefore left free. The repair
+after routing keeps 0.3 ns of setup for the metal fill instead, and the skew
+keeps its margin to the 0.6 ns target.
+
 Pads
 ~~~~
 

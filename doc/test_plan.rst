@@ -349,9 +349,9 @@ Target                   Bench or script                   What it checks
 ``clock-tree``           ``scripts/clock_tree.tcl``        On the routed layout, extracted at the
                                                            slow corner: ``clk_core`` insertion from
                                                            the pad at most 3.5 ns, skew over every
-                                                           register and SRAM clock pin at most
-                                                           0.6 ns (lockup latches listed apart),
-                                                           every segment of every net with the
+                                                           register, lockup latch and SRAM clock
+                                                           pin at most 0.6 ns (a latch from the
+                                                           pad's falling edge), every segment of every net with the
                                                            trunk rule at least twice the minimum
                                                            width, and the rule on every net from
                                                            the pad down to the leaf buffers.

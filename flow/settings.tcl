@@ -125,7 +125,9 @@ set route_slack_floor -0.2
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Repair after routing, on sign-off's own extraction
-set eco_setup_margin 0.05
+# Setup is repaired to 0.3 ns on the extraction without fill, because the metal fill of the GDS, drawn
+# into the extraction as grounded metal, cost up to 0.28 ns of setup at the slow corner (fill-01)
+set eco_setup_margin 0.3
 set eco_hold_margin 0.05
 
 # Checks of the placed design

@@ -82,3 +82,5 @@ gds-04,2026-12-21,gds,,,,,,,eco-03 streamed with the seal ring and the tiled fil
 signoff-03,2026-12-21,signoff,0.104,,0.096,0,0,1117371,whole run on eco-03 and gds-04 with --record: SIGNOFF PASS with 29 checks passing; IR drop 0.86% on VDD and 0.62% on VSS at 144.2 mW
 route-16,2026-12-21,route,0.152,0.000,0.097,0,0,,place-19 with the lockup latch hung two levels up the core tree and clock nets on Metal2 to Metal4: skew 0.267 ns over every sink with the latch and no trunk segment under twice the minimum width (make clock-tree); slack from sign-off's extraction of the repaired layout
 route-16a,2026-12-21,route,,,,0,0,,the same with clock nets still on Metal2 to Metal5: skew 0.251 ns but three narrow trunk segments (one on Metal4 and two on Metal5)
+place-20,2026-12-21,place,0.258,0.000,,,,1056296,trial with dfe_combine in the north-west band: +0.758 ns after design repair against -0.978 and +0.855 ns at global route against +0.160 but clk_core skew 0.457 ns against 0.267 and insertion 0.42 ns longer; not taken (runs/place-20.rst)
+eco-04,2026-12-21,eco,0.452,0.000,0.097,,0,,route-16 repaired to a setup margin of 0.3 ns on sign-off's extraction: with the GDS fill drawn in as grounded metal setup is +0.169 ns and hold +0.099 ns (make fill-timing)
