@@ -68,7 +68,7 @@ FILL_BARE_DIR = $(SIGNOFF_DIR)
 signoff: $(FLOW_DIR)/final.gds
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
-	grep -qx "SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off"; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -82,7 +82,7 @@ signoff-record:
 # The release bars on the same layout, in a folder of their own
 release:
 	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release -j $(JOBS) 2>&1 | tee build/release.log
-	@grep -qx "SIGNOFF PASS" build/release.log
+	@grep -q "^SIGNOFF PASS" build/release.log
 
 # Every result from the committed files: layout, GDS, pictures, pad map, sign-off with the checks and
 # views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
