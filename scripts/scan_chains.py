@@ -119,7 +119,7 @@ def trace_chains(cells, drivers, loads):
             if any(flop["name"] == name for flop in chain[-1:]):
                 raise SystemExit(f"scan_chains: {name} shifts into itself, so chain {index} is not stitched")
             parity ^= inverted
-            latches += sum(1 for cell in passed if cells[cell][0].startswith("sg13g2_dl"))
+            latches += sum(1 for cell in passed if re.match(r"sg13g2_dl[hl]", cells[cell][0]))
             master, pins = cells[name]
             chain.append({"name": name, "domain": clock_domain(cells, drivers, pins.get("CLK")), "parity": parity})
             net = pins["Q"]
