@@ -173,3 +173,74 @@ Second review
      - Each capture cycle pulses one clock pad while the others stay low.
      - rule in the specification, section Scan; scan simulation with one
        clock pulsed per capture on the routed netlist (checks-02)
+
+Review of the signed-off layout
+-------------------------------
+
+The signed-off layout of signoff-03 was read again against the targets, with
+its run records and reports. Each case below was found there, and the last
+column names the run or script that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - LR-1
+     - A core clock trunk drops to the minimum width for 0.33 um beside the
+       Metal5 landing of a TopMetal1 strap's via stack. Every layout with
+       clocks on Metal5 had one to three such jogs.
+     - major
+     - Clock nets route on Metal2 to Metal4.
+     - route-16; ``make clock-tree`` on the release layout
+   * - LR-2
+     - The lockup latch opens 0.37 ns after the latest register, because
+       the clock pad passes a falling edge 0.58 ns later than a rising one,
+       and sign-off's skew over every sink reads 0.626 ns.
+     - major
+     - The tree stage hangs each latch's leaf buffer higher in the tree, and
+       ``make clock-tree`` counts latches in the skew.
+     - route-16; ``make clock-tree`` and sign-off's ``clock_skew_ns`` on the
+       release layout
+   * - LR-3
+     - Sign-off extracts the DEF without fill. With the GDS fill drawn in as
+       grounded metal, setup at the slow corner falls from +0.104 to
+       -0.163 ns.
+     - major
+     - The repair after routing keeps 0.3 ns of setup on the extraction
+       without fill.
+     - fill-01, eco-04; ``make fill-timing`` in ``make signoff``
+   * - LR-4
+     - The run records give slack per mode and corner but no paths, so the
+       next margin cannot be judged.
+     - minor
+     - ``make worst-paths`` lists the five worst setup and hold paths in
+       ``func`` and ``bist`` with depth and distance.
+     - ``make worst-paths`` in ``make signoff``; release-1.0
+   * - LR-5
+     - No document fixes the BIST run time, so a mutant that delays
+       ``bist_done`` by three cycles survives, and three SRAM wrapper
+       mutants show only on a faulty SRAM.
+     - minor
+     - The specification gives 2,575 cycles from the synchronized
+       ``bist_mode``; the ``bist`` run checks it to the cycle, and a stuck
+       bit is planted in every SRAM in turn.
+     - bench ``bist``; ``make bist-netlist``, ``make bist-mutants``
+   * - LR-6
+     - The planned 32,000 cells are missed by 62% with no limit behind the
+       plan.
+     - minor
+     - The area allowance gives the plan per unit against the synthesized
+       count, with the reason the estimate was low.
+     - specification, section Area allowance
+   * - LR-7
+     - About 1,000 by 380 um of the north-west band is empty while the hub
+       and the south-east arm carry the repair buffers.
+     - minor
+     - ``dfe_combine`` in the band was tried and not taken, because the tree
+       grew 0.42 ns longer and its skew rose to 0.46 ns.
+     - place-20; specification, section Outline

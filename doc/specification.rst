@@ -719,14 +719,14 @@ Item                                                Cells        Area um2
 =================================================== ============ ============
 Logic cells without buffers and ties (signoff-03)   51,771       847,918
 Placed cells with scan flops and repair (place-19)  60,889       1,050,814
-Tree, hold cells, antenna diodes, repair (eco-03)   6,651        66,557
-All cells of the routed layout (eco-03)             67,540       1,117,371
+Tree, hold cells, antenna diodes, repair (rel. 1.0) 6,936        70,280
+All cells of the routed layout (release 1.0)        67,825       1,121,094
 Six 64x64 SRAMs and the 256x64 SRAM                 7            396,115
 =================================================== ============ ============
 
 At 54% utilization after the clock tree and repair, the L needs about
 2.8 mm2. The L of the frozen outline is 2.86 mm2, of which the routed layout
-uses 52.9% and the placed one 50.6%.
+of release 1.0 uses 53.1% and the placed one 50.6%.
 
 Outline
 ~~~~~~~
@@ -757,8 +757,8 @@ Utilization over the L      52.9% after the clock tree and repair, 50.6%
 
 Utilization counts every placed cell and SRAM but not the fill cells, over the
 L's area, as ``scripts/check_floorplan.py`` measures it on the routed layout.
-By region it is 56.5% in the hub, 41.0% in the northwest arm and 61.4% in the
-southeast arm, which holds the capture SRAM.
+In release 1.0 it is 56.8% in the hub, 41.0% in the northwest arm and 61.5% in
+the southeast arm, which holds the capture SRAM.
 
 The hub (southwest quarter) holds the input FIFO beside the west inputs, both FF
 slices with their SRAMs against the west edge, ``dfe_combine``,

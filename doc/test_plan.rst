@@ -590,8 +590,8 @@ the row of the coefficient SRAM wrappers. Three of the eight are caught by
 ``make bist-mutants``. The accumulator enable of ``dfe_fb_slice`` is no longer
 drawn.
 
-The checks outside the testbench gave these results (checks-01), on the
-netlists from placement to routing.
+The checks outside the testbench gave these results in release 1.0 (the run of
+``make signoff`` from a clean clone), on its netlists and layout.
 
 ======================== ============== =========================================
 Target                   Result         Figures
@@ -599,9 +599,9 @@ Target                   Result         Figures
 ``xcheck``, RTL          pass           1,243 symbols, 18,743 output checks and
                                         12 reads, 3 s
 ``xcheck``, netlists     pass           the same, 24 s each, last on the final
-                                        netlist of eco-03
+                                        netlist of release 1.0
 ``xcheck-plant``         caught         ``out_lock`` unknown at the first symbol
-``bist-netlist``         pass           final netlist of eco-03: ``bist_done``
+``bist-netlist``         pass           final netlist of release 1.0: ``bist_done``
                                         2,577 ``clk_core`` cycles (18.81 us)
                                         after ``bist_mode`` in all eight runs,
                                         and ``BIST_FAIL_MAP`` 0x0000 with good
@@ -616,23 +616,25 @@ Target                   Result         Figures
                                         passes with each fault, 11 s
 ``scan-sim``             pass           four chains of 2,283 to 2,284 flops shift
                                         their full length on the final netlist
-                                        of eco-03, and each single-clock capture
+                                        of release 1.0, and each single-clock capture
                                         keeps the other clocks' flops. Before
                                         the reset fix, 114 bits were wrong
                                         (checks-01).
 ``current-density-test`` pass           worst item at 62.5%, the planted strap
                                         caught at 125%
-``current-density``      pass           on the current files of signoff-03
-                                        (eco-03): worst Metal1 rail at 57.6% of
-                                        the limit, notch ring legs at 7.8% at
-                                        most, corner via stacks at 2.7% at most
-``clock-tree``           fail           eco-03: insertion 2.306 ns to the
-                                        registers (2.680 ns to the falling-edge
-                                        lockup latch), skew 0.255 ns, and one
-                                        Metal5 jog of 0.33 um at minimum width
-                                        beside a strap's via stack
+``current-density``      pass           on the current files of release 1.0:
+                                        worst Metal1 rail at 57.3% of the
+                                        limit, notch ring legs at 7.8% at most,
+                                        corner via stacks at 2.7% at most
+``clock-tree``           pass           release 1.0: insertion 2.341 ns, skew
+                                        0.267 ns over 8,651 registers, the
+                                        lockup latch and SRAM pins, and 0 of
+                                        8,773 trunk segments under twice the
+                                        minimum width. On eco-03 it failed on
+                                        one Metal5 jog (route-16)
 ``clock-tree-test``      pass           every planted fault caught against the
-                                        baseline of eco-03
+                                        baseline of eco-03, not run again on
+                                        release 1.0
 ======================== ============== =========================================
 
 Running the tests
