@@ -192,5 +192,11 @@ Known limits
   at -40 C.
 * The IOVDD and IOVSS nets are not analysed for drop, and their pad currents
   are averages from the pads' power.
-* Sign-off's timing does not count the metal fill. Its cost on the slack is
-  measured in the run records.
+* Sign-off's timing does not count the metal fill. Drawn into the extraction
+  as grounded metal, which over-states floating fill, the fill costs 0.283 ns
+  of setup at the slow corner, and every timing check still passes with
+  +0.169 ns (release 1.0, ``make fill-timing``). The Activ and GatPoly fill is
+  not in that extraction.
+* Sign-off's largest clock skew of any clock reads 0.663 ns, from the four
+  lockup latches of ``smp_clk``, which open on its falling edge. The core
+  clock's skew is 0.294 ns. No skew target is set for ``smp_clk``.

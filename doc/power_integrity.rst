@@ -43,8 +43,8 @@ Supply current density             at most 50% of the technology LEF's DC limit
 ================================== ============================================
 
 The peak workload is the testbench run ``workload``. It acquires the
-heavy-multipath stream with every region at step class 0, the largest stable
-step, so every tap adapts. It keeps the capture running and reads live taps,
+heavy-multipath stream with every region at step class 0, the largest step of
+the step table, so every tap adapts. It keeps the capture running and reads live taps,
 snapshot and capture words over SPI without pause, so every slice, SRAM and
 FIFO is busy. Sign-off's power check
 takes the switching activity of that run, in mode ``func`` at the typical
