@@ -633,8 +633,7 @@ Target                   Result         Figures
                                         minimum width. On eco-03 it failed on
                                         one Metal5 jog (route-16)
 ``clock-tree-test``      pass           every planted fault caught against the
-                                        baseline of eco-03, not run again on
-                                        release 1.0
+                                        baseline of release 1.0
 ======================== ============== =========================================
 
 Running the tests

@@ -84,3 +84,4 @@ route-16,2026-12-21,route,0.152,0.000,0.097,0,0,,place-19 with the lockup latch 
 route-16a,2026-12-21,route,,,,0,0,,the same with clock nets still on Metal2 to Metal5: skew 0.251 ns but three narrow trunk segments (one on Metal4 and two on Metal5)
 place-20,2026-12-21,place,0.258,0.000,,,,1056296,trial with dfe_combine in the north-west band: +0.758 ns after design repair against -0.978 and +0.855 ns at global route against +0.160 but clk_core skew 0.457 ns against 0.267 and insertion 0.42 ns longer; not taken (runs/place-20.rst)
 eco-04,2026-12-21,eco,0.452,0.000,0.097,,0,,route-16 repaired to a setup margin of 0.3 ns on sign-off's extraction: with the GDS fill drawn in as grounded metal setup is +0.169 ns and hold +0.099 ns (make fill-timing)
+release-1.0,2026-12-21,signoff,0.452,,0.097,0,0,1121094,clean clone of e873e8f: make signoff-record rebuilt synthesis to GDS with the repair stage and gave SIGNOFF PASS with 29 checks and every own check passing in 96.5 min; make release gave SIGNOFF PASS with 30 checks; setup +0.169 ns with the fill drawn in as grounded metal

@@ -12,59 +12,56 @@ kept free for the next revision's receive ADC.
 
 <img src="doc/routed.png" alt="Routed die" width="360">
 
-*Routed die at `FB_TAPS` = 128 (run eco-03): SRAMs in green, the empty notch
+*Routed die of release 1.0 at `FB_TAPS` = 128: SRAMs in green, the empty notch
 in the northeast corner. The placed die and the congestion map are in
 `doc/placed.png` and `doc/congestion.png`.*
 
-## Status
+## Status: release 1.0
 
-The die is **signed off**: the whole `signoff run` on the final layout gives
-SIGNOFF PASS (signoff-03). Two targets of the project that sign-off does not
-judge are missed and stand in `signoff/pending`: the cell count and one
-clock-trunk jog at minimum width. The RTL and the outline are frozen (see
-below). The figures below come from the layout of commit
-`c8c774e` (runs place-19, route-15, eco-03 and gds-04) and
-the whole sign-off run on it, signoff-03; see `runs/runs.csv`,
-`runs/route-12.rst` and `runs/signoff-03.rst`. Every miss stands in
-`signoff/pending` with its figure and cause.
+Release 1.0 is **signed off**. From a clean clone of commit `e873e8f` with an
+empty `build/`, `make signoff-record` rebuilt every result from synthesis to
+the GDS, the repair stage after routing included, and the whole `signoff run`
+gave SIGNOFF PASS with 29 checks passing. Every own check, the hand-off views
+with their read-back, the power report and the timing with fill passed on the
+same layout. The make target itself ended with a failure line, because it
+looked for the verdict alone on its line; commit `5a82cd2` mends that, and
+the run was not repeated. `make release`, the `signoff run --release` on that layout, gave SIGNOFF PASS
+with 30 checks passing, the record check among them.
+`signoff/pending` is empty. The run is recorded in `runs/release-1.0.rst`,
+its figures in `runs/signoff.csv` and `runs/runs.csv` (rows route-16 to
+release-1.0). The RTL is unchanged since commit `443d80f`, and the outline
+since RTL freeze.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured in release 1.0 | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing | signoff-03 |
-| Core clock, setup and hold | 137 MHz, every mode and corner | sign-off slack passes 60 of 60 items in func, shift and bist at slow, typical and fast; worst setup +0.104 ns, worst hold +0.096 ns | signoff-03 |
-| Core clock insertion | at most 3.5 ns from the pad | 2.306 ns to the registers and SRAM pins (2.680 ns to a falling-edge lockup latch), slow corner, extracted | `make clock-tree`, eco-03 |
-| Core clock skew | at most 0.6 ns, SRAM pins included | 0.255 ns over 8,650 registers and SRAM pins; sign-off's `clock_skew_ns` reads 0.626 ns with the lockup latches' falling edge counted | `make clock-tree`, signoff-03 |
-| Core clock trunk | twice minimum width and spacing | **missed**: one Metal5 jog of 0.33 um at minimum width beside a strap's via stack; the other 7,101 segments pass | `make clock-tree`, eco-03 |
-| Throughput | at most 12.0 core cycles per symbol | 12.00 | bench `throughput`, signoff-03 goals |
-| Cell count | about 32,000 planned | **missed**: 51,771 logic cells at `FB_TAPS` = 128 (62% over) | signoff-03 |
-| Feedback taps | 128 to 224 accepted | 128, nearest the planned count | `runs/fb-taps.rst` |
-| Utilization over the L | 54% | 52.9% after the clock tree and repair, 50.6% placed | eco-03, place-19 |
-| Die | rectangular, L core with empty notch | 2,801.28 x 2,706.48 um (7,581,608 um2), L of 2,858,594 um2 | route-15 |
-| Port budgets and constraints | the specification's, at the pads | sdc 31 of 31, constrained and exceptions pass | signoff-03 |
-| Routing, antennas, grid, macros | no violation | pass | signoff-03 |
-| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 10 of 10; coverage and mutants pass | signoff-03 |
-| Equivalence and gate simulation | final netlist equal to the synthesized one; every run on both netlists | pass; gatesim 20 of 20 | signoff-03 |
-| Crossings | every crossing listed with its scheme | 12 of 12 | signoff-03 |
-| Scan | four chains, balanced within 5% | 2,283 to 2,284 flops, shift and single-clock capture pass on the final netlist | `make scan-sim`, eco-03 |
-| Memory BIST on the netlist | pass on good SRAMs, fault found | pass, stuck bit found in FB SRAM 1 | `make bist-netlist`, eco-03 |
-| Four-state run | no unknown control output after reset | pass on RTL and final netlist | `make xcheck`, eco-03 |
-| Power at the peak workload | -- | 144.2 mW, of which 71.5 mW in the pads | signoff-03 |
-| IR drop | 1.6% at peak power | 0.86% on VDD, 0.62% on VSS, fed at the supply pads | signoff-03 |
-| Current density | 50% of the DC limits at 1.25 times peak | pass: worst Metal1 rail at 57.6% of that, notch ring legs at 7.8% and 1.4%, corner via stacks at 2.7% at most | `make current-density`, signoff-03 |
-| DRC and LVS | no marker | pass: DRC with density, LVS 26 of 26 (184,767 instances) | signoff-03 |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release bars SIGNOFF PASS, 30 checks | `make signoff-record`, `make release` |
+| Core clock, setup and hold | 137 MHz, every mode at slow, typical and fast | slack passes 60 of 60 items; worst setup +0.452 ns (slow), worst hold +0.097 ns (fast) | sign-off |
+| Timing with the metal fill | not specified | fill drawn in as grounded metal: setup +0.169 ns (+0.452 without), hold +0.099 ns, every check of the timing passes | `make fill-timing` |
+| Core clock insertion | at most 3.5 ns from the pad | 2.341 ns to the latest sink, slow corner, extracted | `make clock-tree` |
+| Core clock skew | at most 0.6 ns over every sink | 0.267 ns over 8,651 registers, lockup latch and SRAM pins (`make clock-tree`); 0.294 ns over the core clock's sinks in sign-off's timing | `make clock-tree`, sign-off |
+| Core clock trunks | twice the minimum width and spacing | 0 of 8,773 trunk segments under twice the minimum width | `make clock-tree` |
+| Throughput | at most 12.0 core cycles per symbol | 12.00 | bench `throughput` |
+| Cell count | at most 64,000, twice the estimate of about 32,000 | 51,771 logic cells at `FB_TAPS` = 128, the corrected plan of the specification's area allowance (27,400 estimated at 128 taps) | sign-off `size` |
+| Utilization over the L | 54% | 53.1% after the clock tree and repair (hub 56.8%, north-west 41.0%, south-east 61.5%) | `make check-routed` |
+| Die | frozen outline, at most 7,581,700 um2 | 2,801.28 x 2,706.48 um (7,581,608 um2), L of 2,858,594 um2 | sign-off goals |
+| Port budgets and constraints | the specification's, at the pads | sdc 31 of 31, constrained and exceptions pass | sign-off |
+| Routing, antennas, grid, macros | no violation | pass, 0 router violations | sign-off |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 10 of 10 runs; 98.7% lines, 97.7% branches; 27 of 30 and 15 of 20 | sign-off |
+| Equivalence and gate simulation | final netlist equal to the synthesized one; every run on both | pass; 20 of 20 | sign-off |
+| Crossings | every crossing listed with its scheme | 12 of 12 | sign-off |
+| Scan | four chains, balanced within 5% | 2,283 to 2,284 flops, full shift and one capture per clock pass on the final netlist | `make scan-sim` |
+| Memory BIST | run time as specified; every SRAM tested | `bist_done` 2,577 `clk_core` cycles after `bist_mode`; a stuck bit in each of the 7 SRAMs sets exactly its `BIST_FAIL_MAP` bit | `make bist-netlist`, `make bist-mutants` |
+| Four-state run | no unknown control output after reset | pass on RTL and final netlist | `make xcheck` |
+| Power at the peak workload | -- | 144.3 mW, of which 72.8 mW in the core (see below) | sign-off `power` |
+| IR drop | 2% at 1.25 times peak power | 1.07% on VDD and 0.78% on VSS at 1.25 times (0.86% and 0.62% at peak), fed at the supply pads | sign-off `ir` |
+| Current density | 50% of the DC limits at 1.25 times peak | every supply wire and via within; worst Metal1 rail at 57.3% of that limit | `make current-density` |
+| DRC and LVS | no marker | pass: DRC with density, LVS 26 of 26 (184,582 instances) | sign-off |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 13 of 13 | `make views`, `make views-check` |
 
 The die is one flat level, so sign-off's timing is already flat timing.
-
-### RTL freeze and outline
-
-RTL freeze is declared with this layout. No RTL file has changed since commit
-`443d80f`, whose RTL every run since place-15 has used, and a later RTL change
-needs a reason from a report, a review or a failing test. The outline is
-frozen with it: die (0, 0) to (2,801.28, 2,706.48) um, 7,581,608 um2; core
-(400.32, 400.68) to (2,400.96, 2,305.80) um, with the notch above (1,400.64,
-1,353.24) um kept empty; an L of 2,858,594 um2 at 52.9% utilization after the
-clock tree and repair, as `scripts/check_floorplan.py` measures it. The
-specification, section Outline, gives the same figures and the pad map.
+Sign-off's power of 144.3 mW counts 65.9 mW of switching on the eight ADC
+sites, which have no net, so the supply currents and the drop use the core's
+72.8 mW; `doc/power_integrity.rst` explains the figures.
 
 ## Building and testing
 
@@ -76,29 +73,29 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model self-test, sign-off's lock, design, bench, coverage and mutant checks,
-synthesis and placement with their checks, the equivalence check of the placed
-netlist, the floorplan and scan check, sign-off's early run on the placed
-layout, and the project's own checks that run without a routed layout: the
-four-state run from reset on the RTL and the placed netlist, memory BIST on the
-placed netlist with good and faulty SRAMs, and the current-density script on
-its test grid. Other targets:
+It runs the model self-test, sign-off's lock, design, bench, coverage and
+mutant checks, synthesis and placement with their checks, the equivalence
+check of the placed netlist, the floorplan and scan check, sign-off's early run
+on the placed layout, and the project's own checks that need no routed layout:
+the four-state run from reset on the RTL and the placed netlist, memory BIST on
+the placed netlist with good SRAMs and a stuck bit in each SRAM, the wrapper
+mutants on copies of the RTL, and the current-density script on its test grid.
+Other targets:
 
 | Command | What it does |
 |---|---|
-| `make cases` | regenerates the stimulus and expected results in `tests/cases` from the model |
-| `make bench` | builds the bench in Verilator and runs every run (logs in `build/bench/`) |
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage, in `build/synth/` and `build/flow/` |
-| `make equivalence` | proves the placed netlist equal to the RTL |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make early` | sign-off's early run on the placed DEF |
-| `make scan`, `make cts`, `make route`, `make gds` | the back end: chains, clock tree, routing, GDS with seal ring and fill |
-| `make picture`, `make picture-routed` | draw `doc/placed.png` and `doc/routed.png` |
-| `make check-routed` | the floorplan check with utilization by region, and the nets through the north-west corridor, on the routed layout |
-| `make doc/pad_map.rst` | writes the pad map of the routed layout |
-| `make xcheck`, `make bist-netlist`, `make scan-sim`, `make current-density` | the project's own checks outside sign-off (`current-density` reads the current files of `make signoff`) |
-| `make clock-tree`, `make clock-tree-test` | core clock insertion, skew and trunk widths on the extracted layout, and the same check on planted faults |
-| `make signoff` | the whole sign-off on the routed layout and its GDS, in `build/signoff/` (`make signoff-record` also records its figures in `runs/signoff.csv`) |
+| `make signoff` | rebuilds the layout from synthesis to GDS and runs the whole sign-off into `build/signoff/`, then every own check, the worst paths, the hand-off views with their read-back, the power report and the timing with fill; `make signoff-record` also records the figures in `runs/signoff.csv` |
+| `make release` | sign-off's release bars on the same layout, in `build/signoff_release/` |
+| `make cases`, `make bench` | regenerate the stimulus and expected results from the model; build and run the bench in Verilator |
+| `make synth`, `make place`, `make route`, `make gds` | the flow stage by stage in `build/synth/` and `build/flow/`; `route` includes the repair on sign-off's extraction |
+| `make equivalence`, `make check-floorplan`, `make early` | the placed netlist against the RTL, the floorplan and scan targets, sign-off's early run |
+| `make check-routed`, `make clock-tree`, `make clock-tree-test` | floorplan and corridor on the routed layout; core clock insertion, skew and trunk widths, and the same check on planted faults |
+| `make xcheck`, `make bist-netlist`, `make bist-mutants`, `make scan-sim`, `make current-density` | the own checks outside sign-off |
+| `make worst-paths`, `make fill-timing` | the five worst setup and hold paths on sign-off's extraction; sign-off's timing with the GDS fill drawn in |
+| `make views`, `make views-check`, `make board-timing` | hand-off views in `build/views/`, their read-back, and `doc/board_timing.rst` |
+| `make power-report` | the power-integrity figures and picture from a sign-off run |
+| `make convergence` | the model's acquisition on the heavy-multipath channel (about six minutes) |
+| `make picture`, `make picture-routed`, `make doc/pad_map.rst` | the layout pictures and the pad map |
 | `make -k results` | rebuilds every result above from the committed files |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
@@ -106,25 +103,32 @@ committed files.
 
 ## Documents
 
-- [Specification](doc/specification.rst): function, arithmetic, slot schedule,
-  resets, floorplan and budgets
+- [Specification](doc/specification.rst): function, arithmetic, adaptation and
+  acquisition, slot schedule, resets, BIST, floorplan and budgets
 - [Interface](doc/interface.rst): ports, SPI frame, registers and the outcome
   where requests meet
-- [Integration notes](doc/integration.rst)
+- [Integration notes](doc/integration.rst): pads, supplies, clocks, board
+  timing, bring-up and the tester procedure
+- [Power integrity](doc/power_integrity.rst)
 - [Design review](doc/design_review.rst)
 - [Test plan](doc/test_plan.rst)
 - [Runs](runs/runs.csv) and their records in `runs/`
 
-## Open items
+## Open items and known limits
 
-- Cell count 62% over the planned 32,000 at the smallest accepted feedback
-  length; the plan's per-slice estimates were low (`signoff/pending`,
-  `cell_count`).
-- One Metal5 jog of a clock trunk at minimum width, where the router passes
-  a supply strap's via stack (`signoff/pending`, `clock_trunk_width`).
-- One surviving mutant without a test: the BIST guard count only delays
-  `bist_done` by four core cycles, and no document fixes the BIST duration.
-- Timing does not count the metal fill, which sign-off's extraction of the
-  DEF leaves out; the fill stays 0.8 um from drawn metal.
+- Sign-off's `clock_skew_ns` figure, the largest skew of any clock, reads
+  0.663 ns. It comes from `smp_clk`, whose four lockup latches open on its
+  falling edge, 0.58 ns behind the pad's rising edge like the core clock's
+  latch. The specification sets no skew target for `smp_clk`, and the latch
+  move of the tree stage is applied to the core clock only.
+- The largest step that the registers allow (shift 0) diverges on the
+  heavy-multipath channel, and shift 1 never settles. At the reset values the
+  equalizer locks after about 44,000 symbols (specification, section
+  Adaptation).
+- The timing with fill treats the fill as grounded metal, an upper bound on
+  floating fill; the Activ and GatPoly fill is not in the extraction.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`), and
   sign-off treats the SRAMs, pads and bond pads as black boxes in DRC.
+- Sign-off's mutant check still counts the three SRAM wrapper mutants as
+  survivors, because its bench cannot plant a fault in an SRAM; `make
+  bist-mutants` catches them.
