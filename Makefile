@@ -14,8 +14,11 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/convergence.mk
 include scripts/fill_timing.mk
+include tools/patch.mk
+include eco/step_floor/step_floor.mk
 
-.PHONY: all cases model-test bench signoff-ci early ci signoff signoff-record release results clean
+.PHONY: all cases model-test bench signoff-ci early ci signoff signoff-record release release-1.0 release-1.0-checks \
+	results clean
 
 all: place
 
@@ -54,9 +57,10 @@ bench: build/bench/obj/tb
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(JOBS)
 
-# The whole sign-off on the final layout, then the project's own checks, the hand-off views and the
-# power-integrity report on it. Every check runs, and the list of failures closes the output.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The whole sign-off of release 1.0 on its final layout, then the ECO 1 layout built on it (release 1.1)
+# with its whole sign-off, and the project's own checks, the hand-off views, the power report and
+# the timing with fill on the release 1.1 layout. Every step runs, and the list of failures closes
+# the output. SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_LOG = build/signoff.log
 SIGNOFF_FLAGS ?=
@@ -67,33 +71,44 @@ FILL_BARE_DIR = $(SIGNOFF_DIR)
 
 signoff: $(FLOW_DIR)/final.gds
 	@failed=""; \
+	echo "signoff: release 1.0"; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off"; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off-1.0"; \
+	echo "signoff: release 1.1, ECO 1 on the release 1.0 layout"; \
+	$(MAKE) --no-print-directory step-floor-signoff || failed="$$failed sign-off-1.1"; \
+	$(MAKE) --no-print-directory step-floor-checks || failed="$$failed own-checks-1.1"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, SIGNOFF PASS on releases 1.0 and 1.1 and $(words $(STEP_FLOOR_CHECKS)) own checks on release 1.1"
+
+# The project's own checks on the release 1.0 layout
+release-1.0-checks:
+	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-		echo "signoff: $$check"; \
+		echo "release-1.0-checks: $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS, SIGNOFF PASS and $(words $(SIGNOFF_CHECKS)) own checks"
+	if [ -n "$$failed" ]; then echo "release-1.0-checks: FAIL in$$failed"; exit 1; fi
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# The release bars on the same layout, in a folder of their own
-release:
+# The release bars on release 1.1, and on release 1.0, each in a folder of its own
+release: step-floor-release
+
+release-1.0:
 	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release -j $(JOBS) 2>&1 | tee build/release.log
 	@grep -q "^SIGNOFF PASS" build/release.log
 
 # Every result from the committed files: layout, GDS, pictures, pad map, sign-off with the checks and
 # views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
-results: route gds picture picture-routed doc/pad_map.rst signoff clock-tree-test board-timing convergence
+results: route gds picture step-floor-picture doc/pad_map.rst signoff clock-tree-test board-timing convergence
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
 
 # The test command: every step runs, and the count of passed and failed steps closes the output
-CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist bist-mutants \
-	current-density-test
+CI_STEPS = model-test signoff-ci step-floor-ci place check-floorplan equivalence early xcheck xcheck-plant \
+	bist-netlist bist-mutants current-density-test
 
 ci:
 	@passed=0; failed=0; \
