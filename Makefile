@@ -107,7 +107,7 @@ early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
 
 # The test command: every step runs, and the count of passed and failed steps closes the output
-CI_STEPS = model-test signoff-ci step-floor-ci place check-floorplan equivalence early xcheck xcheck-plant \
+CI_STEPS = model-test signoff-ci step-floor-ci step-floor-cases place check-floorplan equivalence early xcheck xcheck-plant \
 	bist-netlist bist-mutants current-density-test
 
 ci:

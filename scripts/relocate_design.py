@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # Design description of a patched copy
-"""Point a copied design.json at the copy's RTL, bench, cases, model and specification.
+"""Point a copied design.json at the copy's RTL, bench, cases and model.
 
-Constraints and flow settings stay at the repository's own paths, since a patch of the
-design leaves them as they are. Each bench run also reads its cases from the copy.
+Constraints, flow settings and the specification stay at the repository's own paths, since
+a patch of the design leaves the first two as they are and the specification covers every
+release. Each bench run also reads its cases from the copy.
 """
 
 import argparse
@@ -29,9 +30,8 @@ def main():
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
     bench["plusargs"] = ["%s +cases=%s" % (arguments, moved("tests/cases")) for arguments in bench["plusargs"]]
-    for key in ("spec", "model"):
-        if design.get(key):
-            design[key] = moved(design[key])
+    if design.get("model"):
+        design["model"] = moved(design["model"])
 
     with open(options.design, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -38,14 +38,18 @@ $(STEP_FLOOR_SRC)/design.json: $(STEP_FLOOR_DIR)/src.sum
 
 step-floor-src: $(STEP_FLOOR_SRC)/design.json
 
-# The patched model's cases must equal the patched copy's, so every release case stays as it was
+# The patched model must write exactly the patched cases, and every release case but the saturation
+# run's must stay as it was. That run writes STEP_FIXED 0, which release 1.1 applies as 2, so it
+# takes a new rail stream that reaches both rails at shift 2.
+STEP_FLOOR_CHANGED_CASES = saturation_lag stream_rail.hex
 step-floor-cases: $(STEP_FLOOR_SRC)/design.json
 	rm -rf $(STEP_FLOOR_DIR)/cases_check && cp -r $(STEP_FLOOR_SRC) $(STEP_FLOOR_DIR)/cases_check
 	cd $(STEP_FLOOR_DIR)/cases_check && $(PYTHON) model/gen_cases.py > gen_cases.log
 	diff -r $(STEP_FLOOR_SRC)/tests/cases $(STEP_FLOOR_DIR)/cases_check/tests/cases
-	diff -r tests/cases $(STEP_FLOOR_SRC)/tests/cases | grep -v "^Only in $(STEP_FLOOR_SRC)/tests/cases: step_floor_" \
-		| { ! grep .; } || { echo "step-floor-cases: a release case changed"; exit 1; }
-	@echo "step-floor-cases: the patched model writes the patched cases, and every release case is unchanged"
+	diff -rq tests/cases $(STEP_FLOOR_SRC)/tests/cases | grep -v "^Only in $(STEP_FLOOR_SRC)/tests/cases: step_floor_" \
+		| grep -v $(foreach name,$(STEP_FLOOR_CHANGED_CASES),-e "tests/cases/$(name)") | { ! grep .; } \
+		|| { echo "step-floor-cases: a release case changed"; exit 1; }
+	@echo "step-floor-cases: the patched model writes the patched cases, and every release case but the saturation run's is unchanged"
 
 # Synthesis of the patched RTL with the release's settings
 $(STEP_FLOOR_SYNTH)/synth.sum: $(STEP_FLOOR_SRC)/design.json content-changed
