@@ -116,9 +116,10 @@ Address     Name              Type Reset    Bits
                                             [2] STEP_AUTO, [3] TRAIN_EN,
                                             [8] RESTART (write 1; reads 0)
 0x0003      LEAK_SHIFT        RW   0x0004   [3:0] *lk*, leak 2^-(*lk* + 10)
-0x0004      STEP_FIXED        RW   0x0006   [3:0] step shift with STEP_AUTO 0
-0x0005      STEP_TABLE        RW   0x8642   [4\ *c* + 3:4\ *c*] step shift of
-                                            class *c*
+0x0004      STEP_FIXED        RW   0x0006   [3:0] requested step shift with
+                                            STEP_AUTO 0
+0x0005      STEP_TABLE        RW   0x8642   [4\ *c* + 3:4\ *c*] requested step
+                                            shift of class *c*
 0x0006      THRESH0           RW   0x0800   class 0 threshold
 0x0007      THRESH1           RW   0x0400   class 1 threshold
 0x0008      THRESH2           RW   0x0200   class 2 threshold
@@ -157,6 +158,15 @@ Address     Name              Type Reset    Bits
 A coefficient address with bits [7:6] not 0 or an SRAM number of
 2 + ``FB_TAPS``/32 or more, and a capture address with bits [11:10] not 0, is
 unmapped.
+
+From release 1.1 the step shift that the core applies is never below 2.
+``STEP_FIXED`` and ``STEP_TABLE`` keep the value you write, and a read returns
+it unchanged, shifts of 0 and 1 included. A fixed shift of 0 or 1 is applied as
+2, and so is a table entry whose sum with the region offset is 0 or 1. The floor
+acts on that sum after it saturates at 15, so a table entry of 0 with a region
+offset of 3 gives a shift of 3. Release 1.0 applies shifts of 0 and 1 as
+written, and they do not settle on the heavy-multipath channel (specification,
+Acquisition on multipath). ``ID`` reads 0xDF01 in both releases.
 
 Lane *i* of a 64-bit word is bits 16\ *i* + 15 to 16\ *i*. Coefficient words 0 to
 7 are live and change while the filter adapts; words 8 to 15 hold the last

@@ -44,7 +44,9 @@ Supply current density             at most 50% of the technology LEF's DC limit
 
 The peak workload is the testbench run ``workload``. It acquires the
 heavy-multipath stream with every region at step class 0, the largest step of
-the step table, so every tap adapts. It keeps the capture running and reads live taps,
+the step table, so every tap adapts. Class 0 asks for a shift of 2, and from
+release 1.1 the die applies no shift below 2 (specification, Step sizes), so the
+workload runs at the largest step that the die applies. It keeps the capture running and reads live taps,
 snapshot and capture words over SPI without pause, so every slice, SRAM and
 FIFO is busy. Sign-off's power check
 takes the switching activity of that run, in mode ``func`` at the typical

@@ -245,8 +245,12 @@ otherwise              3 (tracking)
 
 The class of window *w* takes effect for the updates of slots
 *m* >= 1024(*w* + 1) + 8. Until then the class is 0. With ``CTRL.STEP_AUTO`` at
-1 the step shift of region *r* is min(15, ``STEP_TABLE``\[class] +
-``REGION_OFFSET``\[*r*]); with it at 0 every region uses ``STEP_FIXED``.
+1 the requested step shift of region *r* is min(15, ``STEP_TABLE``\[class] +
+``REGION_OFFSET``\[*r*]); with it at 0 every region requests ``STEP_FIXED``.
+From release 1.1 (ECO 1) the applied shift is max(2, requested shift), at the
+same slot as before. Shifts of 0 and 1 make the update loop unstable, as the
+next section shows, so the die never applies them. The registers keep and read
+back what was written. Release 1.0 applies the requested shift as it stands.
 
 The lock flag is 1 when the two most recent complete windows both gave class 3,
 and it changes at the same slot as the class. It travels with the symbols
@@ -836,3 +840,78 @@ the request, at most 12 cycles for a free SRAM cycle and 6 cycles for the read
 and the registers at both ends of its path, about 155 ns, and the acknowledge
 needs two SCLK edges (100 ns) to be synchronized. That leaves about 145 ns of
 margin.
+
+ECO 1: step floor
+-----------------
+
+Release 1.1 is release 1.0 with one functional change, made on the signed-off
+layout of release 1.0 and not by a new layout. The die applies a step shift of
+at least 2 (see Step sizes). The floor is the smallest shift that locks on the
+heavy-multipath channel of the acquisition study, and the loop-gain argument
+there gives the same bound for any channel, because at shift 1 the gain of 0.5
+with a two-symbol error delay is already near the edge of stability. The
+``step_shift`` registers still reset to 0, but they load the floored shift at
+the first slot start, before any update reads them.
+
+The RTL, model, bench and case changes stand as patches in ``eco/step_floor``.
+``make`` applies them to a copy under ``build/step_floor``, so the committed
+sources still build release 1.0, whose final layout is the start of the ECO.
+
+Netlist difference
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the release's settings. Every register,
+clock-gate, SRAM and pad input of that netlist is compared with the release
+layout's by random simulation of 4,096 patterns from the registers and inputs
+(``scripts/netlist_patch.py``), with ``scan_en`` and ``test_mode`` held at 0.
+Exactly 12 of 29,630 endpoints differ: bits 0 and 1 of the six step-shift
+registers. Bits 2 and 3 are unchanged, since the floor only raises 0 and 1 to 2.
+
+Each changed bit is expressed over its own old next value and the fewest
+other layout nets, which are the load enable of the step-shift registers and
+the old next values of the higher bits of the same region:
+
+============ ==================================================================
+Bit          New next value, with *e* the load enable and *d* the old next values
+============ ==================================================================
+0            *d*\ :sub:`0` and (not *e* or *d*\ :sub:`1` or *d*\ :sub:`2` or *d*\ :sub:`3`)
+1            *d*\ :sub:`1` or (*e* and not *d*\ :sub:`2` and not *d*\ :sub:`3`)
+============ ==================================================================
+
+Every combination of these inputs occurs in the simulation, so each table is
+complete. A layout net stands in for another only where the two agree with
+``scan_en`` and ``test_mode`` free as well, and only where it can take one more
+load within the library's fanout limit of 8. The 12 functions are mapped by
+synthesis as one module of 20 cells (102 sites) on 46 nets, 26 of them layout
+nets that the patch reads. No release cell loses its load, so no cell is
+removed. The equivalence checks of sign-off prove the patched layout against
+the resynthesized netlist and the patched RTL.
+
+Placement and targets
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell goes into the fill of the row nearest the centre of its fan-in
+drivers and fan-out loads, and only the fill cells that it covers are removed.
+The leftover sites are filled again. A new cell keeps clear of the clock trunks'
+wiring on Metal1 and Metal2 by 0.5 um, because the router otherwise moves a
+trunk aside to reach its pins. The touched nets are routed incrementally. The
+layout is then timed on sign-off's extraction, and repaired only where the
+release's margins (0.3 ns setup, 0.05 ns hold) are missed.
+
+Sign-off holds the patched layout to release 1.0's ports, pins, pin order,
+outline, placement and clock tree, with only the fill cells that the patch cells
+replace excepted. The ECO's own targets count logic cells, as sign-off's
+figures do, and were set from the patch table before sign-off judged the
+patched layout:
+
+=============== ======= ==========================================================
+Figure          Target  Derivation
+=============== ======= ==========================================================
+cells_added     20      the patch cells
+cells_removed   0       no release cell loses its load
+cells_resized   0       every release margin is met, so the repair changes
+                        nothing
+cells_moved     0       no release cell moves
+nets_rerouted   92      the 46 patch nets, and up to one neighbour net for each
+                        that the router pushes aside
+=============== ======= ==========================================================

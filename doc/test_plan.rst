@@ -672,3 +672,62 @@ sign-off's ir check, which ``make signoff`` writes to ``build/signoff/ir``.
 The targets take ``FLOW_DIR`` for the layout's folder, and ``scan-sim`` takes
 ``SCAN_NETLIST`` and ``SCAN_CHAIN_LIST`` where the stitched netlist and its
 chain list stand elsewhere.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 applies no step shift below 2 (specification, Step sizes and ECO 1).
+Its bench, model and cases stand as patches in ``eco/step_floor``, which ``make``
+applies to a copy under ``build/step_floor/src``. The sign-off configuration
+``signoff/moorcroft_dfe_step_floor.toml`` runs the patched bench, and the runs
+read their cases from the copy (``+cases``). The bench has eleven runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Change in release 1.1
+     - Design review
+   * - ``step_floor``
+     - New. ``STEP_FIXED`` 0 with ``STEP_AUTO`` 0, then ``STEP_FIXED`` 1 at
+       pair 300, then ``STEP_TABLE`` 0x3210 with region offsets 0, 1, 2, 3,
+       0, 1 and ``STEP_AUTO`` 1 at pair 600. Class 0 asks for shifts 0, 1, 2,
+       3, 0, 1 and gets 2, 2, 2, 3, 2, 2, and class 1 from slot 1,032 asks for
+       1, 2, 3, 4, 1, 2 and gets 2, 2, 3, 4, 2, 2. Every write is read back
+       exactly, and four live taps are read exactly at each stop.
+     - ECO-R1
+   * - ``saturation``
+     - The rail stream with ``STEP_FIXED`` at 0, which every region applies
+       as shift 2, and leakage off. By symbol 960 the model saturates 53 times
+       at +32767 (FF tap 6 in FF slice 0, FB tap 33 in FB slice 1) and 40
+       times at -32768 (FF tap 21 Q in FF slice 1, FB tap 19 in FB slice 0).
+       These four taps, and FF tap 9 still at unity, are read at their rails
+       with the input stopped. Leakage is then switched on at leak shift 0
+       for 600 symbols.
+     - DR-11, ECO-R1
+   * - the other nine
+     - Unchanged. The patched model writes their cases byte for byte as
+       release 1.0's (``make step-floor-cases``).
+     -
+
+The release 1.0 rail stream reached the rails only because shift 0 diverges,
+so at shift 2 no tap came near them. The release 1.1 rail stream is built of
+field-sync segments alone, so every symbol is trained, and it gives each of the
+four symbol phases its own job, because each tap learns from one phase only.
+In phase 0 there is no on-time sample, so FF tap 9 stays at 16384 and passes the
+other phases at unity gain. In phase 3 the on-time sample is the level inverted
+at 511, which FF taps 6 and 21 cannot cancel, so they drift to +32767 and
+-32768. Echoes of the phase 1 symbol 33 and 19 symbols back drive FB taps 33
+and 19 to +32767 and -32768. The first saturations come near slot 720.
+
+The model self-test gains a check of the floor (fixed shifts 0 to 15, table
+entries 0 to 15 in each class with offsets 0 to 3, and registers that keep the
+written value), which a planted model without the floor fails. Its rail check
+runs the release 1.1 rail stream for 960 symbols and counts 53 positive and 40
+negative saturations.
+
+On the release 1.0 RTL the ``step_floor`` run fails at symbol 5 of its first
+epoch and the release 1.1 ``saturation`` run at symbol 6, because that die
+applies shifts 0 and 1 as written. On the patched RTL all eleven runs pass in
+8.1 s of Verilator run time.
