@@ -244,3 +244,100 @@ column names the run or script that now covers it.
      - ``dfe_combine`` in the band was tried and not taken, because the tree
        grew 0.42 ns longer and its skew rose to 0.46 ns.
      - place-20; specification, section Outline
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (the netlist difference, where the cells go, the frozen table
+and the targets) was read against the requirements and the specification by a
+reviewer who took no part in it, before sign-off judged the patched layout. The
+reviewer worked each case through the patch table, the release netlist and a
+trial of the patch stage. The rows from ECO-R6 on were found while the ECO was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - ECO-R1
+     - The ``saturation`` run writes ``STEP_FIXED`` 0. Its taps reached the
+       rails only because shift 0 diverges, so with the floor the patched
+       model stops with "rails not reached in both directions [0, 0]" and the
+       run fails on the patched RTL. The saturation of DR-11 is then untested.
+     - major
+     - Release 1.1 gives the run a rail stream that reaches both rails at
+       shift 2, in FF and FB slices. Its case files are the only release
+       cases that change. The new ``step_floor`` run covers the floor.
+     - bench ``saturation`` and ``step_floor`` in the ECO configuration;
+       ``make step-floor-cases``
+   * - ECO-R2
+     - Two of the enable nets that the patch read already drove 8 loads, so
+       the patch gave them 9, over the library's fanout limit of 8. Sign-off's
+       extraction of the trial showed ``rebuffer67282/Y 9 (limit 8)``.
+     - major
+     - A layout net stands in for another only with a load to spare, and the
+       patch table buffers a net that it would take over the limit and fails
+       on any net left over it.
+     - eco1-03 (no net over the limit); sign-off ``electrical`` on release
+       1.1
+   * - ECO-R3
+     - Patch cells placed under a clock trunk's Metal2 made the router move the
+       trunk ``clknet_11_8__f__022_`` and a leaf net, and the frozen clock-tree
+       item compares cells, places and sinks but not wiring.
+     - major
+     - New cells keep 0.5 um clear of the trunks' Metal1 and Metal2 wiring,
+       and the patch and repair stages fail when a trunk's wiring differs from
+       release 1.0's. One leaf net (``clknet_leaf_100__022_``) is still
+       rerouted, and its delay is in sign-off's timing.
+     - eco1-03 (0 trunks rerouted); ``make step-floor-layout``
+   * - ECO-R4
+     - The targets counted fill cells (147 added, 105 removed), but sign-off's
+       frozen figures count logic cells only, so up to 126 unplanned logic
+       cells could pass.
+     - major
+     - The targets come from the patch table in logic cells: 20 added and 0
+       removed, resized or moved.
+     - sign-off ``goals`` on release 1.1
+   * - ECO-R5
+     - The interface gave ``STEP_FIXED`` and ``STEP_TABLE`` as the applied
+       shift, and the ID register does not tell the releases apart.
+     - minor
+     - The interface gives them as the requested shift and says what is
+       applied. The ID stays 0xDF01, because changing it would add logic
+       that the change does not need.
+     - ``doc/interface.rst``
+   * - ECO-R6
+     - The first patch tables read each input with its polarity inverted. The
+       comparison of the patched layout with the resynthesized netlist still
+       found 12 endpoints that differ.
+     - major
+     - The table's rows follow the inputs' values. The patch stage compares
+       every endpoint after routing and fails on a difference.
+     - eco1-01; ``make step-floor-layout``
+   * - ECO-R7
+     - The first repair stage ran the release's repairs on the patched layout.
+       They resized 16 cells and padded 19 hold endpoints far from the patch
+       on margins of laypnr's own, and a resized hold buffer overlapped a
+       release cell.
+     - major
+     - The repair runs only where a release margin (0.3 ns setup, 0.05 ns
+       hold) is missed, which none is.
+     - eco1-02, eco1-03 (0 cells changed by the repair)
+   * - ECO-R8
+     - The signatures hold ``scan_en`` and ``test_mode`` at 0, so a net could
+       stand in for another that it equals only in functional mode.
+     - minor
+     - A net stands in for another only where the two also agree with every
+       input free.
+     - eco1-03
+   * - ECO-R9
+     - The ``step_shift`` registers still reset to 0, below the floor.
+     - minor
+     - None. They load the floored shift at the first slot start, before any
+       update reads them, and every run compares from its first symbol.
+     - bench, every run in the ECO configuration

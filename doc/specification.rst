@@ -311,6 +311,12 @@ Step shift 3            ``CTRL`` 0x0009, ``STEP_FIXED``  19,464         7.9    2
                         0x0003
 Step shift 4            ``CTRL`` 0x0009, ``STEP_FIXED``  32,776         6.7    27.4
                         0x0004
+Step shift 0,           ``CTRL`` 0x0009, ``STEP_FIXED``  30,728         8.4    25.3
+release 1.1             0x0000
+Step shift 1,           ``CTRL`` 0x0009, ``STEP_FIXED``  30,728         8.4    25.3
+release 1.1             0x0001
+Step table 0x1010,      ``STEP_TABLE`` 0x1010            30,728         8.4    25.3
+release 1.1
 Training off            ``CTRL`` 0x0005                  never          6.1    6.4
 Leakage on              ``CTRL`` 0x000F                  never          8.6    14.9
 Leakage on, weakest     ``CTRL`` 0x000F, ``LEAK_SHIFT``  40,968         8.6    27.0
@@ -334,7 +340,9 @@ settles. The likely cause is the loop gain. One update at step shift *sh*
 changes the output by about 1.03 x 2\ :sup:`-sh` times the error, summed over
 the quarter that is updated. A shift of 0 therefore overcorrects, and with the
 error two symbols late a gain of 0.5 (shift 1) is already near the edge of
-stability. Shifts 2 to 4 lock, and a fixed shift of 3 locks soonest.
+stability. Shifts 2 to 4 lock, and a fixed shift of 3 locks soonest. Release 1.1
+applies those settings as shift 2 (rows marked release 1.1), so they lock
+exactly as shift 2 does. The other rows are the same in both releases.
 
 Without training the decisions are too often wrong for the taps to find the
 channel, and the metric (about 990, class 2) hides a MER of about 6 dB. With
@@ -345,7 +353,9 @@ tap. At a ``LEAK_SHIFT`` of 15 the leak no longer matters.
 
 You can reproduce the table with ``make convergence``, which takes about six
 minutes with four jobs and writes it to ``build/convergence/convergence.rst``
-together with the metric, class and MER of every window.
+together with the metric, class and MER of every window. ``make
+step-floor-convergence`` runs the release 1.1 model, with the rows of release
+1.1, into ``build/step_floor/convergence``.
 
 Slot schedule
 -------------

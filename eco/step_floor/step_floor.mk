@@ -15,7 +15,7 @@ STEP_FLOOR_RTL = $(shell $(PYTHON) -c "import json; print(' '.join('$(STEP_FLOOR
 STEP_FLOOR_LIBERTY = $(SLOW_STDCELL_LIB) $(KIT_IO_LIB) $(SLOW_SRAM_LIBS)
 
 .PHONY: step-floor-src step-floor-synth step-floor-diff step-floor-layout step-floor-gds step-floor-picture step-floor-signoff \
-	step-floor-ci step-floor-checks step-floor-release step-floor-cases
+	step-floor-ci step-floor-checks step-floor-release step-floor-cases step-floor-convergence
 
 # The checks below call make again with the flow folder set to the ECO's layout. The release rules
 # then name the same files, so the ECO's own rules stand only in the outer call.
@@ -200,3 +200,8 @@ step-floor-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "step-floor-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "step-floor-checks: PASS, $(words $(STEP_FLOOR_CHECKS)) checks on the ECO layout"
+
+# Acquisition on the heavy-multipath channel with the patched model, release 1.1's rows included
+step-floor-convergence: $(STEP_FLOOR_SRC)/design.json
+	@mkdir -p $(STEP_FLOOR_DIR)/convergence
+	$(PYTHON) $(STEP_FLOOR_SRC)/model/convergence.py --out $(STEP_FLOOR_DIR)/convergence --jobs $(THREADS)
