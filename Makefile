@@ -57,9 +57,9 @@ bench: build/bench/obj/tb
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(JOBS)
 
-# The whole sign-off of release 1.0 on its final layout, then the ECO 1 layout built on it (release 1.1)
-# with its whole sign-off, and the project's own checks, the hand-off views, the power report and
-# the timing with fill on the release 1.1 layout. Every step runs, and the list of failures closes
+# The ECO 1 layout built on release 1.0's final layout (release 1.1) with its whole sign-off, the
+# project's own checks, the hand-off views, the power report and the timing with fill on it, then
+# the whole sign-off of release 1.0 on its final layout. Every step runs, and the list of failures closes
 # the output. SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_LOG = build/signoff.log
@@ -71,12 +71,12 @@ FILL_BARE_DIR = $(SIGNOFF_DIR)
 
 signoff: $(FLOW_DIR)/final.gds
 	@failed=""; \
+	echo "signoff: release 1.1, ECO 1 on the release 1.0 layout"; \
+	$(MAKE) --no-print-directory step-floor-signoff || failed=" sign-off-1.1"; \
+	$(MAKE) --no-print-directory step-floor-checks || failed="$$failed own-checks-1.1"; \
 	echo "signoff: release 1.0"; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off-1.0"; \
-	echo "signoff: release 1.1, ECO 1 on the release 1.0 layout"; \
-	$(MAKE) --no-print-directory step-floor-signoff || failed="$$failed sign-off-1.1"; \
-	$(MAKE) --no-print-directory step-floor-checks || failed="$$failed own-checks-1.1"; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed="$$failed sign-off-1.0"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, SIGNOFF PASS on releases 1.0 and 1.1 and $(words $(STEP_FLOOR_CHECKS)) own checks on release 1.1"
 
