@@ -322,8 +322,8 @@ built.
    * - ECO-R7
      - The first repair stage ran the release's repairs on the patched layout.
        They resized 16 cells and padded 19 hold endpoints far from the patch
-       on margins of laypnr's own, and a resized hold buffer overlapped a
-       release cell.
+       on the repair commands' own default margins, and a resized hold
+       buffer overlapped a release cell.
      - major
      - The repair runs only where a release margin (0.3 ns setup, 0.05 ns
        hold) is missed, which none is.

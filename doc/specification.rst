@@ -909,8 +909,10 @@ layout is then timed on sign-off's extraction, and repaired only where the
 release's margins (0.3 ns setup, 0.05 ns hold) are missed.
 
 Sign-off holds the patched layout to release 1.0's ports, pins, pin order,
-outline, placement and clock tree, with only the fill cells that the patch cells
-replace excepted. The ECO's own targets count logic cells, as sign-off's
+outline, placement and clock tree, with no exception. Its frozen items count no
+fill cell, so the 28 fill cells that the patch cells replace need none; a list
+of them was tried first and failed as names that match no change. The ECO's
+own targets count logic cells, as sign-off's
 figures do, and were set from the patch table before sign-off judged the
 patched layout:
 
