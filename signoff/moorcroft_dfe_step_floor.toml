@@ -70,10 +70,11 @@ output_ns = [0.0, 25.0]
 
 # Power and drop at the bench's peak load: the workload run streams symbols through
 # every slice with adaptation, capture and SPI reads running. Each rail is fed at the
-# pins of its supply pads, which is the default for a die with a pad ring.
+# pins of its supply pads, which is the default for a die with a pad ring. The bench's runs
+# here carry the patched copy's case folder, and sign-off names them by both plusargs.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # The kit's extra rules run on one core and take over an hour on a die of this
 # size; a release run leaves them out above 10,000 cells as well
