@@ -341,3 +341,13 @@ built.
      - None. They load the floored shift at the first slot start, before any
        update reads them, and every run compares from its first symbol.
      - bench, every run in the ECO configuration
+   * - ECO-R10
+     - With the floor, ``STEP_FIXED`` 0 or 1 under ``STEP_AUTO`` 0 gives the
+       same shift as class 0 of the reset step table, so two mutants that keep
+       ``STEP_AUTO`` at its reset value of 1 survived the first ECO sign-off
+       run; release 1.0's ``saturation`` run had caught them.
+     - minor
+     - The ``step_floor`` run also writes ``STEP_FIXED`` 3, which is applied
+       as written. A hand mutant with ``STEP_AUTO`` held at 1 fails it at
+       symbol 450.
+     - bench ``step_floor``; sign-off ``mutants`` on release 1.1

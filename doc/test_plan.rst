@@ -533,6 +533,12 @@ with the RTL, so the table names the module and the signal.
        stuck bit planted in the capture SRAM is never read and ``bist_fail``
        stays 0 at ``bist_done``. With a fault-free SRAM no output can change,
        so sign-off's mutant check still counts it as a survivor.
+   * - ``dfe_regs``, the write of ``cfg_step_auto`` from ``CTRL``: the
+       written value stuck at 1, or the address match stuck at 0 (drawn in
+       release 1.1)
+     - Caught by ``step_floor`` from release 1.1 on (see Release 1.1). Both
+       keep ``STEP_AUTO`` at 1, and the run's ``STEP_FIXED`` 3 then gives way
+       to class 0's shift 2.
    * - ``dfe_mbist``, bit 2 of ``guard_count`` inverted in the drain count
      - Caught by ``bist``. The guard count then runs to 7 instead of 3, so
        from an idle datapath the controller takes the idle flag three cycles
@@ -691,8 +697,9 @@ read their cases from the copy (``+cases``). The bench has eleven runs:
      - Design review
    * - ``step_floor``
      - New. ``STEP_FIXED`` 0 with ``STEP_AUTO`` 0, then ``STEP_FIXED`` 1 at
-       pair 300, then ``STEP_TABLE`` 0x3210 with region offsets 0, 1, 2, 3,
-       0, 1 and ``STEP_AUTO`` 1 at pair 600. Class 0 asks for shifts 0, 1, 2,
+       pair 300 and ``STEP_FIXED`` 3 at pair 450, which lies above the floor
+       and is applied as written, then ``STEP_TABLE`` 0x3210 with region
+       offsets 0, 1, 2, 3, 0, 1 and ``STEP_AUTO`` 1 at pair 600. Class 0 asks for shifts 0, 1, 2,
        3, 0, 1 and gets 2, 2, 2, 3, 2, 2, and class 1 from slot 1,032 asks for
        1, 2, 3, 4, 1, 2 and gets 2, 2, 3, 4, 2, 2. Every write is read back
        exactly, and four live taps are read exactly at each stop.
@@ -730,4 +737,18 @@ negative saturations.
 On the release 1.0 RTL the ``step_floor`` run fails at symbol 5 of its first
 epoch and the release 1.1 ``saturation`` run at symbol 6, because that die
 applies shifts 0 and 1 as written. On the patched RTL all eleven runs pass in
-8.1 s of Verilator run time.
+8.1 s of Verilator run time; the ``step_floor`` run compares 1,411 symbols and
+checks 25 reads and 8 writes.
+
+The first ECO sign-off run (the clean rebuild of commit ``bbce1d3``) drew two
+mutants of ``dfe_regs`` that survived, both in the write of ``cfg_step_auto``
+from ``CTRL``: the written value stuck at 1 (all mutants) and the address
+match stuck at 0 (control logic). Both leave ``STEP_AUTO`` at its reset value
+of 1. Release 1.0's ``saturation`` run caught them, because it wrote
+``STEP_FIXED`` 0 with ``STEP_AUTO`` 0 and shift 0 differs from class 0's shift
+2 of the step table. With the floor every write below 2 is applied as 2, the
+same shift as class 0 of the table, so no run of release 1.1 told the two
+registers apart. The ``step_floor`` run now writes ``STEP_FIXED`` 3 at pair
+450 as well. A hand mutant that keeps ``cfg_step_auto`` at 1 fails it at symbol
+450 (``die soft -102`` against ``model soft -101``), and the run passes on the
+patched RTL. The design was not changed.

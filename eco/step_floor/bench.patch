@@ -26,7 +26,7 @@
          run.read_live(sram, word, lane, exact=hold)
  
      # Switch leakage on
-@@ -1176,7 +1186,45 @@
+@@ -1176,7 +1186,48 @@
      epoch.model.write("LEAK_SHIFT", 0)
      epoch.model.write("CTRL", 0x000B)
      run.release()
@@ -46,8 +46,11 @@
 +
 +    # Give the regions offsets 0 to 3 in turn, so that table entries 0 and 1 fall below and above the floor
 +    region_offset = sum((region % 4) << (2 * region) for region in range(model.SLICES))
++    # STEP_FIXED 3 lies above the floor and is applied as written, unlike entry 0 of the table at
++    # class 0 (shift 2), so the third stretch also shows that STEP_AUTO 0 takes effect
 +    changes = (
 +        (300, {"STEP_FIXED": 0x0001}),
++        (450, {"STEP_FIXED": 0x0003}),
 +        (600, {"STEP_TABLE": 0x3210, "REGION_OFFSET0": region_offset, "THRESH0": 0x1000, "CTRL": 0x000D}),
 +        (1300, {}),
 +    )
@@ -73,7 +76,7 @@
      run.end()
      return run
  
-@@ -1230,20 +1278,50 @@
+@@ -1230,20 +1281,50 @@
      return {"i": i, "q": q, "seg": seg, "fld": fld}
  
  
@@ -138,7 +141,7 @@
  
  
  def multipath_samples():
-@@ -1262,7 +1340,7 @@
+@@ -1262,7 +1343,7 @@
  
  
  RUNS = [run_workload, run_throughput, run_fifo, run_reset_chip, run_reset_core, run_reset_smp,
