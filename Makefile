@@ -101,7 +101,8 @@ release-1.0:
 
 # Every result from the committed files: layout, GDS, pictures, pad map, sign-off with the checks and
 # views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
-results: route gds picture step-floor-picture doc/pad_map.rst signoff clock-tree-test board-timing convergence
+results: route gds picture step-floor-picture doc/pad_map.rst signoff clock-tree-test board-timing convergence \
+	step-floor-convergence
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
