@@ -77,12 +77,38 @@ def read_run(path):
     return report
 
 
-def check_layout(report, def_path):
-    recorded = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
-    if len(recorded) != 1:
-        raise InputError(f"the run records {len(recorded)} DEF files, expected one")
+def signed_layout(config_path):
+    """The DEF that a sign-off configuration signs off: [files] def, with [vars] filled in."""
+    try:
+        config = tomllib.loads(need(config_path).read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise InputError(f"{config_path}: {error}") from None
+    name = config.get("files", {}).get("def")
+    if not name:
+        raise InputError(f"{config_path}: no def under [files]")
+    variables = {**os.environ, **{key: str(value) for key, value in config.get("vars", {}).items()}}
+
+    def fill(match):
+        if match.group(1) not in variables:
+            raise InputError(f"{config_path}: no value for ${match.group(1)} in [files] def")
+        return variables[match.group(1)]
+
+    return os.path.normpath(re.sub(r"\$(\w+)", fill, name))
+
+
+def check_layout(report, def_path, config_path):
+    """The DEF must be the layout that the run signed off. An ECO's run also records the frozen
+    check's start layout, so the configuration tells which recorded DEF was signed off."""
+    recorded = {os.path.normpath(name): digest for name, digest in report.get("inputs", {}).items()
+                if name.endswith(".def")}
+    signed = signed_layout(config_path)
+    if signed not in recorded:
+        raise InputError(f"the run records no {signed}, the DEF of {config_path}; it records "
+                         f"{', '.join(sorted(recorded)) or 'no DEF'}")
+    if os.path.normpath(str(def_path)) != signed:
+        raise InputError(f"{def_path} is not {signed}, the layout that {config_path} signs off")
     digest = hashlib.sha256(need(def_path).read_bytes()).hexdigest()
-    if digest != next(iter(recorded.values())):
+    if digest != recorded[signed]:
         raise InputError(f"{def_path} is not the layout that the run signed off (sha256 differs)")
     return digest
 
@@ -649,7 +675,7 @@ def main():
     # Read the run and tie it to the layout and commit
     report = read_run(signoff / "report.json")
     figures = report["figures"]
-    digest = check_layout(report, arguments.def_file)
+    digest = check_layout(report, arguments.def_file, arguments.config)
     progress(f"{arguments.def_file} is the layout of the run (sha256 {digest[:12]})")
     if arguments.commit:
         checked = check_commit(report, arguments.commit)
