@@ -13,3 +13,17 @@ moorcroft_dfe,setup_slack_ns,0.452342
 moorcroft_dfe,synth_cells,54457
 moorcroft_dfe,timed_endpoints,82257
 moorcroft_dfe,wire_length_um,3.97687e+06
+moorcroft_dfe_step_floor,bench_core_cycles_per_symbol,12
+moorcroft_dfe_step_floor,cell_area_um2,1.12128e+06
+moorcroft_dfe_step_floor,core_area_um2,3.81146e+06
+moorcroft_dfe_step_floor,die_area_um2,7.58161e+06
+moorcroft_dfe_step_floor,excepted_endpoints,17452
+moorcroft_dfe_step_floor,exceptions,15
+moorcroft_dfe_step_floor,hold_slack_ns,0.097282
+moorcroft_dfe_step_floor,max_delays_ns,103.767
+moorcroft_dfe_step_floor,period_ns,7.299
+moorcroft_dfe_step_floor,power_mw,144.295
+moorcroft_dfe_step_floor,setup_slack_ns,0.452346
+moorcroft_dfe_step_floor,synth_cells,54396
+moorcroft_dfe_step_floor,timed_endpoints,82257
+moorcroft_dfe_step_floor,wire_length_um,3.97784e+06
