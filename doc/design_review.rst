@@ -253,7 +253,9 @@ and the targets) was read against the requirements and the specification by a
 reviewer who took no part in it, before sign-off judged the patched layout. The
 reviewer worked each case through the patch table, the release netlist and a
 trial of the patch stage. The rows from ECO-R6 on were found while the ECO was
-built.
+built. Where a row names sign-off or a bench run on release 1.1, the covering
+run is release-1.1, the clean rebuild of ``runs/eco1-step-floor.rst`` (ECO
+sign-off: SIGNOFF PASS with 30 checks).
 
 .. list-table::
    :header-rows: 1

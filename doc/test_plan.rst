@@ -751,4 +751,5 @@ same shift as class 0 of the table, so no run of release 1.1 told the two
 registers apart. The ``step_floor`` run now writes ``STEP_FIXED`` 3 at pair
 450 as well. A hand mutant that keeps ``cfg_step_auto`` at 1 fails it at symbol
 450 (``die soft -102`` against ``model soft -101``), and the run passes on the
-patched RTL. The design was not changed.
+patched RTL. In the sign-off of release 1.1 (run release-1.1) the ``step_floor``
+run catches both mutants. The design was not changed.

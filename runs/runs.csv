@@ -85,3 +85,9 @@ route-16a,2026-12-21,route,,,,0,0,,the same with clock nets still on Metal2 to M
 place-20,2026-12-21,place,0.258,0.000,,,,1056296,trial with dfe_combine in the north-west band: +0.758 ns after design repair against -0.978 and +0.855 ns at global route against +0.160 but clk_core skew 0.457 ns against 0.267 and insertion 0.42 ns longer; not taken (runs/place-20.rst)
 eco-04,2026-12-21,eco,0.452,0.000,0.097,,0,,route-16 repaired to a setup margin of 0.3 ns on sign-off's extraction: with the GDS fill drawn in as grounded metal setup is +0.169 ns and hold +0.099 ns (make fill-timing)
 release-1.0,2026-12-21,signoff,0.452,,0.097,0,0,1121094,clean clone of e873e8f: make signoff-record rebuilt synthesis to GDS with the repair stage and gave SIGNOFF PASS with 29 checks and every own check passing in 96.5 min; make release gave SIGNOFF PASS with 30 checks; setup +0.169 ns with the fill drawn in as grounded metal
+eco1-01,2026-12-21,eco,,,,,,,"ECO 1 patch stage on release-1.0's final layout with the first patch tables, which read each input inverted: the endpoint check after routing found 12 endpoints that differ from the resynthesized netlist (design review ECO-R6)"
+eco1-02,2026-12-21,eco,,,,,,,"trial patch and repair stages between eco1-01 and eco1-03, whose logs were not kept: the release's repairs resized 16 cells and padded 19 hold endpoints far from the patch, a resized hold buffer overlapped a release cell, two enable nets drove 9 loads and a clock trunk was rerouted (design review ECO-R2, ECO-R3, ECO-R7)"
+eco1-03,2026-12-21,eco,0.452,0.000,0.097,,0,1121279,"20 patch cells in the fill beside their fan-in and fan-out, 28 fill cells removed, 57 nets rerouted (one leaf clock net, no trunk), every endpoint equal to the resynthesized netlist; the repair on sign-off's extraction changed nothing (runs/eco1-step-floor.rst)"
+signoff-eco1-01,2026-12-21,signoff,,,,,,,"whole ECO sign-off on eco1-03 in the working checkout, cut off when the machine restarted; frozen failed on fill exceptions that named no change (since removed), power, ir, drc, lvs, rtl and goals had not reported"
+signoff-eco1-02,2026-12-21,signoff,0.452,,0.097,0,0,1121279,"clean clone of bbce1d3, make signoff-record: the ECO's whole sign-off failed power and ir on the workload's name, 28 checks passed with drc, lvs, rtl, frozen and goals; two STEP_AUTO mutants survived (design review ECO-R10); stopped before the own checks (runs/eco1-step-floor.rst)"
+release-1.1,2026-12-21,signoff,0.452,,0.097,0,0,1121279,"clean clone updated to c544c39, make signoff-record: ECO 1 sign-off SIGNOFF PASS with 30 checks (20 cells added, 0 removed, resized or moved, 57 nets rerouted), every own check on the ECO layout (the power report after c9bda01), release 1.0 again SIGNOFF PASS with 29 checks, in 102 min; make release at c9bda01 SIGNOFF PASS with 31 checks (runs/eco1-step-floor.rst)"
