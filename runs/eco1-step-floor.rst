@@ -226,6 +226,11 @@ Check                 Result
                       ``doc/power_figures.rst`` and ``doc/ir_drop.png``: 144.3 mW,
                       72.8 mW of it in the core; drop 1.07% on VDD and 0.78% on
                       VSS at 1.25 times the peak
+``clock-tree-test``   pass; every planted fault caught against the ECO layout's
+                      baseline (run by hand afterwards in the clone at commit
+                      ``b646eb9`` with ``make step-floor-checks
+                      STEP_FLOOR_CHECKS=clock-tree-test``, since ``make
+                      signoff`` does not run it; 39 s)
 ``fill-timing``       pass; 1,221,356 fill boxes drawn in as grounded metal:
                       setup +0.169 ns at slow (+0.452 without), hold +0.099 ns
                       at fast, every check of the timing passes
@@ -294,4 +299,3 @@ What failed or went unchecked
   latches in both releases.
 * Sign-off's ``rtl`` check notes that 658 of 29,144 compare points of the
   patched design rest on 20,000 random cycles and not on a proof.
-* ``clock-tree-test`` was not run on the ECO layout.
