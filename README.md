@@ -46,7 +46,7 @@ it, and gave:
 `signoff/pending` is empty. The run is recorded in `runs/eco1-step-floor.rst`,
 its figures in `runs/signoff.csv` and `runs/runs.csv` (rows eco1-01 to
 release-1.1); the figures below come from that run. CI (`.ci/run` on a clean
-clone of `c9bda01` with an empty home) passed 13 of 13 steps in 15.7 minutes.
+clone of `67cb96f` with an empty home) passed 13 of 13 steps in 12.3 minutes.
 `make release-1.0` and `make release-1.0-checks` still sign off and check
 release 1.0, whose record is `runs/release-1.0.rst`.
 
