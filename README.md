@@ -149,7 +149,9 @@ committed files.
 - [Power integrity](doc/power_integrity.rst)
 - [Design review](doc/design_review.rst)
 - [Test plan](doc/test_plan.rst)
-- [Runs](runs/runs.csv) and their records in `runs/`
+- [Runs](runs/runs.csv) and their records in `runs/`, release 1.1 in
+  [runs/eco1-step-floor.rst](runs/eco1-step-floor.rst) and release 1.0 in
+  [runs/release-1.0.rst](runs/release-1.0.rst)
 
 ## Open items and known limits
 
