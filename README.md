@@ -176,6 +176,10 @@ committed files.
   (`make release-1.0-checks` does), and `make bist-mutants` runs on the
   release 1.0 RTL only, since ECO 1 leaves the SRAM wrappers and the BIST
   controller unchanged.
+- On the release 1.1 layout, the baseline of `make clock-tree-test` reads
+  2.469 ns insertion and 0.327 ns skew, while `make clock-tree` reads 2.341 ns
+  and 0.267 ns. Both are within the limits; why the two differ was not looked
+  into.
 - The timing with fill treats the fill as grounded metal, an upper bound on
   floating fill; the Activ and GatPoly fill is not in the extraction.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`), and
