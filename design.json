@@ -67,7 +67,8 @@
       "+test=host",
       "+test=bist",
       "+test=saturation",
-      "+test=impulse"
+      "+test=impulse",
+      "+test=step_floor"
     ]
   },
   "spec": "doc/specification.rst",

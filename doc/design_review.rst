@@ -353,3 +353,30 @@ sign-off: SIGNOFF PASS with 30 checks).
        as written. A hand mutant with ``STEP_AUTO`` held at 1 fails it at
        symbol 450.
      - bench ``step_floor``; sign-off ``mutants`` on release 1.1
+
+Release 1.2
+-----------
+
+Release 1.2 is synthesized from sources that carry ECO 1, so the step floor
+is ordinary logic of ``dfe_step_ctrl`` and no longer a patch on a frozen
+layout. The cases below were taken for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - R12-1
+     - The case of ECO-R5: releases 1.0 and 1.1 both read 0xDF01 from
+       ``ID``, so the host cannot tell them apart or tell whether the part
+       has the step floor.
+     - minor
+     - ``ID`` reads 0xDF12 in release 1.2, its low byte naming the release.
+       The value is synthesized with the rest of the RTL, so it adds no
+       patch logic.
+     - bench, every run, which reads ``ID`` after ``rst_n`` and expects
+       0xDF12; ``host`` reads it again after a sample-domain reset

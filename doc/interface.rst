@@ -109,7 +109,7 @@ with VALID set, and writes to them are ignored.
 =========== ================= ==== ======== =====================================
 Address     Name              Type Reset    Bits
 =========== ================= ==== ======== =====================================
-0x0000      ID                RO   0xDF01
+0x0000      ID                RO   0xDF12   [15:8] 0xDF, [7:0] release
 0x0001      CONFIG            RO   --       [7:0] FB slices (``FB_TAPS``/32),
                                             [11:8] update delay *D* = 2
 0x0002      CTRL              RW   0x000D   [0] ADAPT_EN, [1] LEAK_EN,
@@ -166,7 +166,11 @@ it unchanged, shifts of 0 and 1 included. A fixed shift of 0 or 1 is applied as
 acts on that sum after it saturates at 15, so a table entry of 0 with a region
 offset of 3 gives a shift of 3. Release 1.0 applies shifts of 0 and 1 as
 written, and they do not settle on the heavy-multipath channel (specification,
-Acquisition on multipath). ``ID`` reads 0xDF01 in both releases.
+Acquisition on multipath).
+
+The low byte of ``ID`` names the release from release 1.2 on, so release 1.2
+reads 0xDF12. Releases 1.0 and 1.1 both read 0xDF01, and ``ID`` cannot tell
+you whether such a part has the floor.
 
 Lane *i* of a 64-bit word is bits 16\ *i* + 15 to 16\ *i*. Coefficient words 0 to
 7 are live and change while the filter adapts; words 8 to 15 hold the last

@@ -247,10 +247,12 @@ The class of window *w* takes effect for the updates of slots
 *m* >= 1024(*w* + 1) + 8. Until then the class is 0. With ``CTRL.STEP_AUTO`` at
 1 the requested step shift of region *r* is min(15, ``STEP_TABLE``\[class] +
 ``REGION_OFFSET``\[*r*]); with it at 0 every region requests ``STEP_FIXED``.
-From release 1.1 (ECO 1) the applied shift is max(2, requested shift), at the
-same slot as before. Shifts of 0 and 1 make the update loop unstable, as the
-next section shows, so the die never applies them. The registers keep and read
-back what was written. Release 1.0 applies the requested shift as it stands.
+The applied shift is max(2, requested shift), at the same slot. Shifts of 0
+and 1 make the update loop unstable, as the next section shows, so the die never
+applies them. The registers keep and read back what was written. The floor is
+part of ``dfe_step_ctrl`` and is synthesized with the rest of the core. Release
+1.0 applies the requested shift as it stands, and release 1.1 added the floor
+to its layout (see ECO 1).
 
 The lock flag is 1 when the two most recent complete windows both gave class 3,
 and it changes at the same slot as the class. It travels with the symbols
@@ -301,10 +303,10 @@ Reset values, seed 13   none                             46,088         8.3    2
 Adaptation off          ``CTRL`` 0x0000                  never          3.6    3.5
 Workload                ``THRESH0`` 0x0000               never          8.4    25.2
 Workload, 3,960 symbols ``THRESH0`` 0x0000               never          8.6    9.4
-Largest step            ``CTRL`` 0x0009, ``STEP_FIXED``  never          -7.6   -9.4
-                        0x0000
-Step shift 1            ``CTRL`` 0x0009, ``STEP_FIXED``  never          6.7    -3.0
-                        0x0001
+Largest step,           ``CTRL`` 0x0009, ``STEP_FIXED``  never          -7.6   -9.4
+release 1.0             0x0000
+Step shift 1,           ``CTRL`` 0x0009, ``STEP_FIXED``  never          6.7    -3.0
+release 1.0             0x0001
 Step shift 2            ``CTRL`` 0x0009, ``STEP_FIXED``  30,728         8.4    25.3
                         0x0002
 Step shift 3            ``CTRL`` 0x0009, ``STEP_FIXED``  19,464         7.9    27.1
@@ -334,15 +336,16 @@ setting reaches 25.2 dB without lock. The run's 3,960 symbols are also less
 than a tenth of the time to lock, and over them the metric falls only from
 2,253 to 1,300.
 
-The largest step that the registers allow, a shift of 0 (``STEP_FIXED`` 0, or
-``STEP_TABLE`` 0x0000 with ``STEP_AUTO``), diverges, and a shift of 1 never
-settles. The likely cause is the loop gain. One update at step shift *sh*
+Applied as written, as in release 1.0, the largest step that the registers
+allow, a shift of 0 (``STEP_FIXED`` 0, or ``STEP_TABLE`` 0x0000 with
+``STEP_AUTO``), diverges, and a shift of 1 never settles. The likely cause is the loop gain. One update at step shift *sh*
 changes the output by about 1.03 x 2\ :sup:`-sh` times the error, summed over
 the quarter that is updated. A shift of 0 therefore overcorrects, and with the
 error two symbols late a gain of 0.5 (shift 1) is already near the edge of
-stability. Shifts 2 to 4 lock, and a fixed shift of 3 locks soonest. Release 1.1
-applies those settings as shift 2 (rows marked release 1.1), so they lock
-exactly as shift 2 does. The other rows are the same in both releases.
+stability. Shifts 2 to 4 lock, and a fixed shift of 3 locks soonest. From
+release 1.1 on the die applies those settings as shift 2 (rows marked release
+1.1), so they lock exactly as shift 2 does. The other rows hold for every
+release.
 
 Without training the decisions are too often wrong for the taps to find the
 channel, and the metric (about 990, class 2) hides a MER of about 6 dB. With
@@ -353,9 +356,8 @@ tap. At a ``LEAK_SHIFT`` of 15 the leak no longer matters.
 
 You can reproduce the table with ``make convergence``, which takes about six
 minutes with four jobs and writes it to ``build/convergence/convergence.rst``
-together with the metric, class and MER of every window. ``make
-step-floor-convergence`` runs the release 1.1 model, with the rows of release
-1.1, into ``build/step_floor/convergence``.
+together with the metric, class and MER of every window. The rows marked
+release 1.0 run the model with the floor taken out.
 
 Slot schedule
 -------------
@@ -863,9 +865,11 @@ with a two-symbol error delay is already near the edge of stability. The
 ``step_shift`` registers still reset to 0, but they load the floored shift at
 the first slot start, before any update reads them.
 
-The RTL, model, bench and case changes stand as patches in ``eco/step_floor``.
-``make`` applies them to a copy under ``build/step_floor``, so the committed
-sources still build release 1.0, whose final layout is the start of the ECO.
+Release 1.1 was built from patches of the RTL, model, bench and cases in
+``eco/step_floor``, applied to a copy of release 1.0's sources, and its patch
+logic was placed on release 1.0's final layout as described below. From
+release 1.2 on the sources carry the floor, and it is synthesized, placed and
+routed with the rest of the core.
 
 Netlist difference
 ~~~~~~~~~~~~~~~~~~

@@ -23,8 +23,8 @@ the error with the PN511 training reference, the delayed LMS update of one
 quarter per slot (*D* = 2) with the bypass rule *C*\ (*m* + 1) = *C*\ (*m*) with
 quarter *m* mod 4 replaced, the dither register of each slice, leakage,
 saturation after the dithered rounding, the step classes of each 1,024-symbol
-window from slot 1024(*w* + 1) + 8 on, the lock flag, the snapshot with its
-eight slots without update, and the capture packing.
+window from slot 1024(*w* + 1) + 8 on, the step floor, the lock flag, the
+snapshot with its eight slots without update, and the capture packing.
 
 ``model/gen_cases.py`` writes the steps of each run as a small program for the
 bench, and it runs the model through the same steps to write the expected
@@ -37,8 +37,8 @@ File                        Contents
 ``stream_multipath.hex``    ten segments of the heavy-multipath stream, one 22-bit
                             word per sample (``smp_fld_sync``, ``smp_seg_sync``,
                             ``smp_q``, ``smp_i``)
-``stream_rail.hex``         four segments of small symbols with a strong echo, for
-                            the saturation run
+``stream_rail.hex``         four segments of training levels with a job for each
+                            symbol phase, for the saturation run
 ``stream_impulse.hex``      zeros with 16 single-sample impulses
 ``RUN_lagN_program.hex``    the steps of the run, five words each
 ``RUN_lagN_data.hex``       coefficient windows and restart tables of the run
@@ -87,11 +87,16 @@ adapts per slot, acquisition at shift 2 is slow. The error falls by about
 4 dB in 5,000 symbols, and the equalizer does not lock on this channel within
 the length of a run. The ``host`` run reaches lock by raising the thresholds.
 
-The rail stream of the ``saturation`` run has a field-sync segment in every
-segment. Its on-time samples are 12 per level unit up to position 514 and 0
-after it, and each symbol returns as an echo of 24 per level unit 16 symbols
-later, beyond the reach of the FF taps. Tap 9 then needs a gain above 2, and the
-echo drives FF and FB taps past both rails.
+The rail stream of the ``saturation`` run must reach both rails at shift 2,
+the largest step that the die applies. It repeats the 515 training levels of a
+field-sync segment with nothing between them, so every symbol is trained, and
+it gives each of the four symbol phases its own job, because each tap learns
+from one phase only. In phase 0 there is no on-time sample, so FF tap 9 stays
+at 16384 and passes the other phases at unity gain. In phase 3 the on-time
+sample is the level inverted at 511, which FF taps 6 and 21 (Q) cannot cancel,
+so they drift to +32767 and -32768. Echoes of the phase 1 symbol 33 and 19
+symbols back drive FB taps 33 and 19 to +32767 and -32768. The first
+saturations come near slot 720.
 
 Epochs
 ~~~~~~
@@ -142,10 +147,10 @@ capture.
 Runs
 ----
 
-There are ten runs. Each is a few thousand symbols long, has its own watchdog
+There are eleven runs. Each is a few thousand symbols long, has its own watchdog
 and ends with ``BENCH PASS`` or ``BENCH FAIL``. The IDs in the last column are
 those of *Moorcroft-DFE design review* (DR for the plan review, SR for the
-second review).
+second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +242,35 @@ second review).
        2,577 edges, the run time of the specification's section Memory BIST.
      - DR-01, DR-10
    * - ``saturation``
-     - The rail stream with every region at shift 0 and leakage off. By
-       symbol 1,900 the model saturates 16 times at +32767 and 14 times at
-       -32768, in FF and in FB slices. Taps are read with the input stopped.
-       Leakage is then switched on at shift 0 for 600 symbols.
-     - DR-11
+     - The rail stream with ``STEP_FIXED`` at 0, which every region applies
+       as shift 2, and leakage off. By symbol 960 the model saturates 53 times
+       at +32767 (FF tap 6 in FF slice 0, FB tap 33 in FB slice 1) and 40
+       times at -32768 (FF tap 21 Q in FF slice 1, FB tap 19 in FB slice 0).
+       These four taps, and FF tap 9 still at unity, are read at their rails
+       with the input stopped. Leakage is then switched on at leak shift 0
+       for 600 symbols.
+     - DR-11, ECO-R1
    * - ``impulse``
      - 700 symbols of training on the multipath stream, then 16 single
        samples of +511 or -512 on I or Q, on the even or the odd sample of a
        pair, each walking through all 36 delay-line entries. The first eight
        pass frozen taps, the last eight adapting taps.
      - DR-01, DR-13
+   * - ``step_floor``
+     - ``STEP_FIXED`` 0 with ``STEP_AUTO`` 0, then ``STEP_FIXED`` 1 at
+       pair 300 and ``STEP_FIXED`` 3 at pair 450, which lies above the floor
+       and is applied as written, then ``STEP_TABLE`` 0x3210 with region
+       offsets 0, 1, 2, 3, 0, 1 and ``STEP_AUTO`` 1 at pair 600. Class 0 asks
+       for shifts 0, 1, 2, 3, 0, 1 and gets 2, 2, 2, 3, 2, 2, and class 1
+       from slot 1,032 asks for 1, 2, 3, 4, 1, 2 and gets 2, 2, 3, 4, 2, 2.
+       Every write is read back exactly, and four live taps are read exactly
+       at each stop.
+     - ECO-R1, ECO-R10
 
 Every run starts from ``rst_n`` without any SRAM preload and compares the
-outputs from the first symbol, so every run also covers DR-01. An access
+outputs from the first symbol, so every run also covers DR-01. Every run
+reads ``ID`` after ``rst_n`` and compares it with 0xDF12, which covers R12-1,
+and ``host`` reads it again after a sample-domain reset. An access
 follows each reset at once. After a core reset it is a register read in the
 next frame, after a sample-domain reset it is the sample in every following
 ``smp_clk`` cycle (discarded up to the next segment sync), and after ``rst_n``
@@ -280,8 +300,12 @@ levels
 A coefficient at a rail with an update towards the  passes
 rail stays there, for three dither values
 Planted fault: wrap instead of saturation           caught
-The rail stream reaches both rails                  16 positive, 14 negative
+The rail stream reaches both rails                  53 positive, 40 negative
 Capture words pack six soft symbols each            passes
+Shifts 0 and 1, fixed or from the table with        passes
+offsets, are applied as 2, and the registers keep
+the written value
+Planted fault: no step floor                        caught
 Mean square error against the sent levels on the    4,750 to 1,736 (4.4 dB) over
 heavy-multipath stream with training                4,992 symbols
 The model reproduces the first 1,000 expected       passes
@@ -557,20 +581,21 @@ random starts (seeds 1 to 3), as sign-off runs them for mutants and netlists.
 Run            Result   Symbols      Reads     Simulated time       Run time
                         compared
 ============== ======== ============ ========= ==================== =========
-``workload``   pass     3,971        125       386 us               1.0 s
-``throughput`` pass     46 and 1,229 21        280 us               0.6 s
-``fifo``       pass     2,874        12        357 us               0.5 s
-``reset_chip`` pass     1,589        26        185 us               0.4 s
-``reset_core`` pass     1,512        21        234 us               0.5 s
-``reset_smp``  pass     1,224        7         187 us               0.5 s
-``host``       pass     5,309        90        624 us               1.2 s
-``bist``       pass     1,655        15        292 us               0.8 s
-``saturation`` pass     2,511        8         269 us               0.5 s
-``impulse``    pass     1,499        2         156 us               0.2 s
+``workload``   pass     3,971        125       386 us               1.4 s
+``throughput`` pass     46 and 1,229 21        280 us               0.9 s
+``fifo``       pass     2,874        12        357 us               1.2 s
+``reset_chip`` pass     1,589        26        185 us               0.7 s
+``reset_core`` pass     1,512        21        234 us               0.7 s
+``reset_smp``  pass     1,224        7         187 us               0.6 s
+``host``       pass     5,309        90        624 us               1.9 s
+``bist``       pass     1,655        15        292 us               0.7 s
+``saturation`` pass     1,571        7         179 us               0.6 s
+``impulse``    pass     1,499        2         156 us               0.4 s
+``step_floor`` pass     1,411        25        228 us               0.6 s
 ============== ======== ============ ========= ==================== =========
 
-The ten runs take 5.7 s of Verilator run time together, and the build about
-17 s. The ``throughput`` run measures 12.00 core cycles per symbol, and its
+The eleven runs take 9.7 s of Verilator run time together on a loaded
+machine, and the build about 17 s. The ``throughput`` run measures 12.00 core cycles per symbol, and its
 second stretch ends with::
 
     tb: 277.404 us: 1300 pairs presented, 1205 processed, 94 dropped
@@ -585,6 +610,7 @@ Mutant check                    All mutants (bar 85%)      Control logic (bar 70
 Before, at ``FB_TAPS`` = 192    26 of 30, 1 equivalent     16 of 20, 1 set aside
 Bench at ``FB_TAPS`` = 128      26 of 30, 2 equivalent     15 of 20, 1 set aside
 Timed BIST in ``bist``          27 of 30, 2 equivalent     15 of 20, 1 set aside
+Step floor in the RTL           27 of 30, 2 equivalent     15 of 20, 1 set aside
 =============================== ========================== ==========================
 
 The last row comes from ``signoff run signoff/moorcroft_dfe.toml --only
@@ -595,6 +621,11 @@ mutant. Its eight survivors are those of the mutant table from
 the row of the coefficient SRAM wrappers. Three of the eight are caught by
 ``make bist-mutants``. The accumulator enable of ``dfe_fb_slice`` is no longer
 drawn.
+
+The row of the step floor comes from ``make signoff-ci`` on release 1.2, with
+the floor in the RTL and ``ID`` at 0xDF12, in 8.5 minutes at four jobs. It
+leaves the same eight survivors, and the ``step_floor`` run catches the two
+mutants of the ``cfg_step_auto`` write (see Release 1.1).
 
 The checks outside the testbench gave these results in release 1.0 (the run of
 ``make signoff`` from a clean clone), on its netlists and layout.
@@ -650,7 +681,7 @@ every run, since all seeds are fixed. You run the model self-test with::
 
     python3 model/test_model.py
 
-``make bench`` builds the bench in Verilator into ``build/bench/``, runs the ten
+``make bench`` builds the bench in Verilator into ``build/bench/``, runs the eleven
 runs listed in ``design.json`` and stops at the first that fails. Each run
 writes its log to ``build/bench/RUN.log`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. To run one case by hand, start the built bench from the
@@ -658,7 +689,7 @@ repository root::
 
     build/bench/obj/tb +test=host +period_ns=7.299
 
-Sign-off runs the same ten runs with::
+Sign-off runs the same eleven runs with::
 
     signoff run signoff/moorcroft_dfe.toml --only lock,design,bench --out build/signoff_bench -j 6
 
@@ -683,73 +714,29 @@ Release 1.1 (ECO 1)
 -------------------
 
 Release 1.1 applies no step shift below 2 (specification, Step sizes and ECO 1).
-Its bench, model and cases stand as patches in ``eco/step_floor``, which ``make``
-applies to a copy under ``build/step_floor/src``. The sign-off configuration
-``signoff/moorcroft_dfe_step_floor.toml`` runs the patched bench, and the runs
-read their cases from the copy (``+cases``). The bench has eleven runs:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 60 24
-
-   * - Run
-     - Change in release 1.1
-     - Design review
-   * - ``step_floor``
-     - New. ``STEP_FIXED`` 0 with ``STEP_AUTO`` 0, then ``STEP_FIXED`` 1 at
-       pair 300 and ``STEP_FIXED`` 3 at pair 450, which lies above the floor
-       and is applied as written, then ``STEP_TABLE`` 0x3210 with region
-       offsets 0, 1, 2, 3, 0, 1 and ``STEP_AUTO`` 1 at pair 600. Class 0 asks for shifts 0, 1, 2,
-       3, 0, 1 and gets 2, 2, 2, 3, 2, 2, and class 1 from slot 1,032 asks for
-       1, 2, 3, 4, 1, 2 and gets 2, 2, 3, 4, 2, 2. Every write is read back
-       exactly, and four live taps are read exactly at each stop.
-     - ECO-R1
-   * - ``saturation``
-     - The rail stream with ``STEP_FIXED`` at 0, which every region applies
-       as shift 2, and leakage off. By symbol 960 the model saturates 53 times
-       at +32767 (FF tap 6 in FF slice 0, FB tap 33 in FB slice 1) and 40
-       times at -32768 (FF tap 21 Q in FF slice 1, FB tap 19 in FB slice 0).
-       These four taps, and FF tap 9 still at unity, are read at their rails
-       with the input stopped. Leakage is then switched on at leak shift 0
-       for 600 symbols.
-     - DR-11, ECO-R1
-   * - the other nine
-     - Unchanged. The patched model writes their cases byte for byte as
-       release 1.0's (``make step-floor-cases``).
-     -
+It added the ``step_floor`` run, gave the ``saturation`` run a new rail stream
+and gave the model self-test its check of the floor. Release 1.1 built them from
+patches on a copy of release 1.0's sources. From release 1.2 on they are part of
+the bench, model and cases, and sign-off runs all eleven runs on the RTL.
 
 The release 1.0 rail stream reached the rails only because shift 0 diverges,
-so at shift 2 no tap came near them. The release 1.1 rail stream is built of
-field-sync segments alone, so every symbol is trained, and it gives each of the
-four symbol phases its own job, because each tap learns from one phase only.
-In phase 0 there is no on-time sample, so FF tap 9 stays at 16384 and passes the
-other phases at unity gain. In phase 3 the on-time sample is the level inverted
-at 511, which FF taps 6 and 21 cannot cancel, so they drift to +32767 and
--32768. Echoes of the phase 1 symbol 33 and 19 symbols back drive FB taps 33
-and 19 to +32767 and -32768. The first saturations come near slot 720.
+so at shift 2 no tap came near them (ECO-R1). The model of release 1.1 wrote
+the cases of the other nine runs byte for byte as release 1.0's. Release 1.2
+changes only the ``ID`` value that every run reads. On the release 1.0 RTL the
+``step_floor`` run fails at symbol 5 of its first epoch and the new
+``saturation`` run at symbol 6, because that die applies shifts 0 and 1 as
+written.
 
-The model self-test gains a check of the floor (fixed shifts 0 to 15, table
-entries 0 to 15 in each class with offsets 0 to 3, and registers that keep the
-written value), which a planted model without the floor fails. Its rail check
-runs the release 1.1 rail stream for 960 symbols and counts 53 positive and 40
-negative saturations.
-
-On the release 1.0 RTL the ``step_floor`` run fails at symbol 5 of its first
-epoch and the release 1.1 ``saturation`` run at symbol 6, because that die
-applies shifts 0 and 1 as written. On the patched RTL all eleven runs pass in
-8.1 s of Verilator run time; the ``step_floor`` run compares 1,411 symbols and
-checks 25 reads and 8 writes.
-
-The first ECO sign-off run (the clean rebuild of commit ``bbce1d3``) drew two
-mutants of ``dfe_regs`` that survived, both in the write of ``cfg_step_auto``
-from ``CTRL``: the written value stuck at 1 (all mutants) and the address
-match stuck at 0 (control logic). Both leave ``STEP_AUTO`` at its reset value
-of 1. Release 1.0's ``saturation`` run caught them, because it wrote
-``STEP_FIXED`` 0 with ``STEP_AUTO`` 0 and shift 0 differs from class 0's shift
-2 of the step table. With the floor every write below 2 is applied as 2, the
-same shift as class 0 of the table, so no run of release 1.1 told the two
-registers apart. The ``step_floor`` run now writes ``STEP_FIXED`` 3 at pair
-450 as well. A hand mutant that keeps ``cfg_step_auto`` at 1 fails it at symbol
-450 (``die soft -102`` against ``model soft -101``), and the run passes on the
-patched RTL. In the sign-off of release 1.1 (run release-1.1) the ``step_floor``
-run catches both mutants. The design was not changed.
+The first sign-off of release 1.1 drew two mutants of ``dfe_regs`` that
+survived, both in the write of ``cfg_step_auto`` from ``CTRL``: the written
+value stuck at 1 (all mutants) and the address match stuck at 0 (control
+logic). Both leave ``STEP_AUTO`` at its reset value of 1. Release 1.0's
+``saturation`` run caught them, because it wrote ``STEP_FIXED`` 0 with
+``STEP_AUTO`` 0 and shift 0 differs from class 0's shift 2 of the step table.
+With the floor every write below 2 is applied as 2, the same shift as class 0
+of the table, so no run told the two registers apart (ECO-R10). The
+``step_floor`` run therefore also writes ``STEP_FIXED`` 3 at pair 450. A hand
+mutant that keeps ``cfg_step_auto`` at 1 fails it at symbol 450 (``die soft
+-102`` against ``model soft -101``). The ``step_floor`` run catches both
+mutants in the sign-off of release 1.1 and in ``make signoff-ci`` on release
+1.2. The design was not changed.

@@ -19,6 +19,9 @@ CTRL_LEAK_EN = 0x002
 CTRL_STEP_AUTO = 0x004
 CTRL_TRAIN_EN = 0x008
 
+# Shift 0 diverges and shift 1 never settles on multipath, so a requested shift below 2 is applied as 2
+STEP_SHIFT_FLOOR = 2
+
 RESET_REGISTERS = {
     "CTRL": 0x000D,
     "LEAK_SHIFT": 0x0004,
@@ -157,6 +160,9 @@ class Equalizer:
         return int(self.window_classes[window] == 3 and self.window_classes[window - 1] == 3)
 
     def step_shift(self, region, slot):
+        return max(STEP_SHIFT_FLOOR, self.requested_shift(region, slot))
+
+    def requested_shift(self, region, slot):
         ctrl = self.registers["CTRL"]
         if not ctrl & CTRL_STEP_AUTO:
             return self.registers["STEP_FIXED"] & 0xF
