@@ -3,15 +3,17 @@
 PYTHON ?= python3
 FLOW_DIR ?= build/flow
 CLOCK_TREE_DIR ?= build/checks/clock_tree
-# Extraction of the layout at the slow corner; left empty, the check extracts its own
+# Sign-off's extraction of the layout at the slow corner, which gives the release figures. Left empty,
+# the check extracts its own, which reads about 50 ps later on the same layout.
 CLOCK_TREE_SPEF ?=
 
-# Pad whose core net the test narrows, unrules and slows by about 1.7 ns for every sink
+# Pad whose core net the test narrows, unrules and slows by 2 to 3 ns for every sink
 CLOCK_TREE_PAD = u_pad_clk_core
 CLOCK_TREE_PAD_OHMS = 100000
-# SRAM clock pin that the test slows by about 0.9 ns and leaves without parasitics
+# SRAM clock pin that the test slows by about 0.9 ns, leaves without parasitics and moves onto another pin
 CLOCK_TREE_SRAM_PIN = u_core.g_fb[0].u_slice.u_sram.u_macro/A_CLK
 CLOCK_TREE_SRAM_OHMS = 320000
+CLOCK_TREE_SRAM_OTHER_PIN = A_MEN
 
 CLOCK_TREE_TEST_DIR = $(CLOCK_TREE_DIR)/test
 CLOCK_TREE_TEST_BASE = $(CLOCK_TREE_TEST_DIR)/baseline
@@ -38,9 +40,14 @@ clock_tree_missed = { echo "clock-tree-test: $(1) not caught"; echo $(1) >> $(CL
 
 .PHONY: clock-tree clock-tree-test
 
+# Stop when the named extraction is missing
+clock_tree_spef_check = test -z "$(CLOCK_TREE_SPEF)" -o -f "$(CLOCK_TREE_SPEF)" || { \
+	echo "$(1): no parasitics $(CLOCK_TREE_SPEF)"; exit 1; }
+
 # Insertion, skew and trunk widths of the core clock on the routed layout
 clock-tree:
 	@test -f $(FLOW_DIR)/final.odb || { echo "clock-tree: no $(FLOW_DIR)/final.odb"; exit 1; }
+	@$(call clock_tree_spef_check,clock-tree)
 	@echo "clock-tree: $(FLOW_DIR)/final.odb with $(or $(CLOCK_TREE_SPEF),its own extraction)"
 	@$(call clock_tree_check,$(FLOW_DIR)/final.odb,$(CLOCK_TREE_SPEF),$(CLOCK_TREE_DIR)); status=$$?; \
 		$(call clock_tree_verdicts,$(CLOCK_TREE_DIR)); \
@@ -48,17 +55,21 @@ clock-tree:
 
 # Every copy with one planted fault must move its own item away from the verdicts of the unplanted
 # layout, the baseline. The baseline can fail an item itself, and every copy must then keep that item's
-# verdict and count.
+# verdict and count. The baseline is the run of clock-tree, on the same layout file and parasitics.
 clock-tree-test:
-	@test -f $(FLOW_DIR)/final.def || { echo "clock-tree-test: no $(FLOW_DIR)/final.def"; exit 1; }
+	@for file in final.odb final.def; do \
+		test -f $(FLOW_DIR)/$$file || { echo "clock-tree-test: no $(FLOW_DIR)/$$file"; exit 1; }; done
+	@$(call clock_tree_spef_check,clock-tree-test)
 	@rm -rf $(CLOCK_TREE_TEST_DIR) && mkdir -p $(CLOCK_TREE_TEST_DIR) && touch $(CLOCK_TREE_TEST_MISSES)
 
-	@echo "clock-tree-test: baseline on $(FLOW_DIR)/final.def"
-	@$(call clock_tree_check,$(FLOW_DIR)/final.def,$(CLOCK_TREE_SPEF),$(CLOCK_TREE_TEST_BASE)); \
+	@echo "clock-tree-test: baseline on $(FLOW_DIR)/final.odb with $(or $(CLOCK_TREE_SPEF),its own extraction)"
+	@$(call clock_tree_check,$(FLOW_DIR)/final.odb,$(CLOCK_TREE_SPEF),$(CLOCK_TREE_TEST_BASE)); \
 		$(PYTHON) scripts/clock_tree_plant.py baseline $(CLOCK_TREE_TEST_BASE)/clock_tree.log --status $$? || { \
 		tail -12 $(CLOCK_TREE_TEST_BASE)/clock_tree.log; echo "clock-tree-test: the baseline gave no usable verdicts"; exit 1; }
 	@test -f $(CLOCK_TREE_TEST_SPEF) || { echo "clock-tree-test: no parasitics $(CLOCK_TREE_TEST_SPEF)"; exit 1; }
 
+# The narrowed and unruled copies are timed on the parasitics of the unplanted layout, because their
+# items are judged on the metal and the rule alone
 	@echo "clock-tree-test: one segment of the pad's trunk net narrowed"
 	@$(PYTHON) scripts/clock_tree_plant.py narrow-trunk $(FLOW_DIR)/final.def $(CLOCK_TREE_TEST_DIR)/narrow.def \
 		--pad $(CLOCK_TREE_PAD) && \
@@ -88,6 +99,15 @@ clock-tree-test:
 		--pin '$(CLOCK_TREE_SRAM_PIN)' && \
 		$(call clock_tree_caught,drop,$(FLOW_DIR)/final.def,$(CLOCK_TREE_TEST_DIR)/drop.spef,parasitics) || \
 		$(call clock_tree_missed,drop)
+
+	@echo "clock-tree-test: extraction of another layout, with the SRAM clock pin moved"
+	@$(PYTHON) scripts/clock_tree_plant.py move-pin $(CLOCK_TREE_TEST_SPEF) $(CLOCK_TREE_TEST_DIR)/moved.spef \
+		--pin '$(CLOCK_TREE_SRAM_PIN)' --to $(CLOCK_TREE_SRAM_OTHER_PIN) && { \
+		if $(call clock_tree_check,$(FLOW_DIR)/final.def,$(CLOCK_TREE_TEST_DIR)/moved.spef,$(CLOCK_TREE_TEST_DIR)/moved); then \
+		echo "clock-tree-test: the run on another layout's extraction passed"; false; \
+		else grep -m1 'is not an extraction of' $(CLOCK_TREE_TEST_DIR)/moved/clock_tree.log || { \
+		tail -12 $(CLOCK_TREE_TEST_DIR)/moved/clock_tree.log; false; }; fi; } || \
+		$(call clock_tree_missed,moved)
 
 	@echo "clock-tree-test: extraction missing"
 	@if $(call clock_tree_check,$(FLOW_DIR)/final.def,$(CLOCK_TREE_TEST_DIR)/missing.spef,$(CLOCK_TREE_TEST_DIR)/missing); then \

@@ -46,6 +46,51 @@ set_propagated_clock [all_clocks]
 if {$spef_file ne ""} {
     puts "clock-tree: reading $spef_file"
     set parasitics $spef_file
+
+    # Refuse an extraction of another layout. The timer only warns of a net or pin that the file names
+    # and the layout lacks, and it would time the tree on stale wire. Layout names may hold escapes
+    # that the file's do not, so both are compared without backslashes.
+    set names [dict create]
+    set strangers {}
+    set stranger_count 0
+    set net_name ""
+    set spef [open $spef_file]
+    while {[gets $spef line] >= 0} {
+        if {[string index $line 0] ne "*"} {
+            continue
+        }
+        set found 1
+        if {[regexp {^\*DESIGN "(.*)"} $line -> design]} {
+            set found [expr {$design eq [$block getName]}]
+            set stranger "design $design"
+        } elseif {[regexp {^(\*\d+) (\S+)$} $line -> id name]} {
+            dict set names $id [string map {\\ ""} $name]
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> id]} {
+            set net_name [expr {[dict exists $names $id] ? [dict get $names $id] : [string map {\\ ""} $id]}]
+            set found [expr {[$block findNet $net_name] ne "NULL"}]
+            set stranger "net $net_name"
+        } elseif {[regexp {^\*I (\S+):(\S+) } $line -> id pin]} {
+            set inst_name [expr {[dict exists $names $id] ? [dict get $names $id] : [string map {\\ ""} $id]}]
+            set pin [string map {\\ ""} $pin]
+            set inst [$block findInst $inst_name]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+            set found [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" \
+                && [string map {\\ ""} [[$iterm getNet] getName]] eq $net_name}]
+            set stranger "pin $inst_name/$pin on $net_name"
+        }
+        if {!$found} {
+            incr stranger_count
+            if {[llength $strangers] < 3} {
+                lappend strangers $stranger
+            }
+        }
+    }
+    close $spef
+    if {$stranger_count} {
+        error "clock-tree: $spef_file is not an extraction of $db_file, $stranger_count of its names and\
+            connections are not in the layout, such as [join $strangers {, }]"
+    }
+    puts "clock-tree: every net and pin of $spef_file is in the layout"
 } else {
     # Drop the nets that join each pad without a signal to its bond pad, in memory only. Extraction
     # refuses their metal, which reaches no pin of theirs.
@@ -54,6 +99,32 @@ if {$spef_file ne ""} {
             odb::dbNet_destroy $net
         }
     }
+
+    # Take each via layer's resistance from the technology LEF. The flow's estimates, which an .odb keeps,
+    # give vias a tenth of it (2 ohm against 20 ohm on Via1 to Via4), and extraction reads them there.
+    set tech_lef [lindex $lef_files 0]
+    set lef [open $tech_lef]
+    set layer_name ""
+    set cut_layers 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer_name $name
+            set cut 0
+        } elseif {$layer_name ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer_name ne "" && $cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer_name] setResistance $ohms
+            incr cut_layers
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+            set layer_name ""
+        }
+    }
+    close $lef
+    if {!$cut_layers} {
+        error "clock-tree: no via layer resistance in $tech_lef"
+    }
+    puts "clock-tree: resistance of $cut_layers via layers from $tech_lef"
+
     puts "clock-tree: extracting with $views/rcx_patterns.rules"
     extract_parasitics -ext_model_file $views/rcx_patterns.rules
     write_spef ${report_base}_nominal.spef

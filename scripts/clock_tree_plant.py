@@ -153,6 +153,24 @@ def drop_net(spef_in, spef_out, pin):
     progress(f"left out net {lines[start].split()[1]} of {pin} in {spef_out}")
 
 
+def move_pin(spef_in, spef_out, pin, to):
+    """Connect a pin's node to another pin of the same instance, as an extraction of a changed netlist would."""
+    with open(spef_in) as source:
+        lines = source.readlines()
+    node = spef_node(lines, pin)
+    moved = f"{node.rsplit(':', 1)[0]}:{to}"
+    changed = 0
+    for i, line in enumerate(lines):
+        if node in line.split():
+            lines[i] = " ".join(moved if field == node else field for field in line.split()) + "\n"
+            changed += 1
+    if not changed:
+        sys.exit(f"clock-tree-plant: no node {node} of {pin} in {spef_in}")
+    with open(spef_out, "w") as target:
+        target.writelines(lines)
+    progress(f"node {node} renamed {moved} on {changed} lines in {spef_out}")
+
+
 def report(message):
     print(f"clock-tree-test: {message}", flush=True)
 
@@ -314,6 +332,11 @@ def main():
     drop.add_argument("spef_in")
     drop.add_argument("spef_out")
     drop.add_argument("--pin", required=True, help="instance/pin, with the layout's names")
+    move = faults.add_parser("move-pin", help="move the connection at one pin to another pin")
+    move.add_argument("spef_in")
+    move.add_argument("spef_out")
+    move.add_argument("--pin", required=True, help="instance/pin, with the layout's names")
+    move.add_argument("--to", required=True, help="other pin of the same instance, such as A_MEN")
     base = faults.add_parser("baseline", help="show the verdicts of the unplanted run")
     base.add_argument("log")
     base.add_argument("--status", required=True, type=int, help="exit status of the run")
@@ -333,6 +356,8 @@ def main():
         slow_pin(args.spef_in, args.spef_out, args.pin, args.ohms)
     elif args.command == "drop-net":
         drop_net(args.spef_in, args.spef_out, args.pin)
+    elif args.command == "move-pin":
+        move_pin(args.spef_in, args.spef_out, args.pin, args.to)
     elif args.command == "baseline":
         baseline(args.log, args.status)
     elif not caught(args.base_log, args.plant_log, args.status, args.item, args.text):
