@@ -14,11 +14,10 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/convergence.mk
 include scripts/fill_timing.mk
-include tools/patch.mk
-include eco/step_floor/step_floor.mk
+include scripts/releases.mk
+include scripts/decap.mk
 
-.PHONY: all cases model-test bench signoff-ci early ci signoff signoff-record release release-1.0 release-1.0-checks \
-	results clean
+.PHONY: all cases model-test bench signoff-ci early ci signoff signoff-checks signoff-record release results clean
 
 all: place
 
@@ -57,59 +56,56 @@ bench: build/bench/obj/tb
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(JOBS)
 
-# The ECO 1 layout built on release 1.0's final layout (release 1.1) with its whole sign-off, the
-# project's own checks, the hand-off views, the power report and the timing with fill on it, then
-# the whole sign-off of release 1.0 on its final layout. Every step runs, and the list of failures closes
-# the output. SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
+# Release 1.2 from synthesis to GDS, its whole sign-off, and then the project's own checks on the
+# signed-off layout, each in a make call of its own. Every step runs, and the list of failures closes
+# the output. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_LOG = build/signoff.log
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = check-routed clock-tree scan-sim bist-netlist bist-mutants xcheck current-density \
-	worst-paths views views-check power-report fill-timing
-# The timing with fill compares with the whole sign-off run
+SIGNOFF_CHECKS = check-routed clock-tree clock-tree-test droop droop-test scan-sim bist-netlist bist-mutants xcheck \
+	current-density worst-paths views views-check power-report fill-timing
+# The checks read sign-off's extraction, and the timing with fill compares with the whole run
+SIGNOFF_CHECK_VARIABLES = CLOCK_TREE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef POWER_RUN=$(POWER_RUN)
 FILL_BARE_DIR = $(SIGNOFF_DIR)
+SIGNOFF_OLD = $(foreach file,final.odb final.def final.v final.gds place.def place.v,-o $(FLOW_DIR)/$(file))
 
 signoff: $(FLOW_DIR)/final.gds
 	@failed=""; \
-	echo "signoff: release 1.1, ECO 1 on the release 1.0 layout"; \
-	$(MAKE) --no-print-directory step-floor-signoff || failed=" sign-off-1.1"; \
-	$(MAKE) --no-print-directory step-floor-checks || failed="$$failed own-checks-1.1"; \
-	echo "signoff: release 1.0"; \
+	echo "signoff: release 1.2"; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed="$$failed sign-off-1.0"; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS, SIGNOFF PASS on releases 1.0 and 1.1 and $(words $(STEP_FLOOR_CHECKS)) own checks on release 1.1"
+	echo "signoff: PASS, SIGNOFF PASS on release 1.2 and $(words $(SIGNOFF_CHECKS)) own checks"
 
-# The project's own checks on the release 1.0 layout
-release-1.0-checks:
+# The project's own checks on the signed-off layout, which is taken as it stands (-o)
+signoff-checks:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-		echo "release-1.0-checks: $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		echo "signoff-checks: $$check"; \
+		$(MAKE) --no-print-directory $(SIGNOFF_OLD) $$check $(SIGNOFF_CHECK_VARIABLES) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "release-1.0-checks: FAIL in$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-checks: PASS, $(words $(SIGNOFF_CHECKS)) checks"
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# The release bars on release 1.1, and on release 1.0, each in a folder of its own
-release: step-floor-release
-
-release-1.0:
+# The release bars on release 1.2
+release:
 	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release -j $(JOBS) 2>&1 | tee build/release.log
 	@grep -q "^SIGNOFF PASS" build/release.log
 
 # Every result from the committed files: layout, GDS, pictures, pad map, sign-off with the checks and
 # views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
-results: route gds picture step-floor-picture doc/pad_map.rst signoff clock-tree-test board-timing convergence \
-	step-floor-convergence
+results: route gds picture picture-routed doc/pad_map.rst signoff board-timing convergence release-1.1-rebuild
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
 
 # The test command: every step runs, and the count of passed and failed steps closes the output
-CI_STEPS = model-test signoff-ci step-floor-ci step-floor-cases place check-floorplan equivalence early xcheck xcheck-plant \
-	bist-netlist bist-mutants current-density-test
+CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist bist-mutants \
+	current-density-test decap-cells
 
 ci:
 	@passed=0; failed=0; \

@@ -28,7 +28,11 @@ Supplies
 --------
 
 The core runs from 1.2 V on the VDD and VSS pads, and the pad ring from 3.3 V
-on the IOVDD and IOVSS pads, which sit on the notch edges. Inputs are
+on the IOVDD and IOVSS pads, which sit on the notch edges. The board must hold
+VDD against VSS within 3% of 1.2 V at the pads, ripple included, because the
+die's timing is signed off at 1.08 V and the rest of that margin goes to the
+die's own static drop and first-order droop (see *Moorcroft-DFE power
+integrity*, section Decoupling capacitance). Inputs are
 ``sg13g2_IOPadIn`` cells and outputs ``sg13g2_IOPadOut16mA`` cells, which are
 timed into a 10 pF board load.
 
@@ -90,8 +94,9 @@ high around the release.
 #. Release ``rst_n`` while ``spi_cs_n`` is high. The core runs its
    initialization pass of 48 core cycles and then waits for the first sample
    with ``smp_seg_sync``. The first SPI frame after the release is served.
-#. Read ``ID`` (0xDF01) and ``CONFIG`` to check the part and its feedback
-   length.
+#. Read ``ID`` and ``CONFIG`` to check the part and its feedback length.
+   ``ID`` reads 0xDF12 on release 1.2, and 0xDF01 on releases 1.0 and 1.1,
+   which differ only in the step floor.
 #. Write the adaptation settings (``CTRL``, ``STEP_TABLE``, thresholds,
    offsets), then write ``CTRL.RESTART`` so that they apply from the first
    symbol of the next segment.

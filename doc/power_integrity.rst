@@ -53,6 +53,158 @@ takes the switching activity of that run, in mode ``func`` at the typical
 corner, and its ir check solves the static drop of VDD and VSS with each rail
 fed at its supply pads' bond pads.
 
+Decoupling capacitance
+----------------------
+
+From release 1.2 the rows hold decoupling cells (decap) as well as fill. The
+static limits above say nothing about the first nanosecond after a clock edge,
+when the clock tree, the registers and the SRAMs switch together. The bond
+wires and the package let the pads deliver only about the cycle's average
+current over that time, so the rest comes from the capacitance between VDD
+and VSS on the die. This section gives the budget for that capacitance, the
+target it is sized to, and where the cells go. The budget was drawn from the
+sign-off run of release 1.1, which has no decap, before the first layout of
+release 1.2.
+
+Droop target
+~~~~~~~~~~~~
+
+The slow corner that timing is signed off at runs the cells from 1.08 V, 10%
+under the nominal 1.2 V. That 10% is shared out as follows, and the droop gets
+what is left:
+
+================================== ============ ===============================
+Share of the slow corner's margin  Of 1.2 V     Source
+================================== ============ ===============================
+Board regulation at the pads       3%           integration notes, Supplies
+Static drop, VDD and VSS together  2%           at peak power; 1.48% in
+                                                release 1.1
+First-order droop, each region     5% (60 mV)   this budget
+================================== ============ ===============================
+
+The static share is checked on each sign-off run together with the droop. The
+droop is a first-order figure: the charge that a region draws in the first
+nanosecond above the average current, over the capacitance inside that region.
+It leaves out the charge that the grid brings from neighbouring regions within
+the nanosecond, so it is larger than the droop that a transient solution would
+give.
+
+Charge by region
+~~~~~~~~~~~~~~~~
+
+The script ``scripts/decap_droop.py`` takes the power of every instance from
+sign-off's power check at the peak workload (typical corner) and places it in
+one of four regions by the centre of the instance:
+
+* the SRAM strips, which reach 100 um, one TopMetal1 strap pitch, around each
+  SRAM, so that a decap cell there shares the straps that feed the SRAM,
+* the hub, the north-west arm and the south-east arm of the L, outside the
+  strips, split at the inner corner of the notch.
+
+Each instance's charge per ``clk_core`` cycle is its internal and switching
+power over 1.2 V and 137 MHz. The part that falls in the first nanosecond after
+the rising edge is taken as follows:
+
+======================== ============================== =======================
+Instances                Part in the first nanosecond   Reason
+======================== ============================== =======================
+SRAMs                    1 / 3.07                       the read access takes
+                                                        3.07 ns at the typical
+                                                        corner (Liberty)
+Registers                half the internal power, all   the clock pins switch
+                         the switching power            on both edges; outputs
+                                                        switch on the rising
+                                                        one
+Clock buffers and gates  half                           the clock falls half a
+                                                        cycle later
+Other logic              1 / 4.3                        data settles 4.3 ns
+                                                        after the edge at the
+                                                        typical corner (7.299
+                                                        ns less 3.0 ns of
+                                                        setup slack)
+======================== ============================== =======================
+
+The pads deliver the cycle's average current throughout, so the charge that the
+region's own capacitance must give is the first nanosecond's charge less one
+nanosecond of the average current.
+
+The intrinsic capacitance of the logic that does not switch is the capacitance
+of every net, from sign-off's typical extraction, times the chance that its
+driver does not toggle in a cycle (from the workload's activity). A quiet net
+is held to one rail by its driver, so its capacitance lies between the rails.
+The cells' internal nodes, their diffusion and the wells are left out, and the
+SRAMs are taken to hold none, which makes the figure small.
+
+Decap cells
+~~~~~~~~~~~
+
+The kit's two decap cells were simulated with the kit's transistor models at
+1.2 V and 25 C (``make decap-cells``, which also holds the settings of the flow
+to these values):
+
+================ ======= ============= ================ ====================
+Cell             Sites   Capacitance   Leakage (model)  Leakage (Liberty)
+================ ======= ============= ================ ====================
+sg13g2_decap_8   7       35.5 fF       0.80 nW          0.79 nW
+sg13g2_decap_4   4       17.9 fF       0.40 nW          0.40 nW
+================ ======= ============= ================ ====================
+
+A full decap_8 is 2.8 fF per square micron. The whole budget below costs about
+0.05 mW of leakage at 25 C.
+
+Budget
+~~~~~~
+
+The budget from release 1.1 (``make decap-budget``) gives each region's need,
+the decap that brings its droop to 60 mV:
+
+.. include:: decap_budget.rst
+
+The flow places a fifth more than the need in each region, for the differences
+of a new placement, and stops if a region cannot hold its need:
+
+============== ========= ========== =============================== ===========
+Region         Need      Placed     Free decap sites in release 1.1 Share used
+                                    (2-site band kept)
+============== ========= ========== =============================== ===========
+Hub            0.333 nF  0.400 nF   0.48 nF                         83%
+North-west arm 0.246 nF  0.295 nF   0.85 nF                         35%
+South-east arm 0.188 nF  0.226 nF   0.54 nF                         42%
+SRAM strips    0.912 nF  1.000 nF   1.03 nF                         97%
+============== ========= ========== =============================== ===========
+
+The free sites were counted in the fill of release 1.1's final layout. The SRAM
+strips take almost all of theirs, because the SRAMs draw a third of the core's
+charge.
+
+Placement
+~~~~~~~~~
+
+``flow/decap.tcl`` runs in the routing stage, after the clock tree, global
+routing, the repair on global routes and the antenna repair, and before
+detailed routing. Decap placed after detailed routing breaks the Metal1 spacing
+rule M1.b, and placed before it the router keeps its wires clear. The script
+
+#. solves the static drop of VDD with the supply pads as sources,
+#. finds the regions by query: the rows' extent, the notch at its centre and
+   the SRAM instances,
+#. collects every run of free sites in the rows, less a band of two sites at
+   each end beside a placed cell, an SRAM halo or a blockage,
+#. fills the runs from the worst drop down, with decap_8 and then decap_4, until
+   the region holds its share, and
+#. connects the cells to VDD and VSS and checks the placement.
+
+The band keeps room beside every cell for the repair on sign-off's extraction
+after routing, which resizes cells and adds buffers in place. That repair
+removes and replaces the fill cells only, and the decap stays where it stands.
+Runs too short for a decap_4 after the band are left free as well.
+
+Decap is counted in neither the logic cells nor the utilization of the L. The
+floorplan check reports it beside them, and the droop check ``make droop``
+judges each region of the signed-off layout against the 60 mV target, and
+fails when the static share is exceeded. ``make droop-test`` shows that the
+same layout without its decap fails.
+
 Reading the figures
 -------------------
 

@@ -771,8 +771,12 @@ Utilization over the L      52.9% after the clock tree and repair, 50.6%
                             placed (target 54%)
 =========================== ==============================================
 
-Utilization counts every placed cell and SRAM but not the fill cells, over the
-L's area, as ``scripts/check_floorplan.py`` measures it on the routed layout.
+Utilization counts every placed cell and SRAM but neither the fill cells nor,
+from release 1.2, the decap cells, over the L's area, as
+``scripts/check_floorplan.py`` measures it on the routed layout. The check
+reports the decap beside the cells, by region. The decap's amount and place
+come from the budget in *Moorcroft-DFE power integrity*, section Decoupling
+capacitance.
 In release 1.0 it is 56.8% in the hub, 41.0% in the northwest arm and 61.5% in
 the southeast arm, which holds the capture SRAM.
 

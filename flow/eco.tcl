@@ -46,8 +46,13 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair slew, setup and hold, with the fill cells out of the rows
-remove_fillers
+# Repair slew, setup and hold, with the fill cells out of the rows. The decap is a spacer too, and
+# stays where it stands.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -124,5 +129,5 @@ check_placement
 write_db $design_output
 set base [file rootname $design_output]
 write_def $base.def
-write_verilog -remove_cells [concat $io_filler_masters sg13g2_Corner $bond_pad_master $fill_masters] $base.v
+write_verilog -remove_cells [concat $io_filler_masters sg13g2_Corner $bond_pad_master $fill_masters $decap_masters] $base.v
 set design_output ""

@@ -105,7 +105,7 @@ cts: $(FLOW_DIR)/cts.odb
 
 # Global and detailed routing, antennas and fill, with the map of global-route congestion
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.sum content-changed
-	$(call content_sum,$(FLOW_DIR)/cts.sum $(LAYOUT_COMMON) flow/procs.tcl flow/route.tcl)
+	$(call content_sum,$(FLOW_DIR)/cts.sum $(LAYOUT_COMMON) flow/procs.tcl flow/decap.tcl flow/route.tcl)
 
 $(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def $(FLOW_DIR)/routed.v $(FLOW_DIR)/reports/global_route.txt &: \
 		$(FLOW_DIR)/route.sum | $(FLOW_DIR)/cts.odb

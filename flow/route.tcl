@@ -104,13 +104,17 @@ global_connect
 global_route -end_incremental
 check_placement
 
+# Place decap by region before detailed routing, so that the router keeps Metal1 clear of it
+source flow/decap.tcl
+
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] end]
 set antenna_violations [check_antennas -report_file $report_dir/antenna.txt]
 puts "route: $antenna_violations antenna violations"
 
-# Fill the rows with plain fill cells. Decap cells break the Metal1 spacing rule M1.b.
+# Fill the rest of the rows with plain fill cells. Decap cells placed after routing break the Metal1
+# spacing rule M1.b.
 filler_placement $fill_masters
 global_connect
 check_placement
@@ -124,7 +128,7 @@ report_wire_length -summary
 write_db $design_output
 set base [file rootname $design_output]
 write_def $base.def
-write_verilog -remove_cells [concat $io_filler_masters sg13g2_Corner $bond_pad_master $fill_masters] $base.v
+write_verilog -remove_cells [concat $io_filler_masters sg13g2_Corner $bond_pad_master $fill_masters $decap_masters] $base.v
 set design_output ""
 
 # Report slack on extracted wires. The bond pads leave the ports' nets first, in memory only, because

@@ -124,6 +124,25 @@ set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 set route_slack_floor -0.2
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Decap before detailed routing. The capacitances are the cells' own at 1.2 V and 25 C, the droop
+# figures and the regions' needs come from the budget of the power-integrity guide, and each region
+# gets a fifth more than its need for the new placement.
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance_ff {35.5 17.9}
+set clock_period_ns 7.299
+set droop_window_ns 1.0
+set droop_settle_ns 4.3
+set sram_access_ns 3.07
+set droop_target_mv 60.0
+set static_drop_room_pct 2.0
+set sram_strip_margin 100.0
+set decap_needed_nf {hub 0.333 north-west 0.246 south-east 0.188 sram 0.912}
+set decap_target_nf {hub 0.400 north-west 0.295 south-east 0.226 sram 1.000}
+set decap_band_sites 2
+set decap_tile 20.0
+set vdd_pad_master sg13g2_IOPadVdd
+set slow_supply_volts 1.08
+
 # Repair after routing, on sign-off's own extraction
 # Setup is repaired to 0.3 ns on the extraction without fill, because the metal fill of the GDS, drawn
 # into the extraction as grounded metal, cost up to 0.28 ns of setup at the slow corner (fill-01)

@@ -19,7 +19,8 @@ TOP_SIGNAL_LAYER = "Metal5"
 
 def read_settings():
     """Source the flow's settings in tclsh and return the variables that the checks use."""
-    names = ["utilization_target", "signal_layers", "scan_twins", "supply_pad_clearance", "sram_masters", "fill_masters"]
+    names = ["utilization_target", "signal_layers", "scan_twins", "supply_pad_clearance", "sram_masters", "fill_masters",
+             "decap_masters"]
     script = "source %s\n" % SETTINGS
     script += "".join('puts "%s\\t[string map {\\n { }} [set %s]]"\n' % (name, name) for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
@@ -142,6 +143,8 @@ def main():
         "south-east arm": (notch[0], core[1], core[2], notch[1]),
     }
     region_cells = {name: [0, 0.0, 0.0] for name in regions}
+    decap_masters = set(settings["decap_masters"].split())
+    region_decap = {name: [0, 0.0] for name in regions}
     for component in design["components"]:
         master = component["master"]
         if master not in sizes:
@@ -157,6 +160,15 @@ def main():
         if master.startswith(("sg13g2_Filler", "sg13g2_Corner", "bondpad")) or master in fill_masters:
             continue
         width, height = sizes[master]
+
+        # Count decap beside the cells, never in the utilization
+        if master in decap_masters:
+            center = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+            for name, region in regions.items():
+                if region[0] <= center[0] < region[2] and region[1] <= center[1] < region[3]:
+                    region_decap[name][0] += 1
+                    region_decap[name][1] += width * height
+            continue
         cell_area += width * height
         center = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
         for name, region in regions.items():
@@ -189,6 +201,13 @@ def main():
         print("check_floorplan: %-14s %6d %5.1f%% %9.0f %9.0f %9.0f %8.0f %11.1f%% %11.1f%%" % (
             name, count, 100 * count / max(total_cells, 1), standard_area, sram_area, area, row_area,
             100 * (standard_area + sram_area) / area, 100 * standard_area / max(row_area, 1)))
+
+    decap_count = sum(counts[0] for counts in region_decap.values())
+    decap_area = sum(counts[1] for counts in region_decap.values())
+    print("check_floorplan: decap, not counted above: %d cells, %.0f um2 (%.1f%% of the L)" % (
+        decap_count, decap_area, 100 * decap_area / l_area))
+    for name in regions:
+        print("check_floorplan: decap in the %-14s %6d cells %9.0f um2" % (name, *region_decap[name]))
 
     # Every register is a scan flop
     twins = settings["scan_twins"].split()

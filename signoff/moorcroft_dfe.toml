@@ -15,6 +15,12 @@ synth = "build/synth/moorcroft_dfe.v"
 def = "build/flow/$layout.def"
 gds = "build/flow/final.gds"
 
+# Release 1.2 is a new layout of the same die: only the ring, its pins and the outline are held
+[frozen]
+start = "signoff/release_1_1_ring.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 keeps the pad ring, pin order and outline of releases 1.0 and 1.1, so that the package and the board stay as they are; placement and the clock tree are new"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

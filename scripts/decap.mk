@@ -1,0 +1,52 @@
+# Decap cells, budget and droop
+
+DECAP_DIR = build/decap
+KIT_SPICE_INIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit
+
+# Sign-off run whose layout has no decap, from which the budget was drawn: release 1.1, rebuilt
+DECAP_BUDGET_RUN ?= $(OLD_RELEASES_DIR)/build/signoff_step_floor
+# Sign-off run of the layout that the droop check judges
+DROOP_RUN ?= $(SIGNOFF_DIR)
+
+.PHONY: decap-cells decap-budget droop droop-test
+
+# Measure each decap cell's capacitance and leakage with the kit's models, and hold them to the settings
+decap-cells:
+	@mkdir -p $(DECAP_DIR)
+	cp $(KIT_SPICE_INIT) $(DECAP_DIR)/.spiceinit
+	cp scripts/decap_cells.spice $(DECAP_DIR)/
+	cd $(DECAP_DIR) && PDK=ihp-sg13g2 ngspice -b decap_cells.spice > decap_cells.log 2>&1
+	@grep -E "^(leakage|capacitance)[48] = " $(DECAP_DIR)/decap_cells.log
+	@tclsh <<< 'source flow/settings.tcl; foreach m $$decap_masters c $$decap_capacitance_ff { puts "$$m $$c" }' > $(DECAP_DIR)/settings.txt
+	@$(PYTHON) -c "import re, sys; \
+	log = open('$(DECAP_DIR)/decap_cells.log').read(); \
+	found = dict(re.findall(r'^capacitance(\d) = (\S+)', log, re.M)); \
+	settings = dict(line.split() for line in open('$(DECAP_DIR)/settings.txt')); \
+	bad = [m for m, c in settings.items() if m[-1] not in found or abs(float(found[m[-1]]) * 1e15 - float(c)) > 0.05 * float(c)]; \
+	print('decap-cells: %s' % ('FAIL, settings differ for ' + ' '.join(bad) if bad else 'PASS, the settings hold the cells\' capacitance')); \
+	sys.exit(1 if bad else 0)"
+
+# The budget of the power-integrity guide, from the sign-off run of release 1.1
+decap-budget:
+	$(PYTHON) scripts/decap_droop.py $(DECAP_BUDGET_RUN)/layout/final.def $(DECAP_BUDGET_RUN) --budget \
+		--report doc/decap_budget.rst
+
+# First-order droop of every region of the signed-off layout against its target
+droop:
+	@mkdir -p $(DECAP_DIR)
+	$(PYTHON) scripts/decap_droop.py $(FLOW_DIR)/final.def $(DROOP_RUN) --report $(DECAP_DIR)/droop.rst
+
+# The same layout without its decap must fail the target
+droop-test:
+	@mkdir -p $(DECAP_DIR)/test
+	@echo "droop-test: $(FLOW_DIR)/final.def without its decap cells"
+	$(PYTHON) -c "import re, sys; \
+	text = open('$(FLOW_DIR)/final.def').read(); \
+	text, count = re.subn(r'^\s*- \S+ sg13g2_decap_\d+ .*?;\n', '', text, flags=re.M); \
+	open('$(DECAP_DIR)/test/no_decap.def', 'w').write(text); \
+	print('droop-test: removed %d decap cells' % count); sys.exit(0 if count else 1)"
+	@if $(PYTHON) scripts/decap_droop.py $(DECAP_DIR)/test/no_decap.def $(DROOP_RUN) > $(DECAP_DIR)/test/droop.log 2>&1; then \
+		cat $(DECAP_DIR)/test/droop.log; echo "droop-test: FAIL, the layout without decap passed"; exit 1; fi
+	@grep "over the target" $(DECAP_DIR)/test/droop.log || { cat $(DECAP_DIR)/test/droop.log; \
+		echo "droop-test: FAIL, the check stopped for another reason"; exit 1; }
+	@echo "droop-test: PASS, the layout without decap misses the target"
