@@ -869,11 +869,13 @@ with a two-symbol error delay is already near the edge of stability. The
 ``step_shift`` registers still reset to 0, but they load the floored shift at
 the first slot start, before any update reads them.
 
-Release 1.1 was built from patches of the RTL, model, bench and cases in
-``eco/step_floor``, applied to a copy of release 1.0's sources, and its patch
-logic was placed on release 1.0's final layout as described below. From
-release 1.2 on the sources carry the floor, and it is synthesized, placed and
-routed with the rest of the core.
+Release 1.1 was built from patches of the RTL, model, bench and cases,
+applied to a copy of release 1.0's sources, and its patch logic was placed on
+release 1.0's final layout as described below. From release 1.2 on the sources
+carry the floor, and it is synthesized, placed and routed with the rest of the
+core. The patches and the patch stage stand in the tree of the commit that
+signed off release 1.1, and ``make release-1.1-rebuild`` extracts that tree to
+rebuild releases 1.0 and 1.1 and sign off release 1.1 again.
 
 Netlist difference
 ~~~~~~~~~~~~~~~~~~
