@@ -165,11 +165,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
 
 gds: $(FLOW_DIR)/final.gds
 
-# Picture of the routed die
+# Picture of the routed die, with the decap in its own colour
 picture-routed: $(FLOW_DIR)/final.def
 	@echo "picture: doc/routed.png from $(FLOW_DIR)/final.def"
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=doc/routed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_init -no_splash -exit -log $(FLOW_DIR)/picture_routed.log flow/picture.tcl
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_DIR)/final.def -rd lef_dir=$(VIEWS)/lef \
+		-rd output=doc/routed.png -rd width=1000
 
 # Floorplan check with utilization by region, and the nets through the north-west corridor, on the routed layout
 SRAM_LEFS = $(foreach sram,$(SRAM_MASTERS),$(VIEWS)/lef/$(sram).lef)
