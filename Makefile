@@ -62,7 +62,7 @@ signoff-ci:
 SIGNOFF_DIR = build/signoff
 SIGNOFF_LOG = build/signoff.log
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = check-routed clock-tree clock-tree-test droop droop-test scan-sim bist-netlist bist-mutants xcheck \
+SIGNOFF_CHECKS = check-routed ring-check ring-check-test clock-tree clock-tree-test droop droop-test scan-sim bist-netlist bist-mutants xcheck \
 	current-density worst-paths views views-check power-report fill-timing
 # The checks read sign-off's extraction, and the timing with fill compares with the whole run
 SIGNOFF_CHECK_VARIABLES = CLOCK_TREE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef POWER_RUN=$(POWER_RUN)

@@ -359,7 +359,13 @@ Release 1.2
 
 Release 1.2 is synthesized from sources that carry ECO 1, so the step floor
 is ordinary logic of ``dfe_step_ctrl`` and no longer a patch on a frozen
-layout. The cases below were taken for it.
+layout. It is a new layout of the same die with decap placed before detailed
+routing. The decap plan (the budget, the regions, where the cells go, the sites
+kept free and the frozen table) was read by a reviewer who took no part in it,
+against the requirements and the specification, before the first layout run
+with decap. The reviewer replayed the placement rules on release 1.1's layout
+and recomputed the budget from its sign-off run. Rows R12-D1 to R12-D6 are its
+findings; the plan was changed before the run.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +386,59 @@ layout. The cases below were taken for it.
        patch logic.
      - bench, every run, which reads ``ID`` after ``rst_n`` and expects
        0xDF12; ``host`` reads it again after a sample-domain reset
+   * - R12-D1
+     - The table of free decap sites ignored the placement blockages that the
+       placement script takes as used. Replayed with the script's rules on
+       release 1.1, the SRAM strips held 0.992 nF, under their target of
+       1.000 nF, and the hub would use 89%, not 83%.
+     - major
+     - The fit is counted by the script's own rules, blockages included, and
+       the table gives those figures.
+     - power-integrity guide, section Decoupling capacitance, Budget; the
+       routing stage's decap report in the release 1.2 run
+   * - R12-D2
+     - The strips' target was 8.8% over their need, not the fifth that the
+       guide stated, and a placement with 8% fewer free sites there would
+       stop the flow. The strips carry 57% of the core's charge.
+     - major
+     - The strips reach 120 um around each SRAM instead of 100 um. Their
+       need is 1.062 nF in 1.335 nF that fits. Every region gets a tenth over
+       its need, as the guide now states, and the stage stops below the need.
+     - the routing stage's decap report; ``make droop`` on release 1.2
+   * - R12-D3
+     - The margin stack is closed at peak power, while the specification
+       judges the supply at 1.25 times peak. At 1.25 times the same stack is
+       11.1% of 1.2 V. The static share of 2% for both rails is a budget that
+       the Limits table did not state.
+     - minor
+     - No change to the stack. The factor of 1.25 belongs to the
+       specification's static drop and current-density limits, and the droop
+       target is the project's own, at the peak workload. Both budgets are
+       now listed under Limits, beside the specification's.
+     - ``make droop``, which fails when the static share is exceeded
+   * - R12-D4
+     - The droop check did not hold the given layout to the run that it
+       read: release 1.1's layout with 6,077 cells of slice 2 deleted passed
+       with changed figures.
+     - minor
+     - The check compares every cell but decap and fill with the run's
+       layout and stops on a difference.
+     - ``make droop-test``, whose second case removes one logic cell
+   * - R12-D5
+     - The guide said that the SRAMs draw a third of the core's charge. They
+       draw 20.1% (14.65 of 72.82 mW).
+     - minor
+     - The sentence gives the SRAMs' fifth and the logic cells near the
+       SRAMs as the reason for the strips' share.
+     - power-integrity guide, section Decoupling capacitance
+   * - R12-D6
+     - The frozen table's reason names the pad ring, but no kept item
+       compares the ring cells' places: a pad cell could move while its bond
+       pad and pin stay. The ring DEF's generator claimed to keep the port
+       nets and kept none.
+     - minor
+     - Sign-off's placement item compares no pad cell, so ``make ring-check``
+       holds the 422 ring cells to release 1.1's places. The generator's
+       claim is gone.
+     - ``make ring-check`` and ``make ring-check-test`` (a pad moved by one
+       site) in ``make signoff``

@@ -42,6 +42,16 @@ Supply current density             at most 50% of the technology LEF's DC limit
                                    via (per cut)
 ================================== ============================================
 
+From release 1.2 the project adds two budgets of its own at the peak workload,
+which the section Decoupling capacitance derives:
+
+================================== ============================================
+Quantity                           Budget
+================================== ============================================
+Static drop, VDD and VSS added     at most 2% of 1.2 V at peak power
+First-order droop, each region     at most 60 mV (5% of 1.2 V)
+================================== ============================================
+
 The peak workload is the testbench run ``workload``. It acquires the
 heavy-multipath stream with every region at step class 0, the largest step of
 the step table, so every tap adapts. Class 0 asks for a shift of 2, and from
@@ -82,12 +92,16 @@ Static drop, VDD and VSS together  2%           at peak power; 1.48% in
 First-order droop, each region     5% (60 mV)   this budget
 ================================== ============ ===============================
 
-The static share is checked on each sign-off run together with the droop. The
-droop is a first-order figure: the charge that a region draws in the first
-nanosecond above the average current, over the capacitance inside that region.
-It leaves out the charge that the grid brings from neighbouring regions within
-the nanosecond, so it is larger than the droop that a transient solution would
-give.
+The static share is the project's own budget beside the specification's
+limit of 1.6% on each rail at peak power, and the droop check fails when both
+rails' worst static drops at peak power add up to more than 2%. The stack is
+taken at the peak workload itself. The specification's factor of 1.25 belongs
+to its static drop and current-density limits, and the droop has no limit in
+the specification. The droop is a first-order figure: the charge that a region
+draws in the first nanosecond above the average current, over the capacitance
+inside that region. It leaves out the charge that the grid brings from
+neighbouring regions within the nanosecond, so it is larger than the droop that
+a transient solution would give.
 
 Charge by region
 ~~~~~~~~~~~~~~~~
@@ -96,8 +110,9 @@ The script ``scripts/decap_droop.py`` takes the power of every instance from
 sign-off's power check at the peak workload (typical corner) and places it in
 one of four regions by the centre of the instance:
 
-* the SRAM strips, which reach 100 um, one TopMetal1 strap pitch, around each
-  SRAM, so that a decap cell there shares the straps that feed the SRAM,
+* the SRAM strips, which reach 120 um around each SRAM, so that at least one
+  TopMetal1 strap (100 um pitch) lies between an SRAM's edge and the strip's,
+  and a decap cell there shares the straps that feed the SRAM,
 * the hub, the north-west arm and the south-east arm of the L, outside the
   strips, split at the inner corner of the notch.
 
@@ -160,22 +175,24 @@ the decap that brings its droop to 60 mV:
 
 .. include:: decap_budget.rst
 
-The flow places a fifth more than the need in each region, for the differences
+The flow places a tenth more than the need in each region, for the differences
 of a new placement, and stops if a region cannot hold its need:
 
 ============== ========= ========== =============================== ===========
-Region         Need      Placed     Free decap sites in release 1.1 Share used
-                                    (2-site band kept)
+Region         Need      Placed     Decap that fits in release 1.1  Share used
 ============== ========= ========== =============================== ===========
-Hub            0.333 nF  0.400 nF   0.48 nF                         83%
-North-west arm 0.246 nF  0.295 nF   0.85 nF                         35%
-South-east arm 0.188 nF  0.226 nF   0.54 nF                         42%
-SRAM strips    0.912 nF  1.000 nF   1.03 nF                         97%
+Hub            0.285 nF  0.314 nF   0.369 nF                        85%
+North-west arm 0.205 nF  0.226 nF   0.670 nF                        34%
+South-east arm 0.127 nF  0.140 nF   0.434 nF                        32%
+SRAM strips    1.062 nF  1.168 nF   1.335 nF                        87%
 ============== ========= ========== =============================== ===========
 
-The free sites were counted in the fill of release 1.1's final layout. The SRAM
-strips take almost all of theirs, because the SRAMs draw a third of the core's
-charge.
+The decap that fits was counted by the placement script's own rules on release
+1.1's final layout with its fill removed, blockages and the band included. The
+SRAM strips need the most, because two thirds of the core's charge is drawn
+there: the SRAMs draw a fifth of it, and more than half of the logic cells
+stand within 120 um of an SRAM. The hub is the densest region and has the
+least room to spare.
 
 Placement
 ~~~~~~~~~
@@ -185,7 +202,10 @@ routing, the repair on global routes and the antenna repair, and before
 detailed routing. Decap placed after detailed routing breaks the Metal1 spacing
 rule M1.b, and placed before it the router keeps its wires clear. The script
 
-#. solves the static drop of VDD with the supply pads as sources,
+#. solves the static drop of VDD with the supply pads as sources, at the slow
+   corner and with the timer's default activity, since the workload's
+   activity is known only to sign-off (the ranking needs the drop's shape,
+   not its size),
 #. finds the regions by query: the rows' extent, the notch at its centre and
    the SRAM instances,
 #. collects every run of free sites in the rows, less a band of two sites at

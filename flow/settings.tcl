@@ -126,7 +126,7 @@ set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Decap before detailed routing. The capacitances are the cells' own at 1.2 V and 25 C, the droop
 # figures and the regions' needs come from the budget of the power-integrity guide, and each region
-# gets a fifth more than its need for the new placement.
+# gets a tenth more than its need for the new placement.
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 set decap_capacitance_ff {35.5 17.9}
 set clock_period_ns 7.299
@@ -135,9 +135,9 @@ set droop_settle_ns 4.3
 set sram_access_ns 3.07
 set droop_target_mv 60.0
 set static_drop_room_pct 2.0
-set sram_strip_margin 100.0
-set decap_needed_nf {hub 0.333 north-west 0.246 south-east 0.188 sram 0.912}
-set decap_target_nf {hub 0.400 north-west 0.295 south-east 0.226 sram 1.000}
+set sram_strip_margin 120.0
+set decap_needed_nf {hub 0.285 north-west 0.205 south-east 0.127 sram 1.062}
+set decap_target_nf {hub 0.314 north-west 0.226 south-east 0.140 sram 1.168}
 set decap_band_sites 2
 set decap_tile 20.0
 set vdd_pad_master sg13g2_IOPadVdd

@@ -8,7 +8,7 @@ DECAP_BUDGET_RUN ?= $(OLD_RELEASES_DIR)/build/signoff_step_floor
 # Sign-off run of the layout that the droop check judges
 DROOP_RUN ?= $(SIGNOFF_DIR)
 
-.PHONY: decap-cells decap-budget droop droop-test
+.PHONY: decap-cells decap-budget droop droop-test ring-check ring-check-test
 
 # Measure each decap cell's capacitance and leakage with the kit's models, and hold them to the settings
 decap-cells:
@@ -49,4 +49,29 @@ droop-test:
 		cat $(DECAP_DIR)/test/droop.log; echo "droop-test: FAIL, the layout without decap passed"; exit 1; fi
 	@grep "over the target" $(DECAP_DIR)/test/droop.log || { cat $(DECAP_DIR)/test/droop.log; \
 		echo "droop-test: FAIL, the check stopped for another reason"; exit 1; }
-	@echo "droop-test: PASS, the layout without decap misses the target"
+	@echo "droop-test: $(FLOW_DIR)/final.def without one logic cell"
+	$(PYTHON) -c "import re, sys; \
+	text = open('$(FLOW_DIR)/final.def').read(); \
+	text, count = re.subn(r'^\s*- \S+ sg13g2_(?!decap|fill)\S+ .*?;\n', '', text, count=1, flags=re.M); \
+	open('$(DECAP_DIR)/test/short.def', 'w').write(text); sys.exit(0 if count else 1)"
+	@if $(PYTHON) scripts/decap_droop.py $(DECAP_DIR)/test/short.def $(DROOP_RUN) > $(DECAP_DIR)/test/short.log 2>&1; then \
+		cat $(DECAP_DIR)/test/short.log; echo "droop-test: FAIL, a layout that the run did not sign off passed"; exit 1; fi
+	@grep "is not the layout that the run signed off" $(DECAP_DIR)/test/short.log || { cat $(DECAP_DIR)/test/short.log; \
+		echo "droop-test: FAIL, the check stopped for another reason"; exit 1; }
+	@echo "droop-test: PASS, the layout without decap misses the target, and another layout is refused"
+
+# The pad ring's cells stand where release 1.1 has them
+RING_DEF = signoff/release_1_1_ring.def
+ring-check:
+	$(PYTHON) scripts/ring_def.py $(FLOW_DIR)/final.def --compare $(RING_DEF)
+
+# A layout with one pad moved must fail
+ring-check-test:
+	@mkdir -p $(DECAP_DIR)/test
+	$(PYTHON) -c "import re, sys; \
+	text = open('$(FLOW_DIR)/final.def').read(); \
+	text, count = re.subn(r'(sg13g2_IOPadVdd \+ (?:PLACED|FIXED) \(\s*)(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1); \
+	open('$(DECAP_DIR)/test/moved_pad.def', 'w').write(text); sys.exit(0 if count else 1)"
+	@if $(PYTHON) scripts/ring_def.py $(DECAP_DIR)/test/moved_pad.def --compare $(RING_DEF); then \
+		echo "ring-check-test: FAIL, a moved pad passed"; exit 1; fi
+	@echo "ring-check-test: PASS, the moved pad is caught"

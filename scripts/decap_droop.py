@@ -251,11 +251,24 @@ def main():
     print("decap_droop: reading %s and the sign-off run in %s" % (arguments.def_file, arguments.signoff_dir))
     design = read_def(arguments.def_file)
     signoff_def = os.path.join(arguments.signoff_dir, "layout", "final.def")
+    if not os.path.isfile(signoff_def):
+        fail("no layout %s in the sign-off run" % signoff_def)
     power = read_power(paths["power"])
     rates = read_activity(paths["activity"])
     caps = read_spef_caps(paths["spef"])
     pins, sequential = read_liberty_pins(paths["liberty"])
     dbu = design["dbu"]
+
+    # Hold the layout to the one that the run signed off, apart from decap and fill
+    def logic_of(components):
+        return {name: entry[0] for name, entry in components.items()
+                if not entry[0].startswith(("sg13g2_decap", "sg13g2_fill"))}
+    signed = logic_of(read_def(signoff_def)["components"])
+    given = logic_of(design["components"])
+    if signed != given:
+        differ = sorted(set(signed.items()) ^ set(given.items()))
+        fail("%s is not the layout that the run signed off: %d cells differ, such as %s" % (
+            arguments.def_file, len(differ), differ[0][0]))
 
     # Find the regions
     sram_boxes = []

@@ -19,7 +19,7 @@ gds = "build/flow/final.gds"
 [frozen]
 start = "signoff/release_1_1_ring.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 keeps the pad ring, pin order and outline of releases 1.0 and 1.1, so that the package and the board stay as they are; placement and the clock tree are new"
+reason = "release 1.2 keeps the pad ring, pin order and outline of releases 1.0 and 1.1, so that the package and the board stay as they are; placement and the clock tree are new, and the ring cells' places, which the placement item does not compare, are held by make ring-check"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
