@@ -370,8 +370,10 @@ Target                   Bench or script                   What it checks
 ``current-density-test`` ``scripts/check_current.py``      The script passes a small grid in
                                                            ``tests/cases/current`` and fails it with
                                                            one strap over the limit.
-``clock-tree``           ``scripts/clock_tree.tcl``        On the routed layout, extracted at the
-                                                           slow corner: ``clk_core`` insertion from
+``clock-tree``           ``scripts/clock_tree.tcl``        On the routed layout with sign-off's
+                                                           extraction at the slow corner
+                                                           (``CLOCK_TREE_SPEF``, which must match
+                                                           the layout's nets): ``clk_core`` insertion from
                                                            the pad at most 3.5 ns, skew over every
                                                            register, lockup latch and SRAM clock
                                                            pin at most 0.6 ns (a latch from the
@@ -388,8 +390,24 @@ Target                   Bench or script                   What it checks
                                                            parasitics must each fail that item where
                                                            the baseline passes it, or with a larger
                                                            count, with every other item as in the
-                                                           baseline. A run without its extraction
-                                                           must stop.
+                                                           baseline. The baseline reads the same
+                                                           layout and parasitics as ``clock-tree``.
+                                                           A run without its extraction, and one
+                                                           whose extraction has an SRAM clock pin
+                                                           moved to another net, must stop.
+``droop``,               ``scripts/decap_droop.py``        Each region's first-order droop on the
+``droop-test``                                             signed-off layout and its sign-off run is
+                                                           at most 60 mV, and both rails' static
+                                                           drops add up to at most 2%. The same
+                                                           layout without its decap must fail the
+                                                           target, and a layout with one logic cell
+                                                           removed must be refused.
+``ring-check``,          ``scripts/ring_def.py``           The 422 pad ring cells stand where release
+``ring-check-test``                                        1.1 has them. A layout with one VDD pad
+                                                           moved by a site must fail.
+``decap-cells``          ``scripts/decap_cells.spice``     The kit's models give each decap cell the
+                                                           capacitance that the flow's settings use,
+                                                           within 5%.
 ======================== ================================= ==========================================
 
 The stuck bits of ``bist-netlist`` and ``bist-mutants`` come from
