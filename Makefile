@@ -16,6 +16,7 @@ include scripts/convergence.mk
 include scripts/fill_timing.mk
 include scripts/releases.mk
 include scripts/decap.mk
+include scripts/extra_rules.mk
 
 .PHONY: all cases model-test bench signoff-ci early ci signoff signoff-checks signoff-record release results clean
 
