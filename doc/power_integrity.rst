@@ -225,6 +225,15 @@ judges each region of the signed-off layout against the 60 mV target, and
 fails when the static share is exceeded. ``make droop-test`` shows that the
 same layout without its decap fails.
 
+Droop of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The droop check on the signed-off layout of release 1.2 (run release-1.2,
+``make droop``) gives, with each decap cell counted in the region of its
+centre:
+
+.. include:: decap_droop.rst
+
 Reading the figures
 -------------------
 

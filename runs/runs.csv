@@ -91,3 +91,7 @@ eco1-03,2026-12-21,eco,0.452,0.000,0.097,,0,1121279,"20 patch cells in the fill 
 signoff-eco1-01,2026-12-21,signoff,,,,,,,"whole ECO sign-off on eco1-03 in the working checkout, cut off when the machine restarted; frozen failed on fill exceptions that named no change (since removed), power, ir, drc, lvs, rtl and goals had not reported"
 signoff-eco1-02,2026-12-21,signoff,0.452,,0.097,0,0,1121279,"clean clone of bbce1d3, make signoff-record: the ECO's whole sign-off failed power and ir on the workload's name, 28 checks passed with drc, lvs, rtl, frozen and goals; two STEP_AUTO mutants survived (design review ECO-R10); stopped before the own checks (runs/eco1-step-floor.rst)"
 release-1.1,2026-12-21,signoff,0.452,,0.097,0,0,1121279,"clean clone updated to c544c39, make signoff-record: ECO 1 sign-off SIGNOFF PASS with 30 checks (20 cells added, 0 removed, resized or moved, 57 nets rerouted), every own check on the ECO layout (the power report after c9bda01), release 1.0 again SIGNOFF PASS with 29 checks, in 102 min; make release at c9bda01 SIGNOFF PASS with 31 checks (runs/eco1-step-floor.rst)"
+route-12a,2026-12-21,route,0.305,0.000,0.095,0,0,,"first release 1.2 layout: 55,148 decap cells placed by region before detailed routing with 0 router violations; the tree builder kept to buffers (26% more latency) and make clock-tree failed skew at 0.786 ns with 3.329 ns insertion on its own extraction (runs/release-1.2.rst)"
+route-12b,2026-12-21,route,0.335,0.000,0.096,0,0,,"trees of buffers and inverters named in the tree stage: make clock-tree 0.528 ns skew and 2.651 ns insertion on its own extraction; slack after the repair on sign-off's extraction"
+release-1.1-rebuild,2026-12-21,signoff,0.452,,0.097,0,0,1121279,"make release-1.1-rebuild from commit 89c4b82's tree: release 1.0 and 1.1 final DEFs 7152a02b7d31 and c93ff542d493 as recorded, release 1.1 SIGNOFF PASS with 30 checks in 69 min"
+release-1.2,2026-12-21,signoff,0.535,,0.097,0,0,1118656,"clean clone of bed47bb, make signoff-record: SIGNOFF PASS with 30 checks and 17 of 17 own checks in 77 min; droop 59.2 50.2 56.4 55.3 mV against 60 mV with 55,147 decap cells (1.847 nF); setup +0.169 ns with the fill drawn in"

@@ -1,18 +1,18 @@
 name,figure,value
 moorcroft_dfe,bench_core_cycles_per_symbol,12
-moorcroft_dfe,cell_area_um2,1.12109e+06
+moorcroft_dfe,cell_area_um2,1.11866e+06
 moorcroft_dfe,core_area_um2,3.81146e+06
 moorcroft_dfe,die_area_um2,7.58161e+06
-moorcroft_dfe,excepted_endpoints,17452
+moorcroft_dfe,excepted_endpoints,17454
 moorcroft_dfe,exceptions,15
-moorcroft_dfe,hold_slack_ns,0.097282
+moorcroft_dfe,hold_slack_ns,0.096709
 moorcroft_dfe,max_delays_ns,103.767
 moorcroft_dfe,period_ns,7.299
-moorcroft_dfe,power_mw,144.292
-moorcroft_dfe,setup_slack_ns,0.452342
-moorcroft_dfe,synth_cells,54457
-moorcroft_dfe,timed_endpoints,82257
-moorcroft_dfe,wire_length_um,3.97687e+06
+moorcroft_dfe,power_mw,144.077
+moorcroft_dfe,setup_slack_ns,0.535482
+moorcroft_dfe,synth_cells,54301
+moorcroft_dfe,timed_endpoints,82258
+moorcroft_dfe,wire_length_um,3.99362e+06
 moorcroft_dfe_step_floor,bench_core_cycles_per_symbol,12
 moorcroft_dfe_step_floor,cell_area_um2,1.12128e+06
 moorcroft_dfe_step_floor,core_area_um2,3.81146e+06
