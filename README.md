@@ -12,87 +12,102 @@ kept free for the next revision's receive ADC.
 
 <img src="doc/routed.png" alt="Routed die" width="360">
 
-*Routed die of release 1.1 at `FB_TAPS` = 128 (release 1.0 with the 20 cells of
-ECO 1 at x 1,105 to 1,190 um, y 1,372 to 1,489 um, beside the step control):
-SRAMs in green, the empty notch in the northeast corner. The placed die and the
-congestion map of release 1.0 are in `doc/placed.png` and `doc/congestion.png`.*
+*Routed die of release 1.2 at `FB_TAPS` = 128, drawn by `make picture-routed`
+from the final layout of the run release-1.2: logic in grey, decap in orange,
+plain fill in dark grey, SRAMs in green, the pad ring in pink and the empty
+notch in the northeast corner. The placed die and the congestion map of release
+1.0 are in `doc/placed.png` and `doc/congestion.png`.*
 
-## Status: release 1.1 (release 1.0 plus ECO 1)
+## Status: release 1.2
 
-Release 1.1 is release 1.0 with one functional change, ECO 1: the die applies
-no LMS step shift below 2, whichever register asks for it, because shifts 0
-and 1 never converge (specification, sections Step sizes and ECO 1; interface,
-`STEP_FIXED` and `STEP_TABLE`). The change was made as a scripted stage on
-release 1.0's routed database, not by a new layout: 20 cells went into fill
-beside their fan-in and fan-out, and no release cell moved, was removed or was
-resized. Release 1.0 stays buildable and signed off.
+Release 1.2 is a new layout of the same die. It has release 1.1's function,
+with ECO 1's step floor now synthesized from the RTL, and the `ID` register
+reads 0xDF12 so that the host can tell it from releases 1.0 and 1.1 (0xDF01).
+The outline, pad ring and pin order are those of releases 1.0 and 1.1, so the
+package and the board stay as they are. Placement and the clock tree are new,
+and 55,147 decoupling cells (1.85 nF) stand in the rows, placed by region from
+the decap budget of the power-integrity guide before detailed routing.
 
-Release 1.1 is **signed off**, and release 1.0 was signed off again in the
-same run. A clean clone of commit `bbce1d3` with an empty `build/` ran `make
-signoff-record`; its first ECO sign-off failed on the power workload's name,
-so the clone was updated to commit `c544c39` (the workload's name, and a
-`step_floor` stretch that catches two mutants that had survived) and the
-target was run again. That run rebuilt release 1.0 to its GDS, built ECO 1 on
-it, and gave:
+Release 1.2 is **signed off**. A clean clone of commit `bed47bb` with an empty
+`build/` (a link to an empty cache folder) ran `make signoff-record JOBS=12
+THREADS=8` in 77 minutes. It rebuilt release 1.2 from synthesis to the GDS in
+13 minutes and gave:
 
-- release 1.1, the whole `signoff run` of the ECO layout: **SIGNOFF PASS**,
-  30 checks, the frozen check and the ECO's goals among them;
-- every own check on the ECO layout, the power report after commit `c9bda01`
-  mended how it finds the signed-off DEF (it had failed in the run);
-- release 1.0, the whole `signoff run` of its final layout: **SIGNOFF PASS**,
-  29 checks, with release 1.0's figures;
-- `make release` on release 1.1 from the clone at `c9bda01`: **SIGNOFF PASS**, 31 checks, the record check among them, in 47 minutes.
+- the whole `signoff run`: **SIGNOFF PASS**, 30 checks, the frozen ring
+  among them;
+- all 17 of the project's own checks on the signed-off layout, the droop
+  check, the ring check and the clock-tree test among them.
 
-`signoff/pending` is empty. The run is recorded in `runs/eco1-step-floor.rst`,
-its figures in `runs/signoff.csv` and `runs/runs.csv` (rows eco1-01 to
-release-1.1); the figures below come from that run. CI (`.ci/run` on a clean
-clone of `67cb96f` with an empty home) passed 13 of 13 steps in 12.3 minutes.
-`make release-1.0` and `make release-1.0-checks` still sign off and check
-release 1.0, whose record is `runs/release-1.0.rst`.
+`make release` in the same clone gave **SIGNOFF PASS** on the release bars,
+31 checks with the record check among them, in 42 minutes. `signoff/pending`
+is empty.
+The run is recorded in `runs/release-1.2.rst`, its figures in
+`runs/signoff.csv` and `runs/runs.csv` (run release-1.2), and the figures below
+come from that run. CI (`.ci/run` on a clean clone of `bed47bb` with an empty
+home) passed 12 of 12 steps in 12.6 minutes.
 
-| Target | Limit | Measured in release 1.1 | Source |
+| Target | Limit | Measured in release 1.2 | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (release 1.0 again: SIGNOFF PASS, 29 checks); release bars SIGNOFF PASS, 31 checks | `make signoff-record`, `make release` |
-| Core clock, setup and hold | 137 MHz, every mode at slow, typical and fast | slack passes 60 of 60 items; worst setup +0.452 ns (slow), worst hold +0.097 ns (fast), as in release 1.0 | sign-off |
-| Timing with the metal fill | not specified | fill drawn in as grounded metal: setup +0.169 ns (+0.452 without), hold +0.099 ns, every check of the timing passes | `make fill-timing` |
-| Core clock insertion | at most 3.5 ns from the pad | 2.341 ns to the latest sink, slow corner, extracted | `make clock-tree` |
-| Core clock skew | at most 0.6 ns over every sink | 0.267 ns over 8,651 registers, lockup latch and SRAM pins, as in release 1.0 | `make clock-tree` |
-| Core clock trunks | twice the minimum width and spacing | 0 of 8,773 trunk segments under twice the minimum width; no trunk rerouted by ECO 1 | `make clock-tree` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; release bars SIGNOFF PASS, 31 checks | `make signoff-record`, `make release` |
+| Core clock, setup and hold | 137 MHz, every mode at slow, typical and fast | slack passes 60 of 60 items; worst setup +0.535 ns (slow), worst hold +0.097 ns (fast) | sign-off |
+| Timing with the metal fill | not specified | fill drawn in as grounded metal: setup +0.169 ns (+0.535 without), hold +0.098 ns, every check of the timing passes | `make fill-timing` |
+| Core clock insertion | at most 3.5 ns from the pad | 2.609 ns to the latest sink (a lockup latch), slow corner, on sign-off's extraction | `make clock-tree` |
+| Core clock skew | at most 0.6 ns over every sink | 0.523 ns over 8,651 registers, lockup latch and SRAM pins, on sign-off's extraction | `make clock-tree` |
+| Core clock trunks | twice the minimum width and spacing | 0 of 8,779 trunk segments under twice the minimum width | `make clock-tree` |
 | Throughput | at most 12.0 core cycles per symbol | 12.00 | bench `throughput` |
-| Cell count | at most 64,000, twice the estimate of about 32,000 | 51,727 logic cells in the patched RTL's synthesis at `FB_TAPS` = 128 (release 1.0: 51,771); the layout keeps release 1.0's cells and adds 20 | sign-off `size`, `frozen` |
-| Utilization over the L | 54% | 53.1% after the clock tree and repair (hub 56.8%, north-west 41.0%, south-east 61.5%) | `make check-routed` |
-| Die | frozen outline, at most 7,581,700 um2 | 2,801.28 x 2,706.48 um (7,581,608 um2), unchanged | sign-off goals, `frozen` |
+| Cell count | at most 64,000, twice the estimate of about 32,000 | 51,616 logic cells at `FB_TAPS` = 128 | sign-off `size` |
+| Utilization over the L | 54% | 53.0% after the clock tree and repair, decap and fill left out; decap takes another 23.3% of the L (666,489 um2) | `make check-routed` |
+| Die | frozen outline, at most 7,581,700 um2 | 2,801.28 x 2,706.48 um (7,581,608 um2); ports, pins, pin order and outline 0 changes against release 1.1, 422 ring cells in place | sign-off `frozen`, `make ring-check` |
 | Port budgets and constraints | the specification's, at the pads | sdc 31 of 31, constrained and exceptions pass | sign-off |
 | Routing, antennas, grid, macros | no violation | pass, 0 router violations | sign-off |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | 11 of 11 runs, `step_floor` among them; 99.0% lines, 98.3% branches; 27 of 30 and 15 of 20 | sign-off |
-| Equivalence and gate simulation | final netlist equal to the resynthesized patched netlist, and to the patched RTL; every run on both | pass; pass; 22 of 22 | sign-off `equiv`, `rtl`, `gatesim` |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 11 of 11 runs; 99.0% lines, 98.3% branches; 27 of 30 and 15 of 20 | sign-off |
+| Equivalence and gate simulation | final netlist equal to synthesis and to the RTL; every run on both | pass; pass; 22 of 22 | sign-off `equiv`, `rtl`, `gatesim` |
 | Crossings | every crossing listed with its scheme | 12 of 12 | sign-off |
 | Scan | four chains, balanced within 5% | 2,283 to 2,284 flops, full shift and one capture per clock pass on the final netlist | `make scan-sim` |
-| Memory BIST | run time as specified; every SRAM tested | `bist_done` 2,577 `clk_core` cycles after `bist_mode`; a stuck bit in each of the 7 SRAMs sets exactly its `BIST_FAIL_MAP` bit, on the final netlist | `make bist-netlist`; `make bist-mutants` on release 1.0 (the wrappers are unchanged) |
-| Four-state run | no unknown control output after reset | pass on the patched RTL and the final netlist | `make xcheck` |
-| Power at the peak workload | -- | 144.3 mW, of which 72.8 mW in the core (see below) | sign-off `power` |
-| IR drop | 2% at 1.25 times peak power | 0.86% on VDD and 0.62% on VSS at peak power, fed at the supply pads | sign-off `ir` |
-| Current density | 50% of the DC limits at 1.25 times peak | every supply wire and via within; worst Metal1 rail at 57.3% of that limit | `make current-density` |
-| DRC and LVS | no marker | pass: DRC with density (591 rules), LVS 26 of 26 (184,608 instances, 65,982 nets) | sign-off |
+| Memory BIST | run time as specified; every SRAM tested | `bist_done` 2,576 `clk_core` cycles after `bist_mode`; a stuck bit in each of the 7 SRAMs sets exactly its `BIST_FAIL_MAP` bit, on the final netlist | `make bist-netlist`, `make bist-mutants` |
+| Four-state run | no unknown control output after reset | pass on the RTL and the final netlist | `make xcheck` |
+| Power at the peak workload | -- | 144.1 mW, of which 72.6 mW in the core and 0.056 mW leakage (see below) | sign-off `power` |
+| IR drop | 2% at 1.25 times peak power | 1.10% on VDD and 0.78% on VSS at 1.25 times peak (0.88% and 0.62% at peak), fed at the supply pads | sign-off `ir` |
+| Current density | 50% of the DC limits at 1.25 times peak | every supply wire and via within; worst Metal1 rail at 61.4% of that limit | `make current-density` |
+| First-order droop (the project's budget) | at most 60 mV in each region; static drop of both rails together at most 2% | hub 59.2 mV, north-west arm 50.2 mV, south-east arm 56.4 mV, SRAM strips 55.3 mV; static 1.50% | `make droop` |
+| DRC and LVS | no marker | pass: DRC with density (591 rules), LVS 26 of 26 (203,024 instances, 65,665 nets) | sign-off |
+| The kit's extra DRC rules | no marker in the project's own layout | not finished at this commit: the run on release 1.2's GDS started at 16:33; its back-end deck reports 837 markers of the recommended rule Pad.fR (pad metal exit length) at the 69 bond pads | `make extra-rules` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 13 of 13 | `make views`, `make views-check` |
-
-ECO 1 has targets of its own, set from the netlist comparison before the
-first layout run (specification, ECO 1), on the figures of sign-off's frozen
-check against release 1.0's final layout. Ports, pins, pin order, outline,
-placement and clock tree are held with no exception:
-
-| ECO 1 figure | Target | Measured | Derivation |
-|---|---|---|---|
-| Cells added | at most 20 | 20 | the 20 patch cells |
-| Cells removed | 0 | 0 | no release cell loses its load |
-| Cells resized | 0 | 0 | every release margin is met, so the repair changes nothing |
-| Cells moved | 0 | 0 | no release cell moves |
-| Nets rerouted | at most 92 | 57 (46 patch nets and 11 neighbours, one of them a leaf clock net; no clock trunk) | the 46 patch nets and one neighbour for each |
 
 The die is one flat level, so sign-off's timing is already flat timing.
 Sign-off's power counts 65.9 mW of switching on the eight ADC sites, which
 have no net, so the supply currents and the drop use the core's share;
 `doc/power_integrity.rst` explains the figures.
+
+### Decap against release 1.1
+
+The decap budget was drawn from release 1.1's sign-off run before the first
+layout run of release 1.2, and the plan was reviewed before that run (design
+review, section Release 1.2). The droop figures of release 1.1 are the same
+first-order estimate on its layout, which has no decap.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Decap cells | 0 | 55,147 (1.847 nF by cell centre) |
+| Decap in the hub, north-west arm, south-east arm, SRAM strips | 0 | 0.300, 0.247, 0.143, 1.157 nF |
+| First-order droop, same regions (target 60 mV) | 269.4, 288.4, 163.4, 260.8 mV | 59.2, 50.2, 56.4, 55.3 mV |
+| Leakage, total power | 0.015 mW, 144.3 mW | 0.056 mW, 144.1 mW |
+| Static drop at peak, VDD and VSS | 0.86%, 0.62% | 0.88%, 0.62% |
+| Worst current density (Metal1 rail) | 57.3% of the allowed | 61.4% of the allowed |
+| Setup, hold | +0.452 ns, +0.097 ns | +0.535 ns, +0.097 ns |
+| Wire length | 3,977,845 um | 3,993,622 um |
+| Router violations | 0 | 0 |
+
+### Releases 1.0 and 1.1
+
+Releases 1.0 and 1.1 are rebuilt from the tree of commit `89c4b82`, which
+signed off release 1.1 and holds ECO 1's patches and patch stage. `make
+release-1.0-rebuild` extracts that tree into `build/releases_1_0_1_1/` and
+builds release 1.0 to its GDS, and `make release-1.1-rebuild` also builds ECO 1
+on it and signs off release 1.1 there. Both hold the final DEFs to the
+checksums of release 1.1's record. In this session's run both DEFs matched
+(release 1.0 `7152a02b7d31`, release 1.1 `c93ff542d493`, first 12 digits of
+sha256), and release 1.1 gave SIGNOFF PASS with 30 checks, in 69 minutes.
 
 ## Building and testing
 
@@ -105,35 +120,35 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model self-test, sign-off's lock, design, bench, coverage and
-mutant checks, the ECO configuration's lock, design and bench on the patched
-copy with the check that the patched model changes no release case but the
-`saturation` run's, synthesis and placement with their checks, the equivalence
+mutant checks, synthesis and placement with their checks, the equivalence
 check of the placed netlist, the floorplan and scan check, sign-off's early run
 on the placed layout, and the project's own checks that need no routed layout:
 the four-state run from reset on the RTL and the placed netlist, memory BIST on
 the placed netlist with good SRAMs and a stuck bit in each SRAM, the wrapper
-mutants on copies of the RTL, and the current-density script on its test grid.
+mutants on copies of the RTL, the current-density script on its test grid, and
+the decap cells' capacitance from the kit's models against the flow's settings.
 Other targets:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds release 1.0 from synthesis to GDS, builds ECO 1 on it, runs the whole sign-off of release 1.1 into `build/signoff_step_floor/`, the own checks, worst paths, hand-off views with their read-back, power report and timing with fill on the ECO layout, and then the whole sign-off of release 1.0 into `build/signoff/`; `make signoff-record` also records both runs' figures in `runs/signoff.csv` |
-| `make release` | sign-off's release bars on release 1.1, in `build/signoff_step_floor_release/` |
-| `make release-1.0`, `make release-1.0-checks` | sign-off's release bars on release 1.0, in `build/signoff_release/`; the own checks on the release 1.0 layout |
-| `make step-floor-layout`, `make step-floor-gds` | ECO 1 in `build/step_floor/`: the patched copy of the sources, its synthesis, the netlist difference and patch table, the patch stage on release 1.0's final layout, the repair on sign-off's extraction, and the GDS |
-| `make step-floor-ci`, `make step-floor-cases`, `make step-floor-checks` | the ECO configuration's lock, design and bench; the patched model writes the patched cases and leaves the release cases as they are; the own checks on the ECO layout |
-| `make step-floor-convergence`, `make step-floor-picture` | the acquisition study with the patched model (release 1.1 rows); `doc/routed.png` from the ECO layout |
+| `make signoff` | builds release 1.2 from synthesis to GDS, runs its whole sign-off into `build/signoff/`, and then the own checks on the signed-off layout: floorplan and corridor, ring, clock tree and its test on sign-off's extraction, droop and its test, scan, BIST, BIST mutants, four-state run, current density, worst paths, hand-off views with their read-back, power report and timing with fill; `make signoff-record` also records the run's figures in `runs/signoff.csv` |
+| `make signoff-checks` | the own checks alone, on the layout as it stands |
+| `make release` | sign-off's release bars on release 1.2, in `build/signoff_release/` |
+| `make release-1.0-rebuild`, `make release-1.1-rebuild` | releases 1.0 and 1.1 from commit `89c4b82`'s tree, with their DEF checksums, and the sign-off of release 1.1 |
+| `make extra-rules` | sign-off's DRC alone with the kit's extra rules, in `build/signoff_extra_rules/` (over an hour on one core) |
+| `make decap-cells`, `make decap-budget` | the decap cells' capacitance and leakage from the kit's models; the decap budget from release 1.1's rebuilt sign-off run, written to `doc/decap_budget.rst` |
+| `make droop`, `make droop-test`, `make ring-check`, `make ring-check-test` | the first-order droop of each region on the signed-off layout, and the same layout without decap and with a cell removed; the ring cells' places, and a layout with a pad moved |
 | `make cases`, `make bench` | regenerate the stimulus and expected results from the model; build and run the bench in Verilator |
-| `make synth`, `make place`, `make route`, `make gds` | the flow stage by stage in `build/synth/` and `build/flow/`; `route` includes the repair on sign-off's extraction |
+| `make synth`, `make place`, `make route`, `make gds` | the flow stage by stage in `build/synth/` and `build/flow/`; `route` places the decap and includes the repair on sign-off's extraction |
 | `make equivalence`, `make check-floorplan`, `make early` | the placed netlist against the RTL, the floorplan and scan targets, sign-off's early run |
-| `make check-routed`, `make clock-tree`, `make clock-tree-test` | floorplan and corridor on the routed layout; core clock insertion, skew and trunk widths, and the same check on planted faults |
+| `make check-routed`, `make clock-tree`, `make clock-tree-test` | floorplan and corridor on the routed layout; core clock insertion, skew and trunk widths, and the same check on planted faults (`CLOCK_TREE_SPEF` names sign-off's extraction) |
 | `make xcheck`, `make bist-netlist`, `make bist-mutants`, `make scan-sim`, `make current-density` | the own checks outside sign-off |
 | `make worst-paths`, `make fill-timing` | the five worst setup and hold paths on sign-off's extraction; sign-off's timing with the GDS fill drawn in |
 | `make views`, `make views-check`, `make board-timing` | hand-off views in `build/views/`, their read-back, and `doc/board_timing.rst` |
 | `make power-report` | the power-integrity figures and picture from a sign-off run |
 | `make convergence` | the model's acquisition on the heavy-multipath channel (about six minutes) |
-| `make picture`, `make picture-routed`, `make doc/pad_map.rst` | the layout pictures of release 1.0 and the pad map |
-| `make -k results` | rebuilds every result above from the committed files |
+| `make picture`, `make picture-routed`, `make doc/pad_map.rst` | the placed and routed pictures and the pad map |
+| `make -k results` | rebuilds every result above from the committed files, the rebuild of releases 1.0 and 1.1 included |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
@@ -149,41 +164,41 @@ committed files.
 - [Power integrity](doc/power_integrity.rst)
 - [Design review](doc/design_review.rst)
 - [Test plan](doc/test_plan.rst)
-- [Runs](runs/runs.csv) and their records in `runs/`, release 1.1 in
+- [Runs](runs/runs.csv) and their records in `runs/`: release 1.2 in
+  [runs/release-1.2.rst](runs/release-1.2.rst), release 1.1 in
   [runs/eco1-step-floor.rst](runs/eco1-step-floor.rst) and release 1.0 in
   [runs/release-1.0.rst](runs/release-1.0.rst)
 
 ## Open items and known limits
 
+- The droop target is met with little room in the hub: 59.2 mV against 60 mV.
+  The hub is the densest region, and its decap that fits after the band of
+  free sites is about 0.37 nF against its need of 0.295 nF.
+- The droop is a first-order estimate (charge over the region's own
+  capacitance). It rests on a charge model of the cells by class and on an
+  intrinsic capacitance that counts net capacitance only, and no transient
+  solution of the grid was run. The board must hold VDD within 3% at the pads
+  (integration notes, Supplies), which no check of this project can judge.
+- One of the 55,148 decap cells that the routing stage placed
+  (`decap_14319`) is missing from the routed layout; the router's log does
+  not say why. The droop figures count the cells of the final layout.
 - Sign-off's `clock_skew_ns` figure, the largest skew of any clock, reads
-  0.663 ns. It comes from `smp_clk`, whose four lockup latches open on its
-  falling edge, 0.58 ns behind the pad's rising edge like the core clock's
-  latch. The specification sets no skew target for `smp_clk`, and the latch
-  move of the tree stage is applied to the core clock only.
-- In release 1.0 the largest step that the registers allow (shift 0)
-  diverges on the heavy-multipath channel, and shift 1 never settles. Release
-  1.1 applies them as shift 2, which locks at symbol 30,728 there. At the reset
-  values the equalizer locks after about 44,000 symbols in both releases
-  (specification, sections Adaptation and Step sizes).
-- The ID register reads 0xDF01 in both releases, so the host cannot tell them
-  apart by reading it (design review, ECO-R5).
-- ECO 1 rerouted one leaf clock net (`clknet_leaf_100__022_`) beside the patch
-  cells; no trunk changed, and its delay is in sign-off's timing of release
-  1.1.
+  0.707 ns. It comes from `smp_clk`, whose lockup latches open on its falling
+  edge. The specification sets no skew target for `smp_clk`.
+- The core clock's latest sink is the lockup latch `scan_lockup_3_1`, 0.2 ns
+  behind the latest register: the tree of release 1.2 mixes buffers and
+  inverters, and the tree stage found no branch of the latch's polarity
+  nearer the middle of the registers. The skew is 0.523 ns against 0.6 ns.
 - The `step_shift` registers still reset to 0, below the floor; they load the
   floored shift at the first slot start, before any update reads them.
-- `make signoff` does not rerun the own checks on the release 1.0 layout
-  (`make release-1.0-checks` does), and `make bist-mutants` runs on the
-  release 1.0 RTL only, since ECO 1 leaves the SRAM wrappers and the BIST
-  controller unchanged.
-- On the release 1.1 layout, the baseline of `make clock-tree-test` reads
-  2.469 ns insertion and 0.327 ns skew, while `make clock-tree` reads 2.341 ns
-  and 0.267 ns. Both are within the limits; why the two differ was not looked
-  into.
 - The timing with fill treats the fill as grounded metal, an upper bound on
   floating fill; the Activ and GatPoly fill is not in the extraction.
-- The kit's extra DRC rules are not run (`[decks] extra_rules = false`), and
-  sign-off treats the SRAMs, pads and bond pads as black boxes in DRC.
+- Sign-off treats the SRAMs, pads and bond pads as black boxes in DRC and
+  LVS. The run of the kit's extra DRC rules had not finished at this commit;
+  its recommended pad-exit markers at the bond pads are listed in
+  `runs/release-1.2.rst`.
 - Sign-off's mutant check still counts the three SRAM wrapper mutants as
   survivors, because its bench cannot plant a fault in an SRAM; `make
   bist-mutants` catches them.
+- Sign-off's rtl check rests 658 of 29,144 compare points on random cycles
+  rather than a proof.
