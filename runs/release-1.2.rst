@@ -190,9 +190,9 @@ Extra DRC rules
 
 ``make extra-rules`` runs sign-off's DRC alone from a copy of the
 configuration with ``[decks] extra_rules = true``. It read the GDS of the
-working checkout, which ``strmcmp`` finds equal to the clean clone's GDS (both
-were streamed from the final DEF ``4e936a135dd9``; the files differ only in
-their time stamps). The run started at 16:33 and had not finished at the time
+working checkout, whose layout ``strmcmp`` finds equal to the clean clone's
+GDS; both were streamed from the final DEF ``4e936a135dd9``, though the two
+files' checksums differ. The run started at 16:33 and had not finished at the time
 of this commit. Its front-end, well and density decks reported no marker. The
 back-end deck, finished at 17:48, reported 837 markers of one recommended
 rule, all at the 69 bond pads:
@@ -201,10 +201,10 @@ rule, all at the 69 bond pads:
 Rule         Markers Where
 ============ ======= ==========================================================
 Pad.fR_M2    465     at each bond pad's edge toward its I/O cell
-Pad.fR_M3    69      one at each bond pad
-Pad.fR_M4    69      one at each bond pad
-Pad.fR_M5    69      one at each bond pad
-Pad.fR_TM1   69      one at each bond pad
+Pad.fR_M3    69      one at each bond pad's edge toward its I/O cell
+Pad.fR_M4    69      one at each bond pad's edge toward its I/O cell
+Pad.fR_M5    69      one at each bond pad's edge toward its I/O cell
+Pad.fR_TM1   69      one at each bond pad's edge toward its I/O cell
 Pad.fR_TM2   96      at each bond pad's edge toward its I/O cell
 ============ ======= ==========================================================
 
