@@ -254,7 +254,7 @@ reviewer who took no part in it, before sign-off judged the patched layout. The
 reviewer worked each case through the patch table, the release netlist and a
 trial of the patch stage. The rows from ECO-R6 on were found while the ECO was
 built. Where a row names sign-off or a bench run on release 1.1, the covering
-run is release-1.1, the clean rebuild of ``runs/eco1-step-floor.rst`` (ECO
+run is release-1.1, the clean rebuild of the ECO 1 run record (ECO
 sign-off: SIGNOFF PASS with 30 checks).
 
 .. list-table::
@@ -312,7 +312,7 @@ sign-off: SIGNOFF PASS with 30 checks).
      - The interface gives them as the requested shift and says what is
        applied. The ID stays 0xDF01, because changing it would add logic
        that the change does not need.
-     - ``doc/interface.rst``
+     - *Moorcroft-DFE interface*, register ``ID``
    * - ECO-R6
      - The first patch tables read each input with its polarity inverted. The
        comparison of the patched layout with the resynthesized netlist still

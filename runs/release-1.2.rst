@@ -51,7 +51,7 @@ Sign-off's figures equal those of release 1.1's record: setup +0.452 ns, hold
 +0.097 ns, 144.3 mW, 0.864% drop, 20 cells added and 57 nets rerouted. The lock
 check is not applicable in the extracted tree, which has no lock beside it.
 ``make decap-budget`` on that run's power, activity and extraction wrote
-``doc/decap_budget.rst`` with no change from the budget drawn before the
+the budget table of the power-integrity guide with no change from the budget drawn before the
 layout run.
 
 Decap plan and its review
@@ -158,7 +158,8 @@ SRAM strips    1.062 nF  1.168 nF   1.157 nF   55.3 mV       60 mV
 The need in the first column is the budget's, from release 1.1. On release
 1.2's own run the needs are 0.295, 0.198, 0.130 and 1.043 nF, so the hub's
 tenth of headroom shrank to 2% by the new placement's charge and by cell
-centres. The table of the run is ``doc/decap_droop.rst``.
+centres. The power-integrity guide gives the run's table (section Decoupling
+capacitance).
 
 Release 1.1 against release 1.2
 -------------------------------
