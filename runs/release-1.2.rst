@@ -24,8 +24,10 @@ First release 1.2 layout            16:08    decap placed by plan, 0 router viol
                                              check's own extraction
 Second layout, trees of buffers     16:26    the clock-tree check passes (0.528 ns, own
 and inverters (route-12b)                    extraction)
-Kit's extra DRC rules               --       started 16:33 on the GDS of the working
-                                             checkout; see Extra DRC rules
+Kit's extra DRC rules, first run    19:34    SIGNOFF FAIL: the full deck with the extra
+                                             rules did not finish in 180 minutes
+Kit's extra DRC rules, second run   --       started 19:35 with patience 8, running when
+                                             this record was written
 Clean clone of ``bed47bb``,         17:52    SIGNOFF PASS, 30 checks; 17 of 17 own checks
 ``make signoff-record``                      pass; 77 minutes
 ``make release`` in that clone      18:35    SIGNOFF PASS on the release bars, 31 checks
@@ -193,10 +195,20 @@ Extra DRC rules
 configuration with ``[decks] extra_rules = true``. It read the GDS of the
 working checkout, whose layout ``strmcmp`` finds equal to the clean clone's
 GDS; both were streamed from the final DEF ``4e936a135dd9``, though the two
-files' checksums differ. The run started at 16:33 and had not finished at the time
-of this commit. Its front-end, well and density decks reported no marker. The
-back-end deck, finished at 17:48, reported 837 markers of one recommended
-rule, all at the 69 bond pads:
+files' checksums differ.
+
+The first run started at 16:33 and failed at 19:34, because the kit's full
+deck with the extra and recommended rules (``sg13g2_maximal.drc``, flat, one
+thread) had not finished when sign-off's time-out of 180 minutes ran out::
+
+    ERROR drc          2 of 3 items passed, 11229 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra.log
+    SIGNOFF FAIL extra_rules (not signed off): 0 passed; failed: drc
+
+So the extra rules are not judged on release 1.2. The decks that did finish
+in that run reported no marker in the front end, the wells and the density,
+and 837 markers of one recommended rule in the back end, all at the 69 bond
+pads:
 
 ============ ======= ==========================================================
 Rule         Markers Where
@@ -218,6 +230,12 @@ ring's, which release 1.2 keeps by its frozen table. A fix would move the I/O
 cells inward or the bond pads outward by at least 3 um and change the ring,
 so it is left for the next revision.
 
+A second run with ``patience = 8`` in the copy (480 minutes for the deck)
+started at 19:35. The kit's deck was also started on the same checked GDS
+outside sign-off, in its deep mode with eight threads, to find the extra
+rules' markers sooner; that run is a diagnostic and no part of sign-off.
+Neither had finished when this record was written.
+
 What failed or went unchecked
 -----------------------------
 
@@ -230,6 +248,8 @@ What failed or went unchecked
 * ``make bist-mutants`` ran on the release 1.2 RTL. The own checks on the
   release 1.0 and 1.1 layouts were not rerun in the rebuild, which ran their
   GDS and release 1.1's sign-off only.
+* The kit's extra DRC rules are not judged on release 1.2: the first run
+  timed out, and the second had not finished at this record.
 * An extra-rules run on release 1.0's GDS, started as a preview, was stopped
   before it ended to leave memory for the release 1.2 sign-off; it is not a
   result.

@@ -71,7 +71,7 @@ home) passed 12 of 12 steps in 12.6 minutes.
 | Current density | 50% of the DC limits at 1.25 times peak | every supply wire and via within; worst Metal1 rail at 61.4% of that limit | `make current-density` |
 | First-order droop (the project's budget) | at most 60 mV in each region; static drop of both rails together at most 2% | hub 59.2 mV, north-west arm 50.2 mV, south-east arm 56.4 mV, SRAM strips 55.3 mV; static 1.50% | `make droop` |
 | DRC and LVS | no marker | pass: DRC with density (591 rules), LVS 26 of 26 (203,024 instances, 65,665 nets) | sign-off |
-| The kit's extra DRC rules | no marker in the project's own layout | not finished at this commit: the run on release 1.2's GDS started at 16:33; its back-end deck reports 837 markers of the recommended rule Pad.fR (pad metal exit length) at the 69 bond pads | `make extra-rules` |
+| The kit's extra DRC rules | no marker in the project's own layout | **not judged**: the run on release 1.2's GDS failed when the full deck had not finished in sign-off's 180 minutes; the decks that finished show 837 markers of the recommended rule Pad.fR (pad metal exit length) at the 69 bond pads, in the ring that release 1.2 keeps; a second run with more patience was running at this commit | `make extra-rules` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 13 of 13 | `make views`, `make views-check` |
 
 The die is one flat level, so sign-off's timing is already flat timing.
@@ -135,7 +135,7 @@ Other targets:
 | `make signoff-checks` | the own checks alone, on the layout as it stands |
 | `make release` | sign-off's release bars on release 1.2, in `build/signoff_release/` |
 | `make release-1.0-rebuild`, `make release-1.1-rebuild` | releases 1.0 and 1.1 from commit `89c4b82`'s tree, with their DEF checksums, and the sign-off of release 1.1 |
-| `make extra-rules` | sign-off's DRC alone with the kit's extra rules, in `build/signoff_extra_rules/` (over an hour on one core) |
+| `make extra-rules` | sign-off's DRC alone with the kit's extra rules, in `build/signoff_extra_rules/`; the full deck runs on one core for over three hours on this die |
 | `make decap-cells`, `make decap-budget` | the decap cells' capacitance and leakage from the kit's models; the decap budget from release 1.1's rebuilt sign-off run, written to `doc/decap_budget.rst` |
 | `make droop`, `make droop-test`, `make ring-check`, `make ring-check-test` | the first-order droop of each region on the signed-off layout, and the same layout without decap and with a cell removed; the ring cells' places, and a layout with a pad moved |
 | `make cases`, `make bench` | regenerate the stimulus and expected results from the model; build and run the bench in Verilator |
@@ -194,9 +194,11 @@ committed files.
 - The timing with fill treats the fill as grounded metal, an upper bound on
   floating fill; the Activ and GatPoly fill is not in the extraction.
 - Sign-off treats the SRAMs, pads and bond pads as black boxes in DRC and
-  LVS. The run of the kit's extra DRC rules had not finished at this commit;
-  its recommended pad-exit markers at the bond pads are listed in
-  `runs/release-1.2.rst`.
+  LVS. The kit's extra DRC rules are not judged: their first run timed out
+  after 180 minutes, and a second one with more patience had not finished at
+  this commit. The recommended pad-exit rule Pad.fR marks every bond pad's
+  junction with its I/O cell, which a ring change would mend
+  (`runs/release-1.2.rst`).
 - Sign-off's mutant check still counts the three SRAM wrapper mutants as
   survivors, because its bench cannot plant a fault in an SRAM; `make
   bist-mutants` catches them.
