@@ -95,3 +95,4 @@ route-12a,2026-12-21,route,0.305,0.000,0.095,0,0,,"first release 1.2 layout: 55,
 route-12b,2026-12-21,route,0.335,0.000,0.096,0,0,,"trees of buffers and inverters named in the tree stage: make clock-tree 0.528 ns skew and 2.651 ns insertion on its own extraction; slack after the repair on sign-off's extraction"
 release-1.1-rebuild,2026-12-21,signoff,0.452,,0.097,0,0,1121279,"make release-1.1-rebuild from commit 89c4b82's tree: release 1.0 and 1.1 final DEFs 7152a02b7d31 and c93ff542d493 as recorded, release 1.1 SIGNOFF PASS with 30 checks in 69 min"
 release-1.2,2026-12-21,signoff,0.535,,0.097,0,0,1118656,"clean clone of bed47bb, make signoff-record: SIGNOFF PASS with 30 checks and 17 of 17 own checks in 77 min; droop 59.2 50.2 56.4 55.3 mV against 60 mV with 55,147 decap cells (1.847 nF); setup +0.169 ns with the fill drawn in"
+extra-rules-01,2026-12-21,drc,,,,,,,"make extra-rules on release 1.2's GDS (layout equal to release-1.2's): SIGNOFF FAIL, the kit's full deck with extra and recommended rules had not finished after 180 minutes at patience 3; the finished back-end deck marked 837 recommended Pad.fR exits at the 69 bond pads (runs/release-1.2.rst)"
