@@ -28,7 +28,9 @@ package and the board stay as they are. Placement and the clock tree are new,
 and 55,147 decoupling cells (1.85 nF) stand in the rows, placed by region from
 the decap budget of the power-integrity guide before detailed routing.
 
-Release 1.2 is **signed off**. A clean clone of commit `bed47bb` with an empty
+Release 1.2 is **signed off**: its whole sign-off and every own check pass.
+The kit's extra DRC rules, which sign-off leaves out at this size, are not
+judged yet (see the open items). A clean clone of commit `bed47bb` with an empty
 `build/` (a link to an empty cache folder) ran `make signoff-record JOBS=12
 THREADS=8` in 77 minutes. It rebuilt release 1.2 from synthesis to the GDS in
 13 minutes and gave:
@@ -40,8 +42,7 @@ THREADS=8` in 77 minutes. It rebuilt release 1.2 from synthesis to the GDS in
 
 `make release` in the same clone gave **SIGNOFF PASS** on the release bars,
 31 checks with the record check among them, in 42 minutes. `signoff/pending`
-is empty.
-The run is recorded in `runs/release-1.2.rst`, its figures in
+is empty. The run is recorded in `runs/release-1.2.rst`, its figures in
 `runs/signoff.csv` and `runs/runs.csv` (run release-1.2), and the figures below
 come from that run. CI (`.ci/run` on a clean clone of `bed47bb` with an empty
 home) passed 12 of 12 steps in 12.6 minutes.
