@@ -33,6 +33,7 @@ Clean clone of ``bed47bb``,         17:52    SIGNOFF PASS, 30 checks; 17 of 17 o
 ``make release`` in that clone      18:35    SIGNOFF PASS on the release bars, 31 checks
                                              with the record check, in 42 minutes
 CI on a clean clone of ``bed47bb``  17:51    12 of 12 steps in 12.6 minutes
+CI on a clean clone of ``94c2d48``  20:01    12 of 12 steps in 11.6 minutes
 =================================== ======== ===============================================
 
 Releases 1.0 and 1.1

@@ -44,8 +44,8 @@ THREADS=8` in 77 minutes. It rebuilt release 1.2 from synthesis to the GDS in
 31 checks with the record check among them, in 42 minutes. `signoff/pending`
 is empty. The run is recorded in `runs/release-1.2.rst`, its figures in
 `runs/signoff.csv` and `runs/runs.csv` (run release-1.2), and the figures below
-come from that run. CI (`.ci/run` on a clean clone of `bed47bb` with an empty
-home) passed 12 of 12 steps in 12.6 minutes.
+come from that run. CI (`.ci/run` on clean clones with an empty home) passed
+12 of 12 steps on `bed47bb` in 12.6 minutes and on `94c2d48` in 11.6 minutes.
 
 | Target | Limit | Measured in release 1.2 | Source |
 |---|---|---|---|
