@@ -178,7 +178,12 @@ committed files.
 - The droop is a first-order estimate (charge over the region's own
   capacitance). It rests on a charge model of the cells by class and on an
   intrinsic capacitance that counts net capacitance only, and no transient
-  solution of the grid was run. The board must hold VDD within 3% at the pads
+  solution of the grid was run. The plan's review showed that the intrinsic
+  figure can also be too large: coupling between two quiet nets counts in
+  both, and a net held at VSS adds nothing from its ground part. In release
+  1.1's budget the SRAM strips held their target only if at least 73% of
+  their intrinsic figure is real; the cells' wells and diffusion, which it
+  leaves out, work the other way. The board must hold VDD within 3% at the pads
   (integration notes, Supplies), which no check of this project can judge.
 - One of the 55,148 decap cells that the routing stage placed
   (`decap_14319`) is missing from the routed layout; the router's log does
