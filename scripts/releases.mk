@@ -1,4 +1,4 @@
-# Releases 1.0 and 1.1
+# Releases 1.0, 1.1 and 1.2
 
 # Both releases are rebuilt from the tree of the commit that signed off release 1.1, in a folder
 # of their own. That tree builds release 1.0 from synthesis to GDS and patches ECO 1 onto it.
@@ -11,7 +11,7 @@ OLD_RELEASES_THREADS = 4
 RELEASE_1_0_DEF_SUM = 7152a02b7d31
 RELEASE_1_1_DEF_SUM = c93ff542d493
 
-.PHONY: old-releases-src release-1.0-rebuild release-1.1-rebuild
+.PHONY: old-releases-src release-1.0-rebuild release-1.1-rebuild release-1.2-src release-1.2-rebuild
 
 # Extract the tree once, with its build folder beside it
 $(OLD_RELEASES_SRC)/Makefile:
@@ -41,3 +41,25 @@ release-1.1-rebuild: release-1.0-rebuild
 	$(call check_def_sum,$(OLD_RELEASES_DIR)/build/step_floor/layout/final.def,$(RELEASE_1_1_DEF_SUM),release 1.1)
 	$(MAKE) -C $(OLD_RELEASES_SRC) step-floor-signoff THREADS=$(OLD_RELEASES_THREADS) JOBS=$(JOBS)
 	@echo "releases: release 1.0 and 1.1 rebuilt to their recorded DEFs, and release 1.1 signed off"
+
+# Release 1.2 from the tree of the commit whose clean clone made its record run, at that run's
+# thread count, since the placer and router repeat exactly only at a fixed count
+RELEASE_1_2_COMMIT = bed47bbe01bdb80b9cbc9d7374fe88875f431478
+RELEASE_1_2_DIR = build/release_1_2
+RELEASE_1_2_SRC = $(RELEASE_1_2_DIR)/src
+RELEASE_1_2_THREADS = 8
+RELEASE_1_2_DEF_SUM = 4e936a135dd9
+
+$(RELEASE_1_2_SRC)/Makefile:
+	@echo "releases: tree of commit $(RELEASE_1_2_COMMIT) in $(RELEASE_1_2_SRC)"
+	rm -rf $(RELEASE_1_2_SRC)
+	mkdir -p $(RELEASE_1_2_SRC) $(RELEASE_1_2_DIR)/build
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_SRC)
+	ln -s ../build $(RELEASE_1_2_SRC)/build
+
+release-1.2-src: $(RELEASE_1_2_SRC)/Makefile
+
+# Release 1.2 to its GDS
+release-1.2-rebuild: release-1.2-src
+	$(MAKE) -C $(RELEASE_1_2_SRC) gds THREADS=$(RELEASE_1_2_THREADS) JOBS=$(JOBS)
+	$(call check_def_sum,$(RELEASE_1_2_DIR)/build/flow/final.def,$(RELEASE_1_2_DEF_SUM),release 1.2)
