@@ -3,8 +3,22 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG = signoff/moorcroft_dfe.toml
 JOBS ?= 8
+
+# Level: release 1.2 at 128 feedback taps, or the derivative at 192 (make FB_TAPS=192 ...) in a
+# build folder of its own
+FB_TAPS ?= 128
+ifeq ($(FB_TAPS),128)
+LEVEL = moorcroft_dfe
+BUILD = build
+DESIGN_JSON = design.json
+else
+LEVEL = moorcroft_dfe_$(FB_TAPS)
+BUILD = build/$(FB_TAPS)
+DESIGN_JSON = designs/$(LEVEL).json
+endif
+CONFIG = signoff/$(LEVEL).toml
+export FB_TAPS
 
 include tools/tools.mk
 include flow/flow.mk
@@ -38,30 +52,30 @@ BENCH_MODELS = $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 RTL_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 
-build/bench/obj/tb: $(RTL_SOURCES) tb/tb.sv
-	@mkdir -p build/bench
-	verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN -DFUNCTIONAL --top-module tb -Irtl \
-		$(BENCH_MODELS) $(RTL_SOURCES) tb/tb.sv --Mdir build/bench/obj -o tb -j $(THREADS) > build/bench/build.log
+$(BUILD)/bench/obj/tb: $(RTL_SOURCES) tb/tb.sv
+	@mkdir -p $(BUILD)/bench
+	verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN -DFUNCTIONAL -DDFE_FB_TAPS=$(FB_TAPS) --top-module tb -Irtl \
+		$(BENCH_MODELS) $(RTL_SOURCES) tb/tb.sv --Mdir $(BUILD)/bench/obj -o tb -j $(THREADS) > $(BUILD)/bench/build.log
 
-bench: build/bench/obj/tb
+bench: $(BUILD)/bench/obj/tb
 	@for run in $(BENCH_RUNS); do \
 		echo "bench: $$run"; \
-		build/bench/obj/tb +test=$$run +period_ns=7.299 > build/bench/$$run.log 2>&1; \
-		grep -v "^- " build/bench/$$run.log | tail -1 | grep -qx "BENCH PASS" || { echo "bench: $$run failed, see build/bench/$$run.log"; exit 1; }; \
+		$(BUILD)/bench/obj/tb $${run//,/ } +period_ns=7.299 > $(BUILD)/bench/$$run.log 2>&1; \
+		grep -v "^- " $(BUILD)/bench/$$run.log | tail -1 | grep -qx "BENCH PASS" || { echo "bench: $$run failed, see $(BUILD)/bench/$$run.log"; exit 1; }; \
 	done
 	@echo "bench: every run passed"
 
 # Sign-off checks that CI runs
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(JOBS)
 
 # Release 1.2 from synthesis to GDS, its whole sign-off, and then the project's own checks on the
 # signed-off layout, each in a make call of its own. Every step runs, and the list of failures closes
 # the output. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_DIR = build/signoff
-SIGNOFF_LOG = build/signoff.log
+SIGNOFF_DIR = $(BUILD)/signoff
+SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-routed ring-check ring-check-test clock-tree clock-tree-test droop droop-test scan-sim bist-netlist bist-mutants xcheck \
 	current-density worst-paths views views-check power-report fill-timing
@@ -94,15 +108,15 @@ signoff-record:
 
 # The release bars on release 1.2
 release:
-	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release -j $(JOBS) 2>&1 | tee build/release.log
-	@grep -q "^SIGNOFF PASS" build/release.log
+	$(SIGNOFF) run $(CONFIG) --release --out $(BUILD)/signoff_release -j $(JOBS) 2>&1 | tee $(BUILD)/release.log
+	@grep -q "^SIGNOFF PASS" $(BUILD)/release.log
 
 # Every result from the committed files: layout, GDS, pictures, pad map, sign-off with the checks and
 # views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
 results: route gds picture picture-routed doc/pad_map.rst signoff board-timing convergence release-1.1-rebuild
 
 early: $(FLOW_DIR)/place.def
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff_early -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early -j $(JOBS)
 
 # The test command: every step runs, and the count of passed and failed steps closes the output
 CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist bist-mutants \
@@ -119,4 +133,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/*
+	rm -rf $(BUILD)/*

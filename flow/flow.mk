@@ -1,7 +1,7 @@
 # Synthesis and layout
 
-SYNTH_DIR ?= build/synth
-FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
 FB_TAPS ?= 128
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))

@@ -56,7 +56,7 @@ module dfe_regs #(
 
   localparam int FB_SLICES = FB_TAPS / 32;
   localparam int COEFFICIENT_SRAMS = FB_SLICES + 2;
-  localparam logic [15:0] ID_VALUE = 16'hDF12;
+  localparam logic [15:0] ID_VALUE = (FB_TAPS == 192) ? 16'hDF20 : 16'hDF12;
   localparam logic [15:0] CONFIG_VALUE = {8'h02, 8'(FB_SLICES)};
   localparam logic [7:0] STATUS_VALID = 8'h80;
   localparam logic [7:0] STATUS_CORE_RESET = 8'h40;

@@ -1,7 +1,12 @@
 // Moorcroft-DFE die with pad ring
 
+// Feedback length of the build, 128 unless the build defines another
+`ifndef DFE_FB_TAPS
+`define DFE_FB_TAPS 128
+`endif
+
 module moorcroft_dfe #(
-  parameter int FB_TAPS = 128
+  parameter int FB_TAPS = `DFE_FB_TAPS
 ) (
   input  logic clk_core,
   input  logic smp_clk,

@@ -3,8 +3,8 @@
 include tools/sim.mk
 
 PYTHON ?= python3
-FLOW_DIR ?= build/flow
-CHECKS_DIR = build/checks
+FLOW_DIR ?= $(BUILD)/flow
+CHECKS_DIR = $(BUILD)/checks
 
 # Kit models and sources
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -25,7 +25,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_CHAIN_LIST ?= $(FLOW_DIR)/reports/scan_chains.txt
 
 # Current files of sign-off's ir check and the routed DEF they belong to
-CURRENT_DIR ?= build/signoff/ir
+CURRENT_DIR ?= $(BUILD)/signoff/ir
 CURRENT_DEF ?= $(FLOW_DIR)/final.def
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
@@ -153,7 +153,7 @@ current-density-test:
 # Five worst setup paths at the slow corner and hold paths at the fast corner in func and bist, on
 # sign-off's extraction of the final layout, one session for each mode and corner
 WORST_PATHS_DIR = $(CHECKS_DIR)/worst_paths
-WORST_PATHS_SPEF_DIR ?= build/signoff/parasitics
+WORST_PATHS_SPEF_DIR ?= $(BUILD)/signoff/parasitics
 WORST_PATHS_RUNS = func:setup:slow_1p08V_125C func:hold:fast_1p32V_m40C bist:setup:slow_1p08V_125C \
 	bist:hold:fast_1p32V_m40C
 

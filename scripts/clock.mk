@@ -1,8 +1,8 @@
 # Clock tree check
 
 PYTHON ?= python3
-FLOW_DIR ?= build/flow
-CLOCK_TREE_DIR ?= build/checks/clock_tree
+FLOW_DIR ?= $(BUILD)/flow
+CLOCK_TREE_DIR ?= $(BUILD)/checks/clock_tree
 # Sign-off's extraction of the layout at the slow corner, which gives the release figures. Left empty,
 # the check extracts its own, which reads about 50 ps later on the same layout.
 CLOCK_TREE_SPEF ?=

@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 THREADS ?= 4
-CONVERGENCE_DIR ?= build/convergence
+CONVERGENCE_DIR ?= $(BUILD)/convergence
 
 .PHONY: convergence
 

@@ -1,6 +1,6 @@
 # Decap cells, budget and droop
 
-DECAP_DIR = build/decap
+DECAP_DIR = $(BUILD)/decap
 KIT_SPICE_INIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit
 
 # Sign-off run whose layout has no decap, from which the budget was drawn: release 1.1, rebuilt

@@ -1,7 +1,7 @@
 # The kit's extra DRC rules on the final GDS
 
-EXTRA_RULES_DIR = build/signoff_extra_rules
-EXTRA_RULES_CONFIG = build/extra_rules.toml
+EXTRA_RULES_DIR = $(BUILD)/signoff_extra_rules
+EXTRA_RULES_CONFIG = $(BUILD)/extra_rules.toml
 
 .PHONY: extra-rules
 

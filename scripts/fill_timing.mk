@@ -3,14 +3,14 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG ?= signoff/moorcroft_dfe.toml
-FLOW_DIR ?= build/flow
-FILL_TIMING_DIR ?= build/fill_timing
+FLOW_DIR ?= $(BUILD)/flow
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing
 FILL_GDS ?= $(FLOW_DIR)/final.gds
 
-# Sign-off reads its DEF as build/flow/<layout>.def, so both layouts are named relative to that folder
+# Sign-off reads its DEF as <flow folder>/<layout>.def, so both layouts are named relative to that folder
 FILL_DEF = $(FILL_TIMING_DIR)/final_fill.def
-FILL_LAYOUT = $(shell realpath -m --relative-to=build/flow $(FILL_TIMING_DIR))/final_fill
-FILL_BARE_LAYOUT = $(shell realpath -m --relative-to=build/flow $(FLOW_DIR))/final
+FILL_LAYOUT = $(shell realpath -m --relative-to=$(BUILD)/flow $(FILL_TIMING_DIR))/final_fill
+FILL_BARE_LAYOUT = $(shell realpath -m --relative-to=$(BUILD)/flow $(FLOW_DIR))/final
 
 # Run sign-off's extraction and timing alone on one layout into a folder. A failing timing check
 # still leaves its report to be compared, so only a run without report.json stops here.

@@ -6,10 +6,10 @@ PYTHON ?= python3
 POWER_RUN ?= release-1.2
 POWER_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
-POWER_SIGNOFF ?= build/signoff
+POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_DEF ?= $(FLOW_DIR)/final.def
 POWER_CONFIG ?= signoff/moorcroft_dfe.toml
-POWER_OUT ?= build/pi
+POWER_OUT ?= $(BUILD)/pi
 POWER_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 POWER_TEST = $(POWER_OUT)/test
 
@@ -34,7 +34,7 @@ $(POWER_OUT)/current_density.txt: $(POWER_SIGNOFF)/ir/VDD.current.csv $(POWER_SI
 		--currents $(POWER_SIGNOFF)/ir --report $@ > $(POWER_OUT)/check_current.log || test -f $@
 	@tail -1 $(POWER_OUT)/check_current.log
 
-# Full report into build/pi, figures and picture into doc
+# Full report into $(BUILD)/pi, figures and picture into doc
 power-report: $(POWER_OUT)/current_density.txt
 	$(PYTHON) scripts/power_report.py --run $(POWER_RUN) $(if $(POWER_COMMIT),--commit $(POWER_COMMIT)) \
 		--signoff $(POWER_SIGNOFF) $(POWER_ARGS) --density $< --out $(POWER_OUT) \

@@ -1,11 +1,11 @@
 # Hand-off views of the die
 
 PYTHON ?= python3
-FLOW_DIR ?= build/flow
-VIEWS_DIR ?= build/views
-VIEWS_TEST_DIR ?= build/views_test
+FLOW_DIR ?= $(BUILD)/flow
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_TEST_DIR ?= $(BUILD)/views_test
 # Sign-off's extraction of the final layout, one SPEF for each corner
-VIEWS_SPEF_DIR ?= build/signoff/parasitics
+VIEWS_SPEF_DIR ?= $(BUILD)/signoff/parasitics
 VIEWS_TOP = moorcroft_dfe
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift bist
