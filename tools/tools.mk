@@ -1,8 +1,8 @@
 # Tool commands
 
 THREADS ?= 4
-SYNTH_DIR ?= build/synth
-FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
 
 # Timing views of the kit as the flow's platform holds them
 VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -41,7 +41,7 @@ POPPY ?= poppy
 # Equivalence
 
 EQCHECK ?= eqcheck
-EQCHECK_DIR ?= build/eqcheck
+EQCHECK_DIR ?= $(BUILD)/eqcheck
 EQCHECK_WALL = 900
 
 # Prove the placed netlist equal to the RTL. The checker refuses links and inputs in its own folder,
