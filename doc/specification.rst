@@ -16,6 +16,8 @@ This document is the plan of record. Ports, registers and the SPI frame are in
 the interface description (*Moorcroft-DFE interface*). The reference model in
 ``model/`` implements the arithmetic below bit for bit, and where this text and
 the model disagree, the fault is reported and one of them is corrected.
+The derivative at 192 feedback taps, built as its own level
+``moorcroft_dfe_192``, is planned in section Derivative at 192 feedback taps.
 
 Normal operation
 ----------------
@@ -937,3 +939,450 @@ cells_moved     0       no release cell moves
 nets_rerouted   92      the 46 patch nets, and up to one neighbour net for each
                         that the router pushes aside
 =============== ======= ==========================================================
+
+Derivative at 192 feedback taps
+-------------------------------
+
+The derivative ``moorcroft_dfe_192`` is built from the same RTL with ``FB_TAPS``
+= 192 (``make FB_TAPS=192``). It has six FB slices and nine SRAMs, reads 24 FB
+taps in each of the eight read cycles, and keeps the 12-cycle slot, the pipeline
+of section Pipeline budget and the 77 pads with their sides and order. This
+section is its plan before the first layout. Where a figure is marked as an
+estimate, it is scaled from release 1.2 and is replaced by the derivative's own
+runs.
+
+Units and cells
+~~~~~~~~~~~~~~~
+
+Synthesis of ``moorcroft_dfe_192`` from the present RTL gives 64,111 logic cells
+without buffers and ties (52,991 logic cells, 11,011 registers and 109 clock
+gates, 1,038,745 um2) and nine SRAMs. Counted by instance name as for the
+128-tap die, the units compare with release 1.2's netlist as follows:
+
+=========================== =============== =============== ======= ==========
+Unit                        128 taps        192 taps        Change  Registers
+                                                                    at 192
+=========================== =============== =============== ======= ==========
+FB slices                   5,851 each,     5,917 each,     +12,099 5,466
+                            23,404          35,503
+FF slices (2)               18,618          18,638          +20     2,914
+``dfe_combine``             3,211           3,474           +263    814
+Input FIFO                  1,606           1,619           +13     449
+Output FIFO                 1,288           1,288           0       328
+``dfe_regs``                909             912             +3      278
+``dfe_sequencer``           786             807             +21     234
+``dfe_step_ctrl``           615             674             +59     111
+Capture                     563             566             +3      254
+``dfe_spi``                 283             280             -3      90
+BIST controller             266             280             +14     67
+Synchronizers and top level 67              70              +3      6
+Whole die                   51,616          64,111          +12,495 11,011
+=========================== =============== =============== ======= ==========
+
+The two added FB slices account for all but 396 cells of the growth, and most of
+the rest is in ``dfe_combine``, which takes two more partial sums, and in
+``dfe_step_ctrl``, which keeps two more regions. The corrected estimate at 192
+taps was 65,163 logic cells with 9,610 registers (synth-04). The present count
+is 1,052 cells (1.6%) below it, with 1,401 more registers, which is the same
+shift that release 1.2's RTL shows at 128 taps (8,004 registers in synth-05,
+9,135 now). The count is 49% of the level's ceiling of 130,000 cells, and the
+area fits the outline below at the 54% utilization target.
+
+The worst slack of synthesis, before placement and repair, is -1.30 ns in the
+multiplier of FF slice 1 (-1.28 ns at 128 taps). All 20 worst endpoints are in
+the multipliers and updates of the slices, from -1.00 to -1.30 ns, the kind of
+path that the repair after the clock tree closed in release 1.2.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script gives the first (``FB_TAPS``/32 + 1)/2 FB SRAMs to the
+north-west arm, rounded down, and the rest to the south-east arm after the
+capture SRAM. Each quarter's SRAMs are paired in that order, the lower one in MX
+and the upper one in R0, so that both pin edges face the channel between them.
+The channel is sized for the slices that it holds at a density of 0.6 after
+growth, with at least 190 um:
+
+=============== ======================== ============ ========================
+Quarter         SRAMs, from the start    Channel (um) Slices in the channel
+                edge of the stack
+=============== ======================== ============ ========================
+Hub             FF 0 (MX), FF 1 (R0)     661.50       FF 0 and FF 1
+North-west arm  FB 0 (MX), FB 1 (R0),    415.80       FB 0 (211.68 um),
+                hanging from the top                  FB 1 (204.12 um)
+North-west arm  FB 2 (MX), alone         207.90       FB 2
+South-east arm  capture (MX) on the      241.92       capture (37.80 um),
+                south edge, FB 3 (R0)                 FB 3 (204.12 um)
+South-east arm  FB 4 (MX), FB 5 (R0)     412.02       FB 4 (207.90 um),
+                                                      FB 5 (204.12 um)
+=============== ======================== ============ ========================
+
+Three FB SRAMs in the north-west arm leave FB 2's SRAM without a partner. It
+stands in MX below the pair, with its pins facing up into a channel of its own
+that is sized for FB 2 alone (205.6 um of area at 0.6, rounded up to 55 rows),
+and the back of FB 0's SRAM closes that channel 41.5 um higher. FB 3 stood alone
+in the same way at 128 taps and routed without a violation. The south-east arm
+holds four SRAMs, because the capture SRAM counts there, so it has two pairs and
+no lone SRAM. The capture unit takes the 15% floor of its channel's share.
+
+The outline follows the floorplan script's formulas with the synthesized netlist
+at 192 taps. Release 1.2's own floorplan log is given beside it, and the same
+formulas reproduce it exactly:
+
+=============================================== =============== ===============
+Step                                            192 taps        128 taps
+=============================================== =============== ===============
+Cells of the netlist, buffers and ties included 1,068,779 um2   871,476 um2
+Scan flops still to come (14.52 um2 each)       159,827 um2     132,596 um2
+Growth, (1 + scan / cells) x 1.14               1.3105          1.3135
+Cells after growth                              1,400,610 um2   1,144,643 um2
+SRAMs (8 x 50,489 um2 + 93,181 um2 at 192)      497,094 um2     396,115 um2
+L needed at 54%                                 3,514,267 um2   2,853,255 um2
+Height from the area, L / (1.5 x 1,000.32 um)   2,342.1 um      1,901.6 um
+Tallest stack (south-east at 192, hub at 128)   1,033.4 um      810.2 um
+Core, 2 x 1,000.32 um by 2 x rows of 3.78 um    2,000.64 by     2,000.64 by
+                                                2,343.60 um     1,905.12 um
+L                                               3,516,525 um2   2,858,594 um2
+Die                                             2,801.28 by     2,801.28 by
+                                                3,144.96 um     2,706.48 um
+=============================================== =============== ===============
+
+The area sets the height, because twice the tallest stack (2,066.8 um) is less
+than the 2,342.1 um that the area needs. As at 128 taps, the 54% counts the
+cells after the clock tree and repair over the L, and no decap. The arms stay
+1,000.32 um wide, and the northeast quarter of the bounding box stays empty. The
+core runs from (400.32, 400.68) to (2,400.96, 2,744.28) um with the notch above
+(1,400.64, 1,572.48) um, so every quarter is 219.24 um taller than at 128 taps.
+The die follows from the core and a margin of 400 um on each side (seal ring 70
+um, bond pad 70 um, pad 180 um and 80 um to the ring). The pad rows would need
+less, since the longest, the south row, needs 2,125 um of the 2,161.28 um that
+it has. The die is 8,809,914 um2, 16.2% more than the 128-tap die.
+
+The macro script's rules place the SRAMs at these lower left corners:
+
+=========== =========== =======================
+SRAM        Orientation Lower left corner (um)
+=========== =========== =======================
+FF 0        MX          (400.32, 759.78)
+FF 1        R0          (400.32, 1,485.64)
+FB 2        MX          (400.32, 1,878.66)
+FB 0        MX          (400.32, 2,192.40)
+FB 1        R0          (400.32, 2,672.56)
+Capture     MX          (1,400.64, 408.24)
+FB 3        R0          (1,400.64, 768.94)
+FB 4        MX          (1,400.64, 876.96)
+FB 5        R0          (1,400.64, 1,353.34)
+=========== =========== =======================
+
+``dfe_step_ctrl``, ``dfe_regs`` and the BIST controller keep their band between
+the hub and the lowest SRAM of the north-west arm. The band is 302 um high and
+they need 78 um of it. The hub's stack leaves 359 um free along the south edge
+for the input FIFO, the output FIFO beside the south outputs, ``dfe_sequencer``
+and ``dfe_combine``. The south-east arm leaves 155 um between FB 5's SRAM and
+the notch. Estimated from release 1.2's routed quarters with one more FB slice
+at growth in each arm, the utilization after the clock tree and repair is about
+47% in the hub, 48% in the north-west arm and 65% in the south-east arm.
+
+Corridor traffic
+~~~~~~~~~~~~~~~~
+
+Every wire between FB slices 0 to 2 and the hub, the north-west band or the
+south-east arm passes the lowest SRAM of the north-west arm (FB 2's) in the
+corridor between the SRAM's east edge and the notch, from x = 1,184.80 to
+1,400.64 um. Counted from the ports of ``dfe_fb_slice`` and the wiring of
+``dfe_core``, with one wire for a net that reaches several slices:
+
+=============================== ============================== ======= =======
+Signals                         From, to                       192     128
+                                                               taps    taps
+=============================== ============================== ======= =======
+Sequencer controls (35 bits)    ``dfe_sequencer``, slices      35      35
+Error ``update_error``          ``dfe_combine``, slices        11      11
+Step shifts, 4 bits per slice   ``dfe_step_ctrl``, slices      12      8
+Decision chain                  ``dfe_combine`` into slice 0,  8       8
+                                last slice of the arm out to
+                                the south-east arm
+Partial sums, 24 bits           slices, ``dfe_combine``        72      48
+Tap 1 coefficient               slice 0, ``dfe_combine``       16      16
+Host readout, 16 bits           slices, ``dfe_sequencer``      48      32
+BIST controls                   BIST controller, collars       16      16
+BIST fail flags                 collars, BIST controller       3       2
+Core reset and ``scan_en``                                     2       2
+Scan chains (estimate)          4 chains, about 2 each         8       8
+Clock trunks (estimate)         about 4 at double width and    8       8
+                                spacing
+Total                                                          239     194
+=============================== ============================== ======= =======
+
+The sequencer controls are ``slot_start``, ``init_clear``, ``sram_men``,
+``sram_wen``, ``sram_ren``, ``sram_addr`` (4), ``sram_source`` (2),
+``host_read``, ``host_load``, ``host_sram`` (4), ``host_word`` (4),
+``host_lane`` (2), ``update_enable``, ``quarter`` (2), ``snap_copy``,
+``snap_word`` (3), ``leak_enable`` and ``leak_shift`` (4). The corridor is
+215.84 um wide. Metal2 and Metal4 are the vertical signal layers (Metal3 and
+Metal5 are horizontal in the technology LEF), each with 449 tracks at 0.48 um
+there, and 60% of the 898 tracks is 539. The TopMetal1 straps of both rails at
+x = 1,200.32, 1,250.32, 1,300.32 and 1,350.32 um take about 35 tracks from each
+layer with their via stacks, which leaves 828. The 239 tracks are 44% of the
+539. If every broadcast net were split into one branch per slice by the repair,
+the 64 control, error, BIST and reset wires would count three times, giving 367
+tracks, 68% of the 539.
+
+Coefficient reads
+~~~~~~~~~~~~~~~~~
+
+In slot cycles 1 to 8 the eight coefficient SRAMs deliver 8 x 64 = 512 bits per
+cycle, 4,096 per slot. These bits never leave their channel. Each word passes
+from the macro's ``A_DOUT`` pins into the read register beside the pins, then
+through the bypass select into the coefficient register of its own slice, and
+only the slice's 24-bit partial sum leaves the channel. Each 64x64 SRAM has 341
+signal pins along its 784.48 um pin edge, of which 213 are nets to the logic
+(``A_DOUT``, ``A_DIN`` and ``A_BIST_DIN`` with 64 bits each, two 6-bit
+addresses, seven enables and two clocks) and 128 are the bit masks tied high.
+The edge offers 1,634 tracks on each of Metal2 and Metal4, so one SRAM's pins
+take 21% of one layer along it. A pair's channel holds 426 such nets from two
+facing edges, as at 128 taps, and FB 2's lone channel holds 213, as FB 3's did
+at 128 taps. The channels therefore carry what they carried in release 1.2,
+which routed without a violation.
+
+Feedback sum and decision recursion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each FB slice is unchanged. It reads one word of four taps per cycle and
+registers its 24-bit partial sum in slot cycle 13, so six slices give 24 taps
+per cycle and 192 taps in the eight read cycles. ``dfe_combine`` registers the
+six partial sums in cycle 14 (``fb_input``) and adds all six in one stage into
+the 27-bit ``fb_total`` in cycle 15, beside the FF total and the tap 1
+multiples. Six 24-bit sums need at most 26 bits plus sign, so 27 bits never
+overflow. Cycles 16 to 19 are as in section Pipeline budget: the total with
+rounding, the eight candidates, their slicing and the select.
+
+The six-input sum is the only stage that grows with ``FB_TAPS``. It has two more
+operands than at 128 taps and is not among the 20 worst endpoints of synthesis
+(all at -1.00 ns or below, in the slices), so it is expected to close with the
+slice multipliers. The look-ahead select in cycle 19 picks one of eight
+registered candidates by the registered previous decision, and the slicing in
+cycle 18 works on each candidate alone, so neither depends on ``FB_TAPS``.
+
+The recursion keeps the schedule of section Pipeline budget. With slots back to
+back:
+
+=============== ================================= =================================
+Tap             Decision used                     Registered before the select of
+                                                  slot *n* (cycle 19)
+=============== ================================= =================================
+1               symbol *n* - 1, by the look-ahead 12 cycles
+                select
+2               symbol *n* - 2, shifted into the  24 cycles
+                history at the start of slot *n*
+*k*, 2 to 192   symbol *n* - *k*                  12 *k* cycles
+=============== ================================= =================================
+
+A decision must be registered by cycle 20 of its own slot, as at 128 taps, and
+it is registered in cycle 19. The history moves one slice further at every slot
+start through a register in each slice, so each hop is a whole cycle. The hop
+from FB 2 to FB 3 crosses from the north-west arm to the south-east arm over
+about 1.2 mm, about the length of the hop from FB 1 to FB 2 at 128 taps. The
+longest partial-sum wire, from FB 1's half of its channel to the hub, is about
+0.22 mm longer than at 128 taps, because the quarters are taller.
+
+Pad ring
+~~~~~~~~
+
+The 77 pads keep their sides, order and masters, and each side's pads are spread
+evenly over its row. The west side and the two east rows grow with the height.
+Rows begin 320 um from the die edge.
+
+=========================== ===== ============== =========== ===========
+Side                        Pads  Row at 192     Pitch at    Pitch at
+                                  taps (um)      192 (um)    128 (um)
+=========================== ===== ============== =========== ===========
+West                        19    2,504.96       131.8       108.8
+North, west of the notch    11    1,080.64       98.2        98.2
+North, notch edge           7     1,080.64       154.4       154.4
+South                       25    2,161.28       86.5        86.5
+East, below the notch       8     1,252.48       156.6       129.2
+East, notch edge            7     1,252.48       178.9       147.6
+=========================== ===== ============== =========== ===========
+
+Every core supply pad keeps its place in its side's order, so none lies on the
+notch's edges. The ring check holds the derivative's pads to release 1.1's
+sides, order and masters only.
+
+Power grid
+~~~~~~~~~~
+
+The estimate of the core's power at the peak workload is 90.7 mW at the typical
+corner, 1.25 times release 1.2's 72.6 mW. It adds two FB slices of 8.97 mW each
+to release 1.2's figure, from the means of that run's four slices (5.13 mW of
+slice logic, 2.43 mW of SRAM, 1.16 mW of clock tree for its 923 sinks and 0.25
+mW of repair cells), and 0.12 mW for the growth of ``dfe_combine`` and
+``dfe_step_ctrl``. Each rail then carries 75.6 mA at peak and 94.4 mA at 1.25
+times peak, from the same six VDD and six VSS pads. The largest pad current at
+1.25 times peak rises from 29.8 to 37.2 mA.
+
+Scaled by 1.25 from release 1.2's figures at 1.25 times peak, the grid stays
+inside the derated limits:
+
+=================================== =================== ================ ======
+Item                                Release 1.2         Estimate at 192  Limit
+=================================== =================== ================ ======
+Metal1 rail (worst item)            61.4%               76.7%            100%
+TopVia1, per cut                    27.2%               34.0%            100%
+TopMetal2 strap                     20.8%               26.0%            100%
+TopMetal1 ring                      16.3%               20.4%            100%
+Via1 to Via4, per cut               5.9%                7.4%             100%
+VDD TopMetal2 leg along the notch   6.23 mA, 7.8%       7.78 mA, 9.7%    100%
+VDD TopMetal1 leg along the notch   0.69 mA, 0.9%       0.86 mA, 1.1%    100%
+VSS TopMetal2 leg along the notch   2.46 mA, 3.1%       3.07 mA, 3.9%    100%
+VSS TopMetal1 leg along the notch   1.10 mA, 1.5%       1.37 mA, 1.9%    100%
+VDD via stacks at the inner corner  2.2% (Via2)         2.7%             100%
+VSS via stacks at the inner corner  2.7% (Via2)         3.4%             100%
+=================================== =================== ================ ======
+
+The shares are of 50% of the technology LEF's DC limits (TopMetal1 7.5 mA/um,
+TopMetal2 8 mA/um, TopVia1 0.7 mA and Via1 to Via4 0.2 mA per cut). A ring leg
+is 10 um wide, so 7.78 mA is 0.78 mA/um against 8 mA/um. The upright legs along
+the notch are 219 um longer than at 128 taps, so their currents are the least
+certain of these estimates.
+
+The static drop at peak power was 0.88% on VDD and 0.62% on VSS in release 1.2.
+Scaled by the current alone it becomes 1.10% and 0.77%. If it also grows with
+the longer path from the pads to the inner corner, in proportion to the core's
+height (1.23 times), it becomes 1.35% and 0.95%. Either stays within the
+specification's 1.6% at peak. The project's own static share of 2% for both
+rails together is at risk, with 1.87% to 2.30%. If the sign-off ir check of the
+first layout gives more than 2% together, the derivative's TopMetal1 and
+TopMetal2 straps go to a 50 um pitch before the decap budget is drawn.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budget follows the method of *Moorcroft-DFE power integrity*, section
+Decoupling capacitance. A region's need is its charge in the first nanosecond
+above the average, over 60 mV, less its intrinsic capacitance. The estimate
+below scales release 1.2's regions. An added FB slice brings 54.5 pC per cycle
+(39.7 pC of logic, clock tree and repair, and 14.8 pC of SRAM). In a pair's
+channel of about 412 um, 172 um lie outside the two SRAMs' 120 um strips, so 42%
+of the slice's logic charge falls in its arm. FB 2's lone channel lies wholly
+within the strips of FB 2 and FB 0, and so does FB 3's channel beside the
+capture SRAM. Against release 1.2, the north-west arm therefore keeps its share
+of two slices, the south-east arm gains 0.42 of a slice (FB 4 and FB 5 in a
+pair, where FB 3 stood alone), and the strips take the rest. Each region keeps
+release 1.2's share of its charge that falls above the average in the first
+nanosecond, and its intrinsic capacitance per picocoulomb.
+
+============== =========== =========== =========== ========== ======== ========
+Region         Charge per  Estimate at Above the   Intrinsic  Need     Target,
+               cycle, 1.2  192 (pC)    average     (nF)       (nF)     a fifth
+               (pC)                    (pC)                            over
+============== =========== =========== =========== ========== ======== ========
+Hub            73.8        74.2        23.0        0.087      0.296    0.356
+North-west arm 45.3        45.6        15.2        0.053      0.200    0.240
+South-east arm 36.8        53.5        17.7        0.108      0.188    0.226
+SRAM strips    285.4       377.8       107.5       0.410      1.381    1.657
+Whole core     441.3       551.1                              2.065    2.478
+============== =========== =========== =========== ========== ======== ========
+
+In release 1.2 a tenth over the need left the hub 2% on the final layout. Its
+need on its own run was 3.5% above the budget, which came from release 1.1's
+layout, and the droop check, which counts a cell in the region of its centre,
+found 4.5% less in the hub than the placement script's runs held. To keep a
+tenth on the final layout after both losses, the derivative places a fifth over
+its need (1.2 x 0.955 / 1.035 = 1.107). The first layout places the targets
+above. The budget is then drawn again from the peak-workload sign-off run and
+the placement of that layout, and the final layout places a fifth over the new
+needs. The droop check on the final layout must show every region holding at
+least 1.1 times its own need. The flow's settings hold release 1.2's needs and
+targets, so the derivative's level needs its own before its first layout with
+decap.
+
+The room for decap beside the repair band is estimated by quarter. On release
+1.1's layout the placement script's rules (a band of two sites at each end of a
+free run, runs too short for ``sg13g2_decap_4`` left free) found room for 2.808
+nF in about 1,260,000 um2 of free row area, 80% of it at 2.795 fF/um2. Applied
+to the free rows of each quarter at 192 taps, and with the strips' target shared
+by the power of the slices and SRAMs in each quarter (31%, 34% and 35%), this
+gives:
+
+============== ============== ========== ==================== =========
+Quarter        Free rows      Room       Target, a fifth over Share of
+               (um2)          (nF)       (nF)                 the room
+============== ============== ========== ==================== =========
+Hub            600,700        1.34       0.87                 65%
+North-west arm 571,100        1.27       0.80                 63%
+South-east arm 368,000        0.82       0.81                 98%
+============== ============== ========== ==================== =========
+
+The decap fits in every quarter with the band kept, but the south-east arm,
+which holds four SRAMs and three slices, has almost no room to spare. The first
+layout's decap report decides. If the south-east arm cannot hold its target
+there, the capture SRAM and its unit move to the hub, whose stack then reaches
+1,169.3 um of the 1,171.8 um height. That move needs a change of the floorplan
+script's quarters.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock reaches 10,531 sinks that the skew limit counts: 10,512 registers
+(11,011 less 409 on ``smp_clk`` and 90 on ``spi_sclk``), 18 SRAM clock pins
+(``A_CLK`` and ``A_BIST_CLK`` of nine SRAMs) and one lockup latch. Its 109 clock
+gates are listed apart. Release 1.2 had 8,651 sinks and 85 gates. ``smp_clk``
+keeps 413 sinks (409 flops and four lockup latches) and ``spi_sclk`` 90.
+
+At eight sinks per leaf the core clock needs at least 1,317 leaf buffers, and
+scaled from release 1.2's 1,071 leaves and 552 ruled trunk nets it has about
+1,304 leaves and 672 trunk nets. Every trunk net keeps the rule ``clock_trunk``
+at twice the minimum width and spacing (0.40 um wide and 0.42 um apart on Metal2
+to Metal4), and clock nets stay below Metal5.
+
+In release 1.2 the registers and SRAM pins lay between 2.086 and 2.405 ns from
+the pad on sign-off's extraction (0.319 ns, release 1.1 0.308 ns). The taller L
+adds about 0.44 mm to the path from the root at the hub's west edge to the top
+of the north-west arm. At an assumed 1 ns per mm of buffered trunk at the slow
+corner, the latest register reaches about 2.84 ns, within the 3.5 ns insertion
+limit. The derivative aims at a skew of at most 0.45 ns over every ``clk_core``
+sink, latches and SRAM pins included, which leaves 0.15 ns to the 0.6 ns limit.
+
+The latch set the skew of release 1.2, whose stitch stage clocked a lockup latch
+from the clock net of the flop before it. In chain 3 that flop was a capture
+register behind the capture unit's clock gate, so ``scan_lockup_3_1`` hung in
+the gate's subtree. The tree stage could move its leaf only up to the gate, and
+left it 0.21 ns after the latest register (2.164 against 1.956 ns). On
+sign-off's extraction it was the latest sink at 2.609 ns against 2.394 ns for
+the registers, and the skew was 0.523 ns. In the derivative, the latch where
+chain 3 leaves ``clk_core`` takes its ``GATE_N`` from an ungated net of the core
+clock's tree, through a leaf buffer of its own beside it. The tree stage can
+then hang it on any trunk net of the same polarity, and it must bring the
+latch's falling-edge latency inside the registers' latencies before the repair.
+The latch stays beside the last ``clk_core`` flop of the chain, next to the SPI
+flops. With the clock gates held open by ``scan_en`` in ``shift``, a gated and
+an ungated clock differ by the gate's delay only, which is far less than the
+half period of 25 ns that the latch gives.
+
+Scan chains
+~~~~~~~~~~~
+
+The 11,011 flops form four chains of 2,753, 2,753, 2,753 and 2,752 flops, one
+flop apart (0.04%) against the 5% limit. Each chain opens with a quarter of the
+409 ``smp_clk`` flops (103, 102, 102 and 102), and the last closes with the 90
+SPI flops. That gives five lockup latches: one from ``smp_clk`` to ``clk_core``
+in every chain, on ``smp_clk``, and one from ``clk_core`` to ``spi_sclk`` in
+chain 3, on ``clk_core``. ``scan_en`` must reach 11,011 flops and 109 clock
+gates through buffers alone.
+
+At 20 MHz one load of the longest chain takes 2,753 x 50 ns = 137.65 us (114.2
+us at 128 taps). Since each load also unloads the previous pattern, a pattern
+with one capture pulse takes 2,754 cycles (137.7 us).
+
+Memory BIST run time
+~~~~~~~~~~~~~~~~~~~~
+
+The BIST controller runs March C- over all nine SRAMs at once, and each collar
+compares its own read data. It steps through 256 addresses whatever the SRAM, so
+the run time does not change: 2,575 cycles (18.795 us) from the edge at which
+the synchronizer's output rises, or 2,577 edges (18.81 us) from the pin, with an
+idle datapath. ``BIST_FAIL_MAP`` gives the eight coefficient SRAMs in bits 0 to
+7 (FF 0, FF 1, then FB 0 to FB 5) and the capture SRAM in bit 15. Every collar
+registers the BIST controls, so the longer path to FB 1's SRAM at the top of the
+north-west arm, about 0.8 mm from the band, still has a whole cycle.
