@@ -8,7 +8,7 @@ POWER_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_DEF ?= $(FLOW_DIR)/final.def
-POWER_CONFIG ?= signoff/moorcroft_dfe.toml
+POWER_CONFIG ?= $(CONFIG)
 POWER_OUT ?= $(BUILD)/pi
 POWER_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 POWER_TEST = $(POWER_OUT)/test
