@@ -126,7 +126,7 @@ foreach master $decap_masters value $decap_capacitance_ff {
     dict set capacitance $master [expr {$value / 1e6}]
 }
 set placed [dict create]
-set count 0
+set decap_cells {}
 foreach run [lsort -real -decreasing -index 0 $runs] {
     lassign $run value region from to y orient
     set have [expr {[dict exists $placed $region] ? [lindex [dict get $placed $region] 1] : 0.0}]
@@ -134,19 +134,25 @@ foreach run [lsort -real -decreasing -index 0 $runs] {
     foreach master $decap_masters {
         set width [dict get $widths $master]
         while {$x + $width <= $to && $have < [dict get $decap_target_nf $region]} {
-            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] decap_$count]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] decap_[llength $decap_cells]]
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             set x [expr {$x + $width}]
             set have [expr {$have + [dict get $capacitance $master]}]
-            incr count
+            lappend decap_cells $inst
             dict set placed $region [list [expr {([dict exists $placed $region] ? [lindex [dict get $placed $region] 0] : 0) + 1}] $have]
         }
     }
 }
 global_connect
 check_placement
+
+# Keep the wired decap under dont_touch. The detailed router's antenna cure otherwise removes a decap
+# cell that stands where it wants a diode, and says nothing of it.
+foreach inst $decap_cells {
+    $inst setDoNotTouch 1
+}
 
 # Report each region's decap, and stop where a region falls short of its need
 set short {}
