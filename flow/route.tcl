@@ -119,6 +119,18 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
+# Count the decap against the cells placed
+set decap_routed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $decap_masters} {
+        incr decap_routed
+    }
+}
+puts "route: [llength $decap_cells] decap cells placed, $decap_routed after routing and fill"
+if {$decap_routed != [llength $decap_cells]} {
+    error "route: [expr {[llength $decap_cells] - $decap_routed}] decap cells lost in routing"
+}
+
 # Report the wire by layer
 report_wire_length -summary
 
