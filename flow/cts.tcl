@@ -75,16 +75,16 @@ read_constraints_after_tree
 estimate_parasitics -placement
 report_slow_slack cts "clock tree"
 
-# Hang each lockup latch's leaf buffer higher in the core clock's tree. The latch opens on the falling
-# edge, which leaves the clock pad about 0.6 ns later than the rising one at the slow corner, so on a
-# leaf of its own level the latch would arrive after every register. Latencies are read from func's
-# paths, because a pin's arrival property takes the latest over every mode.
-set core_scene func_[lindex $corners 0]
-proc core_clock_latencies {scene} {
+# Hang each lockup latch's leaf buffer higher in its clock's tree. The latch opens on the falling edge,
+# which leaves the clock pad about 0.6 ns later than the rising one at the slow corner, so on a leaf of
+# its own level the latch would arrive after every register. Latencies are read from func's paths,
+# because a pin's arrival property takes the latest over every mode.
+set latch_scene func_[lindex $corners 0]
+proc clock_latencies {scene clock} {
     set latencies {}
-    foreach path_end [find_timing_paths -path_delay max -scenes $scene -to [all_registers -clock clk_core -data_pins] \
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -to [all_registers -clock $clock -data_pins] \
             -group_path_count 100000 -endpoint_path_count 1] {
-        if {[$path_end is_unconstrained] || [$path_end is_path_delay] || [get_name [$path_end target_clk]] ne "clk_core"} {
+        if {[$path_end is_unconstrained] || [$path_end is_path_delay] || [get_name [$path_end target_clk]] ne $clock} {
             continue
         }
         set instance [[$path_end pin] instance]
@@ -96,75 +96,98 @@ proc core_clock_latencies {scene} {
     }
     return $latencies
 }
-set register_latencies {}
-foreach latency [core_clock_latencies $core_scene] {
-    if {![lindex $latency 1]} {
-        lappend register_latencies [lindex $latency 2]
+# The sample clock's latches stay on their leaves. Its tree is too shallow to take up the pad's 0.6 ns,
+# and leaves hung on its trunk slowed every one of its registers by 0.45 ns.
+foreach port {clk_core} {
+    set clock_tree_nets [clock_nets $port]
+    set latches {}
+    foreach latch [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" scan_lockup_*] {
+        set latch_name [get_full_name $latch]
+        if {[[[$block findInst $latch_name] findITerm GATE_N] getNet] in $clock_tree_nets} {
+            lappend latches $latch_name
+        }
     }
-}
-set earliest [tcl::mathfunc::min {*}$register_latencies]
-set latest [tcl::mathfunc::max {*}$register_latencies]
-set target [expr {($earliest + $latest) / 2}]
-set core_clock_nets [clock_nets clk_core]
-foreach latch [get_cells -filter "ref_name == sg13g2_dllrq_1" scan_lockup_*] {
-    set latch_name [get_full_name $latch]
-    set gate_net [[[$block findInst $latch_name] findITerm GATE_N] getNet]
-    if {$gate_net ni $core_clock_nets} {
+    if {![llength $latches]} {
         continue
     }
-    set latency [lindex [lsearch -inline -index 0 [core_clock_latencies $core_scene] $latch_name] 2]
-    if {[llength [$gate_net getITerms]] != 2} {
-        insert_buffer -load_pins [get_pins $latch_name/GATE_N] -buffer_cell $clock_gate_buffer \
-            -buffer_name ${latch_name}_leaf -net_name ${latch_name}_clock
+    set register_latencies {}
+    foreach latency [clock_latencies $latch_scene $port] {
+        if {![lindex $latency 1]} {
+            lappend register_latencies [lindex $latency 2]
+        }
+    }
+    set earliest [tcl::mathfunc::min {*}$register_latencies]
+    set latest [tcl::mathfunc::max {*}$register_latencies]
+    set target [expr {($earliest + $latest) / 2}]
+    foreach latch_name $latches {
+        # Give the latch a buffer of its own as leaf. An inverter above GATE_N would turn the edges, and
+        # the arrivals below are read on the latch's falling edge.
         set gate_net [[[$block findInst $latch_name] findITerm GATE_N] getNet]
-    }
-    set leaf [[net_driver $gate_net] getInst]
-    set leaf_input [$leaf findITerm A]
-    set leaf_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_fall]
+        set driver_master [[[[net_driver $gate_net] getInst] getMaster] getName]
+        if {[llength [$gate_net getITerms]] != 2 || ![string match sg13g2_buf_* $driver_master]} {
+            insert_buffer -load_pins [get_pins $latch_name/GATE_N] -buffer_cell $clock_gate_buffer \
+                -buffer_name ${latch_name}_leaf -net_name ${latch_name}_clock
+            set gate_net [[[$block findInst $latch_name] findITerm GATE_N] getNet]
+        }
+        set latency [lindex [lsearch -inline -index 0 [clock_latencies $latch_scene $port] $latch_name] 2]
+        set leaf [[net_driver $gate_net] getInst]
+        set leaf_input [$leaf findITerm A]
+        set leaf_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_fall]
 
-    # Walk up the tree, and take the net of equal polarity that brings the latch nearest the middle of
-    # the registers' latencies, with room under the fanout limit
-    set best_net [$leaf_input getNet]
-    set best_error [expr {abs($latency - $target)}]
-    set net $best_net
-    set inversions 0
-    while {[set driver [net_driver $net]] ne "NULL"} {
-        set driver_inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver_inst getMaster] getName] -> cell]} {
-            break
-        }
-        set inversions [expr {$inversions ^ ($cell eq "inv")}]
-        set net [[$driver_inst findITerm A] getNet]
-        if {$inversions} {
-            continue
-        }
-        set estimate [expr {$latency - ($leaf_arrival - [get_property [get_pins [$driver_inst getName]/A] arrival_max_fall])}]
-        if {[llength [$net getITerms]] <= $clock_leaf_size && abs($estimate - $target) < $best_error} {
-            set best_net $net
-            set best_error [expr {abs($estimate - $target)}]
-        }
-    }
-    set old_net [$leaf_input getNet]
-    if {$best_net ne $old_net} {
-        $leaf_input disconnect
-        $leaf_input connect $best_net
-
-        # Remove the buffers that drove only the moved leaf
-        while {[llength [$old_net getITerms]] == 1} {
-            set driver_inst [[net_driver $old_net] getInst]
-            if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver_inst getMaster] getName]]} {
+        # Walk up the tree, and take the net of equal polarity that brings the latch nearest the middle
+        # of the registers' latencies, with room under the fanout limit
+        set best_net [$leaf_input getNet]
+        set best_error [expr {abs($latency - $target)}]
+        set net $best_net
+        set inversions 0
+        while {[set driver [net_driver $net]] ne "NULL"} {
+            set driver_inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver_inst getMaster] getName] -> cell]} {
                 break
             }
-            set upper_net [[$driver_inst findITerm A] getNet]
-            odb::dbInst_destroy $driver_inst
-            odb::dbNet_destroy $old_net
-            set old_net $upper_net
+            set inversions [expr {$inversions ^ ($cell eq "inv")}]
+            set net [[$driver_inst findITerm A] getNet]
+            if {$inversions} {
+                continue
+            }
+            set estimate [expr {$latency - ($leaf_arrival - [get_property [get_pins [$driver_inst getName]/A] arrival_max_fall])}]
+            if {[llength [$net getITerms]] <= $clock_leaf_size && abs($estimate - $target) < $best_error} {
+                set best_net $net
+                set best_error [expr {abs($estimate - $target)}]
+            }
         }
-        estimate_parasitics -placement
+        set old_net [$leaf_input getNet]
+        if {$best_net ne $old_net} {
+            $leaf_input disconnect
+            $leaf_input connect $best_net
+            estimate_parasitics -placement
+
+            # Take the move back where the wire to the new net leaves the latch farther from the middle.
+            # The estimate above counts no wire, and a shallow tree can leave no net early enough.
+            set moved [lindex [lsearch -inline -index 0 [clock_latencies $latch_scene $port] $latch_name] 2]
+            if {abs($moved - $target) >= abs($latency - $target)} {
+                $leaf_input disconnect
+                $leaf_input connect $old_net
+                set best_net $old_net
+            }
+
+            # Remove the buffers that drove only the moved leaf
+            while {[llength [$old_net getITerms]] == 1} {
+                set driver_inst [[net_driver $old_net] getInst]
+                if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver_inst getMaster] getName]]} {
+                    break
+                }
+                set upper_net [[$driver_inst findITerm A] getNet]
+                odb::dbInst_destroy $driver_inst
+                odb::dbNet_destroy $old_net
+                set old_net $upper_net
+            }
+            estimate_parasitics -placement
+        }
+        puts [format "cts: %s latency %.3f ns, now %.3f ns on %s, %s registers %.3f to %.3f ns" $latch_name $latency \
+            [lindex [lsearch -inline -index 0 [clock_latencies $latch_scene $port] $latch_name] 2] [$best_net getName] \
+            $port $earliest $latest]
     }
-    puts [format "cts: %s latency %.3f ns, now %.3f ns on %s, registers %.3f to %.3f ns" $latch_name $latency \
-        [lindex [lsearch -inline -index 0 [core_clock_latencies $core_scene] $latch_name] 2] [$best_net getName] \
-        $earliest $latest]
 }
 
 # Repair setup, then hold with a margin, which the SRAMs' read ports need at the fast corner

@@ -213,8 +213,27 @@ proc output_net {inst} {
     return [$iterm getNet]
 }
 
+# Return the net above the buffers and clock gates on a flop's clock
+proc ungated_clock {net} {
+    while {[set driver [net_driver $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $net
+}
+
 # Stitch each chain from its scan input, with a lockup latch wherever the clock changes. The latch is
 # open while the launching clock is low, so the next clock's flop takes the bit half a cycle later.
+# The latch takes the launching clock from above its clock gates, which scan_en opens in shift. Behind
+# a gate it would hang in that gate's own tree, below the level that the clock tree stage must lift it
+# to.
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
@@ -232,7 +251,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             [$tie findITerm L_HI] connect [new_net ${name}_reset_b]
             [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
             [$latch findITerm D] connect $source
-            [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm GATE_N] connect [ungated_clock [[$previous findITerm CLK] getNet]]
             [$latch findITerm Q] connect [new_net ${name}_q]
             set source [[$latch findITerm Q] getNet]
             lappend report [list $chain $position latch $name [dict get $clock_of $previous]]
