@@ -442,3 +442,67 @@ findings; the plan was changed before the run.
        claim is gone.
      - ``make ring-check`` and ``make ring-check-test`` (a pad moved by one
        site) in ``make signoff``
+
+Derivative at 192 feedback taps
+-------------------------------
+
+The plan of the derivative (specification, section Derivative at 192 feedback
+taps) was read by a reviewer who took no part in it, against the requirements,
+before the derivative's first layout. The reviewer recomputed the outline from
+the synthesized cell areas and the floorplan script's formulas, the SRAM
+stacks, the pad rows, the channels and the corridor, traced the feedback sum
+and the decision recursion through the RTL, scaled release 1.2's current files
+for the ring segments along the notch and the inner-corner via stacks, and
+redid the decap budget and its room by region. The outline, the SRAM places,
+the pad pitches, the corridor count (239 wires against 539 tracks), the
+six-input sum, the 12-cycle recursion, the current density (worst item the
+Metal1 rail at 76.7% of the derated limit), the chains and the BIST run time
+all reproduced. The four findings below are minor, and the plan was changed
+before the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - D192-1
+     - FB 2's SRAM, alone at the foot of the north-west stack, faced up
+       into a channel that the back of FB 0's SRAM closed 41.5 um higher.
+       That leaves 249 um of open height, 40% less than FB 3's lone channel
+       had at 128 taps, so release 1.2's clean routing did not carry over.
+     - minor
+     - A lone SRAM at the foot of a hanging stack stands in R0 with its
+       pins facing down, and its channel opens into the band of the
+       north-west units. The 128-tap floorplan is unchanged.
+     - global-route congestion map and router violations of the first
+       layout (runs/derivative-192.rst)
+   * - D192-2
+     - The strips end 96 um short of the north-west arm's east edge, so 7 to
+       14% of FB 2's slice lies outside them (7.1% of the lone slice did in
+       release 1.2). The arm's need rises from 0.200 to 0.216 to 0.230 nF,
+       and its target of 0.240 nF would keep less than a tenth over it.
+     - minor
+     - The arm's need is the upper end, 0.230 nF, and its target 0.276 nF.
+     - ``make droop`` on the first layout, and the routing stage's decap
+       report by region
+   * - D192-3
+     - The longest registered crossings are longer than the plan stated
+       and longer than the 1 mm that the pipeline budget gives a wire:
+       partial sums from FB 1 to the hub at least 1.71 mm, the decision hop
+       from FB 2 to FB 3 at least 1.17 mm, BIST controls to the capture SRAM
+       at least 1.05 mm. By estimate they need 3.0 to 3.8 ns of 7.299 ns.
+     - minor
+     - The plan gives these lengths and the estimate, and names the capture
+       collar's control path as the longest BIST path.
+     - setup in ``func`` and ``bist`` at the slow corner on the first
+       layout (``make worst-paths`` and sign-off's slack check)
+   * - D192-4
+     - The plan counted 341 signal pins per 64x64 SRAM. The LEF has 342:
+       ``A_DLY`` is a routed net, so each SRAM has 214 nets to the logic.
+     - minor
+     - Counts corrected. The share of the pin edge's tracks stays 21%.
+     - none needed, a count from the LEF

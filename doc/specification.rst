@@ -1010,18 +1010,24 @@ Quarter         SRAMs, from the start    Channel (um) Slices in the channel
 Hub             FF 0 (MX), FF 1 (R0)     661.50       FF 0 and FF 1
 North-west arm  FB 0 (MX), FB 1 (R0),    415.80       FB 0 (211.68 um),
                 hanging from the top                  FB 1 (204.12 um)
-North-west arm  FB 2 (MX), alone         207.90       FB 2
+North-west arm  FB 2 (R0), alone, at the  207.90       FB 2
+                foot of the stack
 South-east arm  capture (MX) on the      241.92       capture (37.80 um),
                 south edge, FB 3 (R0)                 FB 3 (204.12 um)
 South-east arm  FB 4 (MX), FB 5 (R0)     412.02       FB 4 (207.90 um),
                                                       FB 5 (204.12 um)
 =============== ======================== ============ ========================
 
-Three FB SRAMs in the north-west arm leave FB 2's SRAM without a partner. It
-stands in MX below the pair, with its pins facing up into a channel of its own
-that is sized for FB 2 alone (205.6 um of area at 0.6, rounded up to 55 rows),
-and the back of FB 0's SRAM closes that channel 41.5 um higher. FB 3 stood alone
-in the same way at 128 taps and routed without a violation. The south-east arm
+Three FB SRAMs in the north-west arm leave FB 2's SRAM without a partner. A lone
+SRAM at the foot of a stack that hangs from the top of its arm stands in R0,
+with its pins facing down into a channel of its own that is sized for FB 2
+alone (205.6 um of area at 0.6, rounded up to 55 rows). That channel opens into
+the band of the north-west units below it. Placed in MX with its pins facing
+up, the channel would end 41.5 um below the back of FB 0's SRAM, with 40% less
+open height than FB 3's lone channel had at 128 taps, where 204 um of free rows
+stood between it and the notch. A lone SRAM in a stack that grows from the
+bottom edge, as FB 3's did at 128 taps, keeps MX with its channel above it, so
+the 128-tap floorplan does not change. The south-east arm
 holds four SRAMs, because the capture SRAM counts there, so it has two pairs and
 no lone SRAM. The capture unit takes the 15% floor of its channel's share.
 
@@ -1065,7 +1071,7 @@ SRAM        Orientation Lower left corner (um)
 =========== =========== =======================
 FF 0        MX          (400.32, 759.78)
 FF 1        R0          (400.32, 1,485.64)
-FB 2        MX          (400.32, 1,878.66)
+FB 2        R0          (400.32, 2,086.56)
 FB 0        MX          (400.32, 2,192.40)
 FB 1        R0          (400.32, 2,672.56)
 Capture     MX          (1,400.64, 408.24)
@@ -1135,13 +1141,14 @@ In slot cycles 1 to 8 the eight coefficient SRAMs deliver 8 x 64 = 512 bits per
 cycle, 4,096 per slot. These bits never leave their channel. Each word passes
 from the macro's ``A_DOUT`` pins into the read register beside the pins, then
 through the bypass select into the coefficient register of its own slice, and
-only the slice's 24-bit partial sum leaves the channel. Each 64x64 SRAM has 341
-signal pins along its 784.48 um pin edge, of which 213 are nets to the logic
+only the slice's 24-bit partial sum leaves the channel. Each 64x64 SRAM has 342
+signal pins along its 784.48 um pin edge, of which 214 are nets to the logic
 (``A_DOUT``, ``A_DIN`` and ``A_BIST_DIN`` with 64 bits each, two 6-bit
-addresses, seven enables and two clocks) and 128 are the bit masks tied high.
+addresses, seven enables, two clocks and ``A_DLY``) and 128 are the bit masks
+tied high.
 The edge offers 1,634 tracks on each of Metal2 and Metal4, so one SRAM's pins
-take 21% of one layer along it. A pair's channel holds 426 such nets from two
-facing edges, as at 128 taps, and FB 2's lone channel holds 213, as FB 3's did
+take 21% of one layer along it. A pair's channel holds 428 such nets from two
+facing edges, as at 128 taps, and FB 2's lone channel holds 214, as FB 3's did
 at 128 taps. The channels therefore carry what they carried in release 1.2,
 which routed without a violation.
 
@@ -1182,9 +1189,16 @@ A decision must be registered by cycle 20 of its own slot, as at 128 taps, and
 it is registered in cycle 19. The history moves one slice further at every slot
 start through a register in each slice, so each hop is a whole cycle. The hop
 from FB 2 to FB 3 crosses from the north-west arm to the south-east arm over
-about 1.2 mm, about the length of the hop from FB 1 to FB 2 at 128 taps. The
-longest partial-sum wire, from FB 1's half of its channel to the hub, is about
-0.22 mm longer than at 128 taps, because the quarters are taller.
+at least 1.17 mm, about the length of the hop from FB 1 to FB 2 at 128 taps.
+The longest partial-sum wire, from FB 1's half of its channel (above y = 2,468
+um) to ``dfe_combine`` in the hub's south band (below y = 760 um), is at least
+1.71 mm long and about 2.5 mm from centre to centre. The longest BIST control
+path runs from the controller's band (y = 1,572 um) to the capture SRAM's pin
+edge (y = 527 um), at least 1.05 mm. Every one of these wires is registered at
+both ends and has a whole cycle. At about 1 ns per mm with repeaters, a
+clock-to-output of 0.46 ns, the uncertainty of 0.219 ns and up to 0.45 ns of
+skew, they need 3.0 to 3.8 ns of the 7.299 ns period, which is an estimate that
+the first layout's setup at the slow corner confirms or not.
 
 Pad ring
 ~~~~~~~~
@@ -1264,11 +1278,14 @@ above the average, over 60 mV, less its intrinsic capacitance. The estimate
 below scales release 1.2's regions. An added FB slice brings 54.5 pC per cycle
 (39.7 pC of logic, clock tree and repair, and 14.8 pC of SRAM). In a pair's
 channel of about 412 um, 172 um lie outside the two SRAMs' 120 um strips, so 42%
-of the slice's logic charge falls in its arm. FB 2's lone channel lies wholly
-within the strips of FB 2 and FB 0, and so does FB 3's channel beside the
-capture SRAM. Against release 1.2, the north-west arm therefore keeps its share
-of two slices, the south-east arm gains 0.42 of a slice (FB 4 and FB 5 in a
-pair, where FB 3 stood alone), and the strips take the rest. Each region keeps
+of the slice's logic charge falls in its arm. FB 3's channel beside the capture
+SRAM lies wholly within the strips. FB 2's lone channel does not: the strips end
+at x = 1,304.80 um, 96 um short of the arm's east edge, so 7 to 14% of FB 2's
+slice lies outside them (7.1% of the lone slice's cells did in release 1.2).
+Against release 1.2, the north-west arm therefore keeps its share of two slices
+and takes up to 14% of FB 2's logic charge, the south-east arm gains 0.42 of a
+slice (FB 4 and FB 5 in a pair, where FB 3 stood alone), and the strips take
+the rest. Each region keeps
 release 1.2's share of its charge that falls above the average in the first
 nanosecond, and its intrinsic capacitance per picocoulomb.
 
@@ -1277,11 +1294,11 @@ Region         Charge per  Estimate at Above the   Intrinsic  Need     Target,
                cycle, 1.2  192 (pC)    average     (nF)       (nF)     a fifth
                (pC)                    (pC)                            over
 ============== =========== =========== =========== ========== ======== ========
-Hub            73.8        74.2        23.0        0.087      0.296    0.356
-North-west arm 45.3        45.6        15.2        0.053      0.200    0.240
+Hub            73.8        74.2        23.0        0.087      0.296    0.355
+North-west arm 45.3        51.0        17.0        0.053      0.230    0.276
 South-east arm 36.8        53.5        17.7        0.108      0.188    0.226
-SRAM strips    285.4       377.8       107.5       0.410      1.381    1.657
-Whole core     441.3       551.1                              2.065    2.478
+SRAM strips    285.4       372.4       107.5       0.410      1.381    1.657
+Whole core     441.3       551.1                              2.095    2.514
 ============== =========== =========== =========== ========== ======== ========
 
 In release 1.2 a tenth over the need left the hub 2% on the final layout. Its
@@ -1293,9 +1310,11 @@ its need (1.2 x 0.955 / 1.035 = 1.107). The first layout places the targets
 above. The budget is then drawn again from the peak-workload sign-off run and
 the placement of that layout, and the final layout places a fifth over the new
 needs. The droop check on the final layout must show every region holding at
-least 1.1 times its own need. The flow's settings hold release 1.2's needs and
-targets, so the derivative's level needs its own before its first layout with
-decap.
+least 1.1 times its own need. The north-west arm's need is the upper end of its
+range, with 14% of FB 2's logic charge (5.4 pC) added to the arm's share of two
+slices. The strips keep their need, which that charge would lower by about 4%.
+The flow's settings hold these needs and targets for the derivative beside
+release 1.2's.
 
 The room for decap beside the repair band is estimated by quarter. On release
 1.1's layout the placement script's rules (a band of two sites at each end of a
@@ -1384,5 +1403,5 @@ the run time does not change: 2,575 cycles (18.795 us) from the edge at which
 the synchronizer's output rises, or 2,577 edges (18.81 us) from the pin, with an
 idle datapath. ``BIST_FAIL_MAP`` gives the eight coefficient SRAMs in bits 0 to
 7 (FF 0, FF 1, then FB 0 to FB 5) and the capture SRAM in bit 15. Every collar
-registers the BIST controls, so the longer path to FB 1's SRAM at the top of the
-north-west arm, about 0.8 mm from the band, still has a whole cycle.
+registers the BIST controls, so the longest control path, about 1.05 mm from
+the band down to the capture SRAM's pin edge, still has a whole cycle.

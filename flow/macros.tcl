@@ -35,14 +35,23 @@ dict for {quarter pairs} $sram_pairs {
             set bottom [expr {$core_y + floor(($edge - $pair_height - $core_y) / $row_height) * $row_height}]
             set edge [expr {$bottom - $sram_gap}]
         }
-        set channel_bottom [expr {$bottom + $lower_height}]
-        set channel_top [expr {$channel_bottom + $channel}]
         if {![dict exists $stack_bottom $quarter] || $bottom < [dict get $stack_bottom $quarter]} {
             dict set stack_bottom $quarter $bottom
         }
-        place_sram $lower $x $bottom MX
-        if {$upper ne ""} {
-            place_sram $upper $x $channel_top R0
+
+        # Turn a lone SRAM at the foot of a hanging stack pins down, so that its channel opens into the
+        # band below it instead of ending at the back of the next SRAM up
+        if {$upper eq "" && $direction < 0} {
+            set channel_bottom $bottom
+            set channel_top [expr {$bottom + $channel}]
+            place_sram $lower $x $channel_top R0
+        } else {
+            set channel_bottom [expr {$bottom + $lower_height}]
+            set channel_top [expr {$channel_bottom + $channel}]
+            place_sram $lower $x $bottom MX
+            if {$upper ne ""} {
+                place_sram $upper $x $channel_top R0
+            }
         }
 
         # Share the channel by slice area, the lower slice against the lower SRAM's pins

@@ -136,8 +136,17 @@ set sram_access_ns 3.07
 set droop_target_mv 60.0
 set static_drop_room_pct 2.0
 set sram_strip_margin 120.0
-set decap_needed_nf {hub 0.285 north-west 0.205 south-east 0.127 sram 1.062}
-set decap_target_nf {hub 0.314 north-west 0.226 south-east 0.140 sram 1.168}
+# At 192 taps the needs are the plan's estimate, scaled from release 1.2's regions with the north-west arm
+# taking a share of FB slice 2's charge outside the strips, and the targets a fifth over them
+set fb_taps [expr {[info exists ::env(FB_TAPS)] ? $::env(FB_TAPS) : 128}]
+set decap_needed_nf [dict get {
+    128 {hub 0.285 north-west 0.205 south-east 0.127 sram 1.062}
+    192 {hub 0.296 north-west 0.230 south-east 0.188 sram 1.381}
+} $fb_taps]
+set decap_target_nf [dict get {
+    128 {hub 0.314 north-west 0.226 south-east 0.140 sram 1.168}
+    192 {hub 0.355 north-west 0.276 south-east 0.226 sram 1.657}
+} $fb_taps]
 set decap_band_sites 2
 set decap_tile 20.0
 set vdd_pad_master sg13g2_IOPadVdd
