@@ -188,7 +188,10 @@ def main():
     parser.add_argument("--segments", type=int, default=SEGMENTS)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="setting names to run")
+    parser.add_argument("--taps", type=int, default=model.FB_TAPS,
+                        help="feedback taps (default: FB_TAPS from the environment, else 128)")
     arguments = parser.parse_args()
+    model.set_fb_taps(arguments.taps)
 
     # Pick the settings and their streams
     jobs = []
@@ -199,8 +202,9 @@ def main():
     if not jobs:
         raise SystemExit(f"convergence: no setting named {arguments.only}")
     os.makedirs(arguments.out, exist_ok=True)
-    say(f"{len(jobs)} settings, {arguments.segments} segments ({arguments.segments * model.SEGMENT:,} symbols) "
-        f"of the multipath stream with seed {SEED}, {arguments.jobs} jobs")
+    say(f"{len(jobs)} settings at FB_TAPS {model.FB_TAPS}, {arguments.segments} segments "
+        f"({arguments.segments * model.SEGMENT:,} symbols) of the multipath stream with seed {SEED}, "
+        f"{arguments.jobs} jobs")
 
     # Run every setting
     started = time.time()
@@ -213,12 +217,12 @@ def main():
     after = ", ".join(f"windows {first} to {last} in a run of {symbols:,} symbols"
                       for symbols, (first, last) in ranges)
     with open(os.path.join(arguments.out, "convergence.rst"), "w") as handle:
-        handle.write(f".. {HEADER}\n\n")
+        handle.write(f".. {HEADER} --taps {model.FB_TAPS}\n\n")
         handle.write(f"MER before is window 0 (symbols 4 to 1,023). MER after is the last {AFTER_WINDOWS} "
                      f"complete windows of the run ({after}).\n\n")
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(arguments.out, "windows.csv"), "w") as handle:
-        handle.write(f"# {HEADER}\n")
+        handle.write(f"# {HEADER} --taps {model.FB_TAPS}\n")
         handle.write("setting,window,first_symbol,metric,class,mer_db\n")
         for summary in summaries:
             for window in summary["windows"]:

@@ -1,13 +1,30 @@
 # Moorcroft-DFE reference model
 
 import copy
+import os
 
 import numpy as np
 
-FB_TAPS = 128
-FB_SLICES = FB_TAPS // 32
+# Feedback length, from the environment unless a script sets it
+FB_TAPS_ACCEPTED = range(128, 225, 32)
+
+
+def set_fb_taps(taps):
+    global FB_TAPS, FB_SLICES, SLICES
+    taps = int(taps)
+    if taps not in FB_TAPS_ACCEPTED:
+        raise ValueError(f"FB_TAPS {taps} is not one of {list(FB_TAPS_ACCEPTED)}")
+    FB_TAPS = taps
+    FB_SLICES = taps // 32
+    SLICES = 2 + FB_SLICES
+
+    # Keep the environment in step, so that worker processes started afresh take the same length
+    os.environ["FB_TAPS"] = str(taps)
+
+
+set_fb_taps(os.environ.get("FB_TAPS") or 128)
+
 FF_TAPS = 32
-SLICES = 2 + FB_SLICES
 REFERENCE_TAP = 9
 DELAY_LINE = FF_TAPS + 4
 SEGMENT = 832

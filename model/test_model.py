@@ -1,5 +1,6 @@
 # Reference model self-test
 
+import argparse
 import os
 import sys
 
@@ -10,8 +11,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dfe_model as model
 import gen_cases
 import stimulus
-
-CASES = gen_cases.CASES
 
 
 def say(text):
@@ -99,8 +98,9 @@ def capture_packing():
     return len(words) == 2 and fields_ok and all(word >> 60 == 0 for word in words)
 
 
-def rail_run(equalizer_class, symbols=960):
+def rail_run(equalizer_class, symbols=None):
     samples = gen_cases.rail_samples()
+    symbols = symbols or gen_cases.RAIL_HOLD[model.FB_TAPS]
     equalizer = equalizer_class({"CTRL": 0x0009, "STEP_FIXED": 0x0000})
     pairs = stimulus.pairs(samples, 0, symbols)
     for pair in pairs:
@@ -120,7 +120,7 @@ def convergence(symbols=4992):
 
 
 def read_hex(name):
-    with open(os.path.join(CASES, name)) as handle:
+    with open(os.path.join(gen_cases.CASES, name)) as handle:
         lines = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
     return [int(line, 16) for line in lines]
 
@@ -143,7 +143,15 @@ def regression(equalizer_class, symbols=1000):
     return None
 
 
-def main():
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Reference model self-test")
+    parser.add_argument("--taps", type=int, default=model.FB_TAPS,
+                        help="feedback taps (default: FB_TAPS from the environment, else 128)")
+    parser.add_argument("--cases", help="case folder of the regression (default: that of gen_cases)")
+    arguments = parser.parse_args(argv)
+    gen_cases.configure(arguments.taps, arguments.cases)
+    say(f"FB_TAPS {model.FB_TAPS}, {model.FB_SLICES} FB slices, cases in {gen_cases.CASES}")
+
     failures = 0
     checks = 0
 
@@ -163,8 +171,8 @@ def main():
     check("a coefficient at a rail stays there", rail_update(model.Equalizer))
     check("planted fault (wrap instead of saturation) is caught", not rail_update(WrappingEqualizer))
     equalizer = rail_run(model.Equalizer)
-    say(f"rail stream: {equalizer.saturations[0]} positive and {equalizer.saturations[1]} negative saturations, "
-        f"reference tap {equalizer.ff_i[model.REFERENCE_TAP]}")
+    say(f"rail stream: {equalizer.saturations[0]} positive and {equalizer.saturations[1]} negative saturations "
+        f"by symbol {equalizer.symbol}, reference tap {equalizer.ff_i[model.REFERENCE_TAP]}")
     check("the rail stream reaches both rails", min(equalizer.saturations) > 0)
 
     check("capture words pack six soft symbols each", capture_packing())
@@ -180,19 +188,19 @@ def main():
     check("the mean square error falls by at least 3 dB", gain >= 3.0)
 
     say("regression against the workload case")
-    if os.path.exists(os.path.join(CASES, "workload_lag0_expect.hex")):
+    if os.path.exists(os.path.join(gen_cases.CASES, "workload_lag0_expect.hex")):
         check("the model reproduces the workload expectation", regression(model.Equalizer) is None)
         wrong = regression(EarlyErrorEqualizer)
         check(f"planted fault (error of m - 1) is caught at symbol {wrong}", wrong is not None)
     else:
-        check("workload case files exist (run make cases)", False)
+        check(f"workload case files exist in {gen_cases.CASES} (run make cases)", False)
 
     say(f"{checks - failures} passed, {failures} failed")
     return failures
 
 
 def test_model():
-    assert main() == 0
+    assert main([]) == 0
 
 
 if __name__ == "__main__":
