@@ -12,10 +12,12 @@ ifeq ($(FB_TAPS),128)
 LEVEL = moorcroft_dfe
 BUILD = build
 DESIGN_JSON = design.json
+DOC_SUFFIX =
 else
 LEVEL = moorcroft_dfe_$(FB_TAPS)
 BUILD = build/$(FB_TAPS)
 DESIGN_JSON = designs/$(LEVEL).json
+DOC_SUFFIX = _$(FB_TAPS)
 endif
 CONFIG = signoff/$(LEVEL).toml
 export FB_TAPS
@@ -36,12 +38,14 @@ include scripts/extra_rules.mk
 
 all: place
 
-# Stimulus and expected results
+# Stimulus and expected results, in tests/cases at 128 taps and tests/cases_TAPS otherwise
+CASES_DIR = tests/cases$(if $(filter 128,$(FB_TAPS)),,_$(FB_TAPS))
+
 cases:
-	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --taps $(FB_TAPS) --out $(CASES_DIR)
 
 model-test:
-	$(PYTHON) model/test_model.py
+	$(PYTHON) model/test_model.py --taps $(FB_TAPS) --cases $(CASES_DIR)
 
 # Bench in Verilator, every run
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -61,9 +65,10 @@ $(BUILD)/bench/obj/tb: $(RTL_SOURCES) tb/tb.sv
 
 bench: $(BUILD)/bench/obj/tb
 	@for run in $(BENCH_RUNS); do \
+		log=$(BUILD)/bench/$${run//\//_}.log; \
 		echo "bench: $$run"; \
-		$(BUILD)/bench/obj/tb $${run//,/ } +period_ns=7.299 > $(BUILD)/bench/$$run.log 2>&1; \
-		grep -v "^- " $(BUILD)/bench/$$run.log | tail -1 | grep -qx "BENCH PASS" || { echo "bench: $$run failed, see $(BUILD)/bench/$$run.log"; exit 1; }; \
+		$(BUILD)/bench/obj/tb $${run//,/ } +period_ns=7.299 > $$log 2>&1; \
+		grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" || { echo "bench: $$run failed, see $$log"; exit 1; }; \
 	done
 	@echo "bench: every run passed"
 
@@ -121,12 +126,15 @@ early: $(FLOW_DIR)/place.def
 # The test command: every step runs, and the count of passed and failed steps closes the output
 CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist bist-mutants \
 	current-density-test decap-cells
+# Steps of the derivative at 192 taps, each run as make FB_TAPS=192 STEP
+CI_STEPS_192 = model-test signoff-ci place check-floorplan equivalence early
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_STEPS) $(addprefix 192:,$(CI_STEPS_192)); do \
 		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		case $$step in 192:*) level="FB_TAPS=192" ;; *) level="" ;; esac; \
+		if $(MAKE) --no-print-directory $$level $${step#192:}; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -81,8 +81,8 @@ check-floorplan: $(FLOW_DIR)/place.def
 # Picture of the placed die, drawn by OpenROAD's viewer without a display
 OPENROAD ?= openroad
 picture: $(FLOW_DIR)/place.def
-	@echo "picture: doc/placed.png from $(FLOW_DIR)/place.def"
-	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_FILE=doc/placed.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	@echo "picture: doc/placed$(DOC_SUFFIX).png from $(FLOW_DIR)/place.def"
+	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_FILE=doc/placed$(DOC_SUFFIX).png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit -log $(FLOW_DIR)/picture.log flow/picture.tcl
 
 # Scan chains stitched by location
@@ -113,7 +113,7 @@ $(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def $(FLOW_DIR)/routed.v $(FLOW_DIR)/r
 	@if grep -E '$(PNR_RULE_DROPS)' $(FLOW_DIR)/route.log; then \
 		echo "flow: a clock trunk was routed without its rule"; exit 1; fi
 
-doc/congestion.png: $(FLOW_DIR)/reports/global_route.txt flow/congestion_map.py
+doc/congestion$(DOC_SUFFIX).png: $(FLOW_DIR)/reports/global_route.txt flow/congestion_map.py
 	$(PYTHON) flow/congestion_map.py $(FLOW_DIR)/reports/global_route.txt $(FLOW_DIR)/reports/route_grid.txt $@
 
 # Sign-off's extraction of the routed layout, for the repair after routing
@@ -133,7 +133,7 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/e
 	ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics \
 		$(call layout_stage_command,eco,$(FLOW_DIR)/routed.odb,$(FLOW_DIR)/final.odb,flow/eco.tcl)
 
-route: $(FLOW_DIR)/final.odb doc/congestion.png
+route: $(FLOW_DIR)/final.odb doc/congestion$(DOC_SUFFIX).png
 
 # GDS from the routed DEF with the cells' layouts, a seal ring and fill in the top cell. The seal
 # ring's PCell lays its length parameter along x, so the die's width goes in as its height. The
@@ -167,9 +167,9 @@ gds: $(FLOW_DIR)/final.gds
 
 # Picture of the routed die, with the decap in its own colour
 picture-routed: $(FLOW_DIR)/final.def
-	@echo "picture: doc/routed.png from $(FLOW_DIR)/final.def"
+	@echo "picture: doc/routed$(DOC_SUFFIX).png from $(FLOW_DIR)/final.def"
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_DIR)/final.def -rd lef_dir=$(VIEWS)/lef \
-		-rd output=doc/routed.png -rd width=1000
+		-rd output=doc/routed$(DOC_SUFFIX).png -rd width=1000
 
 # Floorplan check with utilization by region, and the nets through the north-west corridor, on the routed layout
 SRAM_LEFS = $(foreach sram,$(SRAM_MASTERS),$(VIEWS)/lef/$(sram).lef)
@@ -178,5 +178,5 @@ check-routed: $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/corridor_nets.py $(FLOW_DIR)/final.def --lef $(SRAM_LEFS)
 
 # Pad map of the frozen outline, from the routed layout
-doc/pad_map.rst: $(FLOW_DIR)/final.def scripts/pad_map.py
+doc/pad_map$(DOC_SUFFIX).rst: $(FLOW_DIR)/final.def scripts/pad_map.py
 	$(PYTHON) scripts/pad_map.py $(FLOW_DIR)/final.def $@

@@ -38,7 +38,7 @@ $(POWER_OUT)/current_density.txt: $(POWER_SIGNOFF)/ir/VDD.current.csv $(POWER_SI
 power-report: $(POWER_OUT)/current_density.txt
 	$(PYTHON) scripts/power_report.py --run $(POWER_RUN) $(if $(POWER_COMMIT),--commit $(POWER_COMMIT)) \
 		--signoff $(POWER_SIGNOFF) $(POWER_ARGS) --density $< --out $(POWER_OUT) \
-		--figures doc/power_figures.rst --picture doc/ir_drop.png
+		--figures doc/power_figures$(DOC_SUFFIX).rst --picture doc/ir_drop$(DOC_SUFFIX).png
 
 # The script on copies of the run with one input missing and one voltage line broken must fail
 power-report-test: $(POWER_OUT)/current_density.txt
