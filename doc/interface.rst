@@ -3,7 +3,10 @@ Moorcroft-DFE interface
 
 This is what you see at the die's ports and registers, enough to drive and
 check the die from outside. The arithmetic behind the soft symbols and
-coefficients is in *Moorcroft-DFE specification*.
+coefficients is in *Moorcroft-DFE specification*. The die is built at 128
+feedback taps (release 1.2, level ``moorcroft_dfe``) and at 192 (the derivative,
+level ``moorcroft_dfe_192``). Both have the same ports, SPI frame and register
+map, and the few values that differ are listed under Feedback length.
 
 Ports
 -----
@@ -109,7 +112,8 @@ with VALID set, and writes to them are ignored.
 =========== ================= ==== ======== =====================================
 Address     Name              Type Reset    Bits
 =========== ================= ==== ======== =====================================
-0x0000      ID                RO   0xDF12   [15:8] 0xDF, [7:0] release
+0x0000      ID                RO   --       [15:8] 0xDF, [7:0] release or
+                                            derivative
 0x0001      CONFIG            RO   --       [7:0] FB slices (``FB_TAPS``/32),
                                             [11:8] update delay *D* = 2
 0x0002      CTRL              RW   0x000D   [0] ADAPT_EN, [1] LEAK_EN,
@@ -169,12 +173,60 @@ written, and they do not settle on the heavy-multipath channel (specification,
 Acquisition on multipath).
 
 The low byte of ``ID`` names the release from release 1.2 on, so release 1.2
-reads 0xDF12. Releases 1.0 and 1.1 both read 0xDF01, and ``ID`` cannot tell
-you whether such a part has the floor.
+reads 0xDF12 and the derivative at 192 taps reads 0xDF20. Releases 1.0 and 1.1
+both read 0xDF01, and ``ID`` cannot tell you whether such a part has the floor.
 
 Lane *i* of a 64-bit word is bits 16\ *i* + 15 to 16\ *i*. Coefficient words 0 to
 7 are live and change while the filter adapts; words 8 to 15 hold the last
 snapshot.
+
+Feedback length
+~~~~~~~~~~~~~~~
+
+Each FB slice has its own SRAM and its own step region, so the feedback length
+sets how many of them the die has. You can read the length from ``ID`` or
+``CONFIG``.
+
+=============================== ======================= =======================
+Item                            128 taps                192 taps
+=============================== ======================= =======================
+``ID``                          0xDF12                  0xDF20
+``CONFIG``                      0x0204                  0x0206
+FB slices                       4                       6
+Coefficient SRAMs               0 to 5                  0 to 7
+SRAMs in memory BIST            7                       9
+``BIST_FAIL_MAP`` bits in use   0 to 5, 15              0 to 7, 15
+Step regions                    0 to 5                  0 to 7
+Unmapped coefficient pages      0x1600 to 0x1FFF        0x1800 to 0x1FFF
+=============================== ======================= =======================
+
+Neither length has a region 8, so ``REGION_OFFSET1`` acts on nothing at
+either of them.
+
+Tap readout
+~~~~~~~~~~~
+
+Coefficient SRAM *m* has the page from 0x1000 + 0x100\ *m*. The live word of a
+tap is at the address below, and its snapshot copy 0x20 higher. For FF tap *k*
+the real part *cI* is at the address given and the imaginary part *cQ* at the
+next one.
+
+=============== ====== ================================ ===============
+Taps            SRAM   Live address of tap *k*          Present at
+=============== ====== ================================ ===============
+FF 0 to 15      0      0x1000 + 2\ *k*                  128 and 192
+FF 16 to 31     1      0x1100 + 2(*k* - 16)             128 and 192
+FB 1 to 32      2      0x1200 + *k* - 1                 128 and 192
+FB 33 to 64     3      0x1300 + *k* - 33                128 and 192
+FB 65 to 96     4      0x1400 + *k* - 65                128 and 192
+FB 97 to 128    5      0x1500 + *k* - 97                128 and 192
+FB 129 to 160   6      0x1600 + *k* - 129               192
+FB 161 to 192   7      0x1700 + *k* - 161               192
+=============== ====== ================================ ===============
+
+For example, the reference tap (FF tap 9) reads 0x4000 at 0x1012 after a
+restart, and FB tap 1 stands at 0x1200. At 128 taps a read of 0x1600 or 0x1700
+returns 0 with VALID, like any other unmapped address.
 
 When requests meet
 ------------------

@@ -10,9 +10,22 @@ and every soft symbol, decision, segment flag, field-sync flag and lock flag at
 exceptions are the symbols after a possible input overflow, listed under What
 is not checked.
 
-The die and the model both have ``FB_TAPS`` = 128, which gives four FB slices.
-SRAMs 0 and 1 belong to the FF slices and SRAMs 2 to 5 to the FB slices, the
-capture SRAM is bit 15 of ``BIST_FAIL_MAP``, and ``CONFIG`` reads 0x0204.
+The bench runs at both levels of the die, release 1.2 at ``FB_TAPS`` = 128 and
+the derivative at 192. The RTL takes the length from the define ``DFE_FB_TAPS``
+and the bench reads the same define, so each build of the bench holds one
+length. The model takes the length from ``FB_TAPS`` in the environment or from
+``--taps``. SRAMs 0 and 1 belong to the FF slices at both lengths, and the
+capture SRAM is bit 15 of ``BIST_FAIL_MAP``.
+
+======================= ================= ================= ==================
+Level                   FB slices         FB SRAMs          Case files
+======================= ================= ================= ==================
+``moorcroft_dfe``       4                 2 to 5            ``tests/cases``
+``moorcroft_dfe_192``   6                 2 to 7            ``tests/cases_192``
+======================= ================= ================= ==================
+
+``ID`` and ``CONFIG`` read 0xDF12 and 0x0204 at 128 taps and 0xDF20 and 0x0206
+at 192 (*Moorcroft-DFE interface*, section Feedback length).
 
 How the testbench works
 -----------------------
@@ -28,8 +41,12 @@ snapshot with its eight slots without update, and the capture packing.
 
 ``model/gen_cases.py`` writes the steps of each run as a small program for the
 bench, and it runs the model through the same steps to write the expected
-results next to it. All files are plain hex text in ``tests/cases`` that
-``$readmemh`` reads.
+results next to it. All files are plain hex text that ``$readmemh`` reads, in
+``tests/cases`` at 128 taps and in ``tests/cases_192`` at 192. The bench takes
+the folder from ``+cases``, and without it the folder of its own length. It
+stops at the first read of ``ID`` or ``CONFIG`` whose expected value belongs to
+the other length, so a case set of the wrong length fails with that message
+and not as a model mismatch.
 
 =========================== ==========================================================
 File                        Contents
@@ -147,8 +164,10 @@ capture.
 Runs
 ----
 
-There are eleven runs. Each is a few thousand symbols long, has its own watchdog
-and ends with ``BENCH PASS`` or ``BENCH FAIL``. The IDs in the last column are
+There are eleven runs, and both lengths run all eleven from their own case
+files. Each is a few thousand symbols long, has its own watchdog
+and ends with ``BENCH PASS`` or ``BENCH FAIL``. Where a run does something
+different at 192 taps, its row says so. The IDs in the last column are
 those of *Moorcroft-DFE design review* (DR for the plan review, SR for the
 second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
 
@@ -161,9 +180,13 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
      - Covers
    * - ``workload``
      - Acquisition on the heavy-multipath stream, 3,960 symbols, with every
-       region at step class 0 (shift 2, the largest that stays stable). The
+       region at step class 0 (shift 2, the largest that the die applies). The
        capture runs, and the SPI host reads live taps, snapshot words and
-       capture words without pause. This run gives the activity for power.
+       capture words without pause. The live reads visit every coefficient
+       SRAM in turn, eight of them at 192 taps. This run gives the activity
+       for power. At 192 taps shift 2 does not settle on this channel over a
+       long stream (see Results at 192 taps), which does not matter for a run
+       that is compared bit for bit.
      - DR-06
    * - ``throughput``
      - ``smp_clk`` at 40 ns, faster than the core. Prints ``FIGURE
@@ -199,7 +222,7 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
        back at its reset value. After the first reset a write to ``THRESH2``
        (bits 3:0 at 0) is followed by two reads of ``CTRL``, so a read that
        writes the last write data into its register shows in the second read
-       and in the symbols.
+       and in the symbols. ``CONFIG`` is read after each release.
      - DR-02, DR-04
    * - ``reset_smp``
      - ``RESET_CTRL.SMP`` in mid-traffic. During the reset the core answers
@@ -240,6 +263,8 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
        once more from an idle datapath. ``bist_mode`` rises half a cycle
        before a ``clk_core`` edge, and ``bist_done`` must rise after exactly
        2,577 edges, the run time of the specification's section Memory BIST.
+       The count is the same at 192 taps, where the test covers nine SRAMs,
+       because the March steps through 256 addresses in every SRAM at once.
      - DR-01, DR-10
    * - ``saturation``
      - The rail stream with ``STEP_FIXED`` at 0, which every region applies
@@ -248,7 +273,9 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
        times at -32768 (FF tap 21 Q in FF slice 1, FB tap 19 in FB slice 0).
        These four taps, and FF tap 9 still at unity, are read at their rails
        with the input stopped. Leakage is then switched on at leak shift 0
-       for 600 symbols.
+       for 600 symbols. At 192 taps the four taps leave their rails now and
+       then, so the input stops at pair 1,005, where all four stand at their
+       rails for every count of held pairs, after 57 and 37 saturations.
      - DR-11, ECO-R1
    * - ``impulse``
      - 700 symbols of training on the multipath stream, then 16 single
@@ -263,18 +290,23 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
        offsets 0, 1, 2, 3, 0, 1 and ``STEP_AUTO`` 1 at pair 600. Class 0 asks
        for shifts 0, 1, 2, 3, 0, 1 and gets 2, 2, 2, 3, 2, 2, and class 1
        from slot 1,032 asks for 1, 2, 3, 4, 1, 2 and gets 2, 2, 3, 4, 2, 2.
-       Every write is read back exactly, and four live taps are read exactly
-       at each stop.
+       At 192 taps the offsets run 0 to 3 twice over the eight regions, so
+       class 0 gets 2, 2, 2, 3, 2, 2, 2, 3 and class 1 gets 2, 2, 3, 4, 2, 2,
+       3, 4. Every write is read back exactly, and four live taps are read
+       exactly at each stop, the last of them in the highest FB SRAM.
      - ECO-R1, ECO-R10
 
 Every run starts from ``rst_n`` without any SRAM preload and compares the
 outputs from the first symbol, so every run also covers DR-01. Every run
-reads ``ID`` after ``rst_n`` and compares it with 0xDF12, which covers R12-1,
-and ``host`` reads it again after a sample-domain reset. An access
-follows each reset at once. After a core reset it is a register read in the
-next frame, after a sample-domain reset it is the sample in every following
-``smp_clk`` cycle (discarded up to the next segment sync), and after ``rst_n``
-it is a write in the first frame.
+reads ``ID`` after ``rst_n`` and compares it with 0xDF12 (0xDF20 at 192 taps),
+which covers R12-1, and ``host`` reads it again after a sample-domain reset.
+An access follows each reset at once. After a core reset it is a register read
+in the next frame, after a sample-domain reset it is the sample in every
+following ``smp_clk`` cycle (discarded up to the next segment sync), and after
+``rst_n`` it is a write in the first frame, whose ``spi_cs_n`` falls as
+``rst_n`` rises. A host request needs 24 SCLK edges, so after a core reset the
+read reaches the core about 1.3 us (some 175 core cycles) after the write that
+released it, while the core runs its initialization pass.
 
 Exactly-once writes (SR-1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,28 +322,33 @@ Model self-test
 ---------------
 
 ``model/test_model.py`` checks the model itself and prints one line per check.
+It takes the length from ``--taps`` (default ``FB_TAPS``, else 128) and the
+case folder of the regression from ``--cases``. The rail stream runs up to the
+pair at which the ``saturation`` run stops its input.
 
-=================================================== ================================
-Check                                               Result
-=================================================== ================================
-PN511 repeats after exactly 511 bits                passes
-Training reference is the segment sync and 511 PN   passes
+=================================================== ======================== ========================
+Check                                               128 taps                 192 taps
+=================================================== ======================== ========================
+PN511 repeats after exactly 511 bits                passes                   passes
+Training reference is the segment sync and 511 PN   passes                   passes
 levels
-A coefficient at a rail with an update towards the  passes
+A coefficient at a rail with an update towards the  passes                   passes
 rail stays there, for three dither values
-Planted fault: wrap instead of saturation           caught
-The rail stream reaches both rails                  53 positive, 40 negative
-Capture words pack six soft symbols each            passes
-Shifts 0 and 1, fixed or from the table with        passes
+Planted fault: wrap instead of saturation           caught                   caught
+The rail stream reaches both rails                  53 positive, 40          57 positive, 37
+                                                    negative by symbol 960   negative by symbol 1,005
+Capture words pack six soft symbols each            passes                   passes
+Shifts 0 and 1, fixed or from the table with        passes                   passes
 offsets, are applied as 2, and the registers keep
 the written value
-Planted fault: no step floor                        caught
-Mean square error against the sent levels on the    4,750 to 1,736 (4.4 dB) over
-heavy-multipath stream with training                4,992 symbols
-The model reproduces the first 1,000 expected       passes
+Planted fault: no step floor                        caught                   caught
+Mean square error against the sent levels on the    4,750 to 1,736 (4.4 dB)  4,902 to 2,234 (3.4 dB)
+heavy-multipath stream with training, over 4,992
+symbols (at least 3 dB)
+The model reproduces the first 1,000 expected       passes                   passes
 symbols of the ``workload`` run
-Planted fault: update with the error of *m* - 1     caught at symbol 6
-=================================================== ================================
+Planted fault: update with the error of *m* - 1     caught at symbol 6       caught at symbol 6
+=================================================== ======================== ========================
 
 Checks outside the testbench
 ----------------------------
@@ -482,9 +519,12 @@ What is not checked
 * The run time of BIST is checked only from an idle datapath. When
   ``bist_mode`` rises in mid-traffic, the bench checks that ``bist_done``
   rises, not when.
-* Only ``FB_TAPS`` = 128 is simulated. The cases take the value from the
-  model, so another value needs the model and the die changed together and
-  ``make cases`` run again.
+* Only ``FB_TAPS`` = 128 and 192 are simulated. The other lengths of the
+  accepted range (160 and 224) have no ``ID`` value, so ``gen_cases.py``
+  refuses them.
+* At 192 taps the bench shows that BIST over the nine SRAMs passes with
+  fault-free SRAMs and ends on time. That the test reaches each of the nine
+  SRAMs is shown only where a fault is planted, outside this testbench.
 
 Mutants
 -------
@@ -575,6 +615,14 @@ with the RTL, so the table names the module and the signal.
        stuck bit planted in the capture SRAM is never read and ``bist_fail``
        stays 0 at ``bist_done``. With a fault-free SRAM no output can change,
        so sign-off's mutant check still counts it as a survivor.
+   * - Coefficient SRAM wrapper, bit 6 of ``local_bist_addr`` inverted in the
+       check that skips addresses 64 to 255 (FB slice 4, drawn at 192 taps)
+     - No output can change. The wrapper then takes BIST addresses 64 to 127
+       in place of 0 to 63, and the macro sees only address bits 5 to 0, so
+       the March visits the same 64 words in the same order in every
+       element, 64 addresses later. The fail flag is therefore the same with
+       any stuck bit, and the run time is set by the controller, which steps
+       through all 256 addresses either way.
    * - ``dfe_regs``, the write of ``cfg_step_auto`` from ``CTRL``: the
        written value stuck at 1, or the address match stuck at 0 (drawn in
        release 1.1)
@@ -691,13 +739,103 @@ Target                   Result         Figures
                                         baseline of release 1.0
 ======================== ============== =========================================
 
+Results at 192 taps
+~~~~~~~~~~~~~~~~~~~
+
+The same eleven runs pass at 192 taps from ``tests/cases_192``, in Verilator at
+a ``clk_core`` period of 7.299 ns. Their programs differ from those at 128 taps
+only in the values that the length sets, so the symbols compared, the reads
+and the simulated time are the same as above.
+
+============== ======== ============ ========= ==================== =========
+Run            Result   Symbols      Reads     Simulated time       Run time
+                        compared
+============== ======== ============ ========= ==================== =========
+``workload``   pass     3,971        125       386 us               1.6 s
+``throughput`` pass     46 and 1,229 21        280 us               0.9 s
+``fifo``       pass     2,874        12        357 us               0.8 s
+``reset_chip`` pass     1,589        26        185 us               0.6 s
+``reset_core`` pass     1,512        21        234 us               0.5 s
+``reset_smp``  pass     1,224        7         187 us               0.4 s
+``host``       pass     5,309        90        624 us               2.0 s
+``bist``       pass     1,655        15        292 us               0.7 s
+``saturation`` pass     1,571        7         179 us               0.5 s
+``impulse``    pass     1,499        2         156 us               0.5 s
+``step_floor`` pass     1,411        25        228 us               0.5 s
+============== ======== ============ ========= ==================== =========
+
+The eleven runs take 9.1 s together on a loaded machine. Sign-off's bench
+check (``signoff run signoff/moorcroft_dfe_192.toml --only lock,design,bench
+-j 4``) passes 16 of 16 items in 19 s, 7.3 s of it simulation, and records
+``bench_core_cycles_per_symbol`` at 12.0. The ``throughput`` run measures 12.00
+core cycles per symbol, and the timed BIST of the ``bist`` run over the nine
+SRAMs ends with::
+
+    tb: 283.255 us: bist_done 2577 clk_core cycles after bist_mode
+
+Coverage and the mutant check pass with these figures:
+
+=============================== ==============================================
+Check                           Result at 192 taps
+=============================== ==============================================
+Lines                           98.98% (1,560 of 1,576, bar 90%)
+Branches                        98.27% (511 of 520, bar 90%)
+All mutants                     26 of 30 (86.7%, bar 85%), 3 equivalent
+Control logic                   15 of 20 (75%, bar 70%), 1 set aside
+=============================== ==============================================
+
+The mutant check took 9.2 minutes at four jobs. Its nine survivors are the
+eight of the mutant table that also survive at 128 taps and the BIST address
+check of FB slice 4, which only the derivative has.
+
+The model acquires the heavy-multipath stream more slowly at 192 taps, and
+shift 2 no longer settles on it. The likely cause is the loop gain of the
+acquisition study, because one update at shift 2 now acts on 48 FB taps in
+place of 32. The rows below come from ``python3 model/convergence.py --taps
+192 --jobs 4``, which takes about seven minutes, and lock and MER are taken as
+in *Moorcroft-DFE specification*, section Acquisition on multipath.
+
+======================= ================================ ============== ====== =====
+Setting                 Registers                        Lock at symbol MER    MER
+                                                                        before after
+                                                                        (dB)   (dB)
+======================= ================================ ============== ====== =====
+Reset values            none                             89,096         7.4    25.2
+Reset values, seed 12   none                             73,736 (held   7.6    25.9
+                                                         from 80,904)
+Reset values, seed 13   none                             80,904         7.8    25.6
+Adaptation off          ``CTRL`` 0x0000                  never          3.6    3.5
+Workload                ``THRESH0`` 0x0000               never          7.4    2.9
+Workload, 3,960 symbols ``THRESH0`` 0x0000               never          7.7    8.3
+Step shift 2            ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.4    6.4
+                        0x0002
+Step shift 3            ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+                        0x0003
+Step shift 4            ``CTRL`` 0x0009, ``STEP_FIXED``  62,472         6.6    26.7
+                        0x0004
+Training off            ``CTRL`` 0x0005                  never          6.2    6.3
+Leakage on              ``CTRL`` 0x000F                  never          7.8    12.5
+Leakage on, weakest     ``CTRL`` 0x000F, ``LEAK_SHIFT``  71,688 (held   7.6    26.1
+                        0x000F                           from 78,856)
+======================= ================================ ============== ====== =====
+
+At the reset values the metric falls below ``THRESH0`` after the first window,
+so class 1 (shift 4) acts from then on and the die locks, about twice as late
+as at 128 taps. The settings that keep shift 2, that is ``THRESH0`` 0 and every
+fixed or table shift of 2 or less, do not lock within the 119,808 symbols. The
+best window of the ``workload`` setting reaches 9.7 dB (window 3), and the
+windows then wander between 3 and 9 dB. The bench is not affected, because
+every run compares the die with the model symbol for symbol.
+
 Running the tests
 -----------------
 
-You regenerate the case files with ``make cases``. The files are the same on
-every run, since all seeds are fixed. You run the model self-test with::
+You regenerate the case files with ``make cases``, and those of the derivative
+with ``make FB_TAPS=192 cases``, which writes ``tests/cases_192``. The files are
+the same on every run, since all seeds are fixed. You run the model self-test
+with ``make model-test`` or ``make FB_TAPS=192 model-test``, or by hand::
 
-    python3 model/test_model.py
+    python3 model/test_model.py --taps 192 --cases tests/cases_192
 
 ``make bench`` builds the bench in Verilator into ``build/bench/``, runs the eleven
 runs listed in ``design.json`` and stops at the first that fails. Each run
@@ -707,9 +845,19 @@ repository root::
 
     build/bench/obj/tb +test=host +period_ns=7.299
 
+``make FB_TAPS=192 bench`` builds the bench of the derivative into
+``build/192/bench/`` and runs the eleven runs of
+``designs/moorcroft_dfe_192.json``, each with ``+cases=tests/cases_192``. The
+bench built there reads ``tests/cases_192`` also without the plusarg::
+
+    build/192/bench/obj/tb +test=host +period_ns=7.299
+
 Sign-off runs the same eleven runs with::
 
     signoff run signoff/moorcroft_dfe.toml --only lock,design,bench --out build/signoff_bench -j 6
+
+and at 192 taps with ``signoff/moorcroft_dfe_192.toml`` in its place, with an
+output folder under ``build/192``.
 
 and the mutant check, which takes about 6 minutes, with::
 
