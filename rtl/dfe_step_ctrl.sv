@@ -49,8 +49,10 @@ module dfe_step_ctrl #(
   logic [REGIONS-1:0][4:0] region_shift;
   logic [REGIONS-1:0][3:0] requested_shift;
 
-  // Shifts below 2 make the update loop unstable, so none is applied
-  localparam logic [3:0] STEP_SHIFT_FLOOR = 4'd2;
+  // Shifts below the floor make the update loop unstable, so none is applied.
+  // One update moves the output in proportion to the taps of its quarter, so
+  // above six regions (128 taps) the floor is one shift higher.
+  localparam logic [3:0] STEP_SHIFT_FLOOR = (REGIONS > 6) ? 4'd3 : 4'd2;
 
   // Register the inputs that cross from the hub. Every step below then runs
   // a cycle later than the slot start it follows, and the step shifts still
