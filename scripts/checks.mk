@@ -17,7 +17,7 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
 CHECK_SRAM_64 = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 BIST_FAULT_MODELS = $(filter-out %/RM_IHPSG13_1P_256x64_c2_bm_bist.v,$(CHECK_MODELS)) \
 	tests/sram_64x64_fault.sv tests/sram_256x64_fault.sv
-CHECK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 # The final netlist once it exists, else the placed one
 CHECK_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/place.v)
@@ -67,18 +67,25 @@ define bist_fault_run
 
 endef
 
+# Stuck bits of bist-netlist, one run for each SRAM of the level: log name, instance, word, bit, stuck
+# value, expected BIST_FAIL_MAP. Feedback slice s sets bit 2 + s, the capture SRAM bit 15.
+BIST_FAULTS_128 = ff0:g_ff[0]:0:0:0:0001 ff1:g_ff[1]:63:63:1:0002 fb0:g_fb[0]:9:12:0:0004 fb1:g_fb[1]:21:37:0:0008 \
+	fb2:g_fb[2]:40:50:1:0010 fb3:g_fb[3]:55:1:0:0020 capture:u_capture:200:29:0:8000
+BIST_FAULTS_192 = $(filter-out capture:%,$(BIST_FAULTS_128)) fb4:g_fb[4]:33:5:1:0040 fb5:g_fb[5]:62:44:0:0080 \
+	$(filter capture:%,$(BIST_FAULTS_128))
+BIST_FAULTS = $(BIST_FAULTS_$(FB_TAPS))
+BIST_NETLIST_SOURCES = $(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv
+bist_fault = $(call bist_fault_run,$(BIST_NETLIST_SOURCES),$(CHECKS_DIR)/bist_fault_$(word 1,$(1)).log,$(word 2,$(1)),$(word 3,$(1)),$(word 4,$(1)),$(word 5,$(1)),$(word 6,$(1)))
+
 # Memory BIST on the netlist, with good SRAMs and then with a stuck bit in each SRAM in turn
 bist-netlist:
+	@test -n "$(BIST_FAULTS)" || { echo "bist-netlist: no stuck bits listed for $(FB_TAPS) feedback taps"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	@echo "bist-netlist: $(CHECK_NETLIST)"
+	@echo "bist-netlist: $(CHECK_NETLIST), $(words $(BIST_FAULTS)) SRAMs"
+	@test "$$(grep -cE '^\s*RM_IHPSG13_1P_\w+ ' $(CHECK_NETLIST))" = $(words $(BIST_FAULTS)) || { \
+		echo "bist-netlist: $(CHECK_NETLIST) does not hold the $(words $(BIST_FAULTS)) SRAMs of $(FB_TAPS) feedback taps"; exit 1; }
 	$(call check_run,bist_tb,$(CHECK_MODELS) $(CHECK_SRAM_64) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_good.log,,BIST PASS)
-	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_ff0.log,g_ff[0],0,0,0,0001)
-	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_ff1.log,g_ff[1],63,63,1,0002)
-	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_fb0.log,g_fb[0],9,12,0,0004)
-	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_fb1.log,g_fb[1],21,37,0,0008)
-	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_fb2.log,g_fb[2],40,50,1,0010)
-	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_fb3.log,g_fb[3],55,1,0,0020)
-	$(call bist_fault_run,$(BIST_FAULT_MODELS) $(CHECK_NETLIST) tests/bist_tb.sv,$(CHECKS_DIR)/bist_fault_capture.log,u_capture,200,29,0,8000)
+	$(foreach fault,$(BIST_FAULTS),$(call bist_fault,$(subst :, ,$(fault))))
 
 # Plant one change in a copy of the RTL, run the BIST bench on it and require a failure with the given
 # message: name, sed commands run in the copy, plusargs, message
