@@ -2,15 +2,27 @@
 
 `timescale 1ns / 1ps
 
+`ifndef DFE_FB_TAPS
+`define DFE_FB_TAPS 128
+`endif
+
 module bist_tb;
 
   localparam real CORE_PERIOD = 7.299;
   localparam real SMP_PERIOD = 46.468;
   localparam real SPI_HALF = 25.0;
 
-  // Core cycles from the bist_mode pin to bist_done with the datapath idle
+  // Core cycles from the bist_mode pin to bist_done with the datapath idle. The March runs over 256
+  // addresses in every SRAM at once, so the count is the same at every feedback length.
   localparam int BIST_CYCLES = 2577;
 
+  // Level of the design under test
+  localparam int FB_TAPS = `DFE_FB_TAPS;
+  localparam logic [15:0] ID_VALUE = (FB_TAPS == 192) ? 16'hDF20 : 16'hDF12;
+  localparam logic [15:0] CONFIG_VALUE = {8'h02, 8'(FB_TAPS / 32)};
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CONFIG = 16'h0001;
   localparam logic [15:0] STATUS = 16'h0010;
   localparam logic [15:0] BIST_FAIL_MAP = 16'h0016;
 
@@ -123,7 +135,7 @@ module bist_tb;
 
     void'($value$plusargs("expect_map=%h", expected_map));
     status_result = {6'd0, expected_map != 0, 1'b1, 8'd0};
-    $display("bist: expecting BIST_FAIL_MAP %04h", expected_map);
+    $display("bist: %0d feedback taps, expecting BIST_FAIL_MAP %04h", FB_TAPS, expected_map);
 
     // Reset, with a falling edge for every asynchronous reset
     #1.0;
@@ -133,6 +145,10 @@ module bist_tb;
     #300.0;
     rst_n = 1;
     #3000.0;
+
+    // Check the level, so that a netlist of the other level cannot pass
+    expect_register(ID, 16'hFFFF, ID_VALUE);
+    expect_register(CONFIG, 16'hFFFF, CONFIG_VALUE);
 
     // No result before the first BIST
     expect_register(STATUS, 16'h0300, 16'h0000);

@@ -2,6 +2,10 @@
 
 `timescale 1ns / 1ps
 
+`ifndef DFE_FB_TAPS
+`define DFE_FB_TAPS 128
+`endif
+
 module xcheck_tb;
 
   localparam real CORE_PERIOD = 7.299;
@@ -10,6 +14,10 @@ module xcheck_tb;
   localparam int STREAM_WORDS = 32768;
   localparam int SYMBOLS = 1100;
   localparam real WATCHDOG_NS = 200000.0;
+
+  // Level of the design under test
+  localparam int FB_TAPS = `DFE_FB_TAPS;
+  localparam logic [15:0] ID_VALUE = (FB_TAPS == 192) ? 16'hDF20 : 16'hDF12;
 
   logic clk_core = 0;
   logic smp_clk = 0;
@@ -153,6 +161,8 @@ module xcheck_tb;
              received[7:0]);
     if (received[7:0] != 8'h80)
       fail($sformatf("read of %04h answered with status %02h", address, received[7:0]));
+    if (address == 16'h0000 && received[23:8] !== ID_VALUE)
+      fail($sformatf("ID reads %04h, expected %04h at %0d feedback taps", received[23:8], ID_VALUE, FB_TAPS));
   endtask
 
   initial begin
@@ -161,7 +171,7 @@ module xcheck_tb;
 
     void'($value$plusargs("stream=%s", stream_file));
     $readmemh(stream_file, stream_words);
-    $display("xcheck: stimulus %s, %0d symbols to see", stream_file, SYMBOLS);
+    $display("xcheck: %0d feedback taps, stimulus %s, %0d symbols to see", FB_TAPS, stream_file, SYMBOLS);
 
     fork
       begin
