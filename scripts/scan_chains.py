@@ -97,9 +97,9 @@ def next_flops(cells, loads, net):
     return found
 
 
-def trace_chains(cells, drivers, loads):
+def trace_chains(cells, drivers, loads, count=CHAINS):
     chains = []
-    for index in range(CHAINS):
+    for index in range(count):
         pads = [name for name, (master, pins) in cells.items()
                 if master.startswith("sg13g2_IOPadIn") and pins.get("pad") == f"smp_i[{index}]"]
         if len(pads) != 1:
@@ -130,7 +130,8 @@ def trace_chains(cells, drivers, loads):
 
 
 def read_chain_list(path):
-    """Lengths and members of each chain, as flow/scan_stitch.tcl lists them."""
+    """Ports, lengths and members of each chain, as flow/scan_stitch.tcl lists them."""
+    ports = {}
     lengths = {}
     members = defaultdict(list)
     for line in Path(path).read_text().splitlines():
@@ -138,13 +139,14 @@ def read_chain_list(path):
         if not fields or fields[0].startswith("#"):
             continue
         if fields[0] == "chain" and len(fields) >= 5:
+            ports[int(fields[1])] = (fields[2], fields[3])
             lengths[int(fields[1])] = int(fields[4])
         elif len(fields) == 5 and fields[0].isdigit() and fields[1].isdigit():
             chain, position, kind, name, clock = fields
             members[int(chain)].append((int(position), kind, name.replace("\\", ""), clock))
         else:
             raise SystemExit(f"scan_chains: {path}: cannot read the line {line!r}")
-    return lengths, members
+    return ports, lengths, members
 
 
 def main():
@@ -159,8 +161,18 @@ def main():
     cells, drivers, loads = read_netlist(arguments.netlist)
     flops = {name for name, (master, _) in cells.items() if is_scan_flop(master)}
     progress(f"{len(cells)} cells, {len(flops)} scan flops")
-    chains = trace_chains(cells, drivers, loads)
-    lengths, members = read_chain_list(arguments.chain_list)
+
+    # Take the chain count from the chain list, whose chain c runs from smp_i[c] to out_soft[c]
+    ports, lengths, members = read_chain_list(arguments.chain_list)
+    chain_count = len(ports)
+    if not chain_count or sorted(ports) != list(range(chain_count)):
+        raise SystemExit(f"scan_chains: {arguments.chain_list} lists the chains {sorted(ports)}, not 0 onwards")
+    for index, (scan_in, scan_out) in sorted(ports.items()):
+        if (scan_in, scan_out) != (f"smp_i[{index}]", f"out_soft[{index}]"):
+            raise SystemExit(f"scan_chains: chain {index} runs from {scan_in} to {scan_out}, "
+                             f"not from smp_i[{index}] to out_soft[{index}]")
+    progress(f"{chain_count} chains in {arguments.chain_list}")
+    chains = trace_chains(cells, drivers, loads, chain_count)
 
     # Compare the traced chains with the chain list
     names = {None: "no clock pad", 0: "clk_core", 1: "smp_clk", 2: "spi_sclk"}
@@ -187,6 +199,9 @@ def main():
         if domains.get(None):
             problems.append(f"chain {index} has {domains[None]} flops whose clock reaches no clock pad")
         traced |= {flop["name"] for flop in chain["flops"]}
+    unlisted = sorted(set(members) - set(ports))
+    if unlisted:
+        problems.append(f"the chain list has entries of chains {unlisted} but no summary line for them")
     left = sorted(flops - traced)
     if left:
         problems.append(f"{len(left)} scan flops are on no chain, such as {', '.join(left[:3])}")
@@ -196,8 +211,8 @@ def main():
     for line in lines:
         progress(line)
 
-    # Write the lengths, the domain of each position and the parity of each chain
-    words = [len(chain["flops"]) for chain in chains]
+    # Write the chain count, the lengths, the parity of each chain and the domain of each position
+    words = [len(chains)] + [len(chain["flops"]) for chain in chains]
     words += [int(chain["flops"][-1]["parity"]) if chain["flops"] else 0 for chain in chains]
     for chain in chains:
         codes = [3 if flop["domain"] is None else flop["domain"] for flop in chain["flops"]]

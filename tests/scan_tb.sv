@@ -4,7 +4,8 @@
 
 module scan_tb;
 
-  localparam int CHAINS = 4;
+  // At most one chain on each smp_i and out_soft pin
+  localparam int MAX_CHAINS = 10;
   localparam int MAX_LENGTH = 8192;
   localparam int MAX_CYCLES = 40000;
   localparam int EXTRA_CYCLES = 64;
@@ -53,16 +54,18 @@ module scan_tb;
     .bist_mode(1'b0)
   );
 
-  // Chain table of scripts/scan_chains.py: lengths, parities, then the clock of each position
-  logic [15:0] chain_table [2 * CHAINS + CHAINS * MAX_LENGTH];
+  // Chain table of scripts/scan_chains.py: the chain count, lengths, parities, then the clock of each
+  // position. Chain c shifts in on smp_i[c] and out on out_soft[c].
+  logic [15:0] chain_table [1 + 2 * MAX_CHAINS + MAX_CHAINS * MAX_LENGTH];
   string table_file = "build/checks/scan/chains.hex";
-  int length [CHAINS];
-  bit parity [CHAINS];
+  int chains = 0;
+  int length [MAX_CHAINS];
+  bit parity [MAX_CHAINS];
   int longest = 0;
   string clock_names [3] = '{"clk_core", "smp_clk", "spi_sclk"};
 
   // Every bit shifted in, by chain and cycle
-  bit shifted [CHAINS][MAX_CYCLES];
+  bit shifted [MAX_CHAINS][MAX_CYCLES];
   int cycles = 0;
   logic [15:0] lfsr = 16'hACE1;
 
@@ -73,30 +76,33 @@ module scan_tb;
   endfunction
 
   function automatic int domain(input int chain, input int position);
-    return int'(chain_table[2 * CHAINS + chain * MAX_LENGTH + position]);
+    return int'(chain_table[1 + 2 * chains + chain * MAX_LENGTH + position]);
   endfunction
 
-  function automatic logic [3:0] next_bits();
+  // Draw the next scan-in bits, one for each chain and 0 on the other smp_i pins
+  function automatic logic [MAX_CHAINS-1:0] next_bits();
+    logic [MAX_CHAINS-1:0] bits;
     lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-    return lfsr[3:0] ^ lfsr[11:8];
+    bits = {lfsr[9:4] ^ lfsr[15:10], lfsr[3:0] ^ lfsr[11:8]};
+    return bits & MAX_CHAINS'((1 << chains) - 1);
   endfunction
 
   // Run one tester cycle from a rising edge to the next: inputs change 20 ns after the edge, outputs are
   // strobed 25 ns after it, and the next edge reaches the clock pads that the mask enables
-  task automatic tester_cycle(input logic [2:0] mask, input logic shift, input logic [3:0] data,
-                              output logic [3:0] strobed);
+  task automatic tester_cycle(input logic [2:0] mask, input logic shift, input logic [MAX_CHAINS-1:0] data,
+                              output logic [MAX_CHAINS-1:0] strobed);
     #20.0;
-    smp_i[3:0] = data;
+    smp_i[MAX_CHAINS-1:0] = data;
     scan_en = shift;
     if (shift) begin
-      for (int chain = 0; chain < CHAINS; chain++)
+      for (int chain = 0; chain < chains; chain++)
         shifted[chain][cycles] = data[chain];
       cycles++;
       if (cycles >= MAX_CYCLES)
         fail("more tester cycles than the bench records");
     end
     #5.0;
-    strobed = out_soft[3:0];
+    strobed = out_soft[MAX_CHAINS-1:0];
     tester_clock = 0;
     #25.0;
     clock_enable = mask;
@@ -109,20 +115,27 @@ module scan_tb;
   endfunction
 
   initial begin
-    logic [3:0] strobed;
+    logic [MAX_CHAINS-1:0] strobed;
     int errors;
 
     void'($value$plusargs("chains=%s", table_file));
     $readmemh(table_file, chain_table);
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      length[chain] = int'(chain_table[chain]);
-      parity[chain] = chain_table[CHAINS + chain][0];
+    if ($isunknown(chain_table[0]))
+      fail("the chain table has no chain count");
+    chains = int'(chain_table[0]);
+    $display("scan: chain table %s, %0d chains", table_file, chains);
+    if (chains < 1 || chains > MAX_CHAINS)
+      fail($sformatf("%0d chains, but the bench takes 1 to %0d", chains, MAX_CHAINS));
+    for (int chain = 0; chain < chains; chain++) begin
+      length[chain] = int'(chain_table[1 + chain]);
+      parity[chain] = chain_table[1 + chains + chain][0];
     end
-    $display("scan: chain table %s", table_file);
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if ($isunknown(chain_table[chain]))
+    for (int chain = 0; chain < chains; chain++) begin
+      if ($isunknown(chain_table[1 + chain]))
         fail("the chain table is incomplete");
       $display("scan: chain %0d, %0d flops%s", chain, length[chain], parity[chain] ? ", inverting" : "");
+      if (length[chain] > MAX_LENGTH)
+        fail($sformatf("chain %0d is longer than the bench's %0d flops", chain, MAX_LENGTH));
       if (length[chain] > longest)
         longest = length[chain];
     end
@@ -131,8 +144,8 @@ module scan_tb;
 
     // Shift a pattern through every chain with all three clocks together
     $display("scan: %0.3f us: shift %0d cycles at 20 MHz", $realtime / 1000.0, longest + EXTRA_CYCLES);
-    smp_i[3:0] = next_bits();
-    for (int chain = 0; chain < CHAINS; chain++)
+    smp_i[MAX_CHAINS-1:0] = next_bits();
+    for (int chain = 0; chain < chains; chain++)
       shifted[chain][0] = smp_i[chain];
     cycles = 1;
     #30.0;
@@ -143,7 +156,7 @@ module scan_tb;
       tester_cycle(3'b111, 1'b1, next_bits(), strobed);
       if (cycle % 1024 == 1023)
         $display("scan: %0.3f us: %0d cycles shifted, %0d bits wrong so far", $realtime / 1000.0, cycle + 1, errors);
-      for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int chain = 0; chain < chains; chain++) begin
         if (cycle >= length[chain] - 1) begin
           if (strobed[chain] !== (shifted[chain][cycle - length[chain] + 1] ^ parity[chain])) begin
             errors++;
@@ -165,10 +178,10 @@ module scan_tb;
       int unknown;
       int owned;
       int moved;
-      logic [3:0] unloaded [MAX_LENGTH];
-      bit previous [CHAINS][MAX_LENGTH];
+      logic [MAX_CHAINS-1:0] unloaded [MAX_LENGTH];
+      bit previous [MAX_CHAINS][MAX_LENGTH];
 
-      for (int chain = 0; chain < CHAINS; chain++)
+      for (int chain = 0; chain < chains; chain++)
         for (int position = 0; position < length[chain]; position++)
           previous[chain][position] = loaded(chain, position);
 
@@ -183,7 +196,7 @@ module scan_tb;
       unknown = 0;
       owned = 0;
       moved = 0;
-      for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int chain = 0; chain < chains; chain++) begin
         for (int position = 0; position < length[chain]; position++) begin
           logic seen;
           seen = unloaded[length[chain] - 1 - position][chain] ^ parity[chain];
