@@ -29,7 +29,7 @@ decap-cells:
 # The budget of the power-integrity guide, from the sign-off run of release 1.1
 decap-budget:
 	$(PYTHON) scripts/decap_droop.py $(DECAP_BUDGET_RUN)/layout/final.def $(DECAP_BUDGET_RUN) --budget \
-		--report doc/decap_budget.rst
+		--report doc/decap_budget$(DOC_SUFFIX).rst
 
 # First-order droop of every region of the signed-off layout against its target
 droop:
@@ -60,11 +60,19 @@ droop-test:
 		echo "droop-test: FAIL, the check stopped for another reason"; exit 1; }
 	@echo "droop-test: PASS, the layout without decap misses the target, and another layout is refused"
 
-# The pad ring's cells stand where release 1.1 has them
+# The pad ring's cells stand where release 1.1 has them. The derivative's larger die has a ring of its
+# own, so at 192 taps only the pads' sides, order along each side and masters are held to release 1.1.
 RING_DEF = signoff/release_1_1_ring.def
-ring-check:
-	$(PYTHON) scripts/ring_def.py $(FLOW_DIR)/final.def --compare $(RING_DEF)
+ifeq ($(FB_TAPS),128)
+RING_COMPARE = --compare $(RING_DEF)
+else
+RING_COMPARE = --compare $(RING_DEF) --order
+endif
 
+ring-check:
+	$(PYTHON) scripts/ring_def.py $(FLOW_DIR)/final.def $(RING_COMPARE)
+
+ifeq ($(FB_TAPS),128)
 # A layout with one pad moved must fail
 ring-check-test:
 	@mkdir -p $(DECAP_DIR)/test
@@ -75,3 +83,20 @@ ring-check-test:
 	@if $(PYTHON) scripts/ring_def.py $(DECAP_DIR)/test/moved_pad.def --compare $(RING_DEF); then \
 		echo "ring-check-test: FAIL, a moved pad passed"; exit 1; fi
 	@echo "ring-check-test: PASS, the moved pad is caught"
+else
+# A layout with two signal pads of the east side swapped must fail
+RING_TEST_DIR = $(CHECKS_DIR)/ring
+ring-check-test:
+	@mkdir -p $(RING_TEST_DIR)
+	@echo "ring-check-test: u_pad_spi_cs_n and u_pad_spi_mosi swapped in $(RING_TEST_DIR)/swapped_pads.def"
+	$(PYTHON) -c "import re, sys; \
+	text = open('$(FLOW_DIR)/final.def').read(); \
+	pattern = r'^(\s*- (u_pad_spi_cs_n|u_pad_spi_mosi) sg13g2_IOPadIn \+ (?:PLACED|FIXED) )(\([^)]*\) \w+)'; \
+	places = {match.group(2): match.group(3) for match in re.finditer(pattern, text, re.M)}; \
+	other = dict(zip(sorted(places), sorted(places)[::-1])); \
+	text, count = re.subn(pattern, lambda match: match.group(1) + places[other[match.group(2)]], text, flags=re.M); \
+	open('$(RING_TEST_DIR)/swapped_pads.def', 'w').write(text); sys.exit(0 if count == 2 else 1)"
+	@if $(PYTHON) scripts/ring_def.py $(RING_TEST_DIR)/swapped_pads.def $(RING_COMPARE); then \
+		echo "ring-check-test: FAIL, the swapped pads passed"; exit 1; fi
+	@echo "ring-check-test: PASS, the swapped pads are caught"
+endif

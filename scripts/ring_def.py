@@ -37,15 +37,96 @@ def compare(ring_file, def_file):
     print("ring_def: PASS, %d ring cells in place" % len(frozen))
 
 
+def ring_pads(text):
+    """Return the ring's pads, corners and bond pads as {name: (master, side)}, and the names on each side
+    in order along it, by side and kind."""
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        return {}, {}
+    left, bottom, right, top = (int(value) for value in die.groups())
+    middle_x, middle_y = (left + right) / 2, (bottom + top) / 2
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    pads = {}
+    along = {}
+    for entry in section.group(1).split(";") if section else []:
+        words = entry.split()
+        if len(words) < 3 or not words[2].startswith(RING_MASTERS) or words[2].startswith("sg13g2_Filler"):
+            continue
+        place = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry)
+        if not place:
+            pads[words[1]] = (words[2], "unplaced")
+            continue
+        x, y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+        vertical = "south" if y < middle_y else "north"
+        horizontal = "west" if x < middle_x else "east"
+
+        # Name a corner by its quadrant, and a pad by its edge: the pads of the west and east edges
+        # are turned by 90 degrees
+        if words[2].startswith("sg13g2_Corner"):
+            side = "%s-%s" % (vertical, horizontal)
+        elif orientation in ("E", "W", "FE", "FW"):
+            side = horizontal
+        else:
+            side = vertical
+        kind = "bond pad" if words[2].startswith("bondpad") else "pad"
+        pads[words[1]] = (words[2], side)
+        along[words[1]] = (side, kind, y if side in ("west", "east") else x)
+    order = {}
+    for name, (side, kind, position) in sorted(along.items(), key=lambda item: item[1]):
+        order.setdefault((side, kind), []).append(name)
+    return pads, order
+
+
+def compare_order(ring_file, def_file):
+    """Fail unless every pad of the ring DEF stands on the same side of the layout in the same order,
+    with the same master, and no pad is added. Positions and fillers are free."""
+    print("ring_def: comparing the sides and order of the pads of %s with %s" % (def_file, ring_file))
+    frozen, frozen_order = ring_pads(open(ring_file).read())
+    layout, layout_order = ring_pads(open(def_file).read())
+    if not frozen:
+        print("ring_def: FAIL, %s holds no ring pad" % ring_file)
+        sys.exit(1)
+    problems = []
+    for name in sorted(set(frozen) | set(layout)):
+        if name not in layout:
+            problems.append("%s (%s) is missing" % (name, frozen[name][0]))
+        elif name not in frozen:
+            problems.append("%s (%s) is added on the %s side" % (name, layout[name][0], layout[name][1]))
+        elif frozen[name] != layout[name]:
+            problems.append("%s was %s on the %s side and is %s on the %s side" % (name, *frozen[name], *layout[name]))
+    for key in sorted(set(frozen_order) | set(layout_order)):
+        was = [name for name in frozen_order.get(key, []) if name in layout]
+        now = [name for name in layout_order.get(key, []) if name in frozen]
+        if was != now:
+            index = next(index for index, (old, new) in enumerate(zip(was + [None], now + [None])) if old != new)
+            problems.append("the %ss of the %s side differ in order from place %d: %s, was %s" % (
+                key[1], key[0], index + 1, " ".join(now[index:index + 3]), " ".join(was[index:index + 3])))
+    for problem in problems[:10]:
+        print("ring_def: %s" % problem)
+    if problems:
+        print("ring_def: FAIL, %d %s in the sides and order of %d ring pads" % (
+            len(problems), "difference" if len(problems) == 1 else "differences", len(frozen)))
+        sys.exit(1)
+    sides = {}
+    for master, side in frozen.values():
+        sides[side] = sides.get(side, 0) + 1
+    print("ring_def: %s" % ", ".join("%d on the %s side" % (sides[side], side) for side in sorted(sides)))
+    print("ring_def: PASS, %d ring pads on their sides in their order" % len(frozen))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Keep the header, outline, rows and pins of a DEF.")
     parser.add_argument("def_file")
     parser.add_argument("output", nargs="?")
     parser.add_argument("--release", help="release that the DEF belongs to")
     parser.add_argument("--compare", metavar="RING_DEF", help="compare the layout's ring with a ring DEF instead")
+    parser.add_argument("--order", action="store_true",
+                        help="with --compare, compare only the pads' sides, order and masters, not their positions")
     arguments = parser.parse_args()
+    if arguments.order and not arguments.compare:
+        parser.error("--order needs --compare")
     if arguments.compare:
-        compare(arguments.compare, arguments.def_file)
+        (compare_order if arguments.order else compare)(arguments.compare, arguments.def_file)
         return
     if not arguments.output or not arguments.release:
         parser.error("give the output and --release")
