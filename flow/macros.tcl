@@ -21,6 +21,7 @@ set quarter_layout [dict create \
 set region_boxes [dict create]
 set region_units [dict create]
 set stack_bottom [dict create]
+set stack_top [dict create]
 dict for {quarter pairs} $sram_pairs {
     lassign [dict get $quarter_layout $quarter] x edge direction arm_right
     foreach pair $pairs {
@@ -37,6 +38,9 @@ dict for {quarter pairs} $sram_pairs {
         }
         if {![dict exists $stack_bottom $quarter] || $bottom < [dict get $stack_bottom $quarter]} {
             dict set stack_bottom $quarter $bottom
+        }
+        if {![dict exists $stack_top $quarter] || $bottom + $pair_height > [dict get $stack_top $quarter]} {
+            dict set stack_top $quarter [expr {$bottom + $pair_height}]
         }
 
         # Turn a lone SRAM at the foot of a hanging stack pins down, so that its channel opens into the
@@ -101,6 +105,23 @@ puts [format "macros: north-west units in a band of %.0f um, %.0f um of it neede
 set north_west_boxes [list [list $core_x $notch_y $notch_x $band_top]]
 dict set region_boxes north_west_units $north_west_boxes
 dict set region_units north_west_units [lmap unit $north_west_units {string cat u_core. $unit}]
+
+# Keep the notch-band units between the south-east stack and the notch, beside the inner corner
+set notch_band_bottom [expr {$core_y + [snap_up [expr {[dict get $stack_top south_east] + $sram_halo - $core_y}] \
+    $row_height]}]
+set notch_band_area 0.0
+foreach unit $notch_band_units {
+    set notch_band_area [expr {$notch_band_area + [dict get $unit_area u_core.$unit]}]
+}
+set notch_band_needed [expr {$notch_band_area * $growth / ($channel_density * $arm)}]
+if {$notch_y - $notch_band_bottom < $notch_band_needed} {
+    error [format "macros: the notch-band units need %.0f um above the south-east SRAMs, and %.0f um are left" \
+        $notch_band_needed [expr {$notch_y - $notch_band_bottom}]]
+}
+puts [format "macros: notch-band units in a band of %.0f um, %.0f um of it needed" \
+    [expr {$notch_y - $notch_band_bottom}] $notch_band_needed]
+dict set region_boxes notch_band_units [list [list $notch_x $notch_band_bottom $core_right $notch_y]]
+dict set region_units notch_band_units [lmap unit $notch_band_units {string cat u_core. $unit}]
 
 # Keep the core reset synchronizer at the inner corner of the L, clear of the SRAMs and the other regions.
 # Its registers have no other pull, so the placer could leave them at a far edge of the die.

@@ -44,6 +44,11 @@ set row_site CoreSite
 set track_pitch {0.48 0.42}
 # Units kept in the north-west arm, off the hub. The hub's own units and the SPI follow their pads.
 set north_west_units {u_step_ctrl u_regs u_mbist}
+# dfe_combine stands in the band between the south-east SRAMs and the notch, next to the inner corner.
+# Left free at 192 taps, the placer split it between that band and the hub's south-east corner, and its
+# wires into the south-east arm crowded the gap between two SRAM pairs until the global router dropped
+# the clock trunks' rule there (route-192b).
+set notch_band_units {u_combine}
 # The core reset synchronizer stands in a box at the inner corner of the L, amid the registers it resets
 set corner_units {u_core_rst_sync}
 set corner_box 60.0
