@@ -10,13 +10,18 @@ FB_TAPS_ACCEPTED = range(128, 225, 32)
 
 
 def set_fb_taps(taps):
-    global FB_TAPS, FB_SLICES, SLICES
+    global FB_TAPS, FB_SLICES, SLICES, STEP_SHIFT_FLOOR
     taps = int(taps)
     if taps not in FB_TAPS_ACCEPTED:
         raise ValueError(f"FB_TAPS {taps} is not one of {list(FB_TAPS_ACCEPTED)}")
     FB_TAPS = taps
     FB_SLICES = taps // 32
     SLICES = 2 + FB_SLICES
+
+    # Shift 0 diverges and shift 1 never settles on multipath, so a requested shift below the floor is
+    # applied as the floor. One update moves the output in proportion to the taps of its quarter, and
+    # above six regions shift 2 no longer settles either.
+    STEP_SHIFT_FLOOR = 3 if SLICES > 6 else 2
 
     # Keep the environment in step, so that worker processes started afresh take the same length
     os.environ["FB_TAPS"] = str(taps)
@@ -35,9 +40,6 @@ CTRL_ADAPT_EN = 0x001
 CTRL_LEAK_EN = 0x002
 CTRL_STEP_AUTO = 0x004
 CTRL_TRAIN_EN = 0x008
-
-# Shift 0 diverges and shift 1 never settles on multipath, so a requested shift below 2 is applied as 2
-STEP_SHIFT_FLOOR = 2
 
 RESET_REGISTERS = {
     "CTRL": 0x000D,

@@ -39,10 +39,17 @@ class EarlyErrorEqualizer(model.Equalizer):
 
 
 class UnflooredEqualizer(model.Equalizer):
-    """Applies a requested shift of 0 or 1 as it stands."""
+    """Applies a requested shift below the floor as it stands."""
 
     def step_shift(self, region, slot):
         return self.requested_shift(region, slot)
+
+
+class LowFloorEqualizer(model.Equalizer):
+    """Keeps the floor of 2 at every length."""
+
+    def step_shift(self, region, slot):
+        return max(2, self.requested_shift(region, slot))
 
 
 def pn511_period(bits_function):
@@ -177,9 +184,13 @@ def main(argv=None):
 
     check("capture words pack six soft symbols each", capture_packing())
 
-    say("step shift floor")
-    check("shifts 0 and 1, fixed or from the table with offsets, are applied as 2", step_floor(model.Equalizer))
+    floor = model.STEP_SHIFT_FLOOR
+    say(f"step shift floor of {floor} at {model.SLICES} regions")
+    check(f"shifts below {floor}, fixed or from the table with offsets, are applied as {floor}",
+          step_floor(model.Equalizer))
     check("planted fault (no floor) is caught", not step_floor(UnflooredEqualizer))
+    if floor > 2:
+        check("planted fault (floor of 2) is caught", not step_floor(LowFloorEqualizer))
 
     say("convergence on the heavy-multipath stream with training")
     gain, early, late = convergence()
