@@ -1205,7 +1205,7 @@ def run_saturation(streams):
     epoch.model.write("LEAK_SHIFT", 0)
     epoch.model.write("CTRL", 0x000B)
     run.release()
-    run.wait_pairs(1560)
+    run.wait_pairs(RAIL_HOLD[model.FB_TAPS] + LEAK_PAIRS)
     run.end()
     return run
 
@@ -1218,16 +1218,21 @@ def run_step_floor(streams):
     epoch = start_epoch(run, registers, 0, "step shifts below the floor")
     taps = ((0, 4, 2), (1, 0, 1), (2, 0, 0), (model.SLICES - 1, 7, 3))
 
-    # Give the regions offsets 0 to 3 in turn, so that table entries 0 and 1 fall below and above the floor
+    # Step STEP_FIXED through every shift below the floor between pairs 300 and 450
+    floor = model.STEP_SHIFT_FLOOR
+    below = range(1, floor)
+    changes = [(300 + 150 * index // len(below), {"STEP_FIXED": shift}) for index, shift in enumerate(below)]
+
+    # Write one fixed shift above the floor, which the table's class 0 entry (2, at most the floor)
+    # cannot give, so the stretch also shows that STEP_AUTO 0 takes effect
+    changes.append((450, {"STEP_FIXED": floor + 1}))
+
+    # Give the regions offsets 0 to 3 in turn, so that entries 0 and 1 of the table request shifts on
+    # both sides of the floor
     region_offset = sum((region % 4) << (2 * region) for region in range(model.SLICES))
-    # STEP_FIXED 3 lies above the floor and is applied as written, unlike entry 0 of the table at
-    # class 0 (shift 2), so the third stretch also shows that STEP_AUTO 0 takes effect
-    changes = (
-        (300, {"STEP_FIXED": 0x0001}),
-        (450, {"STEP_FIXED": 0x0003}),
-        (600, {"STEP_TABLE": 0x3210, "REGION_OFFSET0": region_offset, "THRESH0": 0x1000, "CTRL": 0x000D}),
-        (1300, {}),
-    )
+    changes.append((600, {"STEP_TABLE": 0x3210, "REGION_OFFSET0": region_offset, "THRESH0": 0x1000,
+                          "CTRL": 0x000D}))
+    changes.append((1300, {}))
 
     # Stop the input, read taps and change the step settings
     for pair, writes in changes:
@@ -1305,15 +1310,18 @@ RAIL_FB_TAPS = (33, 19)
 
 # Pair at which the saturation run stops its input. The read taps leave their rails now and then,
 # and at other symbols with 192 taps, so each length stops where all five stand at their values for
-# every count of held pairs.
-RAIL_HOLD = {128: 960, 192: 1005}
+# every count of held pairs. The floor of 3 at 192 taps halves the largest step, so the rails are
+# reached later there and the stream is one segment longer to leave room for the leakage stretch.
+RAIL_HOLD = {128: 960, 192: 1815}
+RAIL_SEGMENTS = {128: 4, 192: 5}
+LEAK_PAIRS = 600
 
 
-def rail_samples(segments=4):
+def rail_samples(segments=None):
     """Training levels on every symbol, with a job for each symbol phase t % 4."""
     # Repeat the 515 training levels of a field-sync segment with nothing between them, so that every
     # symbol is trained
-    levels = np.tile(model.TRAINING_LEVELS, segments)
+    levels = np.tile(model.TRAINING_LEVELS, segments or RAIL_SEGMENTS[model.FB_TAPS])
     count = len(levels)
     seg = (np.arange(count) % len(model.TRAINING_LEVELS) == 0).astype(np.int64)
     phase = np.arange(count) % 4
