@@ -163,14 +163,15 @@ A coefficient address with bits [7:6] not 0 or an SRAM number of
 2 + ``FB_TAPS``/32 or more, and a capture address with bits [11:10] not 0, is
 unmapped.
 
-From release 1.1 the step shift that the core applies is never below 2.
-``STEP_FIXED`` and ``STEP_TABLE`` keep the value you write, and a read returns
-it unchanged, shifts of 0 and 1 included. A fixed shift of 0 or 1 is applied as
-2, and so is a table entry whose sum with the region offset is 0 or 1. The floor
-acts on that sum after it saturates at 15, so a table entry of 0 with a region
-offset of 3 gives a shift of 3. Release 1.0 applies shifts of 0 and 1 as
-written, and they do not settle on the heavy-multipath channel (specification,
-Acquisition on multipath).
+From release 1.1 the step shift that the core applies is never below a floor,
+which is 2 at 128 taps and 3 at 192. ``STEP_FIXED`` and ``STEP_TABLE`` keep the
+value you write, and a read returns it unchanged, shifts below the floor
+included. A fixed shift below the floor is applied as the floor, and so is a
+table entry whose sum with the region offset lies below it. The floor acts on
+that sum after it saturates at 15, so a table entry of 1 with a region offset
+of 3 gives a shift of 4 at either length. Release 1.0 applies shifts of 0 and 1
+as written, and they do not settle on the heavy-multipath channel, nor does
+shift 2 at 192 taps (specification, Acquisition on multipath and Step floor).
 
 The low byte of ``ID`` names the release from release 1.2 on, so release 1.2
 reads 0xDF12 and the derivative at 192 taps reads 0xDF20. Releases 1.0 and 1.1

@@ -249,9 +249,13 @@ The class of window *w* takes effect for the updates of slots
 *m* >= 1024(*w* + 1) + 8. Until then the class is 0. With ``CTRL.STEP_AUTO`` at
 1 the requested step shift of region *r* is min(15, ``STEP_TABLE``\[class] +
 ``REGION_OFFSET``\[*r*]); with it at 0 every region requests ``STEP_FIXED``.
-The applied shift is max(2, requested shift), at the same slot. Shifts of 0
-and 1 make the update loop unstable, as the next section shows, so the die never
-applies them. The registers keep and read back what was written. The floor is
+The applied shift is max(floor, requested shift), at the same slot. The floor
+is 2 at 128 taps and 3 at 192, and ``dfe_step_ctrl`` sets it to 3 above six
+regions and to 2 otherwise. Shifts below the floor make the update loop
+unstable, as the next section shows, so the die never applies them. The floor
+grows with the feedback length because the loop gain of one update scales with
+the taps of the updated quarter, which holds 32 FB taps at 128 taps and 48 at
+192. The registers keep and read back what was written. The floor is
 part of ``dfe_step_ctrl`` and is synthesized with the rest of the core. Release
 1.0 applies the requested shift as it stands, and release 1.1 added the floor
 to its layout (see ECO 1).
@@ -360,6 +364,55 @@ You can reproduce the table with ``make convergence``, which takes about six
 minutes with four jobs and writes it to ``build/convergence/convergence.rst``
 together with the metric, class and MER of every window. The rows marked
 release 1.0 run the model with the floor taken out.
+
+At 192 feedback taps the model runs with the floor of 3 on the same stream and
+windows. The rows marked no floor take the floor out, and the rows marked floor
+2 keep the floor of release 1.2 (see Step floor).
+
+============================ ================================ ============== ====== =====
+Setting                      Registers                        Lock at symbol MER    MER
+                                                                             before after
+                                                                             (dB)   (dB)
+============================ ================================ ============== ====== =====
+Reset values                 none                             82,952         7.7    25.4
+Reset values, seed 12        none                             82,952 (held   7.6    25.6
+                                                              from 87,048)
+Reset values, seed 13        none                             73,736         7.6    25.8
+Adaptation off               ``CTRL`` 0x0000                  never          3.6    3.5
+Workload                     ``THRESH0`` 0x0000               never          7.7    25.2
+Workload, 3,960 symbols      ``THRESH0`` 0x0000               never          7.7    8.9
+Largest step, no floor       ``CTRL`` 0x0009, ``STEP_FIXED``  never          -7.8   -9.9
+                             0x0000
+Step shift 1, no floor       ``CTRL`` 0x0009, ``STEP_FIXED``  never          3.2    -8.6
+                             0x0001
+Step shift 2                 ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+                             0x0002
+Step shift 3                 ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+                             0x0003
+Step shift 4                 ``CTRL`` 0x0009, ``STEP_FIXED``  62,472         6.6    26.7
+                             0x0004
+Step shift 0, floor 3        ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+                             0x0000
+Step shift 1, floor 3        ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+                             0x0001
+Step table 0x1010, floor 3   ``STEP_TABLE`` 0x1010            40,968         7.7    25.6
+Training off                 ``CTRL`` 0x0005                  never          5.5    6.3
+Leakage on                   ``CTRL`` 0x000F                  never          7.7    13.0
+Leakage on, weakest          ``CTRL`` 0x000F, ``LEAK_SHIFT``  80,904         7.7    26.3
+                             0x000F
+Workload, floor 2            ``THRESH0`` 0x0000               never          7.4    2.9
+Step shift 2, floor 2        ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.4    6.4
+                             0x0002
+============================ ================================ ============== ====== =====
+
+At the reset values the model locks at symbol 82,952 (7.7 ms of line time),
+about twice as late as at 128 taps. Every setting that asks for a shift of 3 or
+less is applied as shift 3 and locks at symbol 40,968, so a fixed shift of 3 is
+again the fastest. The ``workload`` setting cannot lock, as at 128 taps, but
+with the floor of 3 it settles at 25.2 dB. You can reproduce the rows with
+``python3 model/convergence.py --taps 192 --jobs 4 --out
+build/192/bench/convergence``, which takes about nine minutes with four jobs.
+Without ``--out`` the script writes to the folder of the 128-tap table.
 
 Slot schedule
 -------------
@@ -1405,3 +1458,27 @@ idle datapath. ``BIST_FAIL_MAP`` gives the eight coefficient SRAMs in bits 0 to
 7 (FF 0, FF 1, then FB 0 to FB 5) and the capture SRAM in bit 15. Every collar
 registers the BIST controls, so the longest control path, about 1.05 mm from
 the band down to the capture SRAM's pin edge, still has a whole cycle.
+
+Step floor
+~~~~~~~~~~
+
+The derivative applies no step shift below 3, where release 1.2 applies none
+below 2 (see Step sizes). The acquisition study at 192 taps with the floor of 2
+(``python3 model/convergence.py --taps 192 --jobs 4``) showed that shift 2 no
+longer settles on the heavy-multipath channel:
+
+=============================== ============== =========
+Setting                         Lock at symbol MER after
+                                               (dB)
+=============================== ============== =========
+``THRESH0`` 0, shift 2 always   never          2.9
+``STEP_FIXED`` 2                never          6.4
+``STEP_FIXED`` 3                40,968         25.6
+``STEP_FIXED`` 4                62,472         26.7
+=============================== ============== =========
+
+One update moves the output in proportion to the taps of its quarter, 48 FB
+taps at 192 against 32 at 128, so the loop gain at a given shift is about 1.5
+times that of release 1.2. The rows marked floor 2 in section Acquisition on
+multipath repeat the first two settings with the same figures. The floor at 128
+taps stays 2, so release 1.2's logic does not change.

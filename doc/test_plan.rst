@@ -100,20 +100,21 @@ Delay (T/2)      Gain     Phase
 
 Noise is added for 28 dB SNR from a seeded generator, and the samples are
 quantized to 10 bits at 32 per level unit. Because one quarter of the taps
-adapts per slot, acquisition at shift 2 is slow. The error falls by about
-4 dB in 5,000 symbols, and the equalizer does not lock on this channel within
-the length of a run. The ``host`` run reaches lock by raising the thresholds.
+adapts per slot, acquisition at the largest step that the die applies (shift 2
+at 128 taps, 3 at 192) is slow. The error falls by about 4 dB in 5,000
+symbols, and the equalizer does not lock on this channel within the length of
+a run. The ``host`` run reaches lock by raising the thresholds.
 
-The rail stream of the ``saturation`` run must reach both rails at shift 2,
-the largest step that the die applies. It repeats the 515 training levels of a
-field-sync segment with nothing between them, so every symbol is trained, and
+The rail stream of the ``saturation`` run must reach both rails at that
+largest step. It repeats the 515 training levels of a field-sync segment with
+nothing between them, so every symbol is trained, and
 it gives each of the four symbol phases its own job, because each tap learns
 from one phase only. In phase 0 there is no on-time sample, so FF tap 9 stays
 at 16384 and passes the other phases at unity gain. In phase 3 the on-time
 sample is the level inverted at 511, which FF taps 6 and 21 (Q) cannot cancel,
 so they drift to +32767 and -32768. Echoes of the phase 1 symbol 33 and 19
 symbols back drive FB taps 33 and 19 to +32767 and -32768. The first
-saturations come near slot 720.
+saturations come near slot 720 (984 at 192 taps).
 
 Epochs
 ~~~~~~
@@ -180,13 +181,12 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
      - Covers
    * - ``workload``
      - Acquisition on the heavy-multipath stream, 3,960 symbols, with every
-       region at step class 0 (shift 2, the largest that the die applies). The
-       capture runs, and the SPI host reads live taps, snapshot words and
-       capture words without pause. The live reads visit every coefficient
-       SRAM in turn, eight of them at 192 taps. This run gives the activity
-       for power. At 192 taps shift 2 does not settle on this channel over a
-       long stream (see Results at 192 taps), which does not matter for a run
-       that is compared bit for bit.
+       region at step class 0, whose table entry of 2 is applied as shift 2
+       at 128 taps and as shift 3 at 192, the largest step that the die
+       applies. The capture runs, and the SPI host reads live taps, snapshot
+       words and capture words without pause. The live reads visit every
+       coefficient SRAM in turn, eight of them at 192 taps. This run gives the
+       activity for power.
      - DR-06
    * - ``throughput``
      - ``smp_clk`` at 40 ns, faster than the core. Prints ``FIGURE
@@ -268,14 +268,18 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
      - DR-01, DR-10
    * - ``saturation``
      - The rail stream with ``STEP_FIXED`` at 0, which every region applies
-       as shift 2, and leakage off. By symbol 960 the model saturates 53 times
-       at +32767 (FF tap 6 in FF slice 0, FB tap 33 in FB slice 1) and 40
-       times at -32768 (FF tap 21 Q in FF slice 1, FB tap 19 in FB slice 0).
+       as the floor (shift 2 at 128 taps), and leakage off. By symbol 960 the
+       model saturates 53 times at +32767 (FF tap 6 in FF slice 0, FB tap 33
+       in FB slice 1) and 40 times at -32768 (FF tap 21 Q in FF slice 1, FB
+       tap 19 in FB slice 0).
        These four taps, and FF tap 9 still at unity, are read at their rails
        with the input stopped. Leakage is then switched on at leak shift 0
-       for 600 symbols. At 192 taps the four taps leave their rails now and
-       then, so the input stops at pair 1,005, where all four stand at their
-       rails for every count of held pairs, after 57 and 37 saturations.
+       for 600 symbols. At 192 taps the floor of 3 halves the step, so the
+       rail stream is five segments long (2,575 symbols) and the input stops
+       at pair 1,815, after 105 and 63 saturations. The four taps leave their
+       rails now and then, and at pair 1,815 all four stand at their rails
+       for every count of held pairs. Leakage then runs for the same 600
+       symbols.
      - DR-11, ECO-R1
    * - ``impulse``
      - 700 symbols of training on the multipath stream, then 16 single
@@ -290,10 +294,13 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
        offsets 0, 1, 2, 3, 0, 1 and ``STEP_AUTO`` 1 at pair 600. Class 0 asks
        for shifts 0, 1, 2, 3, 0, 1 and gets 2, 2, 2, 3, 2, 2, and class 1
        from slot 1,032 asks for 1, 2, 3, 4, 1, 2 and gets 2, 2, 3, 4, 2, 2.
-       At 192 taps the offsets run 0 to 3 twice over the eight regions, so
-       class 0 gets 2, 2, 2, 3, 2, 2, 2, 3 and class 1 gets 2, 2, 3, 4, 2, 2,
-       3, 4. Every write is read back exactly, and four live taps are read
-       exactly at each stop, the last of them in the highest FB SRAM.
+       At 192 taps the floor is 3, so ``STEP_FIXED`` 2 follows at pair 375
+       and the write at pair 450 is ``STEP_FIXED`` 4. The offsets run 0 to 3
+       twice over the eight regions, so class 0 asks for 0, 1, 2, 3, 0, 1, 2,
+       3 and gets 3 in every region, and class 1 asks for 1, 2, 3, 4, 1, 2, 3,
+       4 and gets 3, 3, 3, 4, 3, 3, 3, 4. Every write is read back exactly,
+       and four live taps are read exactly at each stop, the last of them in
+       the highest FB SRAM.
      - ECO-R1, ECO-R10
 
 Every run starts from ``rst_n`` without any SRAM preload and compares the
@@ -335,14 +342,16 @@ levels
 A coefficient at a rail with an update towards the  passes                   passes
 rail stays there, for three dither values
 Planted fault: wrap instead of saturation           caught                   caught
-The rail stream reaches both rails                  53 positive, 40          57 positive, 37
-                                                    negative by symbol 960   negative by symbol 1,005
+The rail stream reaches both rails                  53 positive, 40          105 positive, 63
+                                                    negative by symbol 960   negative by symbol 1,815
 Capture words pack six soft symbols each            passes                   passes
-Shifts 0 and 1, fixed or from the table with        passes                   passes
-offsets, are applied as 2, and the registers keep
-the written value
+Shifts below the floor (2 at 128 taps, 3 at 192),   passes                   passes
+fixed or from the table with offsets, are applied
+as the floor, and the registers keep the written
+value
 Planted fault: no step floor                        caught                   caught
-Mean square error against the sent levels on the    4,750 to 1,736 (4.4 dB)  4,902 to 2,234 (3.4 dB)
+Planted fault: floor of 2 at 192 taps               not run                  caught
+Mean square error against the sent levels on the    4,750 to 1,736 (4.4 dB)  5,637 to 2,003 (4.5 dB)
 heavy-multipath stream with training, over 4,992
 symbols (at least 3 dB)
 The model reproduces the first 1,000 expected       passes                   passes
@@ -628,7 +637,7 @@ with the RTL, so the table names the module and the signal.
        release 1.1)
      - Caught by ``step_floor`` from release 1.1 on (see Release 1.1). Both
        keep ``STEP_AUTO`` at 1, and the run's ``STEP_FIXED`` 3 then gives way
-       to class 0's shift 2.
+       to class 0's shift 2 (``STEP_FIXED`` 4 and shift 3 at 192 taps).
    * - ``dfe_mbist``, bit 2 of ``guard_count`` inverted in the drain count
      - Caught by ``bist``. The guard count then runs to 7 instead of 3, so
        from an idle datapath the controller takes the idle flag three cycles
@@ -744,36 +753,43 @@ Results at 192 taps
 
 The same eleven runs pass at 192 taps from ``tests/cases_192``, in Verilator at
 a ``clk_core`` period of 7.299 ns. Their programs differ from those at 128 taps
-only in the values that the length sets, so the symbols compared, the reads
-and the simulated time are the same as above.
+in the values that the length sets and in two runs that the floor of 3
+changes. The ``saturation`` run stops its input at pair 1,815 instead of 960,
+and the ``step_floor`` run writes ``STEP_FIXED`` 2 at pair 375 and 4 in place
+of 3 at pair 450, which adds a stop with a read back and four live reads.
 
 ============== ======== ============ ========= ==================== =========
 Run            Result   Symbols      Reads     Simulated time       Run time
                         compared
 ============== ======== ============ ========= ==================== =========
-``workload``   pass     3,971        125       386 us               1.6 s
-``throughput`` pass     46 and 1,229 21        280 us               0.9 s
-``fifo``       pass     2,874        12        357 us               0.8 s
+``workload``   pass     3,971        125       386 us               1.9 s
+``throughput`` pass     46 and 1,229 21        280 us               1.1 s
+``fifo``       pass     2,874        12        357 us               1.1 s
 ``reset_chip`` pass     1,589        26        185 us               0.6 s
-``reset_core`` pass     1,512        21        234 us               0.5 s
-``reset_smp``  pass     1,224        7         187 us               0.4 s
-``host``       pass     5,309        90        624 us               2.0 s
-``bist``       pass     1,655        15        292 us               0.7 s
-``saturation`` pass     1,571        7         179 us               0.5 s
+``reset_core`` pass     1,512        21        234 us               0.7 s
+``reset_smp``  pass     1,224        7         187 us               0.6 s
+``host``       pass     5,309        90        624 us               1.9 s
+``bist``       pass     1,655        15        292 us               0.9 s
+``saturation`` pass     2,426        7         258 us               1.1 s
 ``impulse``    pass     1,499        2         156 us               0.5 s
-``step_floor`` pass     1,411        25        228 us               0.5 s
+``step_floor`` pass     1,411        30        245 us               0.8 s
 ============== ======== ============ ========= ==================== =========
 
-The eleven runs take 9.1 s together on a loaded machine. Sign-off's bench
-check (``signoff run signoff/moorcroft_dfe_192.toml --only lock,design,bench
--j 4``) passes 16 of 16 items in 19 s, 7.3 s of it simulation, and records
+The eleven runs take 11.1 s together, and ``make FB_TAPS=192 THREADS=4 bench``
+takes 31 s with the build. The bench of the present RTL fails the
+``workload`` and ``step_floor`` runs at symbol 5 of their first epoch against
+cases written by a model with the floor of 2 (``model soft -158`` against
+``die soft -159``). Sign-off's bench check (``signoff run
+signoff/moorcroft_dfe_192.toml --only lock,design,bench -j 4``) passes 16 of
+16 items in 21 s, 6.2 s of it simulation, and records
 ``bench_core_cycles_per_symbol`` at 12.0. The ``throughput`` run measures 12.00
 core cycles per symbol, and the timed BIST of the ``bist`` run over the nine
 SRAMs ends with::
 
     tb: 283.255 us: bist_done 2577 clk_core cycles after bist_mode
 
-Coverage and the mutant check pass with these figures:
+Coverage (``--only coverage``, 23 s) and the mutant check (``--only mutants``,
+9.0 minutes at four jobs) pass with these figures:
 
 =============================== ==============================================
 Check                           Result at 192 taps
@@ -784,48 +800,15 @@ All mutants                     26 of 30 (86.7%, bar 85%), 3 equivalent
 Control logic                   15 of 20 (75%, bar 70%), 1 set aside
 =============================== ==============================================
 
-The mutant check took 9.2 minutes at four jobs. Its nine survivors are the
-eight of the mutant table that also survive at 128 taps and the BIST address
-check of FB slice 4, which only the derivative has.
+The nine survivors of the mutant check are the eight of the mutant table that
+also survive at 128 taps and the BIST address check of FB slice 4, which only
+the derivative has. The ``step_floor`` run catches the written value of
+``cfg_step_auto`` stuck at 1, with its ``STEP_FIXED`` 4 against class 0's
+shift 3.
 
-The model acquires the heavy-multipath stream more slowly at 192 taps, and
-shift 2 no longer settles on it. The likely cause is the loop gain of the
-acquisition study, because one update at shift 2 now acts on 48 FB taps in
-place of 32. The rows below come from ``python3 model/convergence.py --taps
-192 --jobs 4``, which takes about seven minutes, and lock and MER are taken as
-in *Moorcroft-DFE specification*, section Acquisition on multipath.
-
-======================= ================================ ============== ====== =====
-Setting                 Registers                        Lock at symbol MER    MER
-                                                                        before after
-                                                                        (dB)   (dB)
-======================= ================================ ============== ====== =====
-Reset values            none                             89,096         7.4    25.2
-Reset values, seed 12   none                             73,736 (held   7.6    25.9
-                                                         from 80,904)
-Reset values, seed 13   none                             80,904         7.8    25.6
-Adaptation off          ``CTRL`` 0x0000                  never          3.6    3.5
-Workload                ``THRESH0`` 0x0000               never          7.4    2.9
-Workload, 3,960 symbols ``THRESH0`` 0x0000               never          7.7    8.3
-Step shift 2            ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.4    6.4
-                        0x0002
-Step shift 3            ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
-                        0x0003
-Step shift 4            ``CTRL`` 0x0009, ``STEP_FIXED``  62,472         6.6    26.7
-                        0x0004
-Training off            ``CTRL`` 0x0005                  never          6.2    6.3
-Leakage on              ``CTRL`` 0x000F                  never          7.8    12.5
-Leakage on, weakest     ``CTRL`` 0x000F, ``LEAK_SHIFT``  71,688 (held   7.6    26.1
-                        0x000F                           from 78,856)
-======================= ================================ ============== ====== =====
-
-At the reset values the metric falls below ``THRESH0`` after the first window,
-so class 1 (shift 4) acts from then on and the die locks, about twice as late
-as at 128 taps. The settings that keep shift 2, that is ``THRESH0`` 0 and every
-fixed or table shift of 2 or less, do not lock within the 119,808 symbols. The
-best window of the ``workload`` setting reaches 9.7 dB (window 3), and the
-windows then wander between 3 and 9 dB. The bench is not affected, because
-every run compares the die with the model symbol for symbol.
+The model acquires the heavy-multipath stream at 192 taps with the floor of 3
+(*Moorcroft-DFE specification*, section Acquisition on multipath). The rows
+with the floor of 2 that set the floor are in its section Step floor.
 
 Running the tests
 -----------------
