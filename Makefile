@@ -91,12 +91,12 @@ SIGNOFF_OLD = $(foreach file,final.odb final.def final.v final.gds place.def pla
 
 signoff: $(FLOW_DIR)/final.gds
 	@failed=""; \
-	echo "signoff: release 1.2"; \
+	echo "signoff: $(LEVEL)"; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS, SIGNOFF PASS on release 1.2 and $(words $(SIGNOFF_CHECKS)) own checks"
+	echo "signoff: PASS, SIGNOFF PASS on $(LEVEL) and $(words $(SIGNOFF_CHECKS)) own checks"
 
 # The project's own checks on the signed-off layout, which is taken as it stands (-o)
 signoff-checks:

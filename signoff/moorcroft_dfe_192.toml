@@ -16,6 +16,17 @@ synth = "build/192/synth/moorcroft_dfe.v"
 def = "build/192/flow/$layout.def"
 gds = "build/192/flow/final.gds"
 
+# The outline frozen at the derivative's RTL freeze: only the ring, its pins and the outline are held
+[frozen]
+start = "signoff/derivative_192_ring.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the derivative's outline, pad ring and pin order are frozen at its RTL freeze, so that its package and board can be drawn; placement, the clock tree and routing may still change during closure"
+
+# Die of the frozen outline, 2,801.28 x 3,144.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 8810000
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
