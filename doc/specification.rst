@@ -1136,9 +1136,10 @@ FB 5        R0          (1,400.64, 1,353.34)
 ``dfe_step_ctrl``, ``dfe_regs`` and the BIST controller keep their band between
 the hub and the lowest SRAM of the north-west arm. The band is 302 um high and
 they need 78 um of it. The hub's stack leaves 359 um free along the south edge
-for the input FIFO, the output FIFO beside the south outputs, ``dfe_sequencer``
-and ``dfe_combine``. The south-east arm leaves 155 um between FB 5's SRAM and
-the notch. Estimated from release 1.2's routed quarters with one more FB slice
+for the input FIFO, the output FIFO beside the south outputs and
+``dfe_sequencer``. ``dfe_combine`` has a band of its own between FB 5's SRAM
+and the notch, next to the inner corner (see RTL freeze and frozen outline
+below for why). Estimated from release 1.2's routed quarters with one more FB slice
 at growth in each arm, the utilization after the clock tree and repair is about
 47% in the hub, 48% in the north-west arm and 65% in the south-east arm.
 
@@ -1243,9 +1244,13 @@ it is registered in cycle 19. The history moves one slice further at every slot
 start through a register in each slice, so each hop is a whole cycle. The hop
 from FB 2 to FB 3 crosses from the north-west arm to the south-east arm over
 at least 1.17 mm, about the length of the hop from FB 1 to FB 2 at 128 taps.
-The longest partial-sum wire, from FB 1's half of its channel (above y = 2,468
-um) to ``dfe_combine`` in the hub's south band (below y = 760 um), is at least
-1.71 mm long and about 2.5 mm from centre to centre. The longest BIST control
+The longest partial-sum wire was planned from FB 1's half of its channel
+(above y = 2,468 um) to ``dfe_combine`` in the hub's south band (below y = 760
+um), at least 1.71 mm long and about 2.5 mm from centre to centre. With
+``dfe_combine`` in the band below the notch (x = 1,400 to 2,400 um, y = 1,425
+to 1,572 um) it is at least 0.90 mm long and about 2.1 mm from centre to
+centre, and FF slice 0's (y = 828 to 1,158 um) at least 0.27 mm and about 1.5
+mm. The longest BIST control
 path runs from the controller's band (y = 1,572 um) to the capture SRAM's pin
 edge (y = 527 um), at least 1.05 mm. Every one of these wires is registered at
 both ends and has a whole cycle. At about 1 ns per mm with repeaters, a
@@ -1482,3 +1487,37 @@ taps at 192 against 32 at 128, so the loop gain at a given shift is about 1.5
 times that of release 1.2. The rows marked floor 2 in section Acquisition on
 multipath repeat the first two settings with the same figures. The floor at 128
 taps stays 2, so release 1.2's logic does not change.
+
+RTL freeze and frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at the step floor above, after its first full
+pass (route-192c in the run table). Synthesis of the frozen RTL gives 63,935
+logic cells without buffers and ties (35,335 in the six FB slices, 18,612 in
+the two FF slices and 3,507 in ``dfe_combine``). A later change to the RTL needs
+a reason from a report, a review or a failing test. The outline is frozen with
+it, from the floorplan of route-192c:
+
+=========================== ==============================================
+Item                        Value
+=========================== ==============================================
+Die                         (0, 0) to (2,801.28, 3,144.96) um,
+                            8,809,914 um2
+Core (the L's bounding box) (400.32, 400.68) to (2,400.96, 2,744.28) um,
+                            2,000.64 by 2,343.60 um
+Notch (kept empty)          (1,400.64, 1,572.48) to (2,400.96, 2,744.28) um
+Arms                        1,000.32 um wide
+L                           3,516,525 um2
+Utilization over the L      53.2% after the clock tree and repair, 50.7%
+                            placed (target 54%), decap and fill left out
+=========================== ==============================================
+
+By region, the routed layout uses 49.4% of the hub, 48.3% of the north-west arm
+and 62.0% of the south-east arm. ``dfe_combine`` stands in its own band between
+the south-east SRAMs and the notch (147 um high, of which it needs 146 um at the
+channel density). Left free in route-192b, it was split between that band and
+the hub's south-east corner, and its wires into the south-east arm crowded the
+gap between the arm's two SRAM pairs until the global router dropped the clock
+trunks' rule there. The sign-off configuration of the derivative holds the
+ring, its pins, their order and the outline against a DEF generated from
+route-192c's final layout, and bounds the die's area to the frozen die.
