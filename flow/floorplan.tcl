@@ -112,6 +112,7 @@ set arm [snap_up [expr {max($arm_width, $widest_sram + $corridor_min)}] $site_wi
 
 # Pair the SRAMs of each quarter with a channel sized for the two slices it holds
 set sram_pairs [dict create]
+set quarter_height [dict create]
 set stack_height 0.0
 dict for {quarter names} $quarter_srams {
     set pairs {}
@@ -134,9 +135,20 @@ dict for {quarter names} $quarter_srams {
     # Leave half a gap at the quarter's edge and a row for each pair, as the stack snaps to the rows
     set height [expr {$height + $sram_gap / 2 + [llength $pairs] * $row_height}]
     dict set sram_pairs $quarter $pairs
+    dict set quarter_height $quarter $height
     set stack_height [expr {max($stack_height, $height)}]
     puts [format "floorplan: %s stack %.1f um" $quarter $height]
 }
+
+# Leave room above the south-east stack for the notch-band units, with a row to spare
+set notch_band_area 0.0
+foreach unit $notch_band_units {
+    set notch_band_area [expr {$notch_band_area + [dict get $unit_area u_core.$unit]}]
+}
+set notch_band_height [expr {$notch_band_area * $growth / ($channel_density * $arm) + $sram_halo + $row_height}]
+set stack_height [expr {max($stack_height, [dict get $quarter_height south_east] + $notch_band_height)}]
+puts [format "floorplan: south_east stack with the notch band %.1f um" \
+    [expr {[dict get $quarter_height south_east] + $notch_band_height}]]
 
 # Take the core height from the area at the target utilization, or from the tallest SRAM stack
 set area_height [expr {$needed_l_area / (1.5 * $arm)}]
