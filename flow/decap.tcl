@@ -127,21 +127,27 @@ foreach master $decap_masters value $decap_capacitance_ff {
 }
 set placed [dict create]
 set decap_cells {}
+# Count each cell in the region of its centre, as the droop check does, so that a run across a
+# region's edge fills both regions by their own targets
 foreach run [lsort -real -decreasing -index 0 $runs] {
-    lassign $run value region from to y orient
-    set have [expr {[dict exists $placed $region] ? [lindex [dict get $placed $region] 1] : 0.0}]
+    lassign $run value run_region from to y orient
     set x $from
     foreach master $decap_masters {
         set width [dict get $widths $master]
-        while {$x + $width <= $to && $have < [dict get $decap_target_nf $region]} {
+        while {$x + $width <= $to} {
+            set region [region_at [expr {$x + $width / 2}] [expr {$y + $row_height / 2}]]
+            lassign [expr {[dict exists $placed $region] ? [dict get $placed $region] : {0 0.0}}] cells have
+            if {$have >= [dict get $decap_target_nf $region]} {
+                set x [expr {$x + $width}]
+                continue
+            }
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] decap_[llength $decap_cells]]
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             set x [expr {$x + $width}]
-            set have [expr {$have + [dict get $capacitance $master]}]
             lappend decap_cells $inst
-            dict set placed $region [list [expr {([dict exists $placed $region] ? [lindex [dict get $placed $region] 0] : 0) + 1}] $have]
+            dict set placed $region [list [expr {$cells + 1}] [expr {$have + [dict get $capacitance $master]}]]
         }
     }
 }
