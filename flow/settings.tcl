@@ -141,16 +141,16 @@ set sram_access_ns 3.07
 set droop_target_mv 60.0
 set static_drop_room_pct 2.0
 set sram_strip_margin 120.0
-# At 192 taps the needs are the plan's estimate, scaled from release 1.2's regions with the north-west arm
-# taking a share of FB slice 2's charge outside the strips, and the targets a fifth over them
+# At 192 taps the needs come from the derivative's own peak-workload run on route-192c (make FB_TAPS=192
+# decap-budget), and the targets are a fifth over them
 set fb_taps [expr {[info exists ::env(FB_TAPS)] ? $::env(FB_TAPS) : 128}]
 set decap_needed_nf [dict get {
     128 {hub 0.285 north-west 0.205 south-east 0.127 sram 1.062}
-    192 {hub 0.296 north-west 0.230 south-east 0.188 sram 1.381}
+    192 {hub 0.293 north-west 0.275 south-east 0.126 sram 1.387}
 } $fb_taps]
 set decap_target_nf [dict get {
     128 {hub 0.314 north-west 0.226 south-east 0.140 sram 1.168}
-    192 {hub 0.355 north-west 0.276 south-east 0.226 sram 1.657}
+    192 {hub 0.352 north-west 0.330 south-east 0.151 sram 1.664}
 } $fb_taps]
 set decap_band_sites 2
 set decap_tile 20.0

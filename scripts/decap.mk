@@ -3,8 +3,13 @@
 DECAP_DIR = $(BUILD)/decap
 KIT_SPICE_INIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit
 
-# Sign-off run whose layout has no decap, from which the budget was drawn: release 1.1, rebuilt
+# Sign-off run from which the budget is drawn: at 128 taps release 1.1's, rebuilt, whose layout has no
+# decap; for the derivative its own whole run
+ifeq ($(FB_TAPS),128)
 DECAP_BUDGET_RUN ?= $(OLD_RELEASES_DIR)/build/signoff_step_floor
+else
+DECAP_BUDGET_RUN ?= $(SIGNOFF_DIR)
+endif
 # Sign-off run of the layout that the droop check judges
 DROOP_RUN ?= $(SIGNOFF_DIR)
 
