@@ -58,17 +58,17 @@
     ],
     "seconds": 12,
     "plusargs": [
-      "+test=workload +cases=tests/cases_192",
-      "+test=throughput +cases=tests/cases_192",
-      "+test=fifo +cases=tests/cases_192",
-      "+test=reset_chip +cases=tests/cases_192",
-      "+test=reset_core +cases=tests/cases_192",
-      "+test=reset_smp +cases=tests/cases_192",
-      "+test=host +cases=tests/cases_192",
-      "+test=bist +cases=tests/cases_192",
-      "+test=saturation +cases=tests/cases_192",
-      "+test=impulse +cases=tests/cases_192",
-      "+test=step_floor +cases=tests/cases_192"
+      "+test=workload",
+      "+test=throughput",
+      "+test=fifo",
+      "+test=reset_chip",
+      "+test=reset_core",
+      "+test=reset_smp",
+      "+test=host",
+      "+test=bist",
+      "+test=saturation",
+      "+test=impulse",
+      "+test=step_floor"
     ]
   },
   "spec": "doc/specification.rst",
