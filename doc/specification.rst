@@ -845,7 +845,12 @@ SRAM along the south edge and ``dfe_spi`` beside the east pads. The core reset
 synchronizer stands at the inner corner of the L, among the registers that it
 resets. SRAMs stay in R0 or MX, in pairs with their pin edges facing a logic
 channel of about 190 um, and each slice sits in the channel at its own SRAM's
-pins.
+pins. In releases 1.0 to 1.2 ``dfe_combine`` had no region of its own, and the
+placer put most of it in the south-east arm below the notch. From the
+derivative's first full pass on, the floorplan gives it that band as its
+region at both sizes (section RTL freeze and frozen outline of the derivative).
+At 128 taps the band is 196 um high above FB 3's channel, and the 128-tap
+layout has not been built with it.
 
 The band of the north-west units is 397 um high, of which they need 211 um,
 so about 1,000 by 380 um of it stays empty beside the inner corner. Moving

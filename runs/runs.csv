@@ -96,3 +96,11 @@ route-12b,2026-12-21,route,0.335,0.000,0.096,0,0,,"trees of buffers and inverter
 release-1.1-rebuild,2026-12-21,signoff,0.452,,0.097,0,0,1121279,"make release-1.1-rebuild from commit 89c4b82's tree: release 1.0 and 1.1 final DEFs 7152a02b7d31 and c93ff542d493 as recorded, release 1.1 SIGNOFF PASS with 30 checks in 69 min"
 release-1.2,2026-12-21,signoff,0.535,,0.097,0,0,1118656,"clean clone of bed47bb, make signoff-record: SIGNOFF PASS with 30 checks and 17 of 17 own checks in 77 min; droop 59.2 50.2 56.4 55.3 mV against 60 mV with 55,147 decap cells (1.847 nF); setup +0.169 ns with the fill drawn in"
 extra-rules-01,2026-12-21,drc,,,,,,,"make extra-rules on release 1.2's GDS (layout equal to release-1.2's): SIGNOFF FAIL, the kit's full deck with extra and recommended rules had not finished after 180 minutes at patience 3; the finished back-end deck marked 837 recommended Pad.fR exits at the 69 bond pads (runs/release-1.2.rst)"
+release-1.2-rebuild,2026-12-21,route,,,,,,,"make release-1.2-rebuild from commit bed47bb's tree at eight threads: final DEF 4e936a135dd9 as recorded, synthesis to GDS in 14 min (runs/derivative-192.rst)"
+synth-192-01,2026-12-21,synth,-1.30,,,,,1038745,"first synthesis of the derivative at FB_TAPS = 192: 64,111 logic cells without buffers and ties, worst slack in an FF slice multiplier before placement and repair"
+place-192a,2026-12-21,place,0.447,0.000,,,,1284690,"derivative, outline from synth-192-01: die 2801.28 x 3144.96 um, L 3,516,525 um2, 50.7% over the L; -0.257 ns after design repair"
+route-192a,2026-12-21,route,0.315,0.000,0.086,0,0,,"derivative on synth-192-01: 71,972 decap cells, 0 router violations; slack after the repair on sign-off's extraction; clock tree 2.372 ns insertion and 0.350 ns skew on sign-off's extraction of the routed layout"
+synth-192-02,2026-12-21,synth,-1.23,,,,,1037443,"step floor of 3 above six regions, called for by the model's acquisition study at 192 taps: 63,935 logic cells"
+route-192b,2026-12-21,route,,,,,,,"stopped by the flow: the global router dropped the trunk rule on 17 clock nets at the gap between the south-east SRAM pairs, where the region-less dfe_combine had spread (runs/derivative-192.rst)"
+route-192c,2026-12-21,route,0.301,0.000,0.098,0,0,,"dfe_combine in a band below the notch: placed +1.122 ns at 50.7% over the L, 68,813 decap cells, 0 router violations, 53.2% over the L after the tree and repair; slack after the repair on sign-off's extraction"
+extra-rules-02,2026-12-21,drc,,,,,,,"second make extra-rules on release 1.2's GDS with patience 8, started 19:35: stopped with the session before any verdict; no result"
