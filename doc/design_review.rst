@@ -506,3 +506,71 @@ before the first layout.
      - minor
      - Counts corrected. The share of the pin edge's tracks stays 21%.
      - none needed, a count from the LEF
+
+Derivative: ``dfe_combine``'s band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass moved ``dfe_combine`` out of the hub into a band of its own
+below the notch (runs/derivative-192.rst, route-192b and route-192c). A second
+reviewer who took no part in the change read it against the requirements and
+the specification, and measured the layouts of route-192a and route-192c and
+release 1.2's floorplan. Every wire between ``dfe_combine`` and the units it
+serves is registered at both ends, the longest at about 2.1 mm from centre to
+centre (FB slice 1), the look-ahead select loop stays within about 0.5 mm inside
+the band, and no region overlaps another at either size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - C-1
+     - The band at 192 taps was 147.4 um high for a need of 146 um, less
+       than a row to spare. The floorplan stops when the need exceeds the
+       band, and the unit grew 0.95% between two syntheses whose only change
+       was in ``dfe_step_ctrl``.
+     - major
+     - The floorplan counts the band's height, with a row to spare, into the
+       south-east stack that sets the core's height. The band is 163 um for
+       146 um at 192 taps; the core is 30.24 um taller. The 128-tap outline
+       is unchanged.
+     - floorplan log of route-192d (``macros: notch-band units``)
+   * - C-2
+     - The SRAM strips took most of ``dfe_combine`` (2,825 of its 3,654
+       routed cells), and held 1.449 nF of decap by the placing script's
+       count against a need of 1.381 nF, 1.05 times, under the 1.1 times
+       that the final layout must keep. The droop check could not judge it,
+       since the run's power check stopped on the workload's name.
+     - major
+     - The workload's name is mended and the budget is drawn from the
+       derivative's own run on route-192c (strips need 1.387 nF). The decap
+       script counts each cell in the region of its centre, as the droop
+       check does, and the targets are a fifth over the new needs.
+     - ``make FB_TAPS=192 droop`` on route-192d
+   * - C-3
+     - The change also moves ``dfe_combine`` at 128 taps, where the
+       specification still placed it in the hub; the 128-tap layout has not
+       been built with it. At 128 taps the band is 196.6 um high, 7.5 um
+       above FB 3's channel, for a need of about 133 um.
+     - minor
+     - The specification says where ``dfe_combine`` stands at both sizes and
+       that the 128-tap layout has not been rebuilt with the band.
+     - none in this job; the next 128-tap layout
+   * - C-4
+     - The run record gave the placed slack's gain but not the routed loss:
+       +0.750 to +0.256 ns at global route and +0.727 to +0.127 ns on the
+       flow's own extraction, level again (+0.315 and +0.301 ns) after the
+       repair on sign-off's extraction.
+     - minor
+     - The run record's table gives each stage.
+     - runs/derivative-192.rst
+   * - C-5
+     - Two figures of the plan's floorplan (FF 0's corner and the hub's
+       channel) were route-192a's, not the frozen layout's.
+     - minor
+     - The frozen outline's figures are taken from route-192d's floorplan.
+     - specification, section RTL freeze and frozen outline
