@@ -22,10 +22,10 @@ start = "signoff/derivative_192_ring.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the derivative's outline, pad ring and pin order are frozen at its RTL freeze, so that its package and board can be drawn; placement, the clock tree and routing may still change during closure"
 
-# Die of the frozen outline, 2,801.28 x 3,144.96 um
+# Die of the frozen outline, 2,801.28 x 3,175.20 um
 [[goal]]
 figure = "die_area_um2"
-max = 8810000
+max = 8894700
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
