@@ -237,6 +237,47 @@ outside sign-off, in its deep mode with eight threads, to find the extra
 rules' markers sooner; that run is a diagnostic and no part of sign-off.
 Neither had finished when this record was written.
 
+Neither finished: the session stopped both before they gave a result
+(extra-rules-02 in the run table).
+
+Third run, with the deck in parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4`` ran on the signed-off
+run's own GDS (the clean clone's build of ``bed47bb``) from 20:23 to 22:11
+(extra-rules-03). With four jobs, sign-off ran the kit's full deck in six parts
+side by side, and the slowest part took 98 minutes. The deck ran to its end::
+
+    FAIL  drc          3 of 5 items passed, 5889 s
+            fail rule/Pad.gR: 1394 of 'Min. recommended TopMetal1 (within dfpad) enclosure of TopVia2 = 1.40' at (858.04, 2566.61) in moorcroft_dfe, ...
+            fail rule/Pad.kR: 8992 of 'TopVia2 under Pad not allowed (TopVia2 may be damaged during packaging process, we recommend not to use them below Passiv.)' at (860.00, 2622.56) in moorcroft_dfe, ...
+            note: not counted: 837 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    SIGNOFF FAIL extra_rules (not signed off): 0 passed; failed: drc
+
+So the extra rules are judged on release 1.2, and they fail it on two
+recommended rules of the pad openings. Sign-off's help on decks states how it
+treats the kit's bond pad against its I/O cell: the Pad.fR markers lie inside
+black boxes, where the platform's bond pad meets its I/O cell, and they are
+noted and not counted. The 837 Pad.fR markers are therefore no failure of
+release 1.2. No other rule of the front end, wells, density or back end marked
+anything.
+
+The Pad.gR and Pad.kR markers lie in the top cell, under the openings of the
+bond pads of the supply pads. The power grid's script joins TopMetal1 and
+TopMetal2 of each supply net wherever they overlap, and both layers of a supply
+pad's bond pad carry the net, so the layout holds a 35 by 35 array of TopVia2
+(``via6_7_70000_70000_35_35_1960_1960``, 70 by 70 um) in the supply's special
+wiring under each of the 12 bond pads of the core supply pads, on their
+pins (for example at (1,660, 105) um on the south side). TopVia2 below the
+passivation opening is what Pad.kR advises against, and the array's edge cuts
+lack the 1.4 um of TopMetal1 enclosure inside the opening that Pad.gR asks for.
+The bond pad cell joins its own metal layers already, so the arrays add nothing
+electrically. The mend is to keep the grid's TopMetal1 to TopMetal2 connection
+out of the bond pads. It changes the supply wiring in the ring, which release
+1.2 keeps frozen, so it is left for the next layout of the ring, and the
+derivative (whose ring is drawn by the same script) needs it before its
+release.
+
 What failed or went unchecked
 -----------------------------
 
@@ -249,8 +290,10 @@ What failed or went unchecked
 * ``make bist-mutants`` ran on the release 1.2 RTL. The own checks on the
   release 1.0 and 1.1 layouts were not rerun in the rebuild, which ran their
   GDS and release 1.1's sign-off only.
-* The kit's extra DRC rules are not judged on release 1.2: the first run
-  timed out, and the second had not finished at this record.
+* The kit's extra DRC rules fail release 1.2 on the recommended rules Pad.gR
+  (1,394 markers) and Pad.kR (8,992), from the grid's TopVia2 arrays under
+  the supply bond pads; the first run timed out and the second was stopped
+  with its session before the third ran to its end.
 * An extra-rules run on release 1.0's GDS, started as a preview, was stopped
   before it ended to leave memory for the release 1.2 sign-off; it is not a
   result.

@@ -104,3 +104,4 @@ synth-192-02,2026-12-21,synth,-1.23,,,,,1037443,"step floor of 3 above six regio
 route-192b,2026-12-21,route,,,,,,,"stopped by the flow: the global router dropped the trunk rule on 17 clock nets at the gap between the south-east SRAM pairs, where the region-less dfe_combine had spread (runs/derivative-192.rst)"
 route-192c,2026-12-21,route,0.301,0.000,0.098,0,0,,"dfe_combine in a band below the notch: placed +1.122 ns at 50.7% over the L, 68,813 decap cells, 0 router violations, 53.2% over the L after the tree and repair; slack after the repair on sign-off's extraction"
 extra-rules-02,2026-12-21,drc,,,,,,,"second make extra-rules on release 1.2's GDS with patience 8, started 19:35: stopped with the session before any verdict; no result"
+extra-rules-03,2026-12-21,drc,,,,,,,"make extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4 on release 1.2's signed-off GDS, 98 min: SIGNOFF FAIL on the recommended rules Pad.gR (1394) and Pad.kR (8992) from the grid's TopVia2 arrays under the 12 core supply bond pads; 837 Pad.fR markers noted and not counted by sign-off (runs/release-1.2.rst)"
