@@ -574,3 +574,77 @@ the band, and no region overlaps another at either size.
      - minor
      - The frozen outline's figures are taken from route-192d's floorplan.
      - specification, section RTL freeze and frozen outline
+
+Derivative: step floor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative applies a step-shift floor of 3 at 192 taps, where release 1.2
+keeps 2 (specification, section Step floor). A reviewer who took no part in the
+change read it against the requirements and the specification. The reviewer
+simulated ``dfe_step_ctrl`` against the model at 6 to 9 regions (80 settings for
+each length, 0 mismatches), built benches with floors of 2 and 4 at 192 taps,
+both of which all 11 bench runs caught at symbol 5 or 6, and ran the model at
+160 and 224 taps. The six findings below are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - F-1
+     - The documents gave the loop gain at 192 taps as about 1.5 times that
+       at 128. That is the FB share alone. With the FF taps of the quarter
+       the ratio is about 1.35 (*K* of 1.390 against 1.031), and at shift 2
+       the gain at 192 taps (0.348) is still below the 0.516 of shift 1 at
+       128 taps that the specification calls near the edge.
+     - minor
+     - The specification gives *K* at every length and says that the gain
+       shows the trend only and that the floor of 3 rests on the acquisition
+       study. The model's comment no longer claims a proportional gain. The
+       RTL's comment is left as it stands, since the RTL is frozen.
+     - specification, sections Step sizes and Step floor
+   * - F-2
+     - Section ECO 1 claimed that the floor of 2 is the same bound for any
+       channel.
+     - minor
+     - The claim is limited to the study's channel at 128 taps, and the
+       section says that shift 2 does not settle on that channel at 192 taps.
+     - specification, section ECO 1
+   * - F-3
+     - The rule gives a floor of 3 at 160 and 224 taps too, but only 192 taps
+       has cases, bench runs and a layout, and the specification said
+       nothing about the other two lengths.
+     - minor
+     - Section Step floor says so and gives the model's lock and MER at 160
+       and 224 taps with floors 2 and 3, with the command that reproduces
+       them. At 224 taps lock at shift 3 is marginal (last metric 500
+       against a ``THRESH2`` of 512).
+     - ``model/convergence.py --taps 160`` and ``--taps 224``
+   * - F-4
+     - The power-integrity document explained the peak workload by a shift
+       of 2 only.
+     - minor
+     - It adds that at 192 taps the die applies its floor of 3, still the
+       largest step it can apply, so the workload stays the peak case.
+     - power integrity, section Limits
+   * - F-5
+     - The reproduction commands and folders did not agree. Section Step
+       floor gave the command without ``--out``, which overwrites the
+       128-tap table, and the specification named a folder that ``make
+       FB_TAPS=192 convergence`` does not write.
+     - minor
+     - The specification names ``make FB_TAPS=192 convergence`` and its
+       folder ``build/192/convergence``, and gives the script's command with
+       ``--out``. The make target passes ``--taps`` from ``FB_TAPS``.
+     - ``make -n FB_TAPS=192 convergence``
+   * - F-6
+     - The convergence script wrote ``windows.csv`` without quoting, so a
+       setting name that contains a comma split into two fields.
+     - minor
+     - The file is written by a CSV writer, which quotes such names.
+     - ``windows.csv`` of the runs at 160 and 224 taps read back with six
+       fields in every row

@@ -56,7 +56,9 @@ The peak workload is the testbench run ``workload``. It acquires the
 heavy-multipath stream with every region at step class 0, the largest step of
 the step table, so every tap adapts. Class 0 asks for a shift of 2, and from
 release 1.1 the die applies no shift below 2 (specification, Step sizes), so the
-workload runs at the largest step that the die applies. It keeps the capture running and reads live taps,
+workload runs at the largest step that the die applies. At 192 taps the die
+applies its floor of 3 instead, which is still the largest step it can apply
+there, so the workload remains the peak case. It keeps the capture running and reads live taps,
 snapshot and capture words over SPI without pause, so every slice, SRAM and
 FIFO is busy. Sign-off's power check
 takes the switching activity of that run, in mode ``func`` at the typical

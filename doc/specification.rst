@@ -251,11 +251,13 @@ The class of window *w* takes effect for the updates of slots
 ``REGION_OFFSET``\[*r*]); with it at 0 every region requests ``STEP_FIXED``.
 The applied shift is max(floor, requested shift), at the same slot. The floor
 is 2 at 128 taps and 3 at 192, and ``dfe_step_ctrl`` sets it to 3 above six
-regions and to 2 otherwise. Shifts below the floor make the update loop
-unstable, as the next section shows, so the die never applies them. The floor
-grows with the feedback length because the loop gain of one update scales with
-the taps of the updated quarter, which holds 32 FB taps at 128 taps and 48 at
-192. The registers keep and read back what was written. The floor is
+regions and to 2 otherwise. Shifts below the floor do not settle on the
+heavy-multipath stream of the next section, so the die never applies them. The
+loop gain of one update grows with the feedback length, since the updated
+quarter holds 32 FB taps at 128 taps and 48 at 192 besides its eight FF taps.
+The gain shows only that trend, and the floor of 3 rests on the acquisition
+study at 192 taps (see Step floor). The registers keep and read back what was
+written. The floor is
 part of ``dfe_step_ctrl`` and is synthesized with the rest of the core. Release
 1.0 applies the requested shift as it stands, and release 1.1 added the floor
 to its layout (see ECO 1).
@@ -410,9 +412,11 @@ about twice as late as at 128 taps. Every setting that asks for a shift of 3 or
 less is applied as shift 3 and locks at symbol 40,968, so a fixed shift of 3 is
 again the fastest. The ``workload`` setting cannot lock, as at 128 taps, but
 with the floor of 3 it settles at 25.2 dB. You can reproduce the rows with
-``python3 model/convergence.py --taps 192 --jobs 4 --out
-build/192/bench/convergence``, which takes about nine minutes with four jobs.
-Without ``--out`` the script writes to the folder of the 128-tap table.
+``make FB_TAPS=192 convergence``, which takes about nine minutes with four jobs
+and writes them to ``build/192/convergence/convergence.rst``. When you run the
+script by hand, give it the folder as well (``python3 model/convergence.py
+--taps 192 --jobs 4 --out build/192/convergence``), because without ``--out``
+it overwrites the 128-tap table.
 
 Slot schedule
 -------------
@@ -923,9 +927,12 @@ ECO 1: step floor
 Release 1.1 is release 1.0 with one functional change, made on the signed-off
 layout of release 1.0 and not by a new layout. The die applies a step shift of
 at least 2 (see Step sizes). The floor is the smallest shift that locks on the
-heavy-multipath channel of the acquisition study, and the loop-gain argument
-there gives the same bound for any channel, because at shift 1 the gain of 0.5
-with a two-symbol error delay is already near the edge of stability. The
+heavy-multipath channel of the acquisition study at 128 taps. The loop-gain
+argument there explains why shift 1 fails on that channel, since a gain of 0.5
+with a two-symbol error delay is already near the edge of stability, but it
+gives no bound for other channels. Nor does the floor of 2 hold for a longer
+filter, because at 192 taps shift 2 does not settle on the same channel (see
+Step floor). The
 ``step_shift`` registers still reset to 0, but they load the floored shift at
 the first slot start, before any update reads them.
 
@@ -1474,8 +1481,7 @@ Step floor
 
 The derivative applies no step shift below 3, where release 1.2 applies none
 below 2 (see Step sizes). The acquisition study at 192 taps with the floor of 2
-(``python3 model/convergence.py --taps 192 --jobs 4``) showed that shift 2 no
-longer settles on the heavy-multipath channel:
+showed that shift 2 no longer settles on the heavy-multipath channel:
 
 =============================== ============== =========
 Setting                         Lock at symbol MER after
@@ -1487,11 +1493,57 @@ Setting                         Lock at symbol MER after
 ``STEP_FIXED`` 4                62,472         26.7
 =============================== ============== =========
 
-One update moves the output in proportion to the taps of its quarter, 48 FB
-taps at 192 against 32 at 128, so the loop gain at a given shift is about 1.5
-times that of release 1.2. The rows marked floor 2 in section Acquisition on
-multipath repeat the first two settings with the same figures. The floor at 128
-taps stays 2, so release 1.2's logic does not change.
+The first two settings are the rows marked floor 2 in section Acquisition on
+multipath, with the same figures, and ``make FB_TAPS=192 convergence``
+reproduces all four. The floor at 128 taps stays 2, so release 1.2's logic does
+not change.
+
+The loop gain of one update at step shift *sh* is about *K* x 2\ :sup:`-sh`,
+where *K* = (8 x 41,012 + ``FB_TAPS``/4 x 23,539) / 2\ :sup:`20` adds up the
+regressor power of the updated quarter on the study's stream (41,012 for each
+complex FF tap and 23,539 for each FB tap):
+
+======== ===== =============== ===============
+FB taps  *K*   Gain at shift 2 Gain at shift 3
+======== ===== =============== ===============
+128      1.031 0.258           0.129
+160      1.211 0.303           0.151
+192      1.390 0.348           0.174
+224      1.570 0.393           0.196
+======== ===== =============== ===============
+
+The FB share of *K* is 1.5 times larger at 192 taps than at 128, but *K* itself
+is only about 1.35 times larger. At shift 2 the gain at 192 taps (0.348) is
+still below the 0.516 of shift 1 at 128 taps, which section Acquisition on
+multipath calls near the edge of stability. The gain therefore shows the trend
+only, and the floor of 3 rests on the acquisition study.
+
+``dfe_step_ctrl`` sets the floor to 3 above six regions, so the rule also gives
+3 at 160 and 224 taps. The project's cases, bench runs and layout exist at 192
+taps only. The model on the same stream gives the following at the other two
+lengths:
+
+======= ===== ========================== ========================= =========
+FB taps Floor Setting                    Lock at symbol            MER after
+                                                                   (dB)
+======= ===== ========================== ========================= =========
+160     2     ``STEP_FIXED`` 2           never                     10.5
+160     2     ``THRESH0`` 0 (workload)   never                     9.4
+160     3     ``STEP_FIXED`` 3           31,752                    26.4
+160     3     ``THRESH0`` 0 (workload)   never                     26.6
+224     2     ``STEP_FIXED`` 2           never                     5.9
+224     3     Reset values               71,688 (held from 78,856) 25.7
+224     3     ``THRESH0`` 0 (workload)   never                     25.2
+224     3     ``STEP_FIXED`` 3           112,648 (lost at the end) 23.9
+======= ===== ========================== ========================= =========
+
+At 224 taps lock at shift 3 is marginal. With ``STEP_FIXED`` 3 the metric
+stays between 470 and 516 from window 108 on, against a ``THRESH2`` of 512, so
+the class changes between 2 and 3 and the flag is lost again before the end of
+the run (last metric 500). You can reproduce a length *N* with ``python3
+model/convergence.py --taps N --jobs 4 --out build/N/convergence``, and pick
+rows with ``--only`` and the setting names of the script (for example
+``"step shift 3"`` and ``"step shift 2, floor 2"``).
 
 RTL freeze and frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 # Acquisition on the heavy-multipath channel
 
 import argparse
+import csv
 import multiprocessing
 import os
 import sys
@@ -244,13 +245,14 @@ def main():
         handle.write(f"MER before is window 0 (symbols 4 to 1,023). MER after is the last {AFTER_WINDOWS} "
                      f"complete windows of the run ({after}).\n\n")
         handle.write("\n".join(lines) + "\n")
-    with open(os.path.join(arguments.out, "windows.csv"), "w") as handle:
+    with open(os.path.join(arguments.out, "windows.csv"), "w", newline="") as handle:
         handle.write(f"# {HEADER} --taps {model.FB_TAPS}\n")
-        handle.write("setting,window,first_symbol,metric,class,mer_db\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["setting", "window", "first_symbol", "metric", "class", "mer_db"])
         for summary in summaries:
             for window in summary["windows"]:
-                handle.write(f"{summary['name']},{window['window']},{window['window'] * model.WINDOW},"
-                             f"{window['metric']},{window['class']},{window['mer']:.2f}\n")
+                writer.writerow([summary["name"], window["window"], window["window"] * model.WINDOW,
+                                 window["metric"], window["class"], f"{window['mer']:.2f}"])
 
     print("\n".join(lines), flush=True)
     say(f"wrote {arguments.out}/convergence.rst and windows.csv in {time.time() - started:.0f} s")

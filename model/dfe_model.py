@@ -19,8 +19,8 @@ def set_fb_taps(taps):
     SLICES = 2 + FB_SLICES
 
     # Shift 0 diverges and shift 1 never settles on multipath, so a requested shift below the floor is
-    # applied as the floor. One update moves the output in proportion to the taps of its quarter, and
-    # above six regions shift 2 no longer settles either.
+    # applied as the floor. The gain of one update grows with the taps of its quarter, and above six
+    # regions shift 2 no longer settles on that stream either.
     STEP_SHIFT_FLOOR = 3 if SLICES > 6 else 2
 
     # Keep the environment in step, so that worker processes started afresh take the same length

@@ -6,7 +6,8 @@ CONVERGENCE_DIR ?= $(BUILD)/convergence
 
 .PHONY: convergence
 
-# Run the model on the long multipath stream at every setting, about six minutes at four jobs
+# Run the model on the long multipath stream at every setting, about six minutes at four jobs (nine
+# at 192 taps)
 convergence:
 	@mkdir -p $(CONVERGENCE_DIR)
-	$(PYTHON) model/convergence.py --out $(CONVERGENCE_DIR) --jobs $(THREADS)
+	$(PYTHON) model/convergence.py --taps $(FB_TAPS) --out $(CONVERGENCE_DIR) --jobs $(THREADS)
