@@ -1549,32 +1549,55 @@ RTL freeze and frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's RTL is frozen at the step floor above, after its first full
-pass (route-192c in the run table). Synthesis of the frozen RTL gives 63,935
+pass (route-192d in the run table). Synthesis of the frozen RTL gives 63,935
 logic cells without buffers and ties (35,335 in the six FB slices, 18,612 in
 the two FF slices and 3,507 in ``dfe_combine``). A later change to the RTL needs
 a reason from a report, a review or a failing test. The outline is frozen with
-it, from the floorplan of route-192c:
+it, from the floorplan of route-192d:
 
 =========================== ==============================================
 Item                        Value
 =========================== ==============================================
-Die                         (0, 0) to (2,801.28, 3,144.96) um,
-                            8,809,914 um2
-Core (the L's bounding box) (400.32, 400.68) to (2,400.96, 2,744.28) um,
-                            2,000.64 by 2,343.60 um
-Notch (kept empty)          (1,400.64, 1,572.48) to (2,400.96, 2,744.28) um
+Die                         (0, 0) to (2,801.28, 3,175.20) um,
+                            8,894,625 um2
+Core (the L's bounding box) (400.32, 400.68) to (2,400.96, 2,774.52) um,
+                            2,000.64 by 2,373.84 um
+Notch (kept empty)          (1,400.64, 1,587.60) to (2,400.96, 2,774.52) um
 Arms                        1,000.32 um wide
-L                           3,516,525 um2
-Utilization over the L      53.2% after the clock tree and repair, 50.7%
+L                           3,561,899 um2
+Utilization over the L      52.6% after the clock tree and repair, 50.1%
                             placed (target 54%), decap and fill left out
 =========================== ==============================================
 
-By region, the routed layout uses 49.4% of the hub, 48.3% of the north-west arm
-and 62.0% of the south-east arm. ``dfe_combine`` stands in its own band between
-the south-east SRAMs and the notch (147 um high, of which it needs 146 um at the
-channel density). Left free in route-192b, it was split between that band and
-the hub's south-east corner, and its wires into the south-east arm crowded the
-gap between the arm's two SRAM pairs until the global router dropped the clock
-trunks' rule there. The sign-off configuration of the derivative holds the
-ring, its pins, their order and the outline against a DEF generated from
-route-192c's final layout, and bounds the die's area to the frozen die.
+``dfe_combine`` stands in its own band between the south-east SRAMs and the
+notch. Left free in route-192b, it was split between that band and the hub's
+south-east corner, and its wires into the south-east arm crowded the gap
+between the arm's two SRAM pairs until the global router dropped the clock
+trunks' rule there. The floorplan counts the band's height, with a row to
+spare, into the south-east stack: 1,033.4 um of SRAMs and channels and 153.4
+um for the band. Twice that stack (2,373.6 um) is now more than the 2,340 um
+that the area needs at 54%, so the stack sets the core's height, and the
+utilization over the L is 52.6% instead of 54%. The band is 163 um high, of
+which ``dfe_combine`` needs 146 um at the channel density. By region, the
+routed layout uses 49.3% of the hub, 47.4% of the north-west arm and 60.9% of
+the south-east arm.
+
+The SRAMs of route-192d stand at these lower left corners:
+
+=========== =========== =======================
+SRAM        Orientation Lower left corner (um)
+=========== =========== =======================
+FF 0        MX          (400.32, 778.68)
+FF 1        R0          (400.32, 1,500.76)
+FB 2        R0          (400.32, 2,116.80)
+FB 0        MX          (400.32, 2,222.64)
+FB 1        R0          (400.32, 2,702.80)
+Capture     MX          (1,400.64, 408.24)
+FB 3        R0          (1,400.64, 768.94)
+FB 4        MX          (1,400.64, 876.96)
+FB 5        R0          (1,400.64, 1,353.34)
+=========== =========== =======================
+
+The sign-off configuration of the derivative holds the ring, its pins, their
+order and the outline against a DEF generated from route-192d's final layout,
+and bounds the die's area to the frozen die.
