@@ -106,7 +106,7 @@ def spef_node(lines, pin):
 
 
 def slow_pin(spef_in, spef_out, pin, ohms):
-    """Give the one resistor that reaches a pin the resistance given."""
+    """Give the resistors that reach a pin the resistance given, taken together."""
     with open(spef_in) as source:
         lines = source.readlines()
     node = spef_node(lines, pin)
@@ -123,13 +123,17 @@ def slow_pin(spef_in, spef_out, pin, ohms):
             fields = line.split()
             if len(fields) == 4 and node in fields[1:3]:
                 hits.append((i, fields))
-    if len(hits) != 1:
-        sys.exit(f"clock-tree-plant: {len(hits)} resistors reach {pin} in {spef_in}, where the plant needs exactly one")
-    i, fields = hits[0]
-    lines[i] = f"{fields[0]} {fields[1]} {fields[2]} {ohms:g}\n"
+    if not hits:
+        sys.exit(f"clock-tree-plant: no resistor reaches {pin} in {spef_in}")
+
+    # Where several wires meet at the pin, each gets as many times the resistance, so that together
+    # they give the resistance asked for
+    each = ohms * len(hits)
+    for i, fields in hits:
+        lines[i] = f"{fields[0]} {fields[1]} {fields[2]} {each:g}\n"
+        progress(f"resistor {fields[1]} to {fields[2]} raised from {fields[3]} to {each:g} ohm in {spef_out}")
     with open(spef_out, "w") as target:
         target.writelines(lines)
-    progress(f"resistor {fields[1]} to {fields[2]} raised from {fields[3]} to {ohms:g} ohm in {spef_out}")
 
 
 def drop_net(spef_in, spef_out, pin):
