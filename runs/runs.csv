@@ -103,5 +103,9 @@ route-192a,2026-12-21,route,0.315,0.000,0.086,0,0,,"derivative on synth-192-01: 
 synth-192-02,2026-12-21,synth,-1.23,,,,,1037443,"step floor of 3 above six regions, called for by the model's acquisition study at 192 taps: 63,935 logic cells"
 route-192b,2026-12-21,route,,,,,,,"stopped by the flow: the global router dropped the trunk rule on 17 clock nets at the gap between the south-east SRAM pairs, where the region-less dfe_combine had spread (runs/derivative-192.rst)"
 route-192c,2026-12-21,route,0.301,0.000,0.098,0,0,,"dfe_combine in a band below the notch: placed +1.122 ns at 50.7% over the L, 68,813 decap cells, 0 router violations, 53.2% over the L after the tree and repair; slack after the repair on sign-off's extraction"
+signoff-192-00,2026-12-21,signoff,,,,,,,"whole sign-off of route-192c, stopped after power and ir failed on the workload's name (the bench runs were named after their case folder)"
+budget-192,2026-12-21,signoff,,,,,,,"signoff --only power,ir on route-192c: 163.3 mW, 0.94% drop on VDD; decap budget hub 0.293, north-west 0.275, south-east 0.126, strips 1.387 nF"
+route-192d,2026-12-21,route,0.254,0.000,0.100,0,0,,"notch band counted into the south-east stack (die 2801.28 x 3175.20 um) and decap placed by cell centre to the new budget: placed +1.111 ns, 67,386 decap cells, strips 1.426 nF for a need of 1.387 nF, 0 router violations, 52.6% over the L; slack after the repair on sign-off's extraction"
 extra-rules-02,2026-12-21,drc,,,,,,,"second make extra-rules on release 1.2's GDS with patience 8, started 19:35: stopped with the session before any verdict; no result"
 extra-rules-03,2026-12-21,drc,,,,,,,"make extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4 on release 1.2's signed-off GDS, 98 min: SIGNOFF FAIL on the recommended rules Pad.gR (1394) and Pad.kR (8992) from the grid's TopVia2 arrays under the 12 core supply bond pads; 837 Pad.fR markers noted and not counted by sign-off (runs/release-1.2.rst)"
+signoff-192-01,2026-12-21,signoff,0.285,,0.099,0,0,1374905,"whole sign-off of route-192d (commit a8233fe's tree): SIGNOFF PASS with 30 checks in 49 min; make FB_TAPS=192 signoff-checks on the same layout; 163.2 mW, 1.16% drop on VDD at peak; clock tree 2.844 ns and 0.451 ns; droop 52.9 52.9 54.0 58.2 mV with the strips at 1.04 times their need (runs/derivative-192.rst)"
