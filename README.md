@@ -4,7 +4,8 @@ Moorcroft-DFE is the decision-feedback equalizer die of an 8-VSB monitoring
 receiver in IHP SG13G2. It takes the demodulator's complex baseband at two
 samples per symbol, equalizes it with a 32-tap complex feedforward filter and a
 128-tap feedback filter adapted by partial-update LMS, and returns soft symbols
-and 3-bit decisions on the sample clock. The core runs at 137 MHz with one
+and 3-bit decisions on the sample clock; a derivative with the planned 192-tap
+feedback filter is in its first full pass (below). The core runs at 137 MHz with one
 symbol every 12 cycles (11.42 MBd against the 10.76 MBd line rate), and a 20 MHz
 SPI slave gives access to the settings, the taps and a capture of 1,536 soft
 symbols. The die has 77 pads around an L-shaped core whose northeast quarter is
@@ -29,8 +30,9 @@ and 55,147 decoupling cells (1.85 nF) stand in the rows, placed by region from
 the decap budget of the power-integrity guide before detailed routing.
 
 Release 1.2 is **signed off**: its whole sign-off and every own check pass.
-The kit's extra DRC rules, which sign-off leaves out at this size, are not
-judged yet (see the open items). A clean clone of commit `bed47bb` with an empty
+The kit's extra DRC rules, which sign-off's whole run and release bars leave
+out at this size, fail it on two recommended rules at the supply bond pads
+(see the open items). A clean clone of commit `bed47bb` with an empty
 `build/` (a link to an empty cache folder) ran `make signoff-record JOBS=12
 THREADS=8` in 77 minutes. It rebuilt release 1.2 from synthesis to the GDS in
 13 minutes and gave:
@@ -72,7 +74,7 @@ come from that run. CI (`.ci/run` on clean clones with an empty home) passed
 | Current density | 50% of the DC limits at 1.25 times peak | every supply wire and via within; worst Metal1 rail at 61.4% of that limit | `make current-density` |
 | First-order droop (the project's budget) | at most 60 mV in each region; static drop of both rails together at most 2% | hub 59.2 mV, north-west arm 50.2 mV, south-east arm 56.4 mV, SRAM strips 55.3 mV; static 1.50% | `make droop` |
 | DRC and LVS | no marker | pass: DRC with density (591 rules), LVS 26 of 26 (203,024 instances, 65,665 nets) | sign-off |
-| The kit's extra DRC rules | no marker in the project's own layout | **not judged**: the run on release 1.2's GDS failed when the full deck had not finished in sign-off's 180 minutes; the decks that finished show 837 markers of the recommended rule Pad.fR (pad metal exit length) at the 69 bond pads, in the ring that release 1.2 keeps; a second run with more patience was running at this commit | `make extra-rules` |
+| The kit's extra DRC rules | no marker in the project's own layout | **fail**: 1,394 Pad.gR and 8,992 Pad.kR markers (recommended rules) from the grid's TopVia2 arrays under the 12 core supply bond pads; 837 Pad.fR markers where the kit's bond pad meets its I/O cell, which sign-off notes and does not count | `make extra-rules`, run extra-rules-03 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 13 of 13 | `make views`, `make views-check` |
 
 The die is one flat level, so sign-off's timing is already flat timing.
@@ -99,6 +101,19 @@ first-order estimate on its layout, which has no decap.
 | Wire length | 3,977,845 um | 3,993,622 um |
 | Router violations | 0 | 0 |
 
+### The mainline and the rebuilt releases
+
+The mainline's RTL still gives release 1.2's 128-tap netlist byte for byte,
+but its flow has changed since: the decap cells are kept under dont_touch and
+counted by their centres, the lockup latches are clocked above the clock gates,
+and `dfe_combine` has a band of its own below the notch. So `make signoff` at
+128 taps no longer builds release 1.2's layout, and no 128-tap layout has been
+built with these changes. Release 1.2 is rebuilt from the tree of commit
+`bed47bb`, whose clean clone made its record run: `make release-1.2-rebuild`
+extracts that tree into `build/release_1_2/` and builds it to its GDS at eight
+threads. In this session's run (release-1.2-rebuild, 14 minutes) the final DEF
+matched its recorded checksum `4e936a135dd9`.
+
 ### Releases 1.0 and 1.1
 
 Releases 1.0 and 1.1 are rebuilt from the tree of commit `89c4b82`, which
@@ -109,6 +124,84 @@ on it and signs off release 1.1 there. Both hold the final DEFs to the
 checksums of release 1.1's record. In this session's run both DEFs matched
 (release 1.0 `7152a02b7d31`, release 1.1 `c93ff542d493`, first 12 digits of
 sha256), and release 1.1 gave SIGNOFF PASS with 30 checks, in 69 minutes.
+
+## Derivative at 192 taps: first full pass
+
+The derivative `moorcroft_dfe_192` is the same RTL at `FB_TAPS` = 192, the
+feedback length that the requirements plan, with six FB slices and nine SRAMs,
+built by `make FB_TAPS=192 ...` into `build/192/` and signed off as a level of
+its own (`signoff/moorcroft_dfe_192.toml`). Its `ID` register reads 0xDF20. It
+has been through a first full pass from synthesis to a routed, sealed and
+filled GDS, its RTL and outline are frozen (specification, section RTL freeze
+and frozen outline), and its closure and release (release 2.0) are the next
+work. Its plan and both reviews of it are in the specification and the design
+review (sections Derivative at 192 feedback taps), and its runs in
+`runs/derivative-192.rst`.
+
+Two changes came out of the pass. The model's acquisition study showed that a
+step shift of 2 no longer settles on the heavy-multipath channel at 192 taps,
+so the die applies a floor of 3 there; the 128-tap netlist is unchanged byte
+for byte against release 1.2's. And `dfe_combine` got a band of its own between
+the south-east SRAMs and the notch, after the global router dropped the clock
+trunks' rule where the unit had spread (route-192b).
+
+The figures below come from run signoff-192-01: the whole `signoff run` of
+route-192d, in the working tree of commit `a8233fe`, started directly with the
+command (as `make FB_TAPS=192 signoff-record` runs it), and then `make
+FB_TAPS=192 signoff-checks` on the same layout. The run gave **SIGNOFF PASS**
+with 30 checks. Of the 17 own checks, 15 passed. The clock-tree test's pad
+plant could not be written on this layout, and the test passed once the plant
+was mended (`make FB_TAPS=192 clock-tree-test`). The timing with the metal fill
+drawn in fails by 6 ps. The derivative is therefore not signed off as a whole:
+its three misses stand in `signoff/pending`.
+
+| Target | Limit | Measured on route-192d | Source |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (the frozen ring and the die goal among them) | signoff-192-01 |
+| Core clock, setup and hold | 137 MHz, every mode at slow, typical and fast | slack passes 60 of 60 items; setup +0.285 ns (slow), hold +0.099 ns (fast) | signoff-192-01 |
+| Core clock insertion and skew | at most 3.5 ns and 0.6 ns | 2.844 ns; 0.451 ns over 10,531 registers, the lockup latch and 18 SRAM pins (latch at 2.544 ns inside the registers' 2.490 to 2.844 ns) | `make FB_TAPS=192 clock-tree` |
+| Core clock trunks | twice the minimum width | 0 of 12,155 trunk segments under it | `make FB_TAPS=192 clock-tree` |
+| Throughput | at most 12.0 core cycles per symbol | 12.0 | signoff-192-01 bench |
+| Cell count | at most 130,000 | 63,935 logic cells | signoff-192-01 `size` |
+| Utilization over the L | 54% | **52.6%** after the clock tree and repair (50.1% placed); the south-east stack with `dfe_combine`'s band sets the core's height | `make FB_TAPS=192 check-routed` |
+| Die | frozen at RTL freeze | 2,801.28 x 3,175.20 um (8,894,625 um2), ring with 77 pads on the same sides in the same order as release 1.2 | signoff-192-01 `frozen`, `goals`; `make FB_TAPS=192 ring-check` |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 11 of 11 runs; 98.98% lines, 98.27% branches; 26 of 30 and 15 of 20 | signoff-192-01 |
+| Equivalence, gate simulation, crossings | pass | pass; 22 of 22; 12 of 12 | signoff-192-01 |
+| Scan | four chains within 5% | 2,753, 2,753, 2,753 and 2,752 flops, shift and capture pass on the final netlist | `make FB_TAPS=192 scan-sim` |
+| Memory BIST | every SRAM tested | 2,577 `clk_core` cycles; a stuck bit in each of the 9 SRAMs sets exactly its `BIST_FAIL_MAP` bit on the final netlist | `make FB_TAPS=192 bist-netlist` |
+| Four-state run | no unknown control output after reset | pass on the RTL and the final netlist | `make FB_TAPS=192 xcheck` |
+| Power at the peak workload | -- | 163.2 mW (71.5 mW in the pads) | signoff-192-01 `power` |
+| IR drop | 1.6% at peak (2% at 1.25 times) | 1.16% on VDD, 0.75% on VSS at peak | signoff-192-01 `ir` |
+| Current density | 50% of the DC limits at 1.25 times peak | every supply wire and via within; worst Metal1 rail at 68.5% of the allowed, ring along the notch 6.3%, inner-corner via stacks 1.5% | `make FB_TAPS=192 current-density` |
+| First-order droop | 60 mV per region, and a tenth of headroom over each need | hub 52.9, north-west 52.9, south-east 54.0, strips 58.2 mV; decap 1.18, 1.17, 1.15 and **1.04** times each need | `make FB_TAPS=192 droop` |
+| DRC and LVS | no marker | pass (Pad.fR noted, not counted); LVS 26 of 26 | signoff-192-01 |
+| Timing with the metal fill | not specified | **fails**: setup -0.006 ns at slow in func and bist with the fill drawn in (+0.285 ns without); hold +0.101 ns | `make FB_TAPS=192 fill-timing` |
+
+### What is open for the derivative
+
+- With the GDS fill drawn in as grounded metal, setup is -0.006 ns at the slow
+  corner. The repair after routing keeps 0.3 ns for the fill, but reached 0.254
+  ns on the paths from the output FIFO's handshake through the sequencer to the
+  input FIFO, which also carry hold cells.
+- The SRAM strips hold 1.426 nF of decap against their need of 1.369 nF on
+  route-192d, 1.04 times, short of the tenth of headroom that the plan asks
+  for on the final layout. The rows within 120 um of the SRAMs are full beside
+  the band kept for the repair.
+- The utilization over the L is 52.6%, not 54%, because the south-east stack
+  with `dfe_combine`'s band sets the core's height. The outline is frozen as it
+  stands.
+- The core clock's skew is 0.451 ns: inside the 0.6 ns limit, but with less
+  margin than releases 1.0 and 1.1 (0.308 ns in release 1.1). The lockup latch
+  is no longer the latest sink; the capture SRAM's BIST clock pin (earliest)
+  and a capture read register (latest) set the skew.
+- The grid's TopVia2 arrays under the supply bond pads, which fail the kit's
+  extra rules Pad.gR and Pad.kR on release 1.2, are drawn by the same script in
+  the derivative's ring. The extra rules were not run on the derivative.
+- Sign-off's `clock_skew_ns`, the largest skew of any clock, reads 0.685 ns.
+- The rtl check rests 836 of 35,262 compare points on random cycles.
+- The step floor of 3 follows the rule of more than six regions at 160 and
+  224 taps too; the model's figures there are in the specification, and no
+  cases or layout exist at those lengths.
 
 ## Building and testing
 
@@ -128,6 +221,10 @@ the four-state run from reset on the RTL and the placed netlist, memory BIST on
 the placed netlist with good SRAMs and a stuck bit in each SRAM, the wrapper
 mutants on copies of the RTL, the current-density script on its test grid, and
 the decap cells' capacitance from the kit's models against the flow's settings.
+It then runs the derivative's steps at 192 taps: the model self-test,
+sign-off's lock, design, bench, coverage and mutant checks, synthesis and
+placement, the floorplan check, the equivalence check and the early run. On a
+clean clone of `7b3278d` it passed 18 of 18 steps in 24.7 minutes.
 Other targets:
 
 | Command | What it does |
@@ -136,6 +233,8 @@ Other targets:
 | `make signoff-checks` | the own checks alone, on the layout as it stands |
 | `make release` | sign-off's release bars on release 1.2, in `build/signoff_release/` |
 | `make release-1.0-rebuild`, `make release-1.1-rebuild` | releases 1.0 and 1.1 from commit `89c4b82`'s tree, with their DEF checksums, and the sign-off of release 1.1 |
+| `make release-1.2-rebuild` | release 1.2 from commit `bed47bb`'s tree to its GDS, with its DEF checksum |
+| `make FB_TAPS=192 TARGET` | any target above for the derivative at 192 taps, in `build/192/`, with its own configuration, design file and cases (`tests/cases_192`) |
 | `make extra-rules` | sign-off's DRC alone with the kit's extra rules, in `build/signoff_extra_rules/`; the full deck runs on one core for over three hours on this die |
 | `make decap-cells`, `make decap-budget` | the decap cells' capacitance and leakage from the kit's models; the decap budget from release 1.1's rebuilt sign-off run, written to `doc/decap_budget.rst` |
 | `make droop`, `make droop-test`, `make ring-check`, `make ring-check-test` | the first-order droop of each region on the signed-off layout, and the same layout without decap and with a cell removed; the ring cells' places, and a layout with a pad moved |
@@ -185,26 +284,36 @@ committed files.
   their intrinsic figure is real; the cells' wells and diffusion, which it
   leaves out, work the other way. The board must hold VDD within 3% at the pads
   (integration notes, Supplies), which no check of this project can judge.
-- One of the 55,148 decap cells that the routing stage placed
-  (`decap_14319`) is missing from the routed layout; the router's log does
-  not say why. The droop figures count the cells of the final layout.
+- One of the 55,148 decap cells that release 1.2's routing stage placed
+  (`decap_14319`) is missing from its routed layout: the detailed router's
+  antenna repair removed it to put a diode on its site, without a message. The
+  flow now keeps wired decap under dont_touch and fails the routing stage when
+  a decap cell is lost; release 1.2 itself keeps the loss. The droop figures
+  count the cells of the final layout.
 - Sign-off's `clock_skew_ns` figure, the largest skew of any clock, reads
   0.707 ns. It comes from `smp_clk`, whose lockup latches open on its falling
   edge. The specification sets no skew target for `smp_clk`.
-- The core clock's latest sink is the lockup latch `scan_lockup_3_1`, 0.2 ns
-  behind the latest register: the tree of release 1.2 mixes buffers and
-  inverters, and the tree stage found no branch of the latch's polarity
-  nearer the middle of the registers. The skew is 0.523 ns against 0.6 ns.
+- In release 1.2 the core clock's latest sink is the lockup latch
+  `scan_lockup_3_1`, 0.2 ns behind the latest register: it was clocked below a
+  clock gate of the capture unit, where the tree stage could not lift it. The
+  skew is 0.523 ns against 0.6 ns. The flow now clocks the latches above the
+  gates; in the derivative the latch sits inside the registers' range.
 - The `step_shift` registers still reset to 0, below the floor; they load the
   floored shift at the first slot start, before any update reads them.
 - The timing with fill treats the fill as grounded metal, an upper bound on
   floating fill; the Activ and GatPoly fill is not in the extraction.
 - Sign-off treats the SRAMs, pads and bond pads as black boxes in DRC and
-  LVS. The kit's extra DRC rules are not judged: their first run timed out
-  after 180 minutes, and a second one with more patience had not finished at
-  this commit. The recommended pad-exit rule Pad.fR marks every bond pad's
-  junction with its I/O cell, which a ring change would mend
-  (`runs/release-1.2.rst`).
+  LVS.
+- The kit's extra DRC rules fail release 1.2 (run extra-rules-03, `make
+  extra-rules`, 98 minutes with the deck in six parts): 1,394 markers of the
+  recommended rule Pad.gR and 8,992 of Pad.kR, from the power grid's 70 by 70
+  um TopVia2 arrays under the 12 core supply bond pads. Sign-off notes the 837
+  Pad.fR markers, where the kit's bond pad meets its I/O cell inside black
+  boxes, and does not count them, as its help on decks states. The mend keeps
+  the grid's TopMetal1 to TopMetal2 connection out of the bond pads and changes
+  the frozen ring, so it is left for the next layout of the ring
+  (`runs/release-1.2.rst`). Sign-off's whole run and its release bars leave the
+  extra rules out on a die of this size.
 - Sign-off's mutant check still counts the three SRAM wrapper mutants as
   survivors, because its bench cannot plant a fault in an SRAM; `make
   bist-mutants` catches them.
