@@ -118,7 +118,15 @@ release:
 
 # Every result from the committed files: layout, GDS, pictures, pad map, sign-off with the checks and
 # views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
-results: route gds picture picture-routed doc/pad_map.rst signoff board-timing convergence release-1.1-rebuild
+results: route gds picture picture-routed doc/pad_map.rst signoff board-timing convergence release-1.1-rebuild \
+	release-1.2-rebuild
+	$(MAKE) -k FB_TAPS=192 results-192
+
+# The derivative's results, with its decap budget and power figures drawn from its own sign-off run
+.PHONY: results-192
+results-192: route gds picture picture-routed doc/pad_map$(DOC_SUFFIX).rst signoff convergence
+	$(MAKE) decap-budget
+	$(MAKE) power-report POWER_RUN=signoff-192-01
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early -j $(JOBS)

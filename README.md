@@ -248,7 +248,7 @@ Other targets:
 | `make power-report` | the power-integrity figures and picture from a sign-off run |
 | `make convergence` | the model's acquisition on the heavy-multipath channel (about six minutes) |
 | `make picture`, `make picture-routed`, `make doc/pad_map.rst` | the placed and routed pictures and the pad map |
-| `make -k results` | rebuilds every result above from the committed files, the rebuild of releases 1.0 and 1.1 included |
+| `make -k results` | rebuilds every result above from the committed files, the rebuilds of releases 1.0, 1.1 and 1.2 and the derivative's layout, sign-off, own checks, decap budget and power figures included |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
