@@ -89,10 +89,11 @@ SIGNOFF_CHECK_VARIABLES = CLOCK_TREE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_1
 FILL_BARE_DIR = $(SIGNOFF_DIR)
 SIGNOFF_OLD = $(foreach file,final.odb final.def final.v final.gds place.def place.v,-o $(FLOW_DIR)/$(file))
 
+# The sign-off run stands on a line of its own, because make runs a line that calls $(MAKE) even with -n
 signoff: $(FLOW_DIR)/final.gds
+	@echo "signoff: $(LEVEL)"
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG)
 	@failed=""; \
-	echo "signoff: $(LEVEL)"; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \

@@ -245,6 +245,13 @@ SRAM wrapper, which the test plan explains. The figures are in
 ``runs/signoff.csv``. The kit's extra DRC rules were not run, as the
 configuration leaves them out on a design of this size.
 
+The folder of this run was later emptied by ``make -n FB_TAPS=192
+results-192``: make runs a recipe line that calls ``$(MAKE)`` even with ``-n``,
+and the sign-off recipe ran the sign-off on that same line. The run's output
+as printed is kept in its log, and the whole run was started again on the same
+layout as signoff-192-02 to restore the folder. The sign-off recipe now runs
+the sign-off on a line of its own.
+
 Own checks on route-192d
 ------------------------
 

@@ -223,8 +223,9 @@ mutants on copies of the RTL, the current-density script on its test grid, and
 the decap cells' capacitance from the kit's models against the flow's settings.
 It then runs the derivative's steps at 192 taps: the model self-test,
 sign-off's lock, design, bench, coverage and mutant checks, synthesis and
-placement, the floorplan check, the equivalence check and the early run. On a
-clean clone of `7b3278d` it passed 18 of 18 steps in 24.7 minutes.
+placement, the floorplan check, the equivalence check and the early run. On
+clean clones it passed 18 of 18 steps on `7b3278d` in 24.7 minutes and on
+`d827990` in 22.8 minutes.
 Other targets:
 
 | Command | What it does |
