@@ -36,7 +36,10 @@ route-192d             22:09    band counted into the outline, decap by cell
                                 centre to the new budget: placed +1.111 ns, 0
                                 router violations, setup +0.254 ns and hold
                                 +0.100 ns after the repair
-signoff-192-01         --       whole sign-off of route-192d, see below
+signoff-192-01         23:00    whole sign-off of route-192d: SIGNOFF PASS, 30
+                                checks
+signoff-192-02         00:43    the same again: SIGNOFF PASS, 31 checks with the
+                                record check
 ====================== ======== ==================================================
 
 Trial netlist
@@ -249,7 +252,9 @@ The folder of this run was later emptied by ``make -n FB_TAPS=192
 results-192``: make runs a recipe line that calls ``$(MAKE)`` even with ``-n``,
 and the sign-off recipe ran the sign-off on that same line. The run's output
 as printed is kept in its log, and the whole run was started again on the same
-layout as signoff-192-02 to restore the folder. The sign-off recipe now runs
+layout as signoff-192-02 to restore the folder. It gave SIGNOFF PASS with 31
+checks in 43 minutes, the record check against signoff-192-01's figures among
+them, with the same setup, hold, power and drop. The sign-off recipe now runs
 the sign-off on a line of its own.
 
 Own checks on route-192d

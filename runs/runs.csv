@@ -109,3 +109,4 @@ route-192d,2026-12-21,route,0.254,0.000,0.100,0,0,,"notch band counted into the 
 extra-rules-02,2026-12-21,drc,,,,,,,"second make extra-rules on release 1.2's GDS with patience 8, started 19:35: stopped with the session before any verdict; no result"
 extra-rules-03,2026-12-21,drc,,,,,,,"make extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4 on release 1.2's signed-off GDS, 98 min: SIGNOFF FAIL on the recommended rules Pad.gR (1394) and Pad.kR (8992) from the grid's TopVia2 arrays under the 12 core supply bond pads; 837 Pad.fR markers noted and not counted by sign-off (runs/release-1.2.rst)"
 signoff-192-01,2026-12-21,signoff,0.285,,0.099,0,0,1374905,"whole sign-off of route-192d (commit a8233fe's tree): SIGNOFF PASS with 30 checks in 49 min; make FB_TAPS=192 signoff-checks on the same layout; 163.2 mW, 1.16% drop on VDD at peak; clock tree 2.844 ns and 0.451 ns; droop 52.9 52.9 54.0 58.2 mV with the strips at 1.04 times their need (runs/derivative-192.rst)"
+signoff-192-02,2026-12-21,signoff,0.285,,0.099,0,0,1374905,"whole sign-off of route-192d again after its folder was emptied by a dry run: SIGNOFF PASS with 31 checks, the record check against signoff-192-01 among them, in 43 min; the same figures"

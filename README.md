@@ -153,7 +153,9 @@ with 30 checks. Of the 17 own checks, 15 passed. The clock-tree test's pad
 plant could not be written on this layout, and the test passed once the plant
 was mended (`make FB_TAPS=192 clock-tree-test`). The timing with the metal fill
 drawn in fails by 6 ps. The derivative is therefore not signed off as a whole:
-its three misses stand in `signoff/pending`.
+its three misses stand in `signoff/pending`. A second whole run on the same
+layout (signoff-192-02) gave SIGNOFF PASS with 31 checks, its record check
+holding the figures of signoff-192-01.
 
 | Target | Limit | Measured on route-192d | Source |
 |---|---|---|---|
