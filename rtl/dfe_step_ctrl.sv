@@ -50,8 +50,10 @@ module dfe_step_ctrl #(
   logic [REGIONS-1:0][3:0] requested_shift;
 
   // Shifts below the floor make the update loop unstable, so none is applied.
-  // One update moves the output in proportion to the taps of its quarter, so
-  // above six regions (128 taps) the floor is one shift higher.
+  // Above six regions (128 taps) the floor is 3 because in the acquisition study
+  // of the model a shift of 2 never settles on the heavy-multipath channel at 192
+  // taps. The loop gain with the FF taps of the quarter counted rises only about
+  // 1.35 times from 128 to 192 taps and shows the trend alone.
   localparam logic [3:0] STEP_SHIFT_FLOOR = (REGIONS > 6) ? 4'd3 : 4'd2;
 
   // Register the inputs that cross from the hub. Every step below then runs
