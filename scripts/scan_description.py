@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from scan_chains import CHAINS, MAX_LENGTH, is_scan_flop, read_netlist, clock_domain, next_flops, passes_through
+from scan_chains import MAX_LENGTH, is_scan_flop, read_netlist, clock_domain, next_flops, passes_through
 
 CLOCK_NAMES = {0: "clk_core", 1: "smp_clk", 2: "spi_sclk", None: "none"}
 SCAN_INPUT = "smp_i[{}]"
@@ -152,6 +152,8 @@ def compare(chains, summary, members):
                 break
     for index in sorted(set(summary) - {chain["index"] for chain in chains}):
         problems.append(f"chain {index} of the chain list is not in the netlist")
+    for index in sorted(set(members) - set(summary)):
+        problems.append(f"chain {index} has entries in the chain list but no summary line")
     return problems
 
 
@@ -196,12 +198,20 @@ def main():
     parser.add_argument("--top", default="moorcroft_dfe")
     arguments = parser.parse_args()
 
+    # Take the chain count from the chain list, whose chains are numbered from 0
+    summary, members = read_chain_list(arguments.chain_list)
+    if not summary:
+        raise SystemExit(f"scan-description: {arguments.chain_list} lists no chain")
+    if sorted(summary) != list(range(len(summary))):
+        raise SystemExit(f"scan-description: {arguments.chain_list} lists the chains {sorted(summary)}, not 0 onwards")
+    progress(f"{len(summary)} chains in {arguments.chain_list}")
+
     progress(f"reading {arguments.netlist}")
     cells, drivers, loads = read_netlist(arguments.netlist)
     flops = {name for name, (master, _) in cells.items() if is_scan_flop(master)}
     progress(f"{len(cells)} cells, {len(flops)} scan flops")
 
-    chains = [trace(cells, drivers, loads, index) for index in range(CHAINS)]
+    chains = [trace(cells, drivers, loads, index) for index in range(len(summary))]
     for chain in chains:
         runs = segments(chain)
         latches = len(runs) - 1
@@ -210,7 +220,6 @@ def main():
                  f"segments ({', '.join(run['clock'] for run in runs)}), {latches} lockup latches")
 
     # Check the traced chains against the chain list and the netlist's scan flops
-    summary, members = read_chain_list(arguments.chain_list)
     problems = compare(chains, summary, members)
     traced = {entry["name"] for chain in chains for entry in chain["entries"] if entry["kind"] == "flop"}
     left = sorted(flops - traced)
