@@ -88,10 +88,18 @@ foreach sram $srams {
 set ff_srams [lsort -dictionary [lsearch -all -inline -regexp $coefficient_srams {g_ff\[}]]
 set fb_srams [lsort -dictionary [lsearch -all -inline -regexp $coefficient_srams {g_fb\[}]]
 set north_west_count [expr {([llength $fb_srams] + 1) / 2}]
-set quarter_srams [dict create \
-    hub $ff_srams \
-    north_west [lrange $fb_srams 0 $north_west_count-1] \
-    south_east [concat $capture_srams [lrange $fb_srams $north_west_count end]]]
+set north_west_srams [lrange $fb_srams 0 $north_west_count-1]
+set south_east_srams [lrange $fb_srams $north_west_count end]
+
+# Pair the capture SRAM with a lone north-west SRAM, at the foot of that stack beside dfe_regs, which
+# reads the capture out. At 192 taps the south-east arm held four SRAMs and dfe_combine's band, and
+# twice its stack set the core's height instead of the area (route-192d).
+if {[llength $north_west_srams] % 2} {
+    set north_west_srams [concat [lrange $north_west_srams 0 end-1] $capture_srams [lindex $north_west_srams end]]
+} else {
+    set south_east_srams [concat $capture_srams $south_east_srams]
+}
+set quarter_srams [dict create hub $ff_srams north_west $north_west_srams south_east $south_east_srams]
 puts "floorplan: hub $ff_srams"
 puts "floorplan: north-west [dict get $quarter_srams north_west]"
 puts "floorplan: south-east [dict get $quarter_srams south_east]"
@@ -159,6 +167,49 @@ set core_height [expr {2 * $half_height}]
 set l_area [expr {$core_width * $core_height - $arm * $half_height}]
 puts [format "floorplan: arms %.2f um wide, L %.2f x %.2f um, %.0f um2 (%.0f from area, %.0f from SRAMs)" \
     $arm $core_width $core_height $l_area $area_height [expr {2 * $stack_height}]]
+
+# Widen the channels into the height that the area leaves in each quarter, past its stack, its band of
+# other units and a gap, so that the slices spread and leave rows beside the SRAMs free for decap. At
+# 192 taps the slices filled the rows within a strap pitch of the SRAMs at the channel density, and those
+# rows held 1.04 times their decap need (route-192d). The 128-tap floorplan keeps its channels.
+if {$channels_fill_quarters} {
+    set band_units [dict create north_west $north_west_units south_east $notch_band_units hub {}]
+    set placed_units [concat $north_west_units $notch_band_units $corner_units]
+    dict for {unit area} $unit_area {
+        if {$unit eq "" || [regexp {g_f[fb]\[} $unit] || $unit eq "u_core.u_capture"} {
+            continue
+        }
+        if {[string range $unit 7 end] ni $placed_units} {
+            dict lappend band_units hub [string range $unit 7 end]
+        }
+    }
+    dict for {quarter pairs} $sram_pairs {
+        set band_area 0.0
+        foreach unit [dict get $band_units $quarter] {
+            set band_area [expr {$band_area + [dict get $unit_area u_core.$unit]}]
+        }
+        set band [expr {$band_area * $growth / ($channel_density * $arm) + $sram_halo + $row_height}]
+        set spare [expr {$half_height - [dict get $quarter_height $quarter] - $band - $sram_gap}]
+        set channels 0.0
+        foreach pair $pairs {
+            set channels [expr {$channels + [lindex $pair 2]}]
+        }
+        if {$spare <= 0} {
+            puts [format "floorplan: %s channels keep %.1f um, no height to spare past a band of %.1f um" \
+                $quarter $channels $band]
+            continue
+        }
+        set scale [expr {($channels + $spare) / $channels}]
+        set widened {}
+        foreach pair $pairs {
+            lassign $pair lower upper channel
+            lappend widened [list $lower $upper [expr {floor($channel * $scale / $row_height) * $row_height}]]
+        }
+        dict set sram_pairs $quarter $widened
+        puts [format "floorplan: %s channels widened from %.1f um by %.1f um past a band of %.1f um, density %.2f" \
+            $quarter $channels $spare $band [expr {$channel_density / $scale}]]
+    }
+}
 
 # Size the die from the core and its ring, or from the pad rows
 set io_site [find_site sg13g2_ioSite]

@@ -174,7 +174,7 @@ picture-routed: $(FLOW_DIR)/final.def
 # Floorplan check with utilization by region, and the nets through the north-west corridor, on the routed layout
 SRAM_LEFS = $(foreach sram,$(SRAM_MASTERS),$(VIEWS)/lef/$(sram).lef)
 check-routed: $(FLOW_DIR)/final.def
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/corridor_nets.py $(FLOW_DIR)/final.def --lef $(SRAM_LEFS)
 
 # Pad map of the frozen outline, from the routed layout

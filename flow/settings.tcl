@@ -5,6 +5,7 @@ set top_module moorcroft_dfe
 set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set capture_sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set modes {func bist shift}
+set fb_taps [expr {[info exists ::env(FB_TAPS)] ? $::env(FB_TAPS) : 128}]
 
 # Views of the kit as the flow's platform holds them, which sign-off reads too. The analog pad
 # has no timing view there, and is linked from its LEF alone.
@@ -29,13 +30,19 @@ foreach sram $sram_masters {
 set utilization_target 0.54
 # Clock leaves, hold cells into the SRAMs, antenna diodes and repair, as a share of logic and scan.
 # With the clocks propagated and the repair on sign-off's extraction, the routed cells of route-14
-# came to 12.7% over the placed scan netlist, and 12% gave 54.1% over the L.
-set growth_allowance 0.14
+# came to 12.7% over the placed scan netlist, and 12% gave 54.1% over the L. At 192 taps the routed
+# cells of route-192c and route-192d came to 11.9% and 12.0% over the placed scan netlist.
+set growth_allowance [dict get {128 0.14 192 0.12} $fb_taps]
+# The routed utilization must land within half a point of the target at 192 taps, on either side. At
+# 128 taps the outline is release 1.0's, frozen, and the target is its upper bound.
+set utilization_band [dict get {128 {} 192 0.005} $fb_taps]
 set arm_width 1000.0
 set corridor_min 200.0
 set channel_min 190.0
-# Cell density that a slice may reach in its channel
+# Cell density that a slice may reach in its channel. At 192 taps the channels also take the height
+# that the area leaves in their quarter.
 set channel_density 0.6
+set channels_fill_quarters [dict get {128 0 192 1} $fb_taps]
 set sram_gap 40.0
 # The capture SRAM's NWell reaches its pin edge, and 2 um left a row's NWell within 1.8 um of it (NW.b1)
 set sram_halo 4.0

@@ -20,7 +20,7 @@ TOP_SIGNAL_LAYER = "Metal5"
 def read_settings():
     """Source the flow's settings in tclsh and return the variables that the checks use."""
     names = ["utilization_target", "signal_layers", "scan_twins", "supply_pad_clearance", "sram_masters", "fill_masters",
-             "decap_masters"]
+             "decap_masters", "utilization_band"]
     script = "source %s\n" % SETTINGS
     script += "".join('puts "%s\\t[string map {\\n { }} [set %s]]"\n' % (name, name) for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
@@ -105,6 +105,8 @@ def overlaps(first, second):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("def_file", nargs="?", default="build/flow/place.def")
+    parser.add_argument("--routed", action="store_true",
+                        help="the layout is routed and repaired, so its utilization is held to the band around the target")
     arguments = parser.parse_args()
     failures = []
 
@@ -186,7 +188,13 @@ def main():
     target = float(settings["utilization_target"])
     print("check_floorplan: utilization over the L %.1f%% (target %.0f%% after clock tree and repair)" % (
         100 * utilization, 100 * target))
-    if utilization > target:
+    band = settings["utilization_band"].strip()
+    if arguments.routed and band:
+        print("check_floorplan: routed utilization held within %.1f points of the target" % (100 * float(band)))
+        if abs(utilization - target) > float(band):
+            failures.append("utilization %.1f%% lies more than %.1f points from the target of %.0f%%" % (
+                100 * utilization, 100 * float(band), 100 * target))
+    elif utilization > target:
         failures.append("utilization %.1f%% leaves no room below the target of %.0f%%" % (100 * utilization, 100 * target))
     print("check_floorplan: %d SRAMs, all in R0 or MX unless listed below" % len(sram_boxes))
 
