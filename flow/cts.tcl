@@ -56,6 +56,42 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gate_buffers clock gates got a buffer"
 
+# Time ports against the built trees
+read_constraints_after_tree
+estimate_parasitics -placement
+
+# Delay the sample and SPI clocks at their pads to the core clock's latency. In scan shift one tester
+# clock drives all three pads, and the core tree ended 0.6 to 1.3 ns after the other two, so every path
+# from a sample or SPI register into a core register missed hold there. Its hold cells then lengthened
+# the same paths in func, such as the input FIFO's pair registers behind the sequencer (route-192d).
+proc median_latency {port} {
+    set latencies [lsort -real [lmap pin [all_registers -clock $port -clock_pins] {
+        get_property $pin arrival_max_rise
+    }]]
+    lindex $latencies [expr {[llength $latencies] / 2}]
+}
+set core_latency [median_latency clk_core]
+foreach port {smp_clk spi_sclk} {
+    set root [clock_root $port]
+    set before [median_latency $port]
+    set stages 0
+    while {[median_latency $port] < $core_latency - $clock_delay_step / 2} {
+        set loads [lmap iterm [$root getITerms] {
+            if {![$iterm isInputSignal]} continue
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        incr stages
+        insert_buffer -load_pins [get_pins $loads] -buffer_cell $clock_delay_buffer \
+            -buffer_name ${port}_delay_$stages -net_name ${port}_delay_$stages
+        estimate_parasitics -placement
+        if {$stages >= $clock_delay_stages} {
+            break
+        }
+    }
+    puts [format "cts: %s median latency %.3f ns, %.3f ns after %d delay buffers, clk_core %.3f ns" $port \
+        $before [median_latency $port] $stages $core_latency]
+}
+
 # Rule the trunks at twice the minimum width and spacing, from the pad down to the last branch ahead
 # of the leaf buffers: every clock net whose loads are all buffers or inverters of the tree
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -69,10 +105,6 @@ foreach port $clock_ports {
     }
 }
 puts "cts: $trunks trunk nets with the rule clock_trunk"
-
-# Time ports against the built trees
-read_constraints_after_tree
-estimate_parasitics -placement
 report_slow_slack cts "clock tree"
 
 # Hang each lockup latch's leaf buffer higher in its clock's tree. The latch opens on the falling edge,

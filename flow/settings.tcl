@@ -118,11 +118,22 @@ set place_seed 1
 
 # Clock tree
 set clock_leaf_size 8
-set clock_max_skew 0.3
+# The tree builder keeps the skew it is given. At 0.3 ns the closure's placement came to 0.305 ns over
+# every core-clock sink before routing, and routing and extraction added 0.1 to 0.15 ns (route-192d).
+# At 0.15 ns the same placement came to 0.109 ns, with the tree 0.3 ns shorter.
+set clock_max_skew 0.15
+# Skew over every core-clock sink on sign-off's extraction: the specification's 0.6 ns at 128 taps, and
+# at 192 taps 0.35 ns, which keeps about release 1.1's margin
+set clock_skew_limit [dict get {128 0.6 192 0.35} $fb_taps]
 set clock_root_buffer sg13g2_buf_8
 set clock_gate_fanout 6
 set clock_gate_buffer sg13g2_buf_4
 set hold_margin 0.1
+# Buffers that delay the sample and SPI clocks at their pads to the core clock's latency, about 0.1 ns
+# each at the slow corner
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_step 0.1
+set clock_delay_stages 24
 
 # Routing
 set antenna_master sg13g2_antennanp

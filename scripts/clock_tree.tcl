@@ -423,7 +423,7 @@ foreach net $tree_nets {
 
 # Judge each item
 set insertion_limit 3.5
-set skew_limit 0.6
+set skew_limit $clock_skew_limit
 set verdicts {}
 set failed 0
 proc judge {item pass text} {
