@@ -91,6 +91,7 @@ foreach blockage [$block getBlockages] {
     take_rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 set band [expr {$decap_band_sites * $site_width}]
+set strip_band [expr {$decap_strip_band_sites * $site_width}]
 set widths [dict create]
 foreach master $decap_masters {
     dict set widths $master [[[ord::get_db] findMaster $master] getWidth]
@@ -105,9 +106,10 @@ foreach row $rows {
     set start [$box xMin]
     foreach cell [concat $taken [list [list [$box xMax] [$box xMax]]]] {
         lassign $cell left right
-        set from [expr {$start + $band}]
+        set run_band [expr {[region_at [expr {($start + min($left, [$box xMax])) / 2}] $y] eq "sram" ? $strip_band : $band}]
+        set from [expr {$start + $run_band}]
         set from [expr {[$box xMin] + ($from - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
-        set to [expr {min($left, [$box xMax]) - $band}]
+        set to [expr {min($left, [$box xMax]) - $run_band}]
         set to [expr {[$box xMin] + ($to - [$box xMin]) / $site_width * $site_width}]
         if {$to - $from >= $narrowest} {
             set key [expr {(($from + $to) / 2) / $tile}],[expr {$y / $tile}]
@@ -117,8 +119,8 @@ foreach row $rows {
         set start [expr {max($start, $right)}]
     }
 }
-puts [format "decap: %d free runs of at least %.2f um beside a band of %d sites" [llength $runs] \
-    [expr {double($narrowest) / $dbu}] $decap_band_sites]
+puts [format "decap: %d free runs of at least %.2f um beside a band of %d sites, %d in the SRAM strips" [llength $runs] \
+    [expr {double($narrowest) / $dbu}] $decap_band_sites $decap_strip_band_sites]
 
 # Fill each region's runs from the worst drop down, until the region holds its share
 set capacitance [dict create]

@@ -159,18 +159,20 @@ set sram_access_ns 3.07
 set droop_target_mv 60.0
 set static_drop_room_pct 2.0
 set sram_strip_margin 120.0
-# At 192 taps the needs come from the derivative's own peak-workload run on route-192c (make FB_TAPS=192
-# decap-budget), and the targets are a fifth over them
-set fb_taps [expr {[info exists ::env(FB_TAPS)] ? $::env(FB_TAPS) : 128}]
+# At 192 taps the needs come from the derivative's own peak-workload run on the closure's placement,
+# route-192e (make FB_TAPS=192 decap-budget), and the targets are a fifth over them
 set decap_needed_nf [dict get {
     128 {hub 0.285 north-west 0.205 south-east 0.127 sram 1.062}
-    192 {hub 0.293 north-west 0.275 south-east 0.126 sram 1.387}
+    192 {hub 0.390 north-west 0.164 south-east 0.263 sram 1.358}
 } $fb_taps]
 set decap_target_nf [dict get {
     128 {hub 0.314 north-west 0.226 south-east 0.140 sram 1.168}
-    192 {hub 0.352 north-west 0.330 south-east 0.151 sram 1.664}
+    192 {hub 0.468 north-west 0.197 south-east 0.316 sram 1.630}
 } $fb_taps]
+# Sites left free at each end of a run for the repair after routing. At 192 taps the rows within the
+# strips were full with two (route-192e held the strips' need 1.06 times), and the strips keep one.
 set decap_band_sites 2
+set decap_strip_band_sites [dict get {128 2 192 1} $fb_taps]
 set decap_tile 20.0
 set vdd_pad_master sg13g2_IOPadVdd
 set slow_supply_volts 1.08
