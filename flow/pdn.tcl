@@ -95,6 +95,42 @@ define_pdn_grid -existing -name notch_legs
 add_pdn_connect -grid notch_legs -layers {TopMetal1 TopMetal2}
 pdngen
 
+# Take the TopVia2 arrays out from under the bond pads. The grid joins each supply bond pad's TopMetal1
+# and TopMetal2 with a 70 x 70 um array, and the kit's recommended rules allow no TopVia2 under the
+# passivation opening (Pad.kR) nor one without 1.4 um of TopMetal1 around it there (Pad.gR). Each bond pad
+# still meets its pad cell's supply terminal on every metal by abutment.
+set bond_pads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bond_pad_master} {
+        lappend bond_pads [$inst getBBox]
+    }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] || [set via [$shape getBlockVia]] eq "NULL"} {
+                continue
+            }
+            if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} {
+                continue
+            }
+            foreach pad $bond_pads {
+                if {[$shape xMin] < [$pad xMax] && [$pad xMin] < [$shape xMax] &&
+                    [$shape yMin] < [$pad yMax] && [$pad yMin] < [$shape yMax]} {
+                    odb::dbSBox_destroy $shape
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed TopVia2 arrays taken from under [llength $bond_pads] bond pads"
+if {$removed != 12} {
+    error "pdn: expected a TopVia2 array under each of the 12 supply bond pads, found $removed"
+}
+
 # Stop on any part of the grid that is not joined to the rest
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
