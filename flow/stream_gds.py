@@ -10,6 +10,27 @@ import pya
 
 SRAM_MASTERS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
+# Signal metals, their no-fill datatype, and the band around clock wires that the metal fill keeps
+# clear. Fill at the fill script's 0.8 um beside the clock trunks' double spacing added 61% to some
+# clock nets and moved the trees' arrivals by up to 0.19 ns at the slow corner (route-192d).
+SIGNAL_METALS = [8, 10, 30, 50, 67]
+NOFILL = 23
+CLOCK_FILL_BAND = 1.5
+
+
+def clock_nets(def_path):
+    """Names of the nets that the DEF marks USE CLOCK, without escapes"""
+    text = open(def_path).read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    names = set()
+    for statement in text[start:end].split(";"):
+        if "+ USE CLOCK" in statement:
+            match = re.search(r"^\s*-\s+(\S+)", statement, re.M)
+            if match:
+                names.add(match.group(1).replace("\\", ""))
+    return names
+
 
 def main():
     platform = os.path.abspath(platform_dir)
@@ -26,12 +47,35 @@ def main():
     lefs += [sram + ".lef" for sram in SRAM_MASTERS]
     lefdef.lef_files = [os.path.join(platform, "lef", name) for name in lefs]
 
-    # Leave the cells empty, to be filled from their own layouts
+    # Leave the cells empty, to be filled from their own layouts, and name each wire's net
     lefdef.macro_resolution_mode = 2
+    lefdef.produce_net_names = True
+    lefdef.net_property_name = "net"
     layout = pya.Layout()
     layout.read(def_path, options)
     top = layout.top_cell()
     print(f"stream: {top.name} from {def_path}")
+
+    # Mark a band around every clock wire where the metal fill must not go
+    clocks = clock_nets(def_path)
+    band = int(round(CLOCK_FILL_BAND / layout.dbu))
+    marked = 0
+    for number in SIGNAL_METALS:
+        index = layout.find_layer(number, 0)
+        if index is None:
+            continue
+        region = pya.Region()
+        for shape in top.shapes(index).each():
+            net = shape.property("net")
+            if net is not None and str(net).replace("\\", "") in clocks:
+                region.insert(shape.polygon)
+        region.merge()
+        top.shapes(layout.layer(number, NOFILL)).insert(region.sized(band))
+        marked += region.count()
+    if not clocks or not marked:
+        print("stream: no clock wire found to keep the fill from")
+        sys.exit(1)
+    print(f"stream: fill kept {CLOCK_FILL_BAND} um from {marked} clock wire shapes of {len(clocks)} clock nets")
 
     # Fill the cells from the kit's layouts
     layouts = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds"]
