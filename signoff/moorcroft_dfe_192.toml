@@ -16,16 +16,17 @@ synth = "build/192/synth/moorcroft_dfe.v"
 def = "build/192/flow/$layout.def"
 gds = "build/192/flow/final.gds"
 
-# The outline frozen at the derivative's RTL freeze: only the ring, its pins and the outline are held
+# The outline frozen again at the derivative's closure, whose balanced arms lowered the die by 60.48 um:
+# only the ring, its pins and the outline are held
 [frozen]
 start = "signoff/derivative_192_ring.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the derivative's outline, pad ring and pin order are frozen at its RTL freeze, so that its package and board can be drawn; placement, the clock tree and routing may still change during closure"
+reason = "the derivative's outline, pad ring and pin order are frozen at its closure, so that its package and board can be drawn; the 77 pads keep the sides and order of the first freeze"
 
-# Die of the frozen outline, 2,801.28 x 3,175.20 um
+# Die of the outline frozen at the closure, 2,801.28 x 3,114.72 um
 [[goal]]
 figure = "die_area_um2"
-max = 8894700
+max = 8725300
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
