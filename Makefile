@@ -76,7 +76,7 @@ bench: $(BUILD)/bench/obj/tb
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(JOBS)
 
-# Release 1.2 from synthesis to GDS, its whole sign-off, and then the project's own checks on the
+# One level from synthesis to GDS, its whole sign-off, and then the project's own checks on the
 # signed-off layout, each in a make call of its own. Every step runs, and the list of failures closes
 # the output. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_DIR = $(BUILD)/signoff
@@ -88,16 +88,43 @@ SIGNOFF_CHECKS = check-routed ring-check ring-check-test clock-tree clock-tree-t
 SIGNOFF_CHECK_VARIABLES = CLOCK_TREE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef POWER_RUN=$(POWER_RUN)
 FILL_BARE_DIR = $(SIGNOFF_DIR)
 SIGNOFF_OLD = $(foreach file,final.odb final.def final.v final.gds place.def place.v,-o $(FLOW_DIR)/$(file))
+LEVELS = 128 192
+
+.PHONY: signoff-level signoff-run layouts
 
 # The sign-off run stands on a line of its own, because make runs a line that calls $(MAKE) even with -n
-signoff: $(FLOW_DIR)/final.gds
+signoff-run: $(FLOW_DIR)/final.gds
 	@echo "signoff: $(LEVEL)"
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) -j $(JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG)
+
+signoff-level: signoff-run
 	@failed=""; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG) || failed=" sign-off"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, SIGNOFF PASS on $(LEVEL) and $(words $(SIGNOFF_CHECKS)) own checks"
+
+# Both levels' layouts, side by side in folders of their own
+layouts:
+	@mkdir -p build
+	@for taps in $(LEVELS); do \
+		echo "layouts: FB_TAPS=$$taps, log in build/layout_$$taps.log"; \
+		$(MAKE) --no-print-directory FB_TAPS=$$taps gds > build/layout_$$taps.log 2>&1 & \
+	done; \
+	failed=""; \
+	for taps in $(LEVELS); do wait -n || failed="$$failed one"; done; \
+	for taps in $(LEVELS); do tail -n 3 build/layout_$$taps.log; done; \
+	test -z "$$failed"
+
+# Both levels of the mainline: the layouts side by side, then each level's whole sign-off and own checks
+# in turn, since one whole sign-off run takes the machine
+signoff: layouts
+	@failed=""; \
+	for taps in $(LEVELS); do \
+		$(MAKE) --no-print-directory FB_TAPS=$$taps signoff-level || failed="$$failed $$taps"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL at FB_TAPS$$failed"; exit 1; fi; \
+	echo "signoff: PASS at both levels"
 
 # The project's own checks on the signed-off layout, which is taken as it stands (-o)
 signoff-checks:
@@ -112,41 +139,60 @@ signoff-checks:
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# The release bars on release 1.2
+# The release bars on the level that FB_TAPS selects, release 2.0 with FB_TAPS=192
 release:
 	$(SIGNOFF) run $(CONFIG) --release --out $(BUILD)/signoff_release -j $(JOBS) 2>&1 | tee $(BUILD)/release.log
 	@grep -q "^SIGNOFF PASS" $(BUILD)/release.log
 
 # Every result from the committed files: layout, GDS, pictures, pad map, sign-off with the checks and
 # views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
-results: route gds picture picture-routed doc/pad_map.rst signoff board-timing convergence release-1.1-rebuild \
+results: route gds picture picture-routed doc/pad_map.rst signoff-level board-timing convergence release-1.1-rebuild \
 	release-1.2-rebuild
 	$(MAKE) -k FB_TAPS=192 results-192
 
 # The derivative's results, with its decap budget and power figures drawn from its own sign-off run
 .PHONY: results-192
-results-192: route gds picture picture-routed doc/pad_map$(DOC_SUFFIX).rst signoff convergence
+results-192: route gds picture picture-routed doc/pad_map$(DOC_SUFFIX).rst signoff-level convergence
 	$(MAKE) decap-budget
 	$(MAKE) power-report POWER_RUN=signoff-192-01
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early -j $(JOBS)
 
-# The test command: every step runs, and the count of passed and failed steps closes the output
+# The test command: every step runs, and the count of passed and failed steps closes the output. The
+# two levels build in folders of their own, so their steps run side by side, each level's log is
+# printed whole once both are done, and the threads are shared between them.
 CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist bist-mutants \
 	current-density-test decap-cells
 # Steps of the derivative at 192 taps, each run as make FB_TAPS=192 STEP
 CI_STEPS_192 = model-test signoff-ci place check-floorplan equivalence early
+CI_DIR = build/ci
+CI_JOBS = 7
 
+.PHONY: ci-level
 ci:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $(words $(CI_STEPS)) steps at 128 taps and $(words $(CI_STEPS_192)) at 192 taps, side by side"
+	@$(MAKE) --no-print-directory ci-level CI_LEVEL_STEPS="$(CI_STEPS)" JOBS=$(CI_JOBS) > $(CI_DIR)/level_128.log 2>&1 & \
+	first=$$!; \
+	$(MAKE) --no-print-directory FB_TAPS=192 ci-level CI_LEVEL_STEPS="$(CI_STEPS_192)" JOBS=$(CI_JOBS) \
+		> $(CI_DIR)/level_192.log 2>&1 & \
+	second=$$!; \
+	wait $$first; first_status=$$?; \
+	wait $$second; second_status=$$?; \
+	cat $(CI_DIR)/level_128.log $(CI_DIR)/level_192.log; \
+	grep -h "^ci: .* passed, " $(CI_DIR)/level_128.log $(CI_DIR)/level_192.log; \
+	test $$first_status -eq 0 && test $$second_status -eq 0
+
+# Every step of one level
+ci-level:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS) $(addprefix 192:,$(CI_STEPS_192)); do \
-		echo "ci: $$step"; \
-		case $$step in 192:*) level="FB_TAPS=192" ;; *) level="" ;; esac; \
-		if $(MAKE) --no-print-directory $$level $${step#192:}; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	for step in $(CI_LEVEL_STEPS); do \
+		echo "ci: $(FB_TAPS) taps, $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $(FB_TAPS) taps, $$step failed"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "ci: $(FB_TAPS) taps, $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
