@@ -648,3 +648,90 @@ both of which all 11 bench runs caught at symbol 5 or 6, and ran the model at
      - The file is written by a CSV writer, which quotes such names.
      - ``windows.csv`` of the runs at 160 and 224 taps read back with six
        fields in every row
+
+Derivative: balanced arms
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closure moves the capture SRAM and its unit from the south-east arm into
+the north-west arm, beside FB 2's SRAM, and takes the growth allowance from the
+derivative's own layouts (specification, section Closure: balanced arms). A
+reviewer who took no part in the change read it against the requirements and
+the specification's sizes, outline, pad and derivative sections. The reviewer
+reproduced the outline (core 2,000.64 by 2,313.36 um, L 3,471,150 um2, 53.9%
+predicted), the stacks, channels and bands, the pad pitches (86.45 to 176.77 um
+against the 85 um that the south row needs, no core pad on the notch's edges),
+the distances of the moved unit (each path registered at both ends and about
+1.7 mm or less), the static drop and the current density near the inner corner,
+and the 128-tap floorplan, which the rule leaves unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - CL-1
+     - The closure changes the outline that was frozen at the derivative's
+       RTL freeze. The die falls from 3,175.20 to 3,114.72 um in height and
+       the notch's lower edge from y = 1,587.60 to 1,557.36 um, so the west
+       pad pitch falls from 133.43 to 130.25 um, and the frozen ring, pad map
+       and outline no longer match.
+     - blocker
+     - The outline is frozen again in one change: the ring DEF of the
+       ``[frozen]`` table, the pad map, the specification's outline table and
+       the configuration's die goal are regenerated from the closure's final
+       layout, with the reason written in the specification. The 77 pads keep
+       their sides and order, and the locked die-area goal of the first freeze
+       still bounds the die.
+     - sign-off's frozen and goals checks on the closure's layout;
+       ``make FB_TAPS=192 check-routed`` (pad sides and notch edges)
+   * - CL-2
+     - The decap needs came from route-192d, where FB 4 and FB 5 shared a
+       channel. With FB 3 and FB 4 paired and FB 5 alone, the south-east
+       arm's share of slice charge outside the strips rises by up to 8.8%,
+       so a fifth over the old need would leave 1.05 of the new need.
+     - major
+     - The needs are drawn again from the derivative's peak-workload run on
+       the closure's own placement, and the final layout places a fifth
+       over them.
+     - ``make FB_TAPS=192 droop`` on the final layout, every region at least
+       1.1 times its own need by cell centre
+   * - CL-3
+     - The capture unit's wires (about 100) join the north-west corridor
+       traffic. Counted with broadcast nets split, 467 wires would exceed 60%
+       of the corridor's tracks if the grid's fallback of a 50 um strap pitch
+       were taken.
+     - major
+     - The grid keeps its 100 um pitch, since the static drop measured by
+       sign-off stays within the limit, and the corridor's nets are counted
+       on the routed layout.
+     - sign-off's ir check; ``make FB_TAPS=192 check-routed`` (corridor nets)
+   * - CL-4
+     - Nothing in the plan brought the core clock's skew down to 0.35 ns,
+       and the capture registers, their gate and the capture SRAM's clock
+       pins now stand near the north-west inner corner, where a unit raised
+       the skew from 0.27 to 0.46 ns in place-20.
+     - major
+     - The tree builder's skew bound falls from 0.3 to 0.15 ns, tried first
+       on the closure's placement (0.305 ns against 0.109 ns over every sink
+       before routing), and the clock-tree check holds the derivative to
+       0.35 ns.
+     - ``make FB_TAPS=192 clock-tree`` on sign-off's extraction
+   * - CL-5
+     - The memory BIST section named the capture SRAM, about 1.05 mm from
+       the controller, as the end of the longest BIST control path. With the
+       closure it is FB 3's collar, at least 1.09 mm away.
+     - minor
+     - The section names FB 3's collar and its distance.
+     - sign-off's slack check at the slow corner in bist
+   * - CL-6
+     - The first freeze's decap estimate gave the south-east arm 0.42 of an
+       added slice instead of about 0.76, and the north-west target as
+       0.80 nF instead of 0.84 nF.
+     - minor
+     - The specification records both slips beside the estimate, which the
+       derivative's own budgets have replaced.
+     - the closure's decap budget (CL-2)

@@ -1403,6 +1403,13 @@ North-west arm 571,100        1.27       0.80                 63%
 South-east arm 368,000        0.82       0.81                 98%
 ============== ============== ========== ==================== =========
 
+The review of the closure found two slips in this estimate. Against release
+1.2 the south-east arm gains about 0.76 of a slice, not 0.42, which puts its
+charge near 67 pC, and the north-west target with its share of the strips is
+0.84 nF, not 0.80. The estimate was replaced by the derivative's own budget
+before the first freeze's final layout, and the closure draws its needs again
+from its own placement (section Closure: balanced arms).
+
 The decap fits in every quarter with the band kept, but the south-east arm,
 which holds four SRAMs and three slices, has almost no room to spare. The first
 layout's decap report decides. If the south-east arm cannot hold its target
@@ -1473,8 +1480,11 @@ the run time does not change: 2,575 cycles (18.795 us) from the edge at which
 the synchronizer's output rises, or 2,577 edges (18.81 us) from the pin, with an
 idle datapath. ``BIST_FAIL_MAP`` gives the eight coefficient SRAMs in bits 0 to
 7 (FF 0, FF 1, then FB 0 to FB 5) and the capture SRAM in bit 15. Every collar
-registers the BIST controls, so the longest control path, about 1.05 mm from
-the band down to the capture SRAM's pin edge, still has a whole cycle.
+registers the BIST controls, so the longest control path still has a whole
+cycle. At the first freeze it ran about 1.05 mm from the band down to the
+capture SRAM's pin edge. With the closure's floorplan the capture SRAM stands
+beside the band, and the longest path runs down to FB 3's collar at the foot of
+the south-east arm, at least 1.09 mm (from y = 1,557 um to 473 um).
 
 Step floor
 ~~~~~~~~~~
@@ -1601,3 +1611,125 @@ FB 5        R0          (1,400.64, 1,353.34)
 The sign-off configuration of the derivative holds the ring, its pins, their
 order and the outline against a DEF generated from route-192d's final layout,
 and bounds the die's area to the frozen die.
+
+Closure: balanced arms
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first freeze left the south-east arm with four SRAMs, three FB slices and
+``dfe_combine``'s band, 60.9% full, against 49.3% in the hub and 47.4% in the
+north-west arm. The closure moves the capture SRAM and its unit into the
+north-west arm, where they pair with FB 2's lone SRAM at the foot of the
+hanging stack. The capture SRAM stands in MX with its back to the band of
+``dfe_step_ctrl``, ``dfe_regs`` and the BIST controller, and FB 2's SRAM stands
+above it in R0, so that both pin edges face one channel. ``dfe_regs``, which
+reads the capture out, is then the capture unit's neighbour, and the soft
+symbols come from ``dfe_combine`` across the inner corner. The rule in the
+floorplan script is that the capture SRAM pairs with a lone north-west SRAM,
+and otherwise stands at the foot of the south-east stack, so the 128-tap
+floorplan, with two SRAMs in the north-west arm, does not change. The south-east
+arm keeps FB 3 and FB 4 as a pair and FB 5 alone in MX with its channel above
+it, next to ``dfe_combine``'s band.
+
+The growth from the placed scan netlist to the routed cells is taken from the
+derivative's own layouts: 11.9% in route-192c and 12.0% in route-192d, so the
+allowance is 12% at 192 taps (14% at 128 taps, from route-14). The stacks and
+the outline then follow from the floorplan script:
+
+=============================================== ===============================
+Step                                            192 taps, closure
+=============================================== ===============================
+Cells of the netlist, buffers and ties included 1,067,295 um2
+Scan flops still to come                        159,827 um2
+Growth, (1 + scan / cells) x 1.12               1.2877
+Cells after growth                              1,374,377 um2
+SRAMs                                           497,094 um2
+L needed at 54%                                 3,465,687 um2
+Height from the area, L / (1.5 x 1,000.32 um)   2,309.7 um
+Stacks: hub, north-west, south-east with band   798.9, 1,025.8, 1,020.1 um
+Core                                            2,000.64 by 2,313.36 um
+L                                               3,471,150 um2
+Die                                             2,801.28 by 3,114.72 um
+=============================================== ===============================
+
+The area sets the height again, since twice the tallest stack (2,051.6 um) is
+less than the 2,309.7 um that the area needs. The predicted utilization over
+the L after the clock tree and repair is 53.9%. The channels and bands are:
+
+=============== ============================= =========== ====================
+Quarter         SRAMs, from the start edge    Channel or  Units
+                                              band (um)
+=============== ============================= =========== ====================
+Hub             FF 0 (MX), FF 1 (R0)          646.4       FF 0, FF 1
+North-west arm  FB 0 (MX), FB 1 (R0),         408.2       FB 0, FB 1
+                hanging from the top
+North-west arm  capture (MX), FB 2 (R0)       238.1       capture (15%), FB 2
+North-west band below the stack               143         step control,
+                                              (76 needed) ``dfe_regs``, BIST
+South-east arm  FB 3 (MX), FB 4 (R0)          404.5       FB 3, FB 4
+South-east arm  FB 5 (MX), alone              204.1       FB 5
+Notch band      above FB 5                    299         ``dfe_combine``
+                                              (143 needed)
+=============== ============================= =========== ====================
+
+The SRAMs stand at these lower left corners:
+
+=========== =========== =======================
+SRAM        Orientation Lower left corner (um)
+=========== =========== =======================
+FF 0        MX          (400.32, 759.78)
+FF 1        R0          (400.32, 1,470.52)
+Capture     MX          (400.32, 1,704.78)
+FB 2        R0          (400.32, 2,061.70)
+FB 0        MX          (400.32, 2,169.72)
+FB 1        R0          (400.32, 2,642.32)
+FB 3        MX          (1,400.64, 408.24)
+FB 4        R0          (1,400.64, 877.06)
+FB 5        MX          (1,400.64, 982.80)
+=========== =========== =======================
+
+The capture unit's traffic to the rest of the die is about 100 wires: the soft
+symbol, its write strobe and parity from ``dfe_combine``, the slot timing from
+``dfe_sequencer``, the host's read controls and a 16-bit read word with
+``dfe_regs``, 26 bits of status, and 16 BIST controls and the fail flag of the
+capture SRAM's collar. The 77 pads keep their sides and order. The die is 60.48 um lower than
+at the first freeze, and the west and east rows keep room for their pads.
+
+Closure: clock trees, metal fill and supply pads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first freeze's worst paths with the metal fill drawn in were control paths
+of ``clk_core`` that carried hold cells. The hold cells came from scan shift,
+where one tester clock drives all three clock pads: the core clock's tree ended
+0.6 to 1.3 ns after the sample clock's and the SPI clock's, so every path from
+a sample or SPI register into a core register missed hold in ``shift``. The
+input FIFO's pair registers take such paths from the FIFO's sample registers,
+and the hold cells on their inputs then lengthened the functional paths from the
+output FIFO's handshake through ``dfe_sequencer`` to the same registers. The
+tree stage now delays the sample and SPI clocks at their pads, with a chain of
+buffers, until their registers' median latency reaches the core clock's. On the
+first freeze's placement this took 13 and 10 buffers and removed about a third
+of the hold cells that the tree stage inserts.
+
+The tree builder keeps the skew bound that it is given. With 0.3 ns the
+closure's placement came to 0.305 ns over every core-clock sink before routing,
+and routing and sign-off's extraction add 0.1 to 0.15 ns. With 0.15 ns the same
+placement came to 0.109 ns, and the tree ended 0.3 ns earlier. The derivative
+must keep at most 0.35 ns on sign-off's extraction, over every ``clk_core``
+sink with the SRAM pins and the lockup latch, with the insertion within 3.5 ns
+and the trunks at twice the minimum width.
+
+The metal fill kept 0.8 um from every wire. Beside the clock trunks' double
+spacing that put fill strips next to the clock wires, which added up to 61% to
+a clock net's capacitance and 0.19 ns of delay along a launch clock path at the
+slow corner. The GDS stage now marks a band of 1.5 um around every clock wire
+on Metal1 to Metal5 with the kit's no-fill layers (``Metal1.nofill`` to
+``Metal5.nofill``), and the fill keeps out of it.
+
+The grid joined each supply bond pad's TopMetal1 and TopMetal2 with a 70 by 70
+um TopVia2 array, under the passivation opening, where the kit's recommended
+rules allow no TopVia2 (Pad.kR) and ask for 1.4 um of TopMetal1 around one
+(Pad.gR). The derivative's ring is not released, so the grid script now takes
+those 12 arrays out. Each bond pad still meets its pad cell's supply terminal
+on every metal by abutment, and the pad cell joins the core ring through its
+supply bar as before, so the supply path from the bond pad into the core is
+unchanged. Release 1.2 keeps its ring as it was signed off.
