@@ -81,11 +81,11 @@ $(VIEWS_DIR)/scan_chains.txt: $(VIEWS_DIR)/$(VIEWS_TOP).v $(VIEWS_SCAN_LIST) scr
 scan-description: $(VIEWS_DIR)/scan_chains.txt
 
 # Board timing table from the three models
-doc/board_timing.rst: $(VIEWS_LIBERTY) scripts/board_timing.py
+doc/board_timing$(DOC_SUFFIX).rst: $(VIEWS_LIBERTY) scripts/board_timing.py
 	$(PYTHON) scripts/board_timing.py --slow $(word 1,$(VIEWS_LIBERTY)) --typ $(word 2,$(VIEWS_LIBERTY)) \
 		--fast $(word 3,$(VIEWS_LIBERTY)) --output $@
 
-board-timing: doc/board_timing.rst
+board-timing: doc/board_timing$(DOC_SUFFIX).rst
 
 # Read every view back once. Each step of the layout tool prints its verdicts; a step that stops
 # before them, or whose constraints name an object that the netlist lacks, fails.
