@@ -3,8 +3,12 @@ Moorcroft-DFE integration notes
 
 Moorcroft-DFE is a complete die with its own pad ring, so you integrate it in a
 package, on a board and in the receiver's firmware rather than inside another
-chip. These notes give what the package, the board, the host software and the
-test floor must provide. The function of the ports and registers is in
+chip. The die is built at 128 feedback taps (level ``moorcroft_dfe``, releases
+1.0 to 1.2) and at 192 (the derivative ``moorcroft_dfe_192``, release 2.0).
+These notes give what the package, the board, the host software and the test
+floor must provide for both. The sections before Derivative at 192 taps
+(release 2.0) describe the 128-tap die, and that section gives what differs in
+the derivative. The function of the ports and registers is in
 *Moorcroft-DFE interface*, and the power figures behind the supply currents are
 in *Moorcroft-DFE power integrity*.
 
@@ -180,6 +184,102 @@ Memory BIST
 A good die reads ``bist_fail`` 0, ``STATUS`` bits 9:8 as 01 and
 ``BIST_FAIL_MAP`` 0x0000. SPI reads of SRAM words during BIST are answered with
 the BIST status flag and no data.
+
+Derivative at 192 taps (release 2.0)
+------------------------------------
+
+Release 2.0 is the derivative ``moorcroft_dfe_192``, which is built from the
+same RTL with 192 feedback taps (``make FB_TAPS=192 ...``). It has six FB slices
+and nine SRAMs. Its ports, SPI frame and register map are those of the 128-tap
+die, and so are its supplies, clocks, reset and test modes. Everything above
+applies to it except what this section gives.
+
+Pads and supplies
+~~~~~~~~~~~~~~~~~
+
+The derivative's die is 2,801.28 um by 3,114.72 um, the outline frozen at the
+closure. It is as wide as the 128-tap die and 408.24 um taller. The 77 pads keep
+the sides and the order that they have on the 128-tap die. The north and south
+rows do not move, and the west and east pads are spread over the longer sides,
+so take every centre from the derivative's pad map below, which is generated
+from its final layout.
+
+.. include:: pad_map_192.rst
+
+The core is fed through the same 12 pads (six VDD and six VSS) and the pad ring
+through the same three IOVDD and three IOVSS pads, with the requirements of
+section Supplies. The current of each supply pad at the peak workload is given
+in *Moorcroft-DFE power integrity*, section Derivative at 192 taps. The supply
+pad table there gives pad centres from the layout of the first freeze, whose die
+was 60.48 um taller, so use the pad map above for positions.
+
+Clocks, reset and bring-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, the reset and the bring-up sequence are those of the 128-tap die.
+In the third step of bring-up, ``ID`` reads 0xDF20 and ``CONFIG`` reads 0x0206.
+FB taps 129 to 192 are held in coefficient SRAMs 6 and 7, and the live and
+snapshot address of every tap at 192 taps is given in *Moorcroft-DFE
+interface*, section Tap readout.
+
+The core applies no step shift below 3, where the 128-tap die applies none
+below 2, because shift 2 does not settle on the heavy-multipath channel at 192
+taps (*Moorcroft-DFE specification*, section Step floor). ``STEP_FIXED`` and
+``STEP_TABLE`` still read back the value you write.
+
+Board timing table
+~~~~~~~~~~~~~~~~~~
+
+The derivative has a board timing table of its own, which ``make FB_TAPS=192
+board-timing`` generates from its hand-off views. Take the setup, hold and
+output delays of the derivative from that table, not from the 128-tap table
+above.
+
+Scan chains
+~~~~~~~~~~~
+
+The four chains run from ``smp_i[n]`` to ``out_soft[n]`` as on the 128-tap die,
+and the shift and capture rules of section Scan apply unchanged. Each chain
+begins with ``smp_clk`` flops and enters ``clk_core`` through a lockup latch
+on ``smp_clk``. Chain 3 ends with the 90 ``spi_sclk`` flops, which it enters
+through a second latch, on ``clk_core``.
+
+===== ====== ============= ============== ============== ===========================
+Chain Flops  ``smp_clk``   ``clk_core``   ``spi_sclk``   Lockup latches
+             flops         flops          flops
+===== ====== ============= ============== ============== ===========================
+0     2,753  103           2,650          0              ``scan_lockup_0_0``
+1     2,753  102           2,651          0              ``scan_lockup_1_0``
+2     2,753  102           2,651          0              ``scan_lockup_2_0``
+3     2,752  102           2,560          90             ``scan_lockup_3_0``,
+                                                         ``scan_lockup_3_1``
+===== ====== ============= ============== ============== ===========================
+
+At 20 MHz one load of the longest chain takes 2,753 x 50 ns = 137.65 us. Each
+load also unloads the previous pattern, so a pattern with one capture pulse
+takes 2,754 cycles (137.7 us).
+
+Memory BIST over nine SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Memory BIST runs as in section Memory BIST, with March C- over all nine SRAMs
+at once. The run time is the same as on the 128-tap die, because the controller
+steps through 256 addresses whatever the SRAM. With an idle datapath,
+``bist_done`` rises 2,575 cycles (18.795 us at 137 MHz) after the edge at which
+the synchronizer's output rises, which is the 2,577th rising edge of
+``clk_core`` after ``bist_mode`` rises at the pin (18.81 us).
+
+``BIST_FAIL_MAP`` names the failing SRAMs as follows, and a good die reads
+0x0000.
+
+======== =================
+Bit      SRAM
+======== =================
+0        FF 0
+1        FF 1
+2 to 7   FB 0 to FB 5
+15       capture
+======== =================
 
 Known limits
 ------------
