@@ -182,6 +182,10 @@ set slow_supply_volts 1.08
 # into the extraction as grounded metal, cost up to 0.28 ns of setup at the slow corner (fill-01)
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
+# Drivers keep a quarter of their capacitance limit for the fill. With the GDS fill drawn in, net
+# capacitance rose by 19% at the 95th percentile, and three long nets that the repair had left just under
+# the limit went over it at the slow corner (route-192f and route-128a, 307.5 and 332.9 fF against 300).
+set eco_cap_margin 25
 
 # Checks of the placed design
 # Units whose registers rst_n resets directly: the two reset synchronizers and the SPI
