@@ -90,7 +90,7 @@ FILL_BARE_DIR = $(SIGNOFF_DIR)
 SIGNOFF_OLD = $(foreach file,final.odb final.def final.v final.gds place.def place.v,-o $(FLOW_DIR)/$(file))
 LEVELS = 128 192
 
-.PHONY: signoff-level signoff-run layouts
+.PHONY: signoff-level signoff-run layouts print-signoff-log
 
 # The sign-off run stands on a line of its own, because make runs a line that calls $(MAKE) even with -n
 signoff-run: $(FLOW_DIR)/final.gds
@@ -116,15 +116,27 @@ layouts:
 	for taps in $(LEVELS); do tail -n 3 build/layout_$$taps.log; done; \
 	test -z "$$failed"
 
-# Both levels of the mainline: the layouts side by side, then each level's whole sign-off and own checks
-# in turn, since one whole sign-off run takes the machine
+# Both levels of the mainline: the layouts side by side, then each level's whole sign-off in turn,
+# since one whole run takes the machine. A level's own checks run beside the next level's whole run.
 signoff: layouts
 	@failed=""; \
 	for taps in $(LEVELS); do \
-		$(MAKE) --no-print-directory FB_TAPS=$$taps signoff-level || failed="$$failed $$taps"; \
+		$(MAKE) --no-print-directory FB_TAPS=$$taps signoff-run; \
+		grep -q "^SIGNOFF PASS" $$($(MAKE) --no-print-directory -s FB_TAPS=$$taps print-signoff-log) || failed="$$failed sign-off-$$taps"; \
+		wait; \
+		( $(MAKE) --no-print-directory FB_TAPS=$$taps signoff-checks > build/signoff_checks_$$taps.log 2>&1; \
+			echo $$? > build/signoff_checks_$$taps.status ) & \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL at FB_TAPS$$failed"; exit 1; fi; \
-	echo "signoff: PASS at both levels"
+	wait; \
+	for taps in $(LEVELS); do \
+		cat build/signoff_checks_$$taps.log; \
+		test "$$(cat build/signoff_checks_$$taps.status)" = 0 || failed="$$failed own-checks-$$taps"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, SIGNOFF PASS and every own check at both levels"
+
+print-signoff-log:
+	@echo $(SIGNOFF_LOG)
 
 # The project's own checks on the signed-off layout, which is taken as it stands (-o)
 signoff-checks:
