@@ -352,6 +352,27 @@ def check_net(net, path, layers, order, vias, wires, placed, scale, share, corne
             worst = max(stack, key=lambda item: item["ratio"])
             report.append(f"    stack at ({worst['x']:.2f}, {worst['y']:.2f}) through "
                           f"{', '.join(item['layer'] for item in stack)}, worst {worst['layer']} at {worst['ratio']:.1%}")
+
+    # Name the supply pad connections: the straps and vias outside the core ring, which join the ring to
+    # the pad cells' supply bars
+    rings = [wire for wire in wires if wire["shape"] == "RING"]
+    if rings:
+        left = min(min(wire["start"][0], wire["end"][0]) - wire["width"] / 2 for wire in rings)
+        right = max(max(wire["start"][0], wire["end"][0]) + wire["width"] / 2 for wire in rings)
+        bottom = min(min(wire["start"][1], wire["end"][1]) - wire["width"] / 2 for wire in rings)
+        top = max(max(wire["start"][1], wire["end"][1]) + wire["width"] / 2 for wire in rings)
+        outside = [item for item in items
+                   if not (left <= item["x"] <= right and bottom <= item["y"] <= top)]
+        report.append(f"  supply pad connections outside the ring: {len(outside)} items")
+        by_kind = defaultdict(list)
+        for item in outside:
+            by_kind[(item["layer"], item["kind"])].append(item)
+        for layer, kind in sorted(by_kind, key=lambda key: (order.index(key[0]), key[1])):
+            worst = max(by_kind[(layer, kind)], key=lambda item: item["ratio"])
+            report.append(f"    {len(by_kind[(layer, kind)])} {kind} items on {layer}, worst:")
+            report.append(describe(worst, indent=6))
+    else:
+        report.append("  supply pad connections: not found (no ring wire)")
     return report, failures
 
 
