@@ -452,7 +452,7 @@ if {[llength $skew_sinks]} {
     set latest [lindex $skew_sinks end]
     set skew [expr {[lindex $latest 2] - [lindex $earliest 2]}]
     judge skew [expr {$skew <= $skew_limit}] \
-        [format "%.3f ns over %d registers, latches and SRAM pins, %.3f ns at %s to %.3f ns at %s, limit %.1f ns" \
+        [format "%.3f ns over %d registers, latches and SRAM pins, %.3f ns at %s to %.3f ns at %s, limit %.2f ns" \
         $skew [llength $skew_sinks] [lindex $earliest 2] [lindex $earliest 0] [lindex $latest 2] [lindex $latest 0] \
         $skew_limit]
 } else {
