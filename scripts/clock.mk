@@ -7,12 +7,21 @@ CLOCK_TREE_DIR ?= $(BUILD)/checks/clock_tree
 # the check extracts its own, which reads about 50 ps later on the same layout.
 CLOCK_TREE_SPEF ?=
 
-# Pad whose core net the test narrows, unrules and slows by 2 to 3 ns for every sink
+# Pad whose core net the test narrows, unrules and slows for every sink, and an SRAM clock pin that it
+# slows, leaves without parasitics and moves onto another pin. Each slowed copy must break its own limit
+# alone. At 192 taps the skew limit is 0.35 ns, and the 128-tap sizes also broke the other limit: the
+# pad's wire turned the lockup latch's falling edge 0.11 ns ahead of the registers, and the SRAM pin
+# passed the insertion limit (run release-2.0). The sizes there slow every sink by about 1.4 ns and the
+# SRAM pin by about 0.55 ns.
 CLOCK_TREE_PAD = u_pad_clk_core
-CLOCK_TREE_PAD_OHMS = 100000
-# SRAM clock pin that the test slows by about 0.9 ns, leaves without parasitics and moves onto another pin
 CLOCK_TREE_SRAM_PIN = u_core.g_fb[0].u_slice.u_sram.u_macro/A_CLK
+ifeq ($(FB_TAPS),128)
+CLOCK_TREE_PAD_OHMS = 100000
 CLOCK_TREE_SRAM_OHMS = 320000
+else
+CLOCK_TREE_PAD_OHMS = 50000
+CLOCK_TREE_SRAM_OHMS = 160000
+endif
 CLOCK_TREE_SRAM_OTHER_PIN = A_MEN
 
 CLOCK_TREE_TEST_DIR = $(CLOCK_TREE_DIR)/test
