@@ -3,7 +3,7 @@
 PYTHON ?= python3
 
 # Run and commit that the figures name; give both for a new sign-off run
-POWER_RUN ?= release-2.0
+POWER_RUN ?= $(if $(filter 128,$(FB_TAPS)),release-2.0-128,release-2.0)
 POWER_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 POWER_SIGNOFF ?= $(BUILD)/signoff
