@@ -209,9 +209,7 @@ from its final layout.
 The core is fed through the same 12 pads (six VDD and six VSS) and the pad ring
 through the same three IOVDD and three IOVSS pads, with the requirements of
 section Supplies. The current of each supply pad at the peak workload is given
-in *Moorcroft-DFE power integrity*, section Derivative at 192 taps. The supply
-pad table there gives pad centres from the layout of the first freeze, whose die
-was 60.48 um taller, so use the pad map above for positions.
+in *Moorcroft-DFE power integrity*, section Derivative at 192 taps.
 
 Clocks, reset and bring-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
