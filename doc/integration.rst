@@ -230,8 +230,10 @@ Board timing table
 
 The derivative has a board timing table of its own, which ``make FB_TAPS=192
 board-timing`` generates from its hand-off views. Take the setup, hold and
-output delays of the derivative from that table, not from the 128-tap table
+output delays of the derivative from this table, not from the 128-tap table
 above.
+
+.. include:: board_timing_192.rst
 
 Scan chains
 ~~~~~~~~~~~
