@@ -301,26 +301,29 @@ Derivative at 192 taps
 ----------------------
 
 The derivative draws its supply through the same twelve core pads, with six
-FB slices and nine SRAMs. Its figures come from its own sign-off run
-(signoff-192-01 on route-192d) and are written by ``make FB_TAPS=192
-power-report``. The core takes 91.7 mW of the 163.2 mW at the peak workload,
-and the static drop at peak is 1.16% on VDD and 0.75% on VSS against 1.6%. The
-ring segments along the notch carry at most 6.3% of their derated limit and the
-via stacks near the inner corner at most 1.5%, at 1.25 times peak.
+FB slices and nine SRAMs. Its figures come from its own sign-off run (run
+release-2.0 on release 2.0's layout) and are written by ``make FB_TAPS=192
+power-report``. The core takes 93.0 mW of the 164.5 mW at the peak workload,
+and the static drop at peak is 0.94% on VDD and 0.69% on VSS against 1.6%. The
+ring segments along the notch carry at most 3.8% of their derated limit, the
+via stacks near the inner corner at most 1.7% and the supply pad connections at
+most 7.5%, at 1.25 times peak. The grid has no TopVia2 under the supply bond
+pads' passivation openings (specification, section Closure: clock trees, metal
+fill and supply pads).
 
 .. include:: power_figures_192.rst
 
 .. image:: ir_drop_192.png
    :width: 60%
 
-The derivative's decap budget follows the method above. Its needs were first
-drawn from its own run on route-192c (hub 0.293, north-west arm 0.275,
-south-east arm 0.126 and strips 1.387 nF), and the routing stage placed a fifth
-over them where the rows had room. The table below is the budget drawn again
-from signoff-192-01 on the final layout (``make FB_TAPS=192 decap-budget``).
-Every region keeps its droop under 60 mV. The hub and both arms hold 1.15 to
-1.18 times their need, and the SRAM strips 1.04 times, because the free rows
-within 120 um of the SRAMs ran out beside the band kept for the repair.
+The derivative's decap budget follows the method above. Its needs were drawn
+from its own peak-workload run on the closure's placement (budget-192e in the
+run table), and the routing stage places a fifth over them, with one site of
+band in the SRAM strips. The table below is that budget (``make FB_TAPS=192
+decap-budget``). On release 2.0's final layout every region keeps its droop
+under 60 mV and holds at least a tenth over its need: the hub and both arms
+1.20 times and the SRAM strips 1.13 times (runs record of release 2.0, finding
+3).
 
 .. include:: decap_budget_192.rst
 

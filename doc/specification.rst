@@ -1608,9 +1608,11 @@ FB 4        MX          (1,400.64, 876.96)
 FB 5        R0          (1,400.64, 1,353.34)
 =========== =========== =======================
 
-The sign-off configuration of the derivative holds the ring, its pins, their
+The sign-off configuration of the derivative held the ring, its pins, their
 order and the outline against a DEF generated from route-192d's final layout,
-and bounds the die's area to the frozen die.
+and bounded the die's area to the frozen die. The closure froze the outline
+again, 60.48 um lower, with the same pads on the same sides in the same order
+(section Closure: balanced arms), and the configuration now holds that outline.
 
 Closure: balanced arms
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1686,6 +1688,22 @@ FB 3        MX          (1,400.64, 408.24)
 FB 4        R0          (1,400.64, 877.06)
 FB 5        MX          (1,400.64, 982.80)
 =========== =========== =======================
+
+The outline is frozen again at the closure, from route-192e's final layout:
+
+=========================== ==============================================
+Item                        Value
+=========================== ==============================================
+Die                         (0, 0) to (2,801.28, 3,114.72) um,
+                            8,725,203 um2
+Core (the L's bounding box) (400.32, 400.68) to (2,400.96, 2,714.04) um,
+                            2,000.64 by 2,313.36 um
+Notch (kept empty)          (1,400.64, 1,557.36) to (2,400.96, 2,714.04) um
+Arms                        1,000.32 um wide
+L                           3,471,150 um2
+Utilization over the L      54.1% after the clock tree and repair (release
+                            2.0), decap and fill left out
+=========================== ==============================================
 
 The capture unit's traffic to the rest of the die is about 100 wires: the soft
 symbol, its write strobe and parity from ``dfe_combine``, the slot timing from

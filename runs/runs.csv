@@ -110,3 +110,15 @@ extra-rules-02,2026-12-21,drc,,,,,,,"second make extra-rules on release 1.2's GD
 extra-rules-03,2026-12-21,drc,,,,,,,"make extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4 on release 1.2's signed-off GDS, 98 min: SIGNOFF FAIL on the recommended rules Pad.gR (1394) and Pad.kR (8992) from the grid's TopVia2 arrays under the 12 core supply bond pads; 837 Pad.fR markers noted and not counted by sign-off (runs/release-1.2.rst)"
 signoff-192-01,2026-12-21,signoff,0.285,,0.099,0,0,1374905,"whole sign-off of route-192d (commit a8233fe's tree): SIGNOFF PASS with 30 checks in 49 min; make FB_TAPS=192 signoff-checks on the same layout; 163.2 mW, 1.16% drop on VDD at peak; clock tree 2.844 ns and 0.451 ns; droop 52.9 52.9 54.0 58.2 mV with the strips at 1.04 times their need (runs/derivative-192.rst)"
 signoff-192-02,2026-12-21,signoff,0.285,,0.099,0,0,1374905,"whole sign-off of route-192d again after its folder was emptied by a dry run: SIGNOFF PASS with 31 checks, the record check against signoff-192-01 among them, in 43 min; the same figures"
+route-192e,2026-12-22,route,0.344,0.000,0.093,0,0,,"closure floorplan (capture SRAM paired with FB 2 in the north-west arm, 12% growth, channels widened into each quarter's spare height), sample and SPI clocks delayed to the core clock's latency, tree bound 0.15 ns, fill kept 1.5 um off clock wires, no TopVia2 under the supply bond pads: 0 router violations, 54.1% over the L, strips 1.445 nF of decap; slack after the repair on sign-off's extraction"
+place-192e-b,2026-12-22,place,0.155,,,,,,"route-192e's floorplan at a placement density of 0.55: strips 1.401 nF and the north-west arm under its decap need; stopped"
+budget-192e,2026-12-22,signoff,,,,,,,"signoff --only power,ir on route-192e: 164.5 mW, 0.93% drop on VDD at peak; decap needs hub 0.390, north-west 0.164, south-east 0.263, strips 1.358 nF"
+route-128a,2026-12-22,route,0.303,0.000,0.089,0,0,,"first 128-tap layout with the current flow: 52.7% over the L, clock trees balanced between the clocks; slack after the repair on sign-off's extraction"
+route-192f,2026-12-22,route,0.319,0.000,0.093,0,0,,"decap to budget-192e's needs with one site of band in the strips: strips 1.539 nF (1.13 times the need); slack after the repair on sign-off's extraction"
+fill-192f,2026-12-22,fill,0.189,,0.079,,,,"timing with the GDS fill on route-192f: setup +0.189 ns (+0.376 without), hold +0.079 ns; electrical fails on 2 pins over 300 fF (FB 0 and FB 1 host read nets)"
+fill-128a,2026-12-22,fill,0.093,,0.084,,,,"timing with the GDS fill on route-128a: setup +0.093 ns (+0.448 without); electrical fails on 1 pin over 300 fF (an output FIFO net)"
+extra-rules-04,2026-12-22,drc,,,,,,,"make FB_TAPS=192 extra-rules on route-192f's GDS, stopped when the repair's capacitance margin changed the layout; no result"
+release-2.0,2026-12-22,signoff,0.376,,0.084,0,0,1379432,"clean clone of 8717748, make signoff-record THREADS=6 JOBS=12, layout as route-192g (repair keeps a quarter of the capacitance limit for the fill): moorcroft_dfe_192 SIGNOFF PASS with 29 checks; 54.1% over the L, skew 0.283 ns, 164.5 mW, 0.94% drop on VDD at peak; fill timing +0.189 ns; own checks 16 of 17 (the clock-tree test's plants, mended in clock-tree-test-192b)"
+release-2.0-128,2026-12-22,signoff,0.447,,0.093,0,0,1111759,"the same run at 128 taps, layout as route-128b: moorcroft_dfe SIGNOFF PASS with 29 checks and 17 of 17 own checks; skew 0.331 ns, 143.8 mW; fill timing +0.093 ns"
+clock-tree-test-192b,2026-12-22,check,,,,,,,"make FB_TAPS=192 clock-tree-test with plants of 50 and 160 kOhm on release-2.0's layout and extraction: every planted fault caught"
+extra-rules-05,2026-12-22,drc,,,,,0,,"make FB_TAPS=192 extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4 on release-2.0's GDS, deck in six parts, 139 min: drc PASS with the kit's extra rules; 837 Pad.fR markers inside black boxes noted and not counted; no Pad.gR or Pad.kR marker"
