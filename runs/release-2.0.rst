@@ -282,9 +282,9 @@ What failed or went unchecked
 - The worst setup path with fill at both levels runs from a collar's one BIST
   pattern register through a long chain of buffers to the 64 ``A_BIST_DIN``
   pins of its SRAM, where the fill adds about 0.4 ns of arrival.
-- Sign-off's ``clock_skew_ns``, the largest skew of any clock, reads 0.700 ns,
-  from ``smp_clk``'s lockup latches, for which the specification sets no skew
-  target.
+- Sign-off's ``clock_skew_ns`` figure reads 0.700 ns, against the 0.283 ns of
+  the project's clock-tree check over the core clock's sinks. Which clock and
+  sinks set it was not traced.
 - The rtl check rests 836 of 35,262 compare points on random cycles at 192
   taps, and 669 of 29,144 at 128 taps, rather than on a proof.
 - The tree builder's skew bound is passed with an option that the open tool's

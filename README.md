@@ -117,9 +117,10 @@ draws no TopVia2 under the supply bond pads. `signoff/pending` is empty. Open:
   floating fill; the Activ and GatPoly fill is not in the extraction. The worst
   path with fill runs from a collar's BIST pattern register through a long
   buffer chain to its SRAM's 64 `A_BIST_DIN` pins.
-- Sign-off's `clock_skew_ns`, the largest skew of any clock, reads 0.700 ns,
-  from `smp_clk`'s lockup latches; the specification sets no skew target for
-  `smp_clk`.
+- Sign-off's `clock_skew_ns` figure reads 0.700 ns, against the 0.283 ns that
+  the project's clock-tree check measures over the core clock's sinks; which
+  clock and sinks set sign-off's figure was not traced in this job (in release
+  1.2 it came from `smp_clk`'s lockup latches).
 - Sign-off's rtl check rests 836 of 35,262 compare points (669 of 29,144 at 128
   taps) on random cycles rather than a proof, and its mutant check counts the
   SRAM wrapper mutants as survivors, because its bench cannot plant a fault in
