@@ -42,10 +42,11 @@ fill-128a, fill-192f                03:18    timing with fill passes (+0.093 and
                                              capacitance limit
 extra-rules-04                      --       on route-192f's GDS; stopped when the repair
                                              changed the layout
-release-2.0 (clean clone of         05:58    both levels SIGNOFF PASS with 29 checks; own
-``8717748``, ``make                          checks 17 of 17 at 128 taps and 16 of 17 at 192
-signoff-record``)                            (the clock-tree test); layouts as route-128b and
-                                             route-192g
+release-2.0                         05:58    ``make signoff-record`` on a clean clone of
+                                             ``8717748``: both levels SIGNOFF PASS with 29
+                                             checks; own checks 17 of 17 at 128 taps and 16
+                                             of 17 at 192 (the clock-tree test); layouts as
+                                             route-128b and route-192g
 CI on a clean clone of ``8717748``  03:43    12 of 12 and 6 of 6 steps in 19.3 minutes
 clock-tree-test-192b                06:02    the clock-tree test with resized plants on the
                                              release run's layout: every fault caught
@@ -267,6 +268,32 @@ matched its checksum (``7152a02b7d31``, ``c93ff542d493`` and ``4e936a135dd9``).
 Release 1.1 gave SIGNOFF PASS with 30 checks again. CI on a clean clone of
 ``8717748`` passed 12 of 12 steps at 128 taps and 6 of 6 at 192, side by side,
 in 19.3 minutes while the release run's layouts shared the cores.
+
+Final-netlist simulations of the derivative
+-------------------------------------------
+
+The own checks of the release run simulated release 2.0's final netlist:
+
+=========================== ====================================================
+Simulation                  Result
+=========================== ====================================================
+Memory BIST, good SRAMs     ``bist_done`` 2,577 ``clk_core`` cycles (18.812 us)
+                            after ``bist_mode``, ``bist_fail`` 0, fail map 0000
+Memory BIST, stuck bits     a stuck bit in each of the nine SRAMs in turn sets
+                            exactly its bit of ``BIST_FAIL_MAP`` (0001 to 0080
+                            and 8000)
+BIST mutants                four changes to the collars and the flush, each
+                            caught
+Scan shift                  four chains of 2,753, 2,753, 2,753 and 2,752 flops
+                            with five lockup latches shift their full length
+                            at 20 MHz with 0 bits wrong
+Scan capture                one capture on each clock: 3,047 of 10,512
+                            ``clk_core`` flops, 22 of 409 ``smp_clk`` flops and
+                            23 of 90 ``spi_sclk`` flops changed, 0 unknown, the
+                            other clocks' flops kept; 11,077 tester cycles
+Four-state run              1,243 symbols, 18,743 output checks and 12 reads
+                            without an unknown level, on the RTL and the netlist
+=========================== ====================================================
 
 What failed or went unchecked
 -----------------------------
