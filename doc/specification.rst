@@ -1655,38 +1655,43 @@ Die                                             2,801.28 by 3,114.72 um
 
 The area sets the height again, since twice the tallest stack (2,051.6 um) is
 less than the 2,309.7 um that the area needs. The predicted utilization over
-the L after the clock tree and repair is 53.9%. The channels and bands are:
+the L after the clock tree and repair is 53.9%. Each quarter's channels then
+take the height that the area leaves in it past the quarter's stack, its band
+of other units and a gap, so that the slices spread and leave rows beside the
+SRAMs free for decap (133.1 um in the hub, 6.6 um in the north-west arm and
+96.6 um in the south-east arm). The 128-tap floorplan keeps its channels. The
+channels and bands are:
 
-=============== ============================= =========== ====================
-Quarter         SRAMs, from the start edge    Channel or  Units
+=============== ============================= ============ ====================
+Quarter         SRAMs, from the start edge    Channel or   Units
                                               band (um)
-=============== ============================= =========== ====================
-Hub             FF 0 (MX), FF 1 (R0)          646.4       FF 0, FF 1
-North-west arm  FB 0 (MX), FB 1 (R0),         408.2       FB 0, FB 1
+=============== ============================= ============ ====================
+Hub             FF 0 (MX), FF 1 (R0)          778.7        FF 0, FF 1
+North-west arm  FB 0 (MX), FB 1 (R0),         412.0        FB 0, FB 1
                 hanging from the top
-North-west arm  capture (MX), FB 2 (R0)       238.1       capture (15%), FB 2
-North-west band below the stack               143         step control,
-                                              (76 needed) ``dfe_regs``, BIST
-South-east arm  FB 3 (MX), FB 4 (R0)          404.5       FB 3, FB 4
-South-east arm  FB 5 (MX), alone              204.1       FB 5
-Notch band      above FB 5                    299         ``dfe_combine``
+North-west arm  capture (MX), FB 2 (R0)       238.1        capture (15%), FB 2
+North-west band below the stack               140          step control,
+                                              (76 needed)  ``dfe_regs``, BIST
+South-east arm  FB 3 (MX), FB 4 (R0)          464.9        FB 3, FB 4
+South-east arm  FB 5 (MX), alone              240.2        FB 5
+Notch band      above FB 5                    208          ``dfe_combine``
                                               (143 needed)
-=============== ============================= =========== ====================
+=============== ============================= ============ ====================
 
 The SRAMs stand at these lower left corners:
 
 =========== =========== =======================
 SRAM        Orientation Lower left corner (um)
 =========== =========== =======================
-FF 0        MX          (400.32, 759.78)
+FF 0        MX          (400.32, 627.48)
 FF 1        R0          (400.32, 1,470.52)
-Capture     MX          (400.32, 1,704.78)
-FB 2        R0          (400.32, 2,061.70)
-FB 0        MX          (400.32, 2,169.72)
+Capture     MX          (400.32, 1,701.00)
+FB 2        R0          (400.32, 2,057.92)
+FB 0        MX          (400.32, 2,165.94)
 FB 1        R0          (400.32, 2,642.32)
 FB 3        MX          (1,400.64, 408.24)
-FB 4        R0          (1,400.64, 877.06)
-FB 5        MX          (1,400.64, 982.80)
+FB 4        R0          (1,400.64, 937.54)
+FB 5        MX          (1,400.64, 1,043.28)
 =========== =========== =======================
 
 The outline is frozen again at the closure, from route-192e's final layout:
