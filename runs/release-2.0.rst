@@ -267,7 +267,8 @@ Releases 1.0, 1.1 and 1.2 were rebuilt from their trees, and every final DEF
 matched its checksum (``7152a02b7d31``, ``c93ff542d493`` and ``4e936a135dd9``).
 Release 1.1 gave SIGNOFF PASS with 30 checks again. CI on a clean clone of
 ``8717748`` passed 12 of 12 steps at 128 taps and 6 of 6 at 192, side by side,
-in 19.3 minutes while the release run's layouts shared the cores.
+in 19.3 minutes while the release run's layouts shared the cores, and on a
+clean clone of ``a422501`` in 15.4 minutes.
 
 Final-netlist simulations of the derivative
 -------------------------------------------

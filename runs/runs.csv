@@ -122,3 +122,4 @@ release-2.0,2026-12-22,signoff,0.376,,0.084,0,0,1379432,"clean clone of 8717748,
 release-2.0-128,2026-12-22,signoff,0.447,,0.093,0,0,1111759,"the same run at 128 taps, layout as route-128b: moorcroft_dfe SIGNOFF PASS with 29 checks and 17 of 17 own checks; skew 0.331 ns, 143.8 mW; fill timing +0.093 ns"
 clock-tree-test-192b,2026-12-22,check,,,,,,,"make FB_TAPS=192 clock-tree-test with plants of 50 and 160 kOhm on release-2.0's layout and extraction: every planted fault caught"
 extra-rules-05,2026-12-22,drc,,,,,0,,"make FB_TAPS=192 extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4 on release-2.0's GDS, deck in six parts, 139 min: drc PASS with the kit's extra rules; 837 Pad.fR markers inside black boxes noted and not counted; no Pad.gR or Pad.kR marker"
+ci-a422501,2026-12-22,ci,,,,,,,"CI on a clean clone of a422501 with an empty home: 12 of 12 steps at 128 taps and 6 of 6 at 192, side by side, in 15.4 min"

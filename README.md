@@ -202,8 +202,9 @@ bit in each SRAM, the wrapper mutants, the current-density script on its test
 grid, and the decap cells' capacitance from the kit's models). At 192 taps: the
 model self-test, sign-off's lock, design, bench, coverage and mutant checks,
 synthesis and placement, the floorplan check, the equivalence check and the
-early run. On a clean clone of `8717748` it passed 12 of 12 and 6 of 6 steps in
-19.3 minutes, while the release run's layouts took the same cores.
+early run. On a clean clone of `a422501` it passed 12 of 12 and 6 of 6 steps in
+15.4 minutes, and on `8717748` in 19.3 minutes while the release run's layouts
+took the same cores.
 
 Other targets:
 
