@@ -50,9 +50,9 @@ release-2.0                         05:58    ``make signoff-record`` on a clean 
 CI on a clean clone of ``8717748``  03:43    12 of 12 and 6 of 6 steps in 19.3 minutes
 clock-tree-test-192b                06:02    the clock-tree test with resized plants on the
                                              release run's layout: every fault caught
-release-2.0-bars                    --       ``make FB_TAPS=192 release`` in the same clone,
-                                             started 05:31; not ended when this record was
-                                             written
+release-2.0-bars                    06:43    ``make FB_TAPS=192 release`` in the same clone:
+                                             SIGNOFF PASS on the release bars, 30 checks with
+                                             the record check, in 72 minutes
 extra-rules-05                      06:09    ``make FB_TAPS=192 extra-rules
                                              EXTRA_RULES_PATIENCE=5 JOBS=4`` on release
                                              2.0's GDS: drc PASS with the extra rules, 139
@@ -258,10 +258,13 @@ Level  Setup without fill Setup with fill    Hold without fill Hold with fill
 128    +0.447 ns          +0.093 ns          +0.093 ns         +0.084 ns
 ====== ================== ================== ================= ================
 
-``make FB_TAPS=192 release``, sign-off's release bars, started in the same
-clone at 05:31, once the derivative's whole run had ended and beside its own
-checks. It had not ended when this record was written; every check that it had
-finished by then passed.
+``make FB_TAPS=192 release``, sign-off's release bars, ran in the same clone
+from 05:31, once the derivative's whole run had ended and beside its own
+checks, and passed in 72 minutes with the record check holding the whole run's
+figures::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS moorcroft_dfe_192: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Releases 1.0, 1.1 and 1.2 were rebuilt from their trees, and every final DEF
 matched its checksum (``7152a02b7d31``, ``c93ff542d493`` and ``4e936a135dd9``).

@@ -54,16 +54,16 @@ layouts side by side and gave:
 - `moorcroft_dfe` at 128 taps with the current flow: **SIGNOFF PASS**, 29
   checks, and all 17 own checks.
 
-`make FB_TAPS=192 release`, sign-off's release bars, was started in the same
-clone once the whole runs had ended, and had not ended when this README was
-written (every check that it had finished passed). The figures below come
+`make FB_TAPS=192 release` in the same clone then gave **SIGNOFF PASS** on
+sign-off's release bars, 30 checks with the record check among them, in 72
+minutes beside the own checks (run release-2.0-bars). The figures below come
 from run release-2.0. Sign-off's lock check reads the lock from outside the
 repository and had nothing to compare in the clone; in the working tree it
 passes.
 
 | Target | Limit | Measured in run release-2.0 | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `make signoff-record`, `make FB_TAPS=192 release` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; release bars SIGNOFF PASS, 30 checks | `make signoff-record`, `make FB_TAPS=192 release` |
 | Core clock, setup and hold | 137 MHz, every mode at slow, typical and fast | slack passes 60 of 60 items; setup +0.376 ns (slow), hold +0.084 ns (fast) | sign-off |
 | Timing with the metal fill | setup and hold in every mode at every corner | setup +0.189 ns (slow) and hold +0.079 ns (fast) with the fill drawn in as grounded metal (+0.376 ns and +0.084 ns without); every item of the timing passes in every mode and corner, electrical included | `make FB_TAPS=192 fill-timing` |
 | Core clock insertion | at most 3.5 ns from the pad | 2.982 ns to the latest sink, slow corner, on sign-off's extraction | `make FB_TAPS=192 clock-tree` |
@@ -103,9 +103,8 @@ a tenth of decap over its need, the core clock's skew is 0.283 ns, and the grid
 draws no TopVia2 under the supply bond pads. `signoff/pending` is empty. Open:
 
 - Release 2.0 needs one clean-checkout `make signoff-record` in which every
-  own check passes, and then `make FB_TAPS=192 release`. In run release-2.0 the
-  clock-tree test failed on its plants (mended since), and the release bars had
-  not ended.
+  own check passes. In run release-2.0 the clock-tree test failed on its plants
+  (mended since); the release bars passed.
 - The worst current density is a VSS Metal1 rail in the hub's bottom row at
   84.0% of the allowed at 1.25 times peak (57.4% at 128 taps).
 - The droop is a first-order estimate (charge over the region's own
