@@ -52,7 +52,7 @@ clock-tree-test-192b                06:02    the clock-tree test with resized pl
                                              release run's layout: every fault caught
 release-2.0-bars                    06:43    ``make FB_TAPS=192 release`` in the same clone:
                                              SIGNOFF PASS on the release bars, 30 checks with
-                                             the record check, in 72 minutes
+                                             the record check, in 69 minutes
 extra-rules-05                      06:09    ``make FB_TAPS=192 extra-rules
                                              EXTRA_RULES_PATIENCE=5 JOBS=4`` on release
                                              2.0's GDS: drc PASS with the extra rules, 139
@@ -260,7 +260,7 @@ Level  Setup without fill Setup with fill    Hold without fill Hold with fill
 
 ``make FB_TAPS=192 release``, sign-off's release bars, ran in the same clone
 from 05:31, once the derivative's whole run had ended and beside its own
-checks, and passed in 72 minutes with the record check holding the whole run's
+checks, and passed in 69 minutes with the record check holding the whole run's
 figures::
 
     PASS  record       16 of 16 items passed, 0 s

@@ -123,4 +123,4 @@ release-2.0-128,2026-12-22,signoff,0.447,,0.093,0,0,1111759,"the same run at 128
 clock-tree-test-192b,2026-12-22,check,,,,,,,"make FB_TAPS=192 clock-tree-test with plants of 50 and 160 kOhm on release-2.0's layout and extraction: every planted fault caught"
 extra-rules-05,2026-12-22,drc,,,,,0,,"make FB_TAPS=192 extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4 on release-2.0's GDS, deck in six parts, 139 min: drc PASS with the kit's extra rules; 837 Pad.fR markers inside black boxes noted and not counted; no Pad.gR or Pad.kR marker"
 ci-a422501,2026-12-22,ci,,,,,,,"CI on a clean clone of a422501 with an empty home: 12 of 12 steps at 128 taps and 6 of 6 at 192, side by side, in 15.4 min"
-release-2.0-bars,2026-12-22,signoff,0.376,,0.084,0,0,1379432,"make FB_TAPS=192 release in the clone of release-2.0: SIGNOFF PASS on the release bars with 30 checks, the record check among them, in 72 min"
+release-2.0-bars,2026-12-22,signoff,0.376,,0.084,0,0,1379432,"make FB_TAPS=192 release in the clone of release-2.0: SIGNOFF PASS on the release bars with 30 checks, the record check among them, in 69 min"

@@ -55,7 +55,7 @@ layouts side by side and gave:
   checks, and all 17 own checks.
 
 `make FB_TAPS=192 release` in the same clone then gave **SIGNOFF PASS** on
-sign-off's release bars, 30 checks with the record check among them, in 72
+sign-off's release bars, 30 checks with the record check among them, in 69
 minutes beside the own checks (run release-2.0-bars). The figures below come
 from run release-2.0. Sign-off's lock check reads the lock from outside the
 repository and had nothing to compare in the clone; in the working tree it
