@@ -25,8 +25,11 @@ SYNTH_RUN = KIT_IO_LIB=$(KIT_IO_LIB) SRAM_MASTERS="$(SRAM_MASTERS)" THREADS=$(TH
 
 LAYPNR ?= laypnr
 
+# Options of the layout tool's own, which the flow's stages read after their settings
+PNR_HOOKS = tools/layout_hooks.tcl
+
 # Run one stage script of the flow, logging to the file given
-PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log
+PNR_RUN = LAYOUT_HOOKS=$(PNR_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log
 
 # Warnings by which the timer tells of a constraint that names nothing
 PNR_SDC_MISSES = \[WARNING STA-[0-9]+\] .*( not found| does nothing|there is no clock)
