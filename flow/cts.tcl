@@ -23,8 +23,8 @@ set clock_ports {clk_core smp_clk spi_sclk}
 # limit, while release 1.0's tree mixed both families.
 set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2
     sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-clock_tree_synthesis -sink_clustering_size $clock_leaf_size -max_skew $clock_max_skew -apply_ndr none \
-    -buf_list $clock_buffers
+clock_tree_synthesis -sink_clustering_size $clock_leaf_size -apply_ndr none -buf_list $clock_buffers \
+    {*}$clock_tree_options
 
 # Give a buffer to a clock that the builder left without a tree
 foreach port $clock_ports {

@@ -6,7 +6,7 @@ FB_TAPS ?= 128
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
-LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/stage.tcl $(CONSTRAINTS)
+LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/stage.tcl flow/hooks.tcl $(PNR_HOOKS) $(CONSTRAINTS)
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan place check-floorplan picture content-changed scan cts route gds picture-routed check-routed

@@ -28,8 +28,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Take the core supply pads named for the west ahead of those named for the south. The ring fills the
+# west row and the north row west of the notch before the south row, and a package or board engineer
+# finds a supply pad by the side in its name.
+proc pad_side_rank {name} {
+    expr {[string match *_south_* $name] ? 1 : 0}
+}
+proc compare_pads {first second} {
+    set rank [expr {[pad_side_rank $first] - [pad_side_rank $second]}]
+    expr {$rank ? $rank : [lsort -dictionary [list $first $second]] eq [list $first $second] ? -1 : 1}
+}
 dict for {kind names} $pad_queue {
-    dict set pad_queue $kind [lsort -dictionary $names]
+    dict set pad_queue $kind [lsort -command compare_pads $names]
 }
 
 # Find a signal pad through the net of its port

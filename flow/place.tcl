@@ -4,7 +4,7 @@ source flow/procs.tcl
 
 # Spread the cells for wire length and timing, each unit within its region. The placer leaves the
 # netlist alone, because its own buffering strung the core reset through a chain of 50 buffers.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density {*}$place_options
 estimate_parasitics -placement
 report_slow_slack place "global placement"
 

@@ -155,7 +155,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-extract_parasitics -for_timing -ext_model_file $views/rcx_patterns.rules
+extract_parasitics -ext_model_file $views/rcx_patterns.rules {*}$extraction_options
 report_slow_slack route "extraction"
 foreach mode $modes {
     set_mode $mode

@@ -115,6 +115,8 @@ set scan_twins {
 # Placement
 set place_density 0.62
 set place_seed 1
+# Further options of the placer, which a tool's hook may set
+set place_options {}
 
 # Clock tree
 set clock_leaf_size 8
@@ -122,6 +124,14 @@ set clock_leaf_size 8
 # every core-clock sink before routing, and routing and extraction added 0.1 to 0.15 ns (route-192d).
 # At 0.15 ns the same placement came to 0.109 ns, with the tree 0.3 ns shorter.
 set clock_max_skew 0.15
+# Further options of the tree builder, which a tool's hook may set
+set clock_tree_options {}
+# Further options of the timing extraction, which a tool's hook may set
+set extraction_options {}
+# Options by which write_sdc writes one mode's constraints, which a tool's hook may set
+proc mode_sdc_options {mode} {
+    return {}
+}
 # Skew over every core-clock sink on sign-off's extraction: the specification's 0.6 ns at 128 taps, and
 # at 192 taps 0.35 ns, which keeps about release 1.1's margin
 set clock_skew_limit [dict get {128 0.6 192 0.35} $fb_taps]

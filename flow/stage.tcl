@@ -5,6 +5,7 @@ set design_output [expr {[info exists ::env(STAGE_OUTPUT)] ? $::env(STAGE_OUTPUT
 
 # Read the settings, the views and the constraints
 source flow/settings.tcl
+source flow/hooks.tcl
 source flow/setup.tcl
 
 # Run the stage's scripts in order

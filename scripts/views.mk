@@ -9,7 +9,7 @@ VIEWS_SPEF_DIR ?= $(BUILD)/signoff/parasitics
 VIEWS_TOP = moorcroft_dfe
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift bist
-VIEWS_TCL = flow/settings.tcl scripts/views_setup.tcl
+VIEWS_TCL = flow/settings.tcl flow/hooks.tcl $(PNR_HOOKS) scripts/views_setup.tcl
 VIEWS_SCAN_LIST = $(FLOW_DIR)/reports/scan_chains.txt
 
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/$(VIEWS_TOP)_$(mode).sdc)

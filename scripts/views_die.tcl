@@ -14,7 +14,7 @@ foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
     set_mode $mode
     set_propagated_clock [all_clocks]
-    write_sdc -mode $mode $views_dir/sdc/${top_module}_$mode.sdc
+    write_sdc {*}[mode_sdc_options $mode] $views_dir/sdc/${top_module}_$mode.sdc
     puts "views: constraints of $mode in $views_dir/sdc/${top_module}_$mode.sdc"
 }
 

@@ -3,6 +3,7 @@
 # Read the layout settings once
 if {![info exists top_module]} {
     source flow/settings.tcl
+    source flow/hooks.tcl
 }
 
 # Take the flow's standard cells and SRAMs at each corner, with the kit's own pad library in place of
