@@ -67,11 +67,13 @@ droop-test:
 
 # The pad ring's cells stand where release 1.1 has them. The derivative's larger die has a ring of its
 # own, so at 192 taps only the pads' sides, order along each side and masters are held to release 1.1.
+# Since release 2.0 each core supply pad is named for its side, so release 1.1's names are mapped first.
 RING_DEF = signoff/release_1_1_ring.def
+RING_NAMES = signoff/release_1_1_pad_names.tsv
 ifeq ($(FB_TAPS),128)
-RING_COMPARE = --compare $(RING_DEF)
+RING_COMPARE = --compare $(RING_DEF) --names $(RING_NAMES)
 else
-RING_COMPARE = --compare $(RING_DEF) --order
+RING_COMPARE = --compare $(RING_DEF) --names $(RING_NAMES) --order
 endif
 
 ring-check:
@@ -85,7 +87,7 @@ ring-check-test:
 	text = open('$(FLOW_DIR)/final.def').read(); \
 	text, count = re.subn(r'(sg13g2_IOPadVdd \+ (?:PLACED|FIXED) \(\s*)(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1); \
 	open('$(DECAP_DIR)/test/moved_pad.def', 'w').write(text); sys.exit(0 if count else 1)"
-	@if $(PYTHON) scripts/ring_def.py $(DECAP_DIR)/test/moved_pad.def --compare $(RING_DEF); then \
+	@if $(PYTHON) scripts/ring_def.py $(DECAP_DIR)/test/moved_pad.def $(RING_COMPARE); then \
 		echo "ring-check-test: FAIL, a moved pad passed"; exit 1; fi
 	@echo "ring-check-test: PASS, the moved pad is caught"
 else

@@ -20,10 +20,40 @@ def ring_cells(text):
     return cells
 
 
-def compare(ring_file, def_file):
+def read_names(names_file):
+    """Return the renames of a table of ring DEF names and layout names, bond pads included."""
+    names = {}
+    for line in open(names_file):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            print("ring_def: FAIL, %s has a line of %d names: %s" % (names_file, len(words), line.strip()))
+            sys.exit(1)
+        names[words[0]] = words[1]
+        names["IO_BOND_" + words[0]] = "IO_BOND_" + words[1]
+    if not names:
+        print("ring_def: FAIL, %s holds no name" % names_file)
+        sys.exit(1)
+    return names
+
+
+def renamed(cells, names):
+    """Return the ring DEF's cells under the layout's names."""
+    if not names:
+        return cells
+    missing = sorted(name for name in names if name not in cells)
+    if missing:
+        print("ring_def: FAIL, the ring DEF has no cell %s to rename" % " ".join(missing[:5]))
+        sys.exit(1)
+    print("ring_def: %d ring cells renamed" % len(names))
+    return {names.get(name, name): cell for name, cell in cells.items()}
+
+
+def compare(ring_file, def_file, names=None):
     """Fail unless every ring cell of the ring DEF stands in the layout as it was, and no other is added."""
     print("ring_def: comparing the ring of %s with %s" % (def_file, ring_file))
-    frozen = ring_cells(open(ring_file).read())
+    frozen = renamed(ring_cells(open(ring_file).read()), names)
     layout = ring_cells(open(def_file).read())
     if not frozen:
         print("ring_def: FAIL, %s holds no ring cell" % ring_file)
@@ -77,11 +107,14 @@ def ring_pads(text):
     return pads, order
 
 
-def compare_order(ring_file, def_file):
+def compare_order(ring_file, def_file, names=None):
     """Fail unless every pad of the ring DEF stands on the same side of the layout in the same order,
     with the same master, and no pad is added. Positions and fillers are free."""
     print("ring_def: comparing the sides and order of the pads of %s with %s" % (def_file, ring_file))
     frozen, frozen_order = ring_pads(open(ring_file).read())
+    if names:
+        frozen = renamed(frozen, names)
+        frozen_order = {key: [names.get(name, name) for name in order] for key, order in frozen_order.items()}
     layout, layout_order = ring_pads(open(def_file).read())
     if not frozen:
         print("ring_def: FAIL, %s holds no ring pad" % ring_file)
@@ -122,11 +155,14 @@ def main():
     parser.add_argument("--compare", metavar="RING_DEF", help="compare the layout's ring with a ring DEF instead")
     parser.add_argument("--order", action="store_true",
                         help="with --compare, compare only the pads' sides, order and masters, not their positions")
+    parser.add_argument("--names", metavar="TABLE",
+                        help="with --compare, rename the ring DEF's cells by a table of old and new names")
     arguments = parser.parse_args()
-    if arguments.order and not arguments.compare:
-        parser.error("--order needs --compare")
+    if (arguments.order or arguments.names) and not arguments.compare:
+        parser.error("--order and --names need --compare")
     if arguments.compare:
-        (compare_order if arguments.order else compare)(arguments.compare, arguments.def_file)
+        names = read_names(arguments.names) if arguments.names else None
+        (compare_order if arguments.order else compare)(arguments.compare, arguments.def_file, names)
         return
     if not arguments.output or not arguments.release:
         parser.error("give the output and --release")
