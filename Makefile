@@ -33,6 +33,7 @@ include scripts/fill_timing.mk
 include scripts/releases.mk
 include scripts/decap.mk
 include scripts/extra_rules.mk
+include scripts/sram_power.mk
 
 .PHONY: all cases model-test bench signoff-ci early ci signoff signoff-checks signoff-record release results clean
 
@@ -83,7 +84,7 @@ SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-routed ring-check ring-check-test clock-tree clock-tree-test droop droop-test scan-sim bist-netlist bist-mutants xcheck \
-	current-density worst-paths views views-check power-report fill-timing
+	current-density worst-paths views views-check power-report fill-timing sram-access-power
 # The checks read sign-off's extraction, and the timing with fill compares with the whole run
 SIGNOFF_CHECK_VARIABLES = CLOCK_TREE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef POWER_RUN=$(POWER_RUN)
 FILL_BARE_DIR = $(SIGNOFF_DIR)
@@ -160,13 +161,13 @@ release:
 # views, and the results outside it. Run it with -k, so that a failing step leaves the others to run.
 results: route gds picture picture-routed doc/pad_map.rst signoff-level board-timing convergence release-1.1-rebuild \
 	release-1.2-rebuild
+	$(MAKE) decap-budget
 	$(MAKE) -k FB_TAPS=192 results-192
 
 # The derivative's results, with its decap budget and power figures drawn from its own sign-off run
 .PHONY: results-192
 results-192: route gds picture picture-routed doc/pad_map$(DOC_SUFFIX).rst signoff-level convergence
 	$(MAKE) decap-budget
-	$(MAKE) power-report POWER_RUN=signoff-192-01
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early -j $(JOBS)
@@ -175,9 +176,9 @@ early: $(FLOW_DIR)/place.def
 # two levels build in folders of their own, so their steps run side by side, each level's log is
 # printed whole once both are done, and the threads are shared between them.
 CI_STEPS = model-test signoff-ci place check-floorplan equivalence early xcheck xcheck-plant bist-netlist bist-mutants \
-	current-density-test decap-cells
+	current-density-test decap-cells sram-access-test
 # Steps of the derivative at 192 taps, each run as make FB_TAPS=192 STEP
-CI_STEPS_192 = model-test signoff-ci place check-floorplan equivalence early
+CI_STEPS_192 = model-test signoff-ci place check-floorplan equivalence early sram-access-test
 CI_DIR = build/ci
 CI_JOBS = 7
 
