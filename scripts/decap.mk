@@ -3,15 +3,14 @@
 DECAP_DIR = $(BUILD)/decap
 KIT_SPICE_INIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit
 
-# Sign-off run from which the budget is drawn: at 128 taps release 1.1's, rebuilt, whose layout has no
-# decap; for the derivative its own whole run
-ifeq ($(FB_TAPS),128)
-DECAP_BUDGET_RUN ?= $(OLD_RELEASES_DIR)/build/signoff_step_floor
-else
+# Sign-off run from which the budget is drawn: since release 2.0, with the SRAMs' counted access
+# power in the configuration, the level's own run (until then release 1.1's rebuilt run at 128 taps)
 DECAP_BUDGET_RUN ?= $(SIGNOFF_DIR)
-endif
 # Sign-off run of the layout that the droop check judges
 DROOP_RUN ?= $(SIGNOFF_DIR)
+# The runs' configuration, whose per-macro power the droop script adds to the engine's instance table
+DECAP_BUDGET_CONFIG ?= $(CONFIG)
+DROOP_CONFIG ?= $(CONFIG)
 
 .PHONY: decap-cells decap-budget droop droop-test ring-check ring-check-test
 
@@ -31,15 +30,15 @@ decap-cells:
 	print('decap-cells: %s' % ('FAIL, settings differ for ' + ' '.join(bad) if bad else 'PASS, the settings hold the cells\' capacitance')); \
 	sys.exit(1 if bad else 0)"
 
-# The budget of the power-integrity guide, from the sign-off run of release 1.1
+# The budget of the power-integrity guide, from the level's sign-off run
 decap-budget:
-	$(PYTHON) scripts/decap_droop.py $(DECAP_BUDGET_RUN)/layout/final.def $(DECAP_BUDGET_RUN) --budget \
+	$(PYTHON) scripts/decap_droop.py $(DECAP_BUDGET_RUN)/layout/final.def $(DECAP_BUDGET_RUN) --budget --config $(DECAP_BUDGET_CONFIG) \
 		--report doc/decap_budget$(DOC_SUFFIX).rst
 
 # First-order droop of every region of the signed-off layout against its target
 droop:
 	@mkdir -p $(DECAP_DIR)
-	$(PYTHON) scripts/decap_droop.py $(FLOW_DIR)/final.def $(DROOP_RUN) --report $(DECAP_DIR)/droop.rst
+	$(PYTHON) scripts/decap_droop.py $(FLOW_DIR)/final.def $(DROOP_RUN) --config $(DROOP_CONFIG) --report $(DECAP_DIR)/droop.rst
 
 # The same layout without its decap must fail the target
 droop-test:
@@ -50,7 +49,7 @@ droop-test:
 	text, count = re.subn(r'^\s*- \S+ sg13g2_decap_\d+ .*?;\n', '', text, flags=re.M); \
 	open('$(DECAP_DIR)/test/no_decap.def', 'w').write(text); \
 	print('droop-test: removed %d decap cells' % count); sys.exit(0 if count else 1)"
-	@if $(PYTHON) scripts/decap_droop.py $(DECAP_DIR)/test/no_decap.def $(DROOP_RUN) > $(DECAP_DIR)/test/droop.log 2>&1; then \
+	@if $(PYTHON) scripts/decap_droop.py $(DECAP_DIR)/test/no_decap.def $(DROOP_RUN) --config $(DROOP_CONFIG) > $(DECAP_DIR)/test/droop.log 2>&1; then \
 		cat $(DECAP_DIR)/test/droop.log; echo "droop-test: FAIL, the layout without decap passed"; exit 1; fi
 	@grep "over the target" $(DECAP_DIR)/test/droop.log || { cat $(DECAP_DIR)/test/droop.log; \
 		echo "droop-test: FAIL, the check stopped for another reason"; exit 1; }
@@ -59,11 +58,18 @@ droop-test:
 	text = open('$(FLOW_DIR)/final.def').read(); \
 	text, count = re.subn(r'^\s*- \S+ sg13g2_(?!decap|fill)\S+ .*?;\n', '', text, count=1, flags=re.M); \
 	open('$(DECAP_DIR)/test/short.def', 'w').write(text); sys.exit(0 if count else 1)"
-	@if $(PYTHON) scripts/decap_droop.py $(DECAP_DIR)/test/short.def $(DROOP_RUN) > $(DECAP_DIR)/test/short.log 2>&1; then \
+	@if $(PYTHON) scripts/decap_droop.py $(DECAP_DIR)/test/short.def $(DROOP_RUN) --config $(DROOP_CONFIG) > $(DECAP_DIR)/test/short.log 2>&1; then \
 		cat $(DECAP_DIR)/test/short.log; echo "droop-test: FAIL, a layout that the run did not sign off passed"; exit 1; fi
 	@grep "is not the layout that the run signed off" $(DECAP_DIR)/test/short.log || { cat $(DECAP_DIR)/test/short.log; \
 		echo "droop-test: FAIL, the check stopped for another reason"; exit 1; }
-	@echo "droop-test: PASS, the layout without decap misses the target, and another layout is refused"
+	@echo "droop-test: $(DROOP_CONFIG) without its per-macro power"
+	@sed '/^macro_mw\./d' $(DROOP_CONFIG) > $(DECAP_DIR)/test/no_macro_mw.toml
+	@if grep -q "^macro_mw\." $(DROOP_CONFIG) && ! $(PYTHON) scripts/decap_droop.py $(FLOW_DIR)/final.def $(DROOP_RUN) \
+		--config $(DECAP_DIR)/test/no_macro_mw.toml > $(DECAP_DIR)/test/no_macro_mw.log 2>&1; then \
+		grep "configuration is not the run's" $(DECAP_DIR)/test/no_macro_mw.log || { cat $(DECAP_DIR)/test/no_macro_mw.log; \
+		echo "droop-test: FAIL, the check stopped for another reason"; exit 1; }; \
+	else cat $(DECAP_DIR)/test/no_macro_mw.log; echo "droop-test: FAIL, the run's power passed without its per-macro power"; exit 1; fi
+	@echo "droop-test: PASS, the layout without decap misses the target, another layout is refused, and so is a configuration without the run's per-macro power"
 
 # The pad ring's cells stand where release 1.1 has them. The derivative's larger die has a ring of its
 # own, so at 192 taps only the pads' sides, order along each side and masters are held to release 1.1.

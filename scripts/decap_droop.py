@@ -2,11 +2,13 @@
 # Decap budget and first-order droop by region
 
 import argparse
+import json
 import math
 import os
 import re
 import subprocess
 import sys
+import tomllib
 
 SETTINGS = "flow/settings.tcl"
 VDD = 1.2
@@ -222,6 +224,8 @@ def main():
     parser.add_argument("signoff_dir", help="a whole sign-off run of that layout")
     parser.add_argument("--report", help="table of the figures, for the documents")
     parser.add_argument("--budget", action="store_true", help="give the decap each region needs, not the droop")
+    parser.add_argument("--config", required=True,
+                        help="the run's sign-off configuration, whose [power] macro_mw the run added to each macro")
     arguments = parser.parse_args()
 
     settings = read_settings(["sram_masters", "decap_masters", "decap_capacitance_ff", "droop_window_ns",
@@ -254,6 +258,33 @@ def main():
     if not os.path.isfile(signoff_def):
         fail("no layout %s in the sign-off run" % signoff_def)
     power = read_power(paths["power"])
+    # The power table holds the engine's figures; the run's power also holds the configuration's
+    # per-macro power, which is added here to each instance of its master as internal power
+    try:
+        with open(arguments.config, "rb") as stream:
+            added_mw = tomllib.load(stream).get("power", {}).get("macro_mw", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail("cannot read %s: %s" % (arguments.config, error))
+    masters = {name: entry[0] for name, entry in design["components"].items()}
+    for master, value in added_mw.items():
+        chosen = [name for name, cell in masters.items() if cell == master and name in power]
+        if not chosen:
+            fail("%s adds %s mW to %s, which the layout's power table does not hold" % (arguments.config, value, master))
+        for name in chosen:
+            internal, switching, leakage = power[name]
+            power[name] = (internal + float(value) * 1e-3, switching, leakage)
+        print("decap_droop: %s mW added to each of %d instances of %s" % (value, len(chosen), master))
+    report_path = os.path.join(arguments.signoff_dir, "report.json")
+    try:
+        with open(report_path) as stream:
+            run_power = json.load(stream)["figures"]["power_mw"]
+    except (OSError, KeyError, ValueError) as error:
+        fail("no power_mw in %s: %s" % (report_path, error))
+    table_power = sum(sum(entry) for entry in power.values()) * 1e3
+    if abs(table_power - run_power) > 0.002 * run_power:
+        fail("the power table with %s's macro_mw gives %.2f mW, the run's power_mw is %.2f mW: "
+             "the configuration is not the run's" % (arguments.config, table_power, run_power))
+    print("decap_droop: the power table with the per-macro power gives %.2f mW, as the run does" % table_power)
     rates = read_activity(paths["activity"])
     caps = read_spef_caps(paths["spef"])
     pins, sequential = read_liberty_pins(paths["liberty"])

@@ -62,4 +62,15 @@ power-report-test: $(POWER_OUT)/current_density.txt
 	@grep -q "FAIL .*VDD.voltage.csv:1000: '1.19x' is not a number" $(POWER_TEST)/broken.log || { \
 		echo "power-report-test: failed for another reason"; exit 1; }
 	@test ! -f $(POWER_TEST)/figures.rst || { echo "power-report-test: figures written from a broken run"; exit 1; }
-	@echo "power-report-test: both broken copies fail"
+	@sed '/^macro_mw\./d' $(POWER_CONFIG) > $(POWER_TEST)/no_macro_mw.toml
+	@echo "power-report-test: $(POWER_CONFIG) without its per-macro power in $(POWER_TEST)/no_macro_mw.toml"
+	@if ! grep -q "^macro_mw\." $(POWER_CONFIG); then echo "power-report-test: $(POWER_CONFIG) has no per-macro power"; exit 1; fi
+	@if $(PYTHON) scripts/power_report.py --run broken --signoff $(POWER_SIGNOFF) --def $(POWER_DEF) \
+		--lef-folder $(POWER_LEF_DIR) --config $(POWER_TEST)/no_macro_mw.toml --density $< --out $(POWER_TEST) \
+		--figures $(POWER_TEST)/figures.rst --picture $(POWER_TEST)/ir_drop.png > $(POWER_TEST)/no_macro_mw.log; then \
+		echo "power-report-test: passed a run whose power holds per-macro power that the configuration lacks"; exit 1; fi
+	@tail -1 $(POWER_TEST)/no_macro_mw.log
+	@grep -q "FAIL .*the instance table gives .* mW for total" $(POWER_TEST)/no_macro_mw.log || { \
+		echo "power-report-test: failed for another reason"; exit 1; }
+	@test ! -f $(POWER_TEST)/figures.rst || { echo "power-report-test: figures written from a broken run"; exit 1; }
+	@echo "power-report-test: both broken copies and the configuration without per-macro power fail"

@@ -67,7 +67,11 @@ def read_run(path):
     figures = report.get("figures", {})
     wanted = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
               "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "workload_ns",
-              "ir_drop_pct", "setup_slack_ns", "hold_slack_ns", "cell_area_um2"]
+              "ir_drop_pct"]
+    # A whole run also gives the slack and area that the run table holds; a run of the power and ir
+    # checks alone (signoff run --only power,ir) does not
+    if not report.get("not_run"):
+        wanted += ["setup_slack_ns", "hold_slack_ns", "cell_area_um2"]
     missing = [name for name in wanted if name not in figures]
     if missing:
         raise InputError(f"{path}: no figure {', '.join(missing)}")
@@ -137,9 +141,11 @@ def check_run_table(path, run, report):
             if row.get("run") != run:
                 continue
             figures = report["figures"]
-            pairs = [("wns_ns", figures["setup_slack_ns"], 0.001), ("hold_ns", figures["hold_slack_ns"], 0.001),
-                     ("area_um2", figures["cell_area_um2"], 1.0)]
+            pairs = [("wns_ns", figures.get("setup_slack_ns"), 0.001), ("hold_ns", figures.get("hold_slack_ns"), 0.001),
+                     ("area_um2", figures.get("cell_area_um2"), 1.0)]
             for column, value, tolerance in pairs:
+                if value is None:
+                    continue
                 if row.get(column) and abs(number(row[column], f"{path} {run} {column}") - value) > tolerance:
                     raise InputError(f"{path}: {run} gives {column} {row[column]}, the run's report {value:g}")
             return "matches the run table"
@@ -163,7 +169,8 @@ def read_power_settings(path):
     if not power or "mode" not in power or "workload" not in power:
         raise InputError(f"{path}: no [power] section with mode and workload")
     typical = [corner["name"] for corner in config.get("corner", []) if corner.get("role") == "typical"]
-    return power["mode"], power["workload"], typical[0] if typical else "typical"
+    added = {name: float(value) for name, value in power.get("macro_mw", {}).items()}
+    return power["mode"], power["workload"], typical[0] if typical else "typical", added
 
 
 # Power
@@ -199,9 +206,14 @@ def group_of(name, cell):
     return "combinational logic"
 
 
-def read_instances(path):
-    """Power of each group in mW, and the names of the cells that draw no current."""
+def read_instances(path, added=None):
+    """Power of each group in mW, and the names of the cells that draw no current. The table holds the
+    engine's figures; the configuration's per-macro power (added, in mW) joins each instance of its
+    master as internal power, as it joins the run's totals and supply currents. The third result gives
+    each master's instances, engine figure and addition, in mW."""
+    added = added or {}
     groups = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    macros = defaultdict(lambda: [0, 0.0, 0.0])
     idle = set()
     with open(need(path), newline="") as stream:
         rows = csv.reader(stream, delimiter="\t")
@@ -220,10 +232,18 @@ def read_instances(path):
                 idle.add(row[0])
             group = groups[name]
             group[0] += 1
-            group[1] += internal * 1000
+            group[1] += internal * 1000 + added.get(row[1], 0.0)
+            if row[1] in added:
+                macro = macros[row[1]]
+                macro[0] += 1
+                macro[1] += total * 1000
+                macro[2] += added[row[1]]
             group[2] += switching * 1000
             group[3] += leakage * 1000
-    return dict(groups), idle
+    for master in added:
+        if master not in macros:
+            raise InputError(f"the configuration adds {added[master]} mW to {master}, which {path} does not hold")
+    return dict(groups), idle, dict(macros)
 
 
 def check_groups(groups, figures):
@@ -374,7 +394,8 @@ def read_density(path):
             net = match.group(1)
             nets[net] = {"items": int(match.group(2)), "over": int(match.group(3)),
                          "scale": float(match.group(4)), "share": int(match.group(5)) / 100,
-                         "layers": {}, "unjudged": [], "legs": [], "stacks": [], "corner": None}
+                         "layers": {}, "unjudged": [], "legs": [], "stacks": [], "corner": None,
+                         "outside": None, "connections": []}
             context = None
             continue
         if net is None:
@@ -397,6 +418,9 @@ def read_density(path):
             elif context and context[0] == "leg":
                 record["legs"][-1]["worst"] = item
                 context = None
+            elif context and context[0] == "connection" and item["layer"] == context[1]:
+                record["connections"][-1]["worst"] = item
+                context = None
             else:
                 raise InputError(f"{where}: item outside a layer or ring leg: '{line}'")
             continue
@@ -405,6 +429,20 @@ def read_density(path):
             record["unjudged"].append({"layer": match.group(1), "count": int(match.group(2)), "where": match.group(3),
                                        "milliamps": float(match.group(4)), "at": match.group(5)})
             context = None
+            continue
+        # The supply pads' connections outside the core ring, each layer's and kind's worst item
+        match = re.fullmatch(r"  supply pad connections outside the ring: (\d+) items", line)
+        if match:
+            record["outside"] = int(match.group(1))
+            context = None
+            continue
+        if line == "  supply pad connections: not found (no ring wire)":
+            raise InputError(f"{where}: the current check found no core ring")
+        match = re.fullmatch(r"    (\d+) (\w+) items on (\w+), worst:", line)
+        if match and record["outside"] is not None:
+            record["connections"].append({"count": int(match.group(1)), "kind": match.group(2),
+                                          "layer": match.group(3), "worst": None})
+            context = ("connection", match.group(3))
             continue
         if line == "  ring along the notch:":
             context = None
@@ -442,6 +480,9 @@ def read_density(path):
     for name, record in nets.items():
         if not record["layers"] or any(not layer["worst"] for layer in record["layers"].values()):
             raise InputError(f"{path}: {name} has a layer without items")
+        if record["outside"] is None or any(entry["worst"] is None for entry in record["connections"]) or \
+                sum(entry["count"] for entry in record["connections"]) != record["outside"]:
+            raise InputError(f"{path}: {name} has no complete list of the supply pad connections outside the ring")
         if abs(record["scale"] - LOAD_SCALE) > 1e-9:
             raise InputError(f"{path}: currents scaled by {record['scale']:g}, expected {LOAD_SCALE:g}")
     return nets
@@ -682,11 +723,11 @@ def main():
         progress(f"{checked} tracked inputs of the run match commit {arguments.commit}")
     table_note = check_run_table(arguments.runs, arguments.run, report)
     progress(f"{arguments.run}: {table_note}")
-    mode, workload, corner = read_power_settings(arguments.config)
+    mode, workload, corner, added = read_power_settings(arguments.config)
 
     # Read the power by group
     pins = read_power_log(signoff / "power" / "power.log")
-    groups, idle = read_instances(signoff / "power" / "instances.tsv")
+    groups, idle, macros = read_instances(signoff / "power" / "instances.tsv", added)
     check_groups(groups, figures)
     io_volts, io_library = read_io_voltage(signoff / "power" / "power.tcl")
     progress(f"power: {figures['power_mw']:.1f} mW over {sum(group[0] for group in groups.values())} instances, "
@@ -856,7 +897,8 @@ def main():
     unjudged = max((entry for net in NETS for entry in density[net]["unjudged"]),
                    key=lambda entry: entry["milliamps"], default=None)
     rst = [f".. Generated by scripts/power_report.py from sign-off run {arguments.run}; do not edit.", ""]
-    rst += paragraph(f"Every figure below comes from sign-off run {arguments.run}{commit}. Its power check takes "
+    scope = (f" (its {' and '.join(sorted(report['checks']))} checks alone)" if report.get("not_run") else "")
+    rst += paragraph(f"Every figure below comes from sign-off run {arguments.run}{scope}{commit}. Its power check takes "
                      f"the switching activity of the testbench run ``{bench_test(workload)}`` in mode ``{mode}`` "
                      f"({figures['workload_ns'] / 1000:.1f} us of traffic, {pins:,} annotated pins) and computes "
                      f"the power at the {corner} corner. This workload is the peak load that the limits refer to.")
@@ -865,6 +907,14 @@ def main():
                      f"the pad model gives them {adc_milliwatts:.1f} mW of switching power. No signal switches "
                      f"there, so that figure is left out of the supply currents. The other pads take "
                      f"{io_milliwatts:.2f} mW.")
+    if macros:
+        rst += paragraph("The SRAM rows hold the per-macro power of the configuration's ``[power] macro_mw``, which "
+                         "sign-off adds to the engine's figure of each instance, in its totals and supply currents: "
+                         + "; ".join(f"{value[2] / value[0]:.3f} mW on each {master} ({value[0]} "
+                                     f"{'instance' if value[0] == 1 else 'instances'}, engine {value[1]:.2f} mW "
+                                     f"in all)"
+                                     for master, value in sorted(macros.items()))
+                         + ". The SRAM access power section of the power-integrity guide gives the count behind it.")
     rst += ["Static IR drop", "~~~~~~~~~~~~~~", ""] + rst_table(drop_header, drop_rows)
     rst += paragraph(f"Static drop scales with the current, so {LOAD_SCALE:g} times the peak power gives "
                      f"{LOAD_SCALE:g} times the drop. The worst instances of each rail (fill cells left out) are:")
@@ -879,6 +929,12 @@ def main():
     rst += rst_table(density_header, density_rows)
     rst += paragraph("The ring legs along the notch and the via stacks around its inner corner are:")
     rst += rst_table(notch_header, notch_rows)
+    connection_rows = [(net, entry["layer"], entry["kind"], f"{entry['count']:,}", entry["worst"]["at"],
+                        f"{entry['worst']['milliamps']:.3f} mA", f"{entry['worst']['ratio']:.1%}")
+                       for net in NETS for entry in density[net]["connections"]]
+    rst += paragraph("Between the core ring and the pad cells' supply bars, the supply pads' straps and vias "
+                     "give, the worst of each layer:")
+    rst += rst_table(("Net", "Layer", "Kind", "Items", "Worst at", "Current", "Of allowed"), connection_rows)
     if unjudged:
         rst += paragraph("Segments inside the pins of cells, SRAMs and pads are not judged, because the DEF does not "
                          f"give their width. The largest of them carries {unjudged['milliamps']:.1f} mA at "
