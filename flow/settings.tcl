@@ -169,20 +169,23 @@ set sram_access_ns 3.07
 set droop_target_mv 60.0
 set static_drop_room_pct 2.0
 set sram_strip_margin 120.0
-# At 192 taps the needs come from the derivative's own peak-workload run on the closure's placement,
-# route-192e (make FB_TAPS=192 decap-budget), and the targets are a fifth over them
+# Since release 2.0 the SRAM strips' needs come from each level's peak-workload run with the SRAMs'
+# counted access power (the per-macro power of sign-off's configuration), power-after-128 and
+# power-after-192 (make droop on their layouts), and their targets are a tenth over them. The other
+# regions keep the needs of release 1.1's run at 128 taps and of route-192e at 192 taps, and their
+# targets, since the SRAMs' access power does not reach them.
 set decap_needed_nf [dict get {
-    128 {hub 0.285 north-west 0.205 south-east 0.127 sram 1.062}
-    192 {hub 0.390 north-west 0.164 south-east 0.263 sram 1.358}
+    128 {hub 0.285 north-west 0.205 south-east 0.127 sram 1.289}
+    192 {hub 0.390 north-west 0.164 south-east 0.263 sram 1.640}
 } $fb_taps]
 set decap_target_nf [dict get {
-    128 {hub 0.314 north-west 0.226 south-east 0.140 sram 1.168}
-    192 {hub 0.468 north-west 0.197 south-east 0.316 sram 1.630}
+    128 {hub 0.314 north-west 0.226 south-east 0.140 sram 1.418}
+    192 {hub 0.468 north-west 0.197 south-east 0.316 sram 1.804}
 } $fb_taps]
-# Sites left free at each end of a run for the repair after routing. At 192 taps the rows within the
-# strips were full with two (route-192e held the strips' need 1.06 times), and the strips keep one.
+# Sites left free at each end of a run for the repair after routing. In the SRAM strips, whose rows
+# cannot hold a tenth over the need with the counted SRAM power, one site at 128 taps and none at 192.
 set decap_band_sites 2
-set decap_strip_band_sites [dict get {128 2 192 1} $fb_taps]
+set decap_strip_band_sites [dict get {128 1 192 0} $fb_taps]
 set decap_tile 20.0
 set vdd_pad_master sg13g2_IOPadVdd
 set slow_supply_volts 1.08
