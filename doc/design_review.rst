@@ -735,3 +735,37 @@ and the 128-tap floorplan, which the rule leaves unchanged.
      - The specification records both slips beside the estimate, which the
        derivative's own budgets have replaced.
      - the closure's decap budget (CL-2)
+
+Release 2.0: SRAM access power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finding below came from counting the SRAMs' accesses in the workload
+against sign-off's power engine (power-integrity guide, section SRAM access
+power). Its change is in both levels' configurations and layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - SP-1
+     - Sign-off's power engine gave each 64x64 SRAM about 2.43 mW on the
+       workload, where its counted accesses at the Liberty's energies take
+       4.25 mW, so the core was 11.0 mW (128 taps) and 14.8 mW (192 taps)
+       under its power, and the IR drop, current density and droop rested
+       on that. At the counted power the SRAM strips drooped 64.8 and
+       63.2 mV against the 60 mV target.
+     - major
+     - The count is a make target and an own check at sign-off, the
+       configurations add the largest difference per master as per-macro
+       power, the droop and power-report scripts add it to the engine's
+       instance table, and the strips get more decap with a narrower repair
+       band (56.6 and 59.4 mV). Their decap stays at 1.08 and 1.01 times
+       the need, listed as open.
+     - the record run of release 2.0 (``make signoff-record``): sign-off's
+       power and ir checks with the per-macro power, and the own checks
+       ``sram-access-power``, ``droop`` and ``current-density``

@@ -65,6 +65,164 @@ takes the switching activity of that run, in mode ``func`` at the typical
 corner, and its ir check solves the static drop of VDD and VSS with each rail
 fed at its supply pads' bond pads.
 
+SRAM access power
+-----------------
+
+Sign-off's power engine undercounts the SRAMs. Their Liberty views give each
+rising edge of ``A_CLK`` an energy under a condition on ``A_MEN``, ``A_WEN``
+and ``A_REN`` (39.05 pJ for a read and 50.50 pJ for a write of a 64x64 at the
+typical corner), and the engine weighs those energies by the pins' separate
+duty cycles, although the enables move together and the clock gate passes an
+edge only when the SRAM is enabled. On the workload it gave each 64x64 SRAM
+about 2.43 mW, where its counted accesses take 4.25 mW.
+
+Since release 2.0 the access power is counted and added to sign-off's figures:
+
+#. ``tests/sram_access_monitor.sv`` is bound into both SRAM models. It counts
+   the rising edges of ``A_CLK`` in each joint state of ``A_MEN``, ``A_WEN``
+   and ``A_REN``, and those of ``A_BIST_CLK`` in each joint state of the BIST
+   enables, with an edge at an unknown enable counted apart.
+#. ``make sram-access-power`` runs the bench's workload with the monitor (the
+   simulator's four-state run, 0 to 386,470.712 ns, the window of sign-off's
+   power check) and ``scripts/sram_access_power.py``, which reads each clock
+   pin's rise energies and their conditions from the SRAMs' typical Liberty,
+   prices every edge, and sets the result against the engine's figure of each
+   instance in the run's ``power/instances.tsv``. It fails on a missing or
+   unread monitor line, an instance without a row or a row without a line, an
+   edge in a state that the workload never reaches (``001``, ``010``, ``011``
+   and ``111``) or at an unknown enable, a run of another length, and a
+   configured per-macro power that lies below the largest difference of its
+   master or more than 0.010 mW above it.
+#. The largest difference of each master is sign-off's ``[power] macro_mw``
+   in both levels' configurations, which sign-off adds to every instance of
+   the master: 1.824 mW on each 64x64 and 0.024 mW on the capture SRAM at 128
+   taps, 1.841 mW and 0.024 mW at 192 taps. It reaches the run's totals and
+   the supply currents of its ir check (the supply pads carry the corrected
+   current, as the power report checks), but not ``power/instances.tsv``,
+   which keeps the engine's figures. ``scripts/decap_droop.py`` and
+   ``scripts/power_report.py`` therefore add the configuration's per-macro
+   power to each instance themselves, and both fail when the table and the
+   configuration do not add up to the run's power (``make droop-test`` and
+   ``make power-report-test`` show it with a configuration that lacks it).
+
+``make sram-access-test`` holds the count to a known answer. The memory BIST
+bench runs March C-, 5 reads and 5 writes a word on ``A_BIST_CLK``, over the
+64 words of each coefficient SRAM (the collar skips addresses 64 to 255) and
+the 256 of the capture SRAM, and the initialization pass after the reset and
+after BIST writes words 0 to 15 of each coefficient SRAM on ``A_CLK``. The
+count must give 320 reads, 320 BIST writes and 32 writes on each 64x64, 1,280
+reads and writes on the capture SRAM, and 0.64383 and 3.07815 mW over the
+bench's 47,018.7 ns, worked out by hand from the Liberty's energies. The same
+target shows the script failing on a log without the capture SRAM's line, on
+instance rows without one SRAM, on one edge in state ``111``, on three edges
+at an unknown enable and on a line without one of its counts.
+
+The workload writes each coefficient SRAM twice per symbol, not three times.
+Slot cycles 8 and 9 write back the two updated words of the previous slot's
+quarter, and cycle 10 copies a live word into the snapshot only in the eight
+slots after the host arms a snapshot (specification, Snapshot), in which
+updates pause. The workload arms one snapshot, at symbol 1,200, so cycle 10
+is idle in nearly every slot. Each 64x64 makes about 31,800 reads (8 a slot,
+and the host's live-tap reads in the FF SRAMs) and 7,960 writes, which include
+the initialization pass's 16. The plan's estimate of three writes per symbol
+at the full line rate is an upper bound for a host that snapshots without a
+pause.
+
+The figures per instance come from the runs named at their heads:
+
+.. include:: sram_access.rst
+
+At 192 taps:
+
+.. include:: sram_access_192.rst
+
+What the count leaves out: it prices the clock pins' access energies only. The
+engine's figure for the data, address and BIST pins' internal power and the
+leakage is replaced, not added to, since each instance's corrected figure is
+the engine's plus the difference. Each master's largest difference is added
+to all its instances, which over-counts the others by up to 0.04 mW each.
+
+The grid at the counted power
+-----------------------------
+
+Sign-off's power and ir checks (``signoff run --only power,ir``) and the
+project's droop and current-density checks were run on each level's final
+layout of the tree before the correction with the engine's power (runs
+power-before-128 and power-before-192), on the same layouts with the
+per-macro power (power-after-128 and power-after-192), and on the layouts
+rebuilt with the SRAM strips' larger decap (power-fix-128 and power-fix-192).
+Current densities are at 1.25 times peak power as shares of the allowed
+density; drops are at peak power.
+
+================================ ========== ========== ========== ========== ========== ==========
+Figure                           Before 128 After 128  Fixed 128  Before 192 After 192  Fixed 192
+================================ ========== ========== ========== ========== ========== ==========
+Whole die (mW)                   143.75     154.72     154.72     164.47     179.23     179.48
+Core (mW)                        72.29      83.26      83.26      93.02      107.77     108.03
+SRAMs (mW)                       14.65      25.62      25.62      19.46      34.22      34.26
+Static drop VDD                  0.93%      1.04%      0.98%      0.94%      1.05%      1.03%
+Static drop VSS                  0.60%      0.68%      0.68%      0.69%      0.79%      0.79%
+Both rails together (budget 2%)  1.54%      1.72%      1.67%      1.64%      1.85%      1.82%
+Worst current density, Metal1    57.4%      66.5%      69.4%      84.0%      97.7%      98.0%
+SRAM straps, Metal5              21.1%      26.9%      27.0%      22.2%      28.4%      28.7%
+Vias over the SRAMs, Via4        5.3%       6.2%       6.2%       6.1%       6.6%       6.6%
+Vias over the SRAMs, TopVia1     27.8%      35.4%      35.6%      29.2%      37.5%      37.9%
+Droop hub (mV)                   53.4       53.4       53.4       51.8       51.8       51.8
+Droop north-west arm (mV)        53.1       53.1       53.1       52.2       52.2       52.2
+Droop south-east arm (mV)        46.0       46.0       46.0       52.2       52.2       52.2
+Droop SRAM strips (mV)           56.4       64.8       56.6       54.3       63.2       59.4
+Decap over need, hub             1.16       1.16       1.16       1.20       1.20       1.20
+Decap over need, north-west arm  1.17       1.17       1.17       1.20       1.20       1.20
+Decap over need, south-east arm  1.49       1.49       1.49       1.20       1.20       1.20
+Decap over need, SRAM strips     1.08       0.91       1.08       1.13       0.94       1.01
+================================ ========== ========== ========== ========== ========== ==========
+
+The static drop stays under the specification's 1.6% a rail and the
+project's 2% for both rails, and every supply wire and via under the allowed
+density. With the engine's power the SRAM strips held their droop; with the
+counted power they droop 64.8 mV at 128 taps and 63.2 mV at 192, over the
+60 mV target, since the SRAMs' charge lies almost wholly in the strips. The
+routing stage now places the strips' decap from the new needs (1.289 nF and
+1.640 nF) with a tenth over them as targets, and keeps a band of one site
+(128 taps) or none (192 taps) for the repair after routing in the strips,
+against two and one before. The rows there cannot hold more: at 192 taps the
+strips took 1.659 nF of the 1.804 nF target with no band, and a lower
+placement density (0.55 for 0.62, tried and not kept) left them 1.511 nF with
+a band of one, because the slices' logic stays beside its SRAMs. Both levels
+now keep the 60 mV target (56.6 and 59.4 mV), but the strips hold only 1.08
+and 1.01 times their need, short of the tenth that the other regions have;
+this is listed as open. The repair after routing placed its cells with no
+band in the strips at 192 taps.
+
+The worst current-density items
+-------------------------------
+
+The worst item at 192 taps is a VSS Metal1 rail piece at (764.96, 408.24) to
+(765.29, 408.24), the third row of the hub from the core's bottom edge, at
+84.0% of the allowed density with the engine's power and 98.0% with the
+counted power on the final layout. Its neighbours are decap cells
+(``decap_43030`` and ``decap_43031``) and a filler, and no logic cell. The
+nearest via stack from the rail to TopMetal1 stands 14.6 um west at x =
+750.32 and carries 0.019 mA; the next ones stand at x = 650.32 and 850.32. The
+rail has a stack at every TopMetal1 strap, every 100 um, as every rail on the
+die does, so no strap or stack is missing there.
+
+The rail's voltage rises smoothly by about 2.5 uV per um along the row, but
+steps by 0.12 mV over the 2.7 um between the two decap cells, and in sign-off's
+current file the 0.172 mA of the worst piece runs through a chain of three
+short pieces whose end nodes pass less than 0.002 mA on to other pieces and
+hold no cell terminal. ``scripts/current_balance.py`` (an analysis, not a
+check) follows every Metal1 piece above 0.08 mA to the ends of its chain the
+same way. In power-after-192 all 634 such pieces on VSS and all 756 on VDD,
+and at 128 taps (power-after-128) all 66 on VDD and 771 on VSS, lie in chains
+that do not conserve current, so their currents are not the cells' current.
+The heaviest rail pieces whose chains do balance carry 0.058 mA (VSS) and
+0.071 mA (VDD) at 192 taps, 32.7% and 40.2% of the allowed density, and 0.073
+mA (41.3%) at 128 taps. The cause of the worst figure is therefore the solver's
+current at a few nodes of the rails, not a missing strap or stack, and the
+grid was not changed for it. The project's current-density check still judges
+every piece as the current file gives it, and its figures above are those.
+
 Decoupling capacitance
 ----------------------
 
@@ -74,9 +232,10 @@ when the clock tree, the registers and the SRAMs switch together. The bond
 wires and the package let the pads deliver only about the cycle's average
 current over that time, so the rest comes from the capacitance between VDD
 and VSS on the die. This section gives the budget for that capacitance, the
-target it is sized to, and where the cells go. The budget was drawn from the
-sign-off run of release 1.1, which has no decap, before the first layout of
-release 1.2.
+target it is sized to, and where the cells go. The budget was first drawn from
+the sign-off run of release 1.1, which has no decap, before the first layout of
+release 1.2; since release 2.0 the SRAM strips' need comes from the counted SRAM
+power (section The grid at the counted power).
 
 Droop target
 ~~~~~~~~~~~~
@@ -172,29 +331,32 @@ A full decap_8 is 2.8 fF per square micron. The whole budget below costs about
 Budget
 ~~~~~~
 
-The budget from release 1.1 (``make decap-budget``) gives each region's need,
-the decap that brings its droop to 60 mV:
+``make decap-budget`` gives each region's need, the decap that brings its
+droop to 60 mV, from the level's sign-off run. The table below comes from run
+power-fix-128 at the counted SRAM power:
 
 .. include:: decap_budget.rst
 
 The flow places a tenth more than the need in each region, for the differences
-of a new placement, and stops if a region cannot hold its need:
+of a new placement, where the rows hold it, and stops if a region cannot hold
+its need. The needs of the hub and the arms are still those of release 1.1's
+run, which lie above the new run's; the SRAM strips' need is the new run's:
 
-============== ========= ========== =============================== ===========
-Region         Need      Placed     Decap that fits in release 1.1  Share used
-============== ========= ========== =============================== ===========
-Hub            0.285 nF  0.314 nF   0.369 nF                        85%
-North-west arm 0.205 nF  0.226 nF   0.670 nF                        34%
-South-east arm 0.127 nF  0.140 nF   0.434 nF                        32%
-SRAM strips    1.062 nF  1.168 nF   1.335 nF                        87%
-============== ========= ========== =============================== ===========
+============== ========= ========== ========== ============
+Region         Need      Target     Placed     Placed/need
+============== ========= ========== ========== ============
+Hub            0.285 nF  0.314 nF   0.314 nF   1.10
+North-west arm 0.205 nF  0.226 nF   0.226 nF   1.10
+South-east arm 0.127 nF  0.140 nF   0.140 nF   1.10
+SRAM strips    1.289 nF  1.418 nF   1.386 nF   1.08
+============== ========= ========== ========== ============
 
-The decap that fits was counted by the placement script's own rules on release
-1.1's final layout with its fill removed, blockages and the band included. The
-SRAM strips need the most, because two thirds of the core's charge is drawn
-there: the SRAMs draw a fifth of it, and more than half of the logic cells
-stand within 120 um of an SRAM. The hub is the densest region and has the
-least room to spare.
+The SRAM strips need the most, because most of the core's charge is drawn
+there: the SRAMs draw over a quarter of it at the counted power, and more than
+half of the logic cells stand within 120 um of an SRAM. Their rows are full:
+with a band of one site beside each placed cell they took 1.386 nF of the
+1.418 nF target. In release 1.2, at the engine's power, the strips needed
+1.062 nF and took 1.168 nF with a band of two.
 
 Placement
 ~~~~~~~~~
@@ -227,12 +389,12 @@ judges each region of the signed-off layout against the 60 mV target, and
 fails when the static share is exceeded. ``make droop-test`` shows that the
 same layout without its decap fails.
 
-Droop of release 1.2
-~~~~~~~~~~~~~~~~~~~~
+Droop at the counted power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The droop check on the signed-off layout of release 1.2 (run release-1.2,
-``make droop``) gives, with each decap cell counted in the region of its
-centre:
+The droop check (``make droop``) on the 128-tap layout rebuilt with the
+strips' new decap, with the power of run power-fix-128, gives, with each decap
+cell counted in the region of its centre:
 
 .. include:: decap_droop.rst
 
@@ -273,13 +435,14 @@ The figures above are computed, not measured, and rest on these models:
 
 * The SRAMs' power comes from the internal-power tables of their typical
   Liberty views, which are the kit's own and are not checked against silicon
-  here.
+  here, with the access energies counted from the workload as the section
+  SRAM access power says.
 * The switching activity comes from a simulation without cell delays, so
   glitch power is left out.
 * The drop is static. It uses the average current of the workload, with ideal
   supplies at the bond pads, and leaves out bond wires, the package, the board
-  and any transient (di/dt) drop. The layout has no decoupling cells, since
-  its rows are filled with plain fill cells.
+  and any transient (di/dt) drop. The decap cells' effect is judged only by
+  the first-order droop above.
 * Power and drop are given at the typical corner only.
 * The current of the IOVDD and IOVSS pads is the pads' power divided by 3.3 V
   and shared equally among the three pads of each net. Sign-off does not solve
@@ -301,29 +464,31 @@ Derivative at 192 taps
 ----------------------
 
 The derivative draws its supply through the same twelve core pads, with six
-FB slices and nine SRAMs. Its figures come from its own sign-off run (run
-release-2.0 on release 2.0's layout) and are written by ``make FB_TAPS=192
-power-report``. The core takes 93.0 mW of the 164.5 mW at the peak workload,
-and the static drop at peak is 0.94% on VDD and 0.69% on VSS against 1.6%. The
-ring segments along the notch carry at most 3.8% of their derated limit, the
-via stacks near the inner corner at most 1.7% and the supply pad connections at
-most 7.5%, at 1.25 times peak. The grid has no TopVia2 under the supply bond
-pads' passivation openings (specification, section Closure: clock trees, metal
-fill and supply pads).
+FB slices and nine SRAMs. Its figures come from its own run of sign-off's
+power and ir checks with the counted SRAM power (run power-fix-192 on the
+layout rebuilt with the strips' new decap) and are written by ``make
+FB_TAPS=192 power-report``. The core takes 108.0 mW of the 179.5 mW at the
+peak workload, and the static drop at peak is 1.03% on VDD and 0.79% on VSS
+against 1.6%. The ring segments along the notch carry at most 4.4% of their
+derated limit, the via stacks near the inner corner at most 1.8% and the
+supply pad connections at most 8.8%, at 1.25 times peak. The grid has no
+TopVia2 under the supply bond pads' passivation openings (specification,
+section Closure: clock trees, metal fill and supply pads).
 
 .. include:: power_figures_192.rst
 
 .. image:: ir_drop_192.png
    :width: 60%
 
-The derivative's decap budget follows the method above. Its needs were drawn
-from its own peak-workload run on the closure's placement (budget-192e in the
-run table), and the routing stage places a fifth over them, with one site of
-band in the SRAM strips. The table below is that budget (``make FB_TAPS=192
-decap-budget``). On release 2.0's final layout every region keeps its droop
-under 60 mV and holds at least a tenth over its need: the hub and both arms
-1.20 times and the SRAM strips 1.13 times (runs record of release 2.0, finding
-3).
+The derivative's decap budget follows the method above. The needs of the hub
+and the arms were drawn from its own peak-workload run on the closure's
+placement (budget-192e in the run table), with a fifth over them as targets,
+and the SRAM strips' need from run power-after-192 at the counted SRAM power,
+with a tenth over it as the target and no band in the strips. The table below
+is the budget of run power-fix-192 (``make FB_TAPS=192 decap-budget``). Every
+region keeps its droop under 60 mV; the hub and both arms hold 1.20 times
+their need, and the SRAM strips 1.01 times (1.659 nF of the 1.804 nF target),
+which is listed as open.
 
 .. include:: decap_budget_192.rst
 

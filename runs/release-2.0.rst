@@ -320,3 +320,29 @@ What failed or went unchecked
   taps, and 669 of 29,144 at 128 taps, rather than on a proof.
 - The tree builder's skew bound is passed with an option that the open tool's
   command does not have.
+
+The hook move's difference at 192 taps
+--------------------------------------
+
+The tool hooks (commits 7cbca91 and 2802642) and the supply pad names (commit
+5eb0dfe) left the final DEFs of 8e3e2fb and of the later tree different by a
+number of sorted lines, which were read line by line at 128 taps only. At 192
+taps both trees were rebuilt on 2026-12-22 at six threads: commit 8e3e2fb
+(run hooks-192-8e3e2fb, final DEF 00f2fbe4594d) and commit fb95bda (final DEF
+f03ab64e6648). With the supply pad names of 8e3e2fb mapped to the new ones
+(``*_west_N`` and ``*_south_N`` swapped), the sorted DEFs differ in 24 lines,
+and every one was read:
+
+- 16 lines of the ``VDD`` and ``VSS`` pins' ``PORT`` blocks (12 ``FIXED``
+  lines and 4 TopMetal2 rectangles): the ports come in another order, so
+  another port ends each pin with ``;`` and the points and relative
+  rectangles are written from other origins. Read as absolute shapes, each
+  pin's shapes are equal as sets (111 on VDD and 112 on VSS);
+- 8 lines of the ``VDD`` and ``VSS`` net statements: the first line of each,
+  which lists the bond pads in name order, and the wrapped lines that name a
+  bond pad.
+
+No cell, placement, wire or via differs, so at 192 taps too the hooks and the
+names changed only the order that follows from the names. The earlier count of
+39 lines came from another pair of builds, which are lost with the machine's
+cache.

@@ -124,3 +124,17 @@ clock-tree-test-192b,2026-12-22,check,,,,,,,"make FB_TAPS=192 clock-tree-test wi
 extra-rules-05,2026-12-22,drc,,,,,0,,"make FB_TAPS=192 extra-rules EXTRA_RULES_PATIENCE=5 JOBS=4 on release-2.0's GDS, deck in six parts, 139 min: drc PASS with the kit's extra rules; 837 Pad.fR markers inside black boxes noted and not counted; no Pad.gR or Pad.kR marker"
 ci-a422501,2026-12-22,ci,,,,,,,"CI on a clean clone of a422501 with an empty home: 12 of 12 steps at 128 taps and 6 of 6 at 192, side by side, in 15.4 min"
 release-2.0-bars,2026-12-22,signoff,0.376,,0.084,0,0,1379432,"make FB_TAPS=192 release in the clone of release-2.0: SIGNOFF PASS on the release bars with 30 checks, the record check among them, in 69 min"
+sram-count-128,2026-12-22,power,,,,,,,"make sram-access-power: workload with the access monitor, 0 to 386470.712 ns; each 64x64 31800 to 31830 reads and 7960 writes, capture SRAM 16 and 256; 4.25 mW per 64x64 at the typical Liberty's energies"
+sram-count-192,2026-12-22,power,,,,,,,"make FB_TAPS=192 sram-access-power: each 64x64 31797 to 31828 reads and 7960 writes; the eight 64x64 take 34.0 mW by the count"
+sram-known-128,2026-12-22,check,,,,,,,"make sram-access-test: BIST bench March C- answer held (320 reads and 352 writes per 64x64, 0.64383 and 3.07815 mW) and five bad inputs fail; the same at 192 taps (sram-known-192)"
+power-before-128,2026-12-22,power,,,,,,,"signoff --only power,ir on fb95bda's layout (a109547604c3) without per-macro power: 143.75 mW, drop 0.934%; SRAM strips droop 56.4 mV"
+power-before-192,2026-12-22,power,,,,,,,"the same at 192 taps (f03ab64e6648): 164.47 mW, drop 0.942%; strips 54.3 mV; worst current density 84.0%"
+power-after-128,2026-12-22,power,,,,,,,"power-before-128's layout with macro_mw 1.824 and 0.024 mW: 154.72 mW, drop 1.040%; SRAM strips droop 64.8 mV over the 60 mV target"
+power-after-192,2026-12-22,power,,,,,,,"power-before-192's layout with macro_mw 1.841 and 0.024 mW: 179.23 mW, drop 1.055%; strips 63.2 mV over the target; worst current density 97.7%"
+layout-band-192,2026-12-22,route,,,,,,,"trial, not kept: no band in the SRAM strips and a 1.900 nF target; the strips took 1.659 nF"
+layout-density-055,2026-12-22,route,,,,,,,"trial, not kept: place_density 0.55 for 0.62 with a band of one site; the strips took 1.386 nF at 128 taps and 1.511 nF at 192"
+layout-fix-128,2026-12-22,route,0.323,0.000,0.054,,,,"make layouts at c2d471a (de845ca1c49b): strips' need 1.289 nF, target 1.418 nF, band one site, 1.386 nF placed; slack from the repair after routing on sign-off's extraction of the routed layout"
+layout-fix-192,2026-12-22,route,0.695,0.000,0.061,,,,"make layouts at c2d471a (9ca5c1cddea2): strips' need 1.640 nF, target 1.804 nF, no band, 1.659 nF placed; 927 cells new or resized by the repair, no antenna violation"
+power-fix-128,2026-12-22,power,,,,,,,"signoff --only power,ir on layout-fix-128: 154.72 mW, drop 0.985%; droop at most 56.6 mV, strips' decap 1.08 times the need; worst current density 69.4%"
+power-fix-192,2026-12-22,power,,,,,,,"signoff --only power,ir on layout-fix-192: 179.48 mW, drop 1.026%; droop at most 59.4 mV, strips' decap 1.01 times the need; worst current density 98.0%"
+hooks-192-8e3e2fb,2026-12-22,route,,,,,,,"make FB_TAPS=192 gds of 8e3e2fb (00f2fbe4594d): against fb95bda's final DEF 24 sorted lines differ after the name mapping, all port order and bond pad order; pin shapes equal as sets"

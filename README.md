@@ -27,7 +27,7 @@ dash means that no figure is given here. The records are
 | Target | Limit | 192 taps | 128 taps |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 on the release bars (release-2.0-bars) | **SIGNOFF PASS**, 29 checks |
-| Project checks | 17 of 17 | **16 of 17**, the clock-tree test failed | 17 of 17 |
+| Project checks | every one (18 since the SRAM access count) | **16 of 17**, the clock-tree test failed | 17 of 17 |
 | Setup, hold | every mode and corner | +0.376 ns (slow), +0.084 ns (fast) | +0.447 ns, +0.093 ns |
 | Setup, hold with metal fill | every mode and corner | +0.189 ns, +0.079 ns | +0.093 ns, +0.084 ns |
 | Core clock insertion | 3.5 ns | 2.982 ns | 2.264 ns |
@@ -46,11 +46,11 @@ dash means that no figure is given here. The records are
 | Scan chains | four, within 5% | 2,753, 2,753, 2,753 and 2,752 flops | -- |
 | Memory BIST | every SRAM | done in 2,577 cycles (18.81 us), stuck bit found in each of 9 SRAMs | -- |
 | Four-state run | no unknown after reset | pass on the RTL and final netlist | -- |
-| Power at peak | -- | 164.5 mW, 71.5 mW of it in the pads | 143.8 mW |
-| IR drop at peak, VDD and VSS | 1.6% | 0.94%, 0.69% | 0.93%, 0.60% |
-| Current density at 1.25 times peak | 50% of the DC limit | 84.0% of that | 57.4% of that |
-| Droop per region | 60 mV | 51.8 to 54.3 mV | 46.0 to 56.4 mV |
-| Decap against each region's need | 1.1 times | 1.13 to 1.20 times | -- |
+| Power at peak, SRAM accesses counted | -- | 179.5 mW, 71.5 mW of it in the pads (power-fix-192) | 154.7 mW (power-fix-128) |
+| IR drop at peak, VDD and VSS | 1.6% | 1.03%, 0.79% (power-fix-192) | 0.98%, 0.68% (power-fix-128) |
+| Current density at 1.25 times peak | 50% of the DC limit | 98.0% of that (power-fix-192) | 69.4% of that (power-fix-128) |
+| Droop per region | 60 mV | 51.8 to 59.4 mV (power-fix-192) | 46.0 to 56.6 mV (power-fix-128) |
+| Decap against each region's need | 1.1 times | **1.01** (SRAM strips) to 1.20 times (power-fix-192) | **1.08** (SRAM strips) to 1.49 times (power-fix-128) |
 | DRC, LVS | no marker, 26 of 26 | pass, 26 of 26 | pass, 26 of 26 |
 | Kit's extra DRC rules | no marker | pass (extra-rules-05) | -- |
 | Hand-off views | read back | 13 of 13 | -- |
@@ -59,9 +59,11 @@ dash means that no figure is given here. The records are
 
 The five findings of the derivative's first full pass are closed at their
 cause. The utilization over the L is 54.1%, the timing passes with the fill
-drawn in, each region holds at least a tenth of decap over its need, the core
-clock's skew is 0.283 ns, and the grid draws no TopVia2 under the supply bond
-pads. `signoff/pending` is empty.
+drawn in, the core clock's skew is 0.283 ns, and the grid draws no TopVia2
+under the supply bond pads. At the SRAMs' counted access power the SRAM strips
+hold only 1.08 (128 taps) and 1.01 times (192 taps) their decap need, against
+the tenth over it that the plan keeps, although their droop passes; both are
+listed in `signoff/pending`.
 
 **OPEN: release 2.0 is not yet signed off as a whole**, because no single
 clean-checkout `make signoff-record` has passed every check. In run release-2.0
@@ -75,7 +77,21 @@ The one clean-checkout record run has not yet been made.
 
 ### SRAM access power
 
-To be written from the SRAM access count.
+Sign-off's power engine weighs the SRAMs' per-access energies by their enable
+pins' separate duty cycles, and so gave each 64x64 SRAM about 2.43 mW on the
+workload where its counted reads and writes take 4.25 mW. `make
+sram-access-power` now counts every SRAM clock edge of the workload by its
+enable state, prices it at the Liberty's typical energies, and checks that
+sign-off's configuration adds the difference per SRAM master (`macro_mw`,
+1.824 mW on each 64x64 at 128 taps and 1.841 mW at 192, 0.024 mW on the
+capture SRAM). This raises the die from 143.8 to 154.7 mW at 128 taps and
+from 164.5 to 179.5 mW at 192 (runs power-before and power-fix of each level).
+At that power the SRAM strips drooped over 60 mV, so they now take more decap
+with a narrower repair band; the figures above are from runs power-fix-128
+and power-fix-192, each sign-off's power and ir checks alone on the rebuilt
+layouts of commit c2d471a. The method, the known-answer test and the figures
+before and after are in the [power-integrity guide](doc/power_integrity.rst),
+sections SRAM access power and The grid at the counted power.
 
 ### Sign-off's clock skew figure
 
@@ -83,8 +99,13 @@ To be written from the trace.
 
 ### Known weaknesses
 
-- The worst current density at 192 taps is a VSS Metal1 rail in the hub's
-  bottom row at 84.0% of the allowed.
+- The worst current density at 192 taps, 98.0% of the allowed on a VSS Metal1
+  rail in the hub's third row, sits on pieces of sign-off's current file whose
+  currents do not balance at their ends; the heaviest balanced rail piece is
+  at 40.2%. The project's check still judges every piece as given.
+- The SRAM access count prices the clock pins' energies only; the data and
+  address pins' internal power is left to the engine's figure, which the
+  correction replaces.
 - The droop is a first-order estimate, and no transient solution of the grid
   was run. The board must hold VDD within 3% at the pads (integration notes,
   Supplies).
@@ -115,10 +136,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs 12 steps at 128 taps and 6 at 192 side by side: the model self-test,
+It runs 13 steps at 128 taps and 7 at 192 side by side: the model self-test,
 sign-off's bench, coverage and mutant checks, synthesis, placement,
 equivalence, sign-off's early run and, at 128 taps, the project checks that
-need no routed layout. It passed on a clean clone in 15.4 minutes
+need no routed layout, and the SRAM access count's known-answer test. It passed on a clean clone in 15.4 minutes
 (ci-a422501).
 
 | Command | What it does |
