@@ -82,9 +82,40 @@ Findings
    40.2%. No strap or stack is missing (power-integrity guide, section The
    worst current-density items).
 
+Whole sign-off of the rebuilt derivative
+----------------------------------------
+
+Run signoff-192-sram: ``make FB_TAPS=192 signoff-run JOBS=12`` on layout-fix-192
+(commit c2d471a's layout and configuration), 36.5 minutes. 30 checks passed;
+rebuilt, levels and faults had nothing to judge; the record check failed,
+since two figures differ from those that run release-2.0 recorded:
+
+::
+
+    FAIL  record       14 of 16 items passed, 0 s
+            fail power_mw: 179.48, recorded as 164.47 (within 3.29)
+            fail setup_slack_ns: 0.73453, recorded as 0.37638 (within 0.146)
+
+The power is the counted SRAM power. The setup slack comes from the new
+routing of the strips, where the decap changed; the flow's repair after
+routing already read +0.695 ns on sign-off's extraction (layout-fix-192). Hold
+is +0.060 ns at the fast corner, and the static drop 1.026%. The record run of
+release 2.0 records the new figures.
+
+Sign-off's ``clock_skew_ns`` reads 0.700 ns in this run. From the sink
+latencies of its timing runs, it is ``smp_clk`` at the slow corner: 413 sinks
+from 2.610 ns (``u_core.u_out_fifo.soft_symbol[3]``) to 3.310 ns
+(``scan_lockup_0_0/GATE_N``). The four scan lockup latches take the four
+latest places (3.300 to 3.310 ns); without them the sample clock spreads over
+0.113 ns. ``clk_core`` spreads over 0.272 ns at the slow corner (10,513 sinks),
+0.255 ns at typical and 0.228 ns at fast, and ``spi_sclk`` over 0.009 ns. The
+specification's skew limit holds the core clock. The sample clock's spread is
+judged where it matters by sign-off's port skew (0.071 ns) and the shift
+mode's hold and setup checks, so it needs no bound of its own.
+
 What was not run
 ----------------
 
-No whole sign-off run and no project check other than the droop, current
-density, SRAM access count and power report was run on the rebuilt layouts in
-this record; the record run of release 2.0 covers them.
+No project check other than the droop, current density, SRAM access count and
+power report was run on the rebuilt layouts, and the 128-tap layout had no
+whole sign-off run in this record; the record run of release 2.0 covers them.

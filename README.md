@@ -95,7 +95,21 @@ sections SRAM access power and The grid at the counted power.
 
 ### Sign-off's clock skew figure
 
-To be written from the trace.
+Sign-off's `clock_skew_ns` is the largest spread of any clock's sink latencies
+in any mode and corner. In run signoff-192-sram (the derivative's whole
+sign-off on the layout of commit c2d471a) it is 0.700 ns, set by `smp_clk`,
+the sample clock, at the slow corner: its 413 sinks run from 2.610 ns (the
+output FIFO's soft-symbol registers) to 3.310 ns, and the four latest are the
+scan lockup latches `scan_lockup_0_0` to `scan_lockup_3_0` (3.300 to
+3.310 ns), where the chains pass from one clock to another. Without them the
+sample clock's registers spread over 0.113 ns. `clk_core` spreads over
+0.272 ns at the slow corner in the same run (0.283 ns by the clock-tree check
+over its sinks on sign-off's extraction), within the specification's 0.35 ns,
+which holds the core clock only. The sample clock runs at 46.468 ns, and what
+its spread could break is already judged: its output registers by sign-off's
+clocks check, whose port skew reads 0.071 ns in that run, and the lockup
+latches' half cycle by sign-off's hold and setup checks in shift, which pass. So the sample
+clock's own spread needs no bound of its own.
 
 ### Known weaknesses
 
@@ -112,8 +126,6 @@ To be written from the trace.
 - The timing with fill treats the fill as grounded metal, and the Activ and
   GatPoly fill is not extracted. The worst path with fill runs from a
   collar's BIST pattern register to its SRAM's 64 `A_BIST_DIN` pins.
-- Sign-off's `clock_skew_ns` reads 0.700 ns against the 0.283 ns of the
-  clock-tree check, and its source is not yet traced.
 - The rtl check rests 836 of 35,262 compare points (669 of 29,144 at 128
   taps) on random cycles rather than a proof.
 - The mutant check counts the SRAM wrapper mutants as survivors, because its
