@@ -151,8 +151,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs 13 steps at 128 taps and 7 at 192 side by side: the model self-test,
 sign-off's bench, coverage and mutant checks, synthesis, placement,
 equivalence, sign-off's early run and, at 128 taps, the project checks that
-need no routed layout, and the SRAM access count's known-answer test. It passed on a clean clone in 15.4 minutes
-(ci-a422501).
+need no routed layout, and the SRAM access count's known-answer test. It passed on a clean clone in 9.5 minutes
+(ci-f6943f7).
 
 | Command | What it does |
 |---|---|
