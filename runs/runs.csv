@@ -140,3 +140,6 @@ power-fix-192,2026-12-22,power,,,,,,,"signoff --only power,ir on layout-fix-192:
 hooks-192-8e3e2fb,2026-12-22,route,,,,,,,"make FB_TAPS=192 gds of 8e3e2fb (00f2fbe4594d): against fb95bda's final DEF 24 sorted lines differ after the name mapping, all port order and bond pad order; pin shapes equal as sets"
 signoff-192-sram,2026-12-22,signoff,0.735,,0.060,0,0,1382600,"make FB_TAPS=192 signoff-run JOBS=12 on layout-fix-192 (c2d471a), 36.5 min: 30 checks pass, record fails on power_mw 179.48 against 164.47 and setup 0.735 against 0.376 recorded by release-2.0; clock_skew_ns 0.700 is smp_clk's spread to the scan lockup latches"
 ci-f6943f7,2026-12-22,ci,,,,,,,"CI on a clean clone of f6943f7 with an empty home: 13 of 13 steps at 128 taps and 7 of 7 at 192, side by side, in 9.5 min"
+rebuild-1.0-s11,2026-12-22,route,,,,,,,"make release-1.0-rebuild (tree of 89c4b82 at four threads): final DEF 7152a02b7d31 as recorded"
+rebuild-1.1-s11,2026-12-22,route,,,,,,,"make -C build/releases_1_0_1_1/src step-floor-gds THREADS=4, the GDS part of make release-1.1-rebuild without its whole sign-off: final DEF c93ff542d493 as recorded"
+rebuild-1.2-s11,2026-12-22,route,,,,,,,"make release-1.2-rebuild (tree of bed47bb at eight threads): final DEF 4e936a135dd9 as recorded"

@@ -2,9 +2,11 @@
 
 PYTHON ?= python3
 
-# Run and commit that the figures name; give both for a new sign-off run
-POWER_RUN ?= $(if $(filter 128,$(FB_TAPS)),release-2.0-128,release-2.0)
-POWER_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+# Run and commit that the figures name. A sign-off run of the tree is named for its commit
+# (record-COMMIT, with -128 at 128 taps), so that a new run never takes the name of one that the run
+# table already holds with other figures; give both for a run made elsewhere.
+POWER_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2>/dev/null)
+POWER_RUN ?= record-$(POWER_COMMIT)$(if $(filter 128,$(FB_TAPS)),-128)
 
 POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_DEF ?= $(FLOW_DIR)/final.def
