@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_design -cap_margin $eco_cap_margin
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 report_eco_slack "repair"

@@ -199,6 +199,10 @@ set eco_hold_margin 0.05
 # capacitance rose by 19% at the 95th percentile, and three long nets that the repair had left just under
 # the limit went over it at the slow corner (route-192f and route-128a, 307.5 and 332.9 fF against 300).
 set eco_cap_margin 25
+# The same fill raised the slew at five A_BIST_DIN pins of an SRAM at 192 taps to 0.610 ns against their
+# 0.595 ns limit at the slow corner (record run of 4a7d059), so drivers keep a fifth of the slew limit too,
+# the share by which the fill raised net capacitance
+set eco_slew_margin 20
 
 # Checks of the placed design
 # Units whose registers rst_n resets directly: the two reset synchronizers and the SPI
