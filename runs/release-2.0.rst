@@ -346,3 +346,49 @@ No cell, placement, wire or via differs, so at 192 taps too the hooks and the
 names changed only the order that follows from the names. The earlier count of
 39 lines came from another pair of builds, which are lost with the machine's
 cache.
+
+Record run of 4a7d059 (not a clean pass)
+----------------------------------------
+
+A clean clone of commit 4a7d059 with ``build/`` linked to an empty cache folder
+ran ``make signoff-record THREADS=6 JOBS=12`` (84 minutes) and then ``make
+FB_TAPS=192 release JOBS=12``. Both levels' final DEFs came out equal to the
+layouts of runs layout-fix-128 and layout-fix-192 (de845ca1c49b and
+9ca5c1cddea2).
+
+=================================== ============================ ============================
+Figure                              192 taps (record-4a7d059)    128 taps (record-4a7d059-128)
+=================================== ============================ ============================
+Sign-off                            SIGNOFF PASS, 29 checks      SIGNOFF PASS, 29 checks
+Project checks                      16 of 18: power-report and   17 of 18: power-report failed
+                                    fill-timing failed
+Setup, hold (ns)                    +0.735, +0.060               +0.440, +0.046
+Setup, hold with fill (ns)          +0.229, +0.064               +0.079, +0.065
+Core clock skew, clock-tree check   0.287 ns (limit 0.35)        0.332 ns (limit 0.6)
+Sign-off's clock_skew_ns            0.700 ns (smp_clk)           0.671 ns
+Power at peak, counted SRAMs        179.48 mW                    154.72 mW
+Static drop (worst rail)            1.026%                       0.985%
+Droop, SRAM strips                  59.4 mV                      56.6 mV
+Utilization over the L              54.2%                        52.7%
+=================================== ============================ ============================
+
+Against run release-2.0 the power moved by the counted SRAM power (section SRAM
+access power of the power-integrity guide), and the 192-tap setup slack from
++0.376 to +0.735 ns with the new routing of the strips. The 128-tap hold slack
+fell from +0.093 to +0.046 ns (worst path ``u_core.g_fb[0]``'s BIST pattern
+register into its SRAM), with one site of repair band in the strips instead of
+two; it still passes.
+
+What failed:
+
+1. ``power-report`` at both levels: the make default named the runs
+   release-2.0 and release-2.0-128, which the run table holds with run
+   release-2.0's slack, and the report refuses a run whose table row gives
+   other figures. Commit 4aca835 names a run of the tree record-COMMIT.
+2. ``fill-timing`` at 192 taps: with the GDS fill drawn in, five ``A_BIST_DIN``
+   pins of ``u_core.g_ff[0]``'s SRAM reach 0.610 ns of slew against 0.595 ns
+   at the slow corner, in all three modes. The repair after routing now keeps
+   a fifth of the slew limit for the fill (``eco_slew_margin``), as it keeps a
+   quarter of the capacitance limit.
+
+Release 2.0 is therefore still not signed off in one clean run.

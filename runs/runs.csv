@@ -143,3 +143,5 @@ ci-f6943f7,2026-12-22,ci,,,,,,,"CI on a clean clone of f6943f7 with an empty hom
 rebuild-1.0-s11,2026-12-22,route,,,,,,,"make release-1.0-rebuild (tree of 89c4b82 at four threads): final DEF 7152a02b7d31 as recorded"
 rebuild-1.1-s11,2026-12-22,route,,,,,,,"make -C build/releases_1_0_1_1/src step-floor-gds THREADS=4, the GDS part of make release-1.1-rebuild without its whole sign-off: final DEF c93ff542d493 as recorded"
 rebuild-1.2-s11,2026-12-22,route,,,,,,,"make release-1.2-rebuild (tree of bed47bb at eight threads): final DEF 4e936a135dd9 as recorded"
+record-4a7d059-128,2026-12-22,signoff,0.440,,0.046,0,0,1111623,"make signoff-record THREADS=6 JOBS=12 in a clean clone of 4a7d059, 84 min for both levels: SIGNOFF PASS with 29 checks; 17 of 18 own checks, power-report failed on its default run name release-2.0-128; setup with fill +0.079 ns"
+record-4a7d059,2026-12-22,signoff,0.735,,0.060,0,0,1382578,"the same run at 192 taps: SIGNOFF PASS with 29 checks; 16 of 18 own checks, power-report failed on its default run name release-2.0 and fill-timing on five A_BIST_DIN pins at 0.610 ns of slew with fill against 0.595 ns; setup with fill +0.229 ns"

@@ -19,41 +19,42 @@ pink.*
 
 ## Release 2.0 targets
 
-The 192-tap figures come from run release-2.0 and the 128-tap figures from run
-release-2.0-128, the same run at 128 taps, unless a cell names another run. A
+The 192-tap figures come from run record-4a7d059 and the 128-tap figures from
+run record-4a7d059-128, the same clean-clone run of commit 4a7d059 at 128 taps,
+unless a cell names another run. That run is not a clean pass (below). A
 dash means that no figure is given here. The records are
 [runs/release-2.0.rst](runs/release-2.0.rst) and [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | 192 taps | 128 taps |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 on the release bars (release-2.0-bars) | **SIGNOFF PASS**, 29 checks |
-| Project checks | every one (18 since the SRAM access count) | **16 of 17**, the clock-tree test failed | 17 of 17 |
-| Setup, hold | every mode and corner | +0.376 ns (slow), +0.084 ns (fast) | +0.447 ns, +0.093 ns |
-| Setup, hold with metal fill | every mode and corner | +0.189 ns, +0.079 ns | +0.093 ns, +0.084 ns |
-| Core clock insertion | 3.5 ns | 2.982 ns | 2.264 ns |
-| Core clock skew | 0.6 ns, 0.35 ns at 192 taps | 0.283 ns | 0.331 ns |
-| Clock trunks under twice minimum width | none | 0 of 11,668 | -- |
-| Throughput | 12.0 cycles per symbol | 12.0 | -- |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
+| Project checks | every one | **16 of 18**: power report (run name) and timing with fill (slew) failed | **17 of 18**: power report (run name) failed |
+| Setup, hold | every mode and corner | +0.735 ns (slow), +0.060 ns (fast) | +0.440 ns, +0.046 ns |
+| Setup, hold with metal fill | every mode and corner | +0.229 ns, +0.064 ns, **slew over at 5 pins** | +0.079 ns, +0.065 ns |
+| Core clock insertion | 3.5 ns | 2.988 ns | 2.264 ns |
+| Core clock skew | 0.6 ns, 0.35 ns at 192 taps | 0.287 ns | 0.332 ns |
+| Clock trunks under twice minimum width | none | 0 of 11,668 (release-2.0) | -- |
+| Throughput | 12.0 cycles per symbol | 12.0 | 12.0 |
 | Logic cells | 130,000 | 63,935 (synth-192-02) | -- |
-| Utilization over the L | 54% | 54.1% | 52.7% |
+| Utilization over the L | 54% | 54.2% | 52.7% |
 | Die area | 8,725,300 um2, frozen outline | 8,725,203 um2 (2,801.28 x 3,114.72 um) | release 1.0's outline |
-| Constraints (sdc) | 31 of 31 | 31 of 31 | -- |
-| Routing, antennas, grid | no violation | pass | -- |
-| Coverage, lines and branches | 90% | 98.98%, 98.27% | -- |
-| Mutants | 85% and 70% | 26 of 30, 15 of 20 | -- |
-| Equivalence, gate simulation | equal to the RTL, every run | pass, 22 of 22 | -- |
-| Crossings | each listed with its scheme | 12 of 12 | -- |
-| Scan chains | four, within 5% | 2,753, 2,753, 2,753 and 2,752 flops | -- |
-| Memory BIST | every SRAM | done in 2,577 cycles (18.81 us), stuck bit found in each of 9 SRAMs | -- |
-| Four-state run | no unknown after reset | pass on the RTL and final netlist | -- |
+| Constraints (sdc) | 31 of 31 | 31 of 31 (release-2.0) | -- |
+| Routing, antennas, grid | no violation | pass | pass |
+| Coverage, lines and branches | 90% | 98.98%, 98.27% (release-2.0) | -- |
+| Mutants | 85% and 70% | 26 of 30, 15 of 20 (release-2.0) | -- |
+| Equivalence, gate simulation | equal to the RTL, every run | pass, 22 of 22 (release-2.0) | -- |
+| Crossings | each listed with its scheme | 12 of 12 (release-2.0) | -- |
+| Scan chains | four, within 5% | 2,753, 2,753, 2,753 and 2,752 flops (release-2.0) | -- |
+| Memory BIST | every SRAM | done in 2,577 cycles (18.81 us), stuck bit found in each of 9 SRAMs (release-2.0) | -- |
+| Four-state run | no unknown after reset | pass on the RTL and final netlist (release-2.0) | -- |
 | Power at peak, SRAM accesses counted | -- | 179.5 mW, 71.5 mW of it in the pads (power-fix-192) | 154.7 mW (power-fix-128) |
 | IR drop at peak, VDD and VSS | 1.6% | 1.03%, 0.79% (power-fix-192) | 0.98%, 0.68% (power-fix-128) |
 | Current density at 1.25 times peak | 50% of the DC limit | 98.0% of that (power-fix-192) | 69.4% of that (power-fix-128) |
 | Droop per region | 60 mV | 51.8 to 59.4 mV (power-fix-192) | 46.0 to 56.6 mV (power-fix-128) |
 | Decap against each region's need | 1.1 times | **1.01** (SRAM strips) to 1.20 times (power-fix-192) | **1.08** (SRAM strips) to 1.49 times (power-fix-128) |
-| DRC, LVS | no marker, 26 of 26 | pass, 26 of 26 | pass, 26 of 26 |
+| DRC, LVS | no marker | pass | pass |
 | Kit's extra DRC rules | no marker | pass (extra-rules-05) | -- |
-| Hand-off views | read back | 13 of 13 | -- |
+| Hand-off views | read back | 13 of 13 (release-2.0) | -- |
 
 ## What is closed and what is open
 
@@ -66,14 +67,25 @@ the tenth over it that the plan keeps, although their droop passes; both are
 listed in `signoff/pending`.
 
 **OPEN: release 2.0 is not yet signed off as a whole**, because no single
-clean-checkout `make signoff-record` has passed every check. In run release-2.0
-the clock-tree test failed on its own planted faults, which were sized for the
-0.6 ns limit. They were resized afterwards, and the test then passed on the same
-layout (clock-tree-test-192b).
+clean-checkout `make signoff-record` has passed every check. The latest one,
+on a clean clone of 4a7d059 (runs record-4a7d059 and record-4a7d059-128),
+gave SIGNOFF PASS at both levels with 29 checks each, but two project checks
+failed: the power report at both levels, whose default run name was already
+taken in the run table, and the timing with fill at 192 taps, where the fill
+raised five SRAM pins' slew 15 ps over their limit. Both causes are mended
+(commits 4aca835 and c2594d4), so the next clean run must show them closed.
+In run release-2.0 the clock-tree test had failed on its own planted faults,
+which were resized afterwards; it passed in the run of 4a7d059.
 
 ### Release 2.0 in one run
 
-The one clean-checkout record run has not yet been made.
+The record run of 4a7d059 and its failures are in
+[runs/release-2.0.rst](runs/release-2.0.rst), section Record run of 4a7d059.
+Releases 1.0, 1.1 and 1.2 were rebuilt from their own commits' trees on
+2026-12-22 to their recorded final DEFs (7152a02b7d31, c93ff542d493,
+4e936a135dd9; runs rebuild-1.x-s11). They are built from `git archive` of
+their commits, so the pad-name and hook commits, which changed `flow/` and
+`tools/` files, do not reach them.
 
 ### SRAM access power
 
