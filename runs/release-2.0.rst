@@ -391,4 +391,13 @@ What failed:
    a fifth of the slew limit for the fill (``eco_slew_margin``), as it keeps a
    quarter of the capacitance limit.
 
+After the second change both levels were rebuilt (commit c2594d4: final DEFs
+7e24384fa559 at 128 taps and c2cb10f14d09 at 192). On the 192-tap layout the
+project's timing check with fill, run alone with its own run without fill
+(fill-timing-192-c2594d4), passes every timing check with the fill drawn in,
+slew included: setup +0.393 ns without fill and +0.174 ns with it, hold
++0.060 and +0.064 ns. The repair's larger slew margin took the setup slack
+without fill from +0.735 back to +0.393 ns. No other check was run on the
+rebuilt layouts.
+
 Release 2.0 is therefore still not signed off in one clean run.

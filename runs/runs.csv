@@ -145,3 +145,4 @@ rebuild-1.1-s11,2026-12-22,route,,,,,,,"make -C build/releases_1_0_1_1/src step-
 rebuild-1.2-s11,2026-12-22,route,,,,,,,"make release-1.2-rebuild (tree of bed47bb at eight threads): final DEF 4e936a135dd9 as recorded"
 record-4a7d059-128,2026-12-22,signoff,0.440,,0.046,0,0,1111623,"make signoff-record THREADS=6 JOBS=12 in a clean clone of 4a7d059, 84 min for both levels: SIGNOFF PASS with 29 checks; 17 of 18 own checks, power-report failed on its default run name release-2.0-128; setup with fill +0.079 ns"
 record-4a7d059,2026-12-22,signoff,0.735,,0.060,0,0,1382578,"the same run at 192 taps: SIGNOFF PASS with 29 checks; 16 of 18 own checks, power-report failed on its default run name release-2.0 and fill-timing on five A_BIST_DIN pins at 0.610 ns of slew with fill against 0.595 ns; setup with fill +0.229 ns"
+fill-timing-192-c2594d4,2026-12-22,signoff,0.393,,0.060,,,,"make FB_TAPS=192 fill-timing THREADS=6 FILL_BARE_DIR=build/192/fill_timing/bare on the layout of c2594d4 (c2cb10f14d09, repair with a fifth of the slew limit kept): every timing check passes with the fill drawn in; setup +0.393 ns bare and +0.174 ns with fill, hold +0.060 and +0.064 ns"
