@@ -400,4 +400,8 @@ slew included: setup +0.393 ns without fill and +0.174 ns with it, hold
 without fill from +0.735 back to +0.393 ns. No other check was run on the
 rebuilt layouts.
 
+The release bars that followed in the same clone (``make FB_TAPS=192 release``,
+record-4a7d059-bars) gave SIGNOFF PASS with 30 checks, the record check among
+them.
+
 Release 2.0 is therefore still not signed off in one clean run.

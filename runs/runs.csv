@@ -146,3 +146,5 @@ rebuild-1.2-s11,2026-12-22,route,,,,,,,"make release-1.2-rebuild (tree of bed47b
 record-4a7d059-128,2026-12-22,signoff,0.440,,0.046,0,0,1111623,"make signoff-record THREADS=6 JOBS=12 in a clean clone of 4a7d059, 84 min for both levels: SIGNOFF PASS with 29 checks; 17 of 18 own checks, power-report failed on its default run name release-2.0-128; setup with fill +0.079 ns"
 record-4a7d059,2026-12-22,signoff,0.735,,0.060,0,0,1382578,"the same run at 192 taps: SIGNOFF PASS with 29 checks; 16 of 18 own checks, power-report failed on its default run name release-2.0 and fill-timing on five A_BIST_DIN pins at 0.610 ns of slew with fill against 0.595 ns; setup with fill +0.229 ns"
 fill-timing-192-c2594d4,2026-12-22,signoff,0.393,,0.060,,,,"make FB_TAPS=192 fill-timing THREADS=6 FILL_BARE_DIR=build/192/fill_timing/bare on the layout of c2594d4 (c2cb10f14d09, repair with a fifth of the slew limit kept): every timing check passes with the fill drawn in; setup +0.393 ns bare and +0.174 ns with fill, hold +0.060 and +0.064 ns"
+record-4a7d059-bars,2026-12-22,signoff,0.735,,0.060,0,0,1382578,"make FB_TAPS=192 release JOBS=12 in the same clone of 4a7d059 after its record run: SIGNOFF PASS on the release bars with 30 checks, the record check among them; the record run itself failed two own checks (record-4a7d059)"
+ci-d8ecd18,2026-12-22,ci,,,,,,,"CI on a clean clone of d8ecd18 with an empty home: 13 of 13 steps at 128 taps and 7 of 7 at 192, side by side, in 8.2 min"

@@ -69,8 +69,8 @@ listed in `signoff/pending`.
 **OPEN: release 2.0 is not yet signed off as a whole**, because no single
 clean-checkout `make signoff-record` has passed every check. The latest one,
 on a clean clone of 4a7d059 (runs record-4a7d059 and record-4a7d059-128),
-gave SIGNOFF PASS at both levels with 29 checks each, but two project checks
-failed: the power report at both levels, whose default run name was already
+gave SIGNOFF PASS at both levels with 29 checks each, and the release bars
+passed after it with 30 (record-4a7d059-bars), but two project checks failed: the power report at both levels, whose default run name was already
 taken in the run table, and the timing with fill at 192 taps, where the fill
 raised five SRAM pins' slew 15 ps over their limit. Both causes are mended
 (commits 4aca835 and c2594d4), so the next clean run must show them closed.
@@ -163,8 +163,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs 13 steps at 128 taps and 7 at 192 side by side: the model self-test,
 sign-off's bench, coverage and mutant checks, synthesis, placement,
 equivalence, sign-off's early run and, at 128 taps, the project checks that
-need no routed layout, and the SRAM access count's known-answer test. It passed on a clean clone in 9.5 minutes
-(ci-f6943f7).
+need no routed layout, and the SRAM access count's known-answer test. It passed on a clean clone in 8.2 minutes
+(ci-d8ecd18).
 
 | Command | What it does |
 |---|---|
