@@ -68,7 +68,8 @@
       "+test=bist",
       "+test=saturation",
       "+test=impulse",
-      "+test=step_floor"
+      "+test=step_floor",
+      "+test=edge_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,12 +54,19 @@ RESET_REGISTERS = {
 }
 
 
+# PN511 of ATSC A/53 Part 2, section Data Field Sync: x^9 + x^7 + x^6 + x^4 + x^3 + x + 1 with the
+# pre-load 010000000, held with the output stage in bit 0
+PN511_PRELOAD = 0x080
+PN511_TAPS = 0x0DB
+
+
 def pn511_bits(count):
-    register = 0x100
+    register = PN511_PRELOAD
     bits = []
     for _ in range(count):
         bits.append(register & 1)
-        register = (register >> 1) | (((register ^ (register >> 4)) & 1) << 8)
+        feedback = bin(register & PN511_TAPS).count("1") & 1
+        register = (register >> 1) | (feedback << 8)
     return bits
 
 

@@ -38,7 +38,7 @@ OPCODES = [
     "READ_LIVE", "READ_EITHER", "READ_CAPT_SYMBOL", "READ_CAPT_COUNT", "READ_CAPTURE",
     "READ_SYMBOL_COUNT", "READ_DROP_COUNT", "CHECK_COUNTS", "MEASURE", "DEFER", "CHECK_DEFERRED",
     "ALIGN", "BIST_PADS", "WATCHDOG", "SYMBOL_OFFSET", "VARIANT", "SUBSEQUENCE",
-    "DROP_BASELINE", "CHECK_SKIPS",
+    "DROP_BASELINE", "CHECK_SKIPS", "CANDIDATES", "ALIGN_CORE",
 ]
 OP = {name: code for code, name in enumerate(OPCODES)}
 UNKNOWN_EPOCH = 0xFFFF
@@ -53,7 +53,13 @@ SWITCH_RULES = {
     "restart": (40, 255, 0),
 }
 LAGS = (0, 1, 2)
-STREAM_IDS = {"multipath": 0, "rail": 1, "impulse": 2}
+STREAM_IDS = {"multipath": 0, "rail": 1, "impulse": 2, "clean": 3, "restart": 4}
+
+# Room in the bench's arrays, as tb/tb.sv sizes them
+BENCH_STEPS = 8192 // 5
+BENCH_DATA = 8192
+BENCH_EPOCHS = 256
+BENCH_EXPECT = 65536
 
 # Bench timing in ns, as tb/tb.sv drives it
 SMP_PERIOD = 46.468
@@ -424,6 +430,21 @@ class Run:
         if epoch is not None and epoch.length is None:
             epoch.length = self.symbol_at(self.now) - epoch.first_symbol + 24
 
+    def candidates(self, epochs):
+        """The output follows one of these epochs, which share their first symbol and length."""
+        first = epochs[0]
+        for epoch in epochs[1:]:
+            if epoch.first_symbol != first.first_symbol:
+                raise RuntimeError(f"{self.name}: candidate epochs start at different symbols")
+        offset = self.block([epoch.index for epoch in epochs])
+        self.op("CANDIDATES", offset, len(epochs))
+        self.epoch = first
+
+    def write_in_traffic(self, name, value):
+        """A write that meets running slots; the caller gives the candidate epochs."""
+        self.op("WRITE", ADDRESS[name], value)
+        self.now += WRITE_NS
+
     def switch_by_count(self, table):
         offset = self.block(sum(([count, epoch.index] for count, epoch in table), []))
         self.op("SWITCH_BY_COUNT", offset, len(table))
@@ -451,6 +472,10 @@ class Run:
             base = len(expect)
             expect += [expect_word(o) for o in epoch.outputs]
             self.program.insert(0, [OP["EPOCH"], epoch.index, base, epoch.length, epoch.first_symbol])
+        for what, count, room in (("steps", len(self.program), BENCH_STEPS), ("data words", len(self.data), BENCH_DATA),
+                                  ("epochs", len(self.epochs), BENCH_EPOCHS), ("expected symbols", len(expect), BENCH_EXPECT)):
+            if count > room:
+                raise RuntimeError(f"{self.name}: {count} {what}, the bench holds {room}")
         prefix = f"{self.name}_lag{self.lag}"
         write_hex(f"{prefix}_program.hex", [w for op in self.program for w in op], 8)
         write_hex(f"{prefix}_data.hex", self.data or [0], 8)
@@ -1290,6 +1315,176 @@ IMPULSE_SPACING = 48
 IMPULSE_FIRST = 20
 
 
+# Restarts whose first pair meets the end of the initialization pass: the input stops just before a
+# segment-sync sample, CTRL is written with RESTART, and smp_clk starts again after a delay from the
+# end of the write, in steps just under one clk_core cycle
+RESTART_DELAYS_NS = range(100, 100 + 10 * 7, 7)
+
+# CTRL written in traffic at one-cycle steps of the slot phase, each from a restart with the old value
+CTRL_CHANGES = ((0x0005, 0x0000), (0x0007, 0x0001), (0x0003, 0x0005))
+CTRL_PHASES = range(4, 9)
+CTRL_WRITE_PAIR = 120
+CTRL_AFTER_PAIRS = 300
+
+
+def restart_into(run, registers, stream_name, note):
+    """Restart on filler, set registers while the core waits, and start a stream from its first pair."""
+    stream = run.streams[stream_name]
+    epoch = run.new_epoch(registers, 0, note, stream)
+    run.write("CTRL", registers.get("CTRL", model.RESET_REGISTERS["CTRL"]) | CTRL_RESTART)
+    run.switch(epoch, "restart", max_tail=12)
+    run.filler()
+    for name, value in registers.items():
+        if name != "CTRL":
+            run.write(name, value)
+    run.wait_ns(1500)
+    run.start_stream(0, 0, stream=stream)
+    return epoch
+
+
+def train_clean(run):
+    """Every output of the clean stream stays at its sent level, training symbols included."""
+    epoch = run.epoch
+    run.wait_pairs(CLEAN_PAIRS)
+
+    # Output n is input symbol n - 4. Outside the dithered rounding (CLEAN_ERROR_LSB) the reference
+    # would be wrong.
+    epoch.advance(CLEAN_PAIRS)
+    levels = run.streams["clean"].samples["levels"]
+    for n in range(4, CLEAN_PAIRS):
+        sent = int(levels[n - 4])
+        output = epoch.outputs[n]
+        if abs(output["soft"] - 32 * sent) > CLEAN_ERROR_LSB or output["dec"] != (sent + 7) // 2:
+            raise RuntimeError(f"{run.name}: output {n} leaves at {output['soft']}, sent as {32 * sent}")
+
+
+def restart_edge(run):
+    """Restarts whose first pair meets the end of the initialization pass."""
+    for number, delay_ns in enumerate(RESTART_DELAYS_NS):
+        boundary = (2 * number + 1) * RESTART_SPACING
+        run.hold_at(boundary)
+        run.wait_ns(1000)
+
+        # The sync pair starts the run, or comes before the pass has ended and is discarded
+        here = run.new_epoch({}, boundary, f"restart at the segment sync of pair {boundary}")
+        later = run.new_epoch({}, boundary + RESTART_SPACING,
+                              f"restart at the segment sync of pair {boundary + RESTART_SPACING}")
+        # Start the write at one clk_core phase, so that the delay alone sets where the pair meets the pass
+        run.op("ALIGN_CORE", 0)
+        run.now += CORE_PERIOD
+        run.write("CTRL", 0x000D | CTRL_RESTART)
+        run.switch(here, "restart", max_tail=12)
+        run.candidates([here, later])
+        run.wait_ns(delay_ns)
+        run.release()
+        run.set_offset(-boundary)
+        for epoch in (here, later):
+            epoch.length = 2 * RESTART_SPACING + 24
+    run.wait_pairs(boundary + RESTART_SPACING + 150)
+
+
+def capture_start(run):
+    """A capture started while no slot runs reads a count of 0 from the request."""
+    run.wait_pairs(20)
+    run.write("CAPT_CTRL", 1)
+    run.simple("READ_CAPT_SYMBOL")
+    run.wait_pairs(20 + 1536 + 40)
+    run.read("CAPT_COUNT", 256)
+    run.read("CAPT_CTRL", 0)
+
+    # After that complete capture, and again during the capture that follows
+    for hold in (1700, 2200):
+        run.hold_at(hold)
+        run.wait_ns(1000)
+        run.write("CAPT_CTRL", 1)
+        run.wait_ns(1000 * CORE_PERIOD)
+        run.read("CAPT_COUNT", 0)
+        run.read("CAPT_CTRL", 1)
+        run.release()
+        run.wait_pairs(hold + 20)
+        run.simple("READ_CAPT_SYMBOL")
+        run.wait_pairs(hold + 170)
+        run.simple("READ_CAPT_COUNT")
+        for word in range(0, 24, 5):
+            run.read_capture(word, word % 4)
+    run.wait_pairs(2500)
+
+
+def bist_repeat(run):
+    """Two BIST runs with no reset between them: both pads stay 0 until the second run ends."""
+    run.wait_pairs(run.pair_now() + 20)
+    following = run.new_epoch({}, 0, "after the two BIST runs")
+    run.op("BIST", 1)
+    run.switch(following, "bist", max_tail=12)
+    run.wait_ns(1000)
+    run.op("BIST", 0)
+    run.filler()
+    run.wait_ns(1500)
+
+    # bist_mode is low for 1.5 us (205 clk_core cycles) between the timed runs
+    timed_bist(run)
+    timed_bist(run)
+    run.read("STATUS", 0x0100, 0x0320 | STATUS_UNUSED)
+    run.start_stream(0, 0)
+    run.wait_pairs(100)
+
+
+def ctrl_phase(run, registers):
+    """CTRL written in traffic at one-cycle steps of the slot phase: a slot takes all its bits or none."""
+    epoch = run.epoch
+    step_ps = int(round(CORE_PERIOD * 1000))
+    jobs = [(old, new, phase) for old, new in CTRL_CHANGES for phase in CTRL_PHASES]
+    for number, (old, new, phase) in enumerate(jobs):
+        run.wait_pairs(CTRL_WRITE_PAIR)
+        run.align(phase * step_ps)
+
+        # The write reaches the core near the slot of the symbol presented at its edge 40
+        estimate = run.symbol_at(run.now + edge_time(40))
+        first = estimate - 3
+        epoch.length = first - epoch.first_symbol
+        children = []
+        for applied in range(first, estimate + 3):
+            child = run.fork(epoch, first, run.stream, first - run.symbol_offset,
+                             f"CTRL {old:04X} to {new:04X} from symbol {applied}")
+            child.advance(applied)
+            child.model.write("CTRL", new)
+            children.append(child)
+        run.write_in_traffic("CTRL", new)
+        run.candidates(children)
+        run.wait_pairs(run.pair_now() + CTRL_AFTER_PAIRS)
+        length = run.symbol_at(run.now) - first + 24
+        for child in children:
+            child.length = length
+
+        # Restart with the next change's first value on a new pass of the stream
+        if number + 1 < len(jobs):
+            following = jobs[number + 1][0]
+            epoch = run.new_epoch({**registers, "CTRL": following}, 0, f"CTRL {following:04X}")
+            run.write("CTRL", following | CTRL_RESTART)
+            run.switch(epoch, "restart", max_tail=12)
+            run.filler()
+            run.wait_ns(1500)
+            run.start_stream(0, 0)
+
+
+def run_edge_cases(streams):
+    run = new_run("edge_cases", streams, "clean")
+    bring_up(run, {}, watchdog_us=3000)
+    start_epoch(run, {}, 0, "clean stream with a field sync in every segment")
+    train_clean(run)
+    restart_into(run, {}, "restart", "restart stream")
+    restart_edge(run)
+    restart_into(run, {}, "multipath", "captures")
+    capture_start(run)
+    bist_repeat(run)
+    registers = {"STEP_FIXED": 8}
+    first_ctrl = CTRL_CHANGES[0][0]
+    restart_into(run, {**registers, "CTRL": first_ctrl}, "multipath", f"CTRL {first_ctrl:04X}")
+    ctrl_phase(run, registers)
+    run.op("END", CTRL_AFTER_PAIRS - 40)
+    return run
+
+
 def impulse_samples(pairs):
     i = np.zeros(2 * pairs, dtype=np.int64)
     q = np.zeros(2 * pairs, dtype=np.int64)
@@ -1312,7 +1507,7 @@ RAIL_FB_TAPS = (33, 19)
 # and at other symbols with 192 taps, so each length stops where all five stand at their values for
 # every count of held pairs. The floor of 3 at 192 taps halves the largest step, so the rails are
 # reached later there and the stream is one segment longer to leave room for the leakage stretch.
-RAIL_HOLD = {128: 960, 192: 1815}
+RAIL_HOLD = {128: 1033, 192: 1792}
 RAIL_SEGMENTS = {128: 4, 192: 5}
 LEAK_PAIRS = 600
 
@@ -1363,11 +1558,35 @@ def multipath_samples():
     return stimulus.stream(10, seed=11)
 
 
+# The clean stream has no channel and no noise, and a field sync in every segment
+CLEAN_PAIRS = 1400
+CLEAN_ERROR_LSB = 2
+
+
+def clean_samples():
+    return stimulus.stream(2, seed=17, echoes=[(0, 0.0, 0.0)], snr_db=None, field_every=1)
+
+
+# The restart stream carries a segment sync every RESTART_SPACING pairs and no field sync, so that a
+# restart whose sync pair is discarded starts soon after at the next one
+RESTART_SPACING = 208
+
+
+def restart_samples():
+    samples = stimulus.stream(6, seed=13)
+    count = len(samples["seg"])
+    samples["seg"] = (np.arange(count) % RESTART_SPACING == 0).astype(np.int64)
+    samples["fld"] = np.zeros(count, dtype=np.int64)
+    return samples
+
+
 def make_streams():
     streams = {
         "multipath": Stream("multipath", multipath_samples()),
         "rail": Stream("rail", rail_samples()),
         "impulse": Stream("impulse", impulse_samples(1000)),
+        "clean": Stream("clean", clean_samples()),
+        "restart": Stream("restart", restart_samples()),
     }
     for stream in streams.values():
         write_hex(f"stream_{stream.name}.hex", stream.words(), 6)
@@ -1375,7 +1594,7 @@ def make_streams():
 
 
 RUNS = [run_workload, run_throughput, run_fifo, run_reset_chip, run_reset_core, run_reset_smp,
-        run_host, run_bist, run_saturation, run_impulse, run_step_floor]
+        run_host, run_bist, run_saturation, run_impulse, run_step_floor, run_edge_cases]
 
 
 STREAMS = None

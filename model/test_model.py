@@ -52,14 +52,31 @@ class LowFloorEqualizer(model.Equalizer):
         return max(2, self.requested_shift(region, slot))
 
 
+# First 32 bits of PN511 as ATSC A/53 Part 2, section Data Field Sync, gives them
+PN511_FIRST_BITS = "0000 0001 0111 1111 1100 1010 1010 1110"
+
+
 def pn511_period(bits_function):
-    bits = bits_function(2 * 511)
-    register = 0x100
-    for step in range(1, 512):
-        register = (register >> 1) | (((register ^ (register >> 4)) & 1) << 8)
-        if register == 0x100:
-            return step if bits[:511] == bits[511:] else -1
+    bits = bits_function(3 * 511)
+    for period in range(1, 512):
+        if all(bits[n] == bits[n + period] for n in range(2 * 511)):
+            return period
     return -1
+
+
+def pn511_starts_as_standard(bits_function):
+    expected = [int(bit) for bit in PN511_FIRST_BITS.replace(" ", "")]
+    return bits_function(len(expected)) == expected
+
+
+def shift_feedback_pn(count):
+    """A register that starts at 0x100 and feeds back r ^ (r >> 4), a 511-bit sequence that is not PN511."""
+    register = 0x100
+    bits = []
+    for _ in range(count):
+        bits.append(register & 1)
+        register = (register >> 1) | (((register ^ (register >> 4)) & 1) << 8)
+    return bits
 
 
 def rail_update(equalizer_class):
@@ -171,6 +188,9 @@ def main(argv=None):
 
     say("PN511 period")
     check("PN511 repeats after exactly 511 bits", pn511_period(model.pn511_bits) == 511)
+    check("PN511 begins with the standard's first 32 bits", pn511_starts_as_standard(model.pn511_bits))
+    check("planted fault (another 511-bit register) is caught",
+          pn511_period(shift_feedback_pn) == 511 and not pn511_starts_as_standard(shift_feedback_pn))
     check("training reference is the segment sync and 511 PN levels",
           model.TRAINING_LEVELS[:4] == [5, -5, -5, 5] and len(model.TRAINING_LEVELS) == 515)
 

@@ -137,8 +137,11 @@ module dfe_capture (
         pending <= 1'b0;
       end
 
-      // Restart the count at the first slot after the request
-      if (start) begin
+      // Drop the capture in progress at the request, and restart the count at
+      // the first slot after it
+      if (local_start_pulse) begin
+        collecting <= 1'b0;
+      end else if (start) begin
         collecting <= 1'b1;
         wait_first <= 1'b1;
         first_parity <= local_slot_index[0];
@@ -166,7 +169,7 @@ module dfe_capture (
       end else if (write_now) begin
         write_pending <= 1'b0;
       end
-      if (start) begin
+      if (local_start_pulse) begin
         write_current <= 1'b0;
         st_capt_count <= 9'd0;
       end else if (write_now && write_current) begin

@@ -246,16 +246,22 @@ module dfe_ff_slice #(
   assign error_negated = 16'd0 - error_word;
 
   // Hold the pair that the slot takes, and shift it in a cycle later with the
-  // other controls
+  // other controls. A later slice loads from the slice before it, whose delay
+  // line clears a cycle behind the sequencer, so it clears its hold with that
+  // line to keep a first slot right after the pass from taking old samples.
+  localparam bit CLEAR_HOLD = SLICE != 0;
+
   dfe_clock_gate u_gate_hold (
     .clk(clk),
-    .enable(shift_pair),
+    .enable(shift_pair | (CLEAR_HOLD & local_clear)),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
 
   always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_hold <= '0;
+    end else if (CLEAR_HOLD && local_clear) begin
       sample_hold <= '0;
     end else begin
       sample_hold <= sample_in;

@@ -188,9 +188,13 @@ module dfe_mbist #(
             state <= DONE;
           end
         end
+        // Clear the result on the way out, so that the pads stay low from the
+        // start of a following run; the register file keeps its own copy
         DONE: begin
           guard_count <= '0;
           if (!bist_mode_sync) begin
+            done <= 1'b0;
+            fail <= 1'b0;
             state <= LEAVE;
           end
         end

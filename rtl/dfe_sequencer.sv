@@ -343,19 +343,21 @@ module dfe_sequencer (
     end
   end
 
-  // Track the output segment position
+  // Track the output segment position. The PN511 register is that of ATSC
+  // A/53 Part 2, section Data Field Sync (x^9 + x^7 + x^6 + x^4 + x^3 + x + 1,
+  // pre-load 010000000), held with its output stage in bit 0.
   always_comb begin
     if (out_seg) begin
       segment_seen_next = 1'b1;
       segment_field_next = out_fld;
       position_next = 10'd0;
-      pn_state_next = 9'h100;
+      pn_state_next = 9'h080;
     end else begin
       segment_seen_next = segment_seen;
       segment_field_next = segment_field;
       position_next = position + {9'd0, position != 10'h3ff};
       if (position >= 10'd4) begin
-        pn_state_next = {pn_state[0] ^ pn_state[4], pn_state[8:1]};
+        pn_state_next = {^(pn_state & 9'h0DB), pn_state[8:1]};
       end else begin
         pn_state_next = pn_state;
       end
@@ -370,7 +372,7 @@ module dfe_sequencer (
       segment_seen <= 1'b0;
       segment_field <= 1'b0;
       position <= 10'd0;
-      pn_state <= 9'h100;
+      pn_state <= 9'h080;
       adapt_ready <= 1'b0;
       snap_pending <= 1'b0;
       snap_active <= 1'b0;

@@ -48,6 +48,10 @@ module dfe_step_ctrl #(
   logic [3:0] table_shift;
   logic [REGIONS-1:0][4:0] region_shift;
   logic [REGIONS-1:0][3:0] requested_shift;
+  logic [1:0] slot_step_auto;
+  logic [1:0][3:0] slot_step_fixed;
+  logic [1:0][15:0] slot_step_table;
+  logic [1:0][17:0] slot_region_offset;
 
   // Shifts below the floor make the update loop unstable, so none is applied.
   // Above six regions (128 taps) the floor is 3 because in the acquisition study
@@ -72,6 +76,24 @@ module dfe_step_ctrl #(
       local_position <= slot_position;
       local_error_valid <= error_valid;
       local_error <= error;
+    end
+  end
+
+  // Delay the step settings by the two cycles between the sequencer's slot
+  // start and the local one, so that they are sampled at the point where the
+  // sequencer samples the other fields of CTRL. One write then takes effect in
+  // one slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_step_auto <= '0;
+      slot_step_fixed <= '0;
+      slot_step_table <= '0;
+      slot_region_offset <= '0;
+    end else begin
+      slot_step_auto <= {slot_step_auto[0], cfg_step_auto};
+      slot_step_fixed <= {slot_step_fixed[0], cfg_step_fixed};
+      slot_step_table <= {slot_step_table[0], cfg_step_table};
+      slot_region_offset <= {slot_region_offset[0], cfg_region_offset};
     end
   end
 
@@ -136,22 +158,22 @@ module dfe_step_ctrl #(
   // Apply the last window's class from slot 1024 (w + 1) + 8
   assign apply = window_done && local_position == 10'd8;
   assign class_next = apply ? class_pending : step_class;
-  assign table_shift = cfg_step_table[4*class_next +: 4];
+  assign table_shift = slot_step_table[1][4*class_next +: 4];
 
   // Add region offsets, saturating at 15
   always_comb begin
     for (int region = 0; region < REGIONS; region++) begin
-      region_shift[region] = 5'(table_shift) + 5'(cfg_region_offset[2*region +: 2]);
+      region_shift[region] = 5'(table_shift) + 5'(slot_region_offset[1][2*region +: 2]);
     end
   end
 
   // Select the automatic or the fixed shift
   always_comb begin
     for (int region = 0; region < REGIONS; region++) begin
-      if (cfg_step_auto) begin
+      if (slot_step_auto[1]) begin
         requested_shift[region] = region_shift[region][3:0] | {4{region_shift[region][4]}};
       end else begin
-        requested_shift[region] = cfg_step_fixed;
+        requested_shift[region] = slot_step_fixed[1];
       end
     end
   end
