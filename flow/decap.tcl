@@ -86,7 +86,12 @@ foreach inst [$block getInsts] {
         take_rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
+# Soft blockages keep logic out of the SRAM gaps and channel mouths while it is placed. Decap has no
+# signal pin, so it may fill them.
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
     set box [$blockage getBBox]
     take_rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }

@@ -36,6 +36,21 @@ dict for {quarter pairs} $sram_pairs {
             set bottom [expr {$core_y + floor(($edge - $pair_height - $core_y) / $row_height) * $row_height}]
             set edge [expr {$bottom - $sram_gap}]
         }
+
+        # Keep the gap to the pair before clear of logic. At 128 taps the placer filled the gap between FB
+        # SRAMs 2 and 3 to a density of 0.46 with sequencer and output FIFO cells, whose wires left by the
+        # gap's west end, where the global router ran short of tracks and dropped four clock trunks' rule
+        # (run repair-128a).
+        if {[dict exists $stack_bottom $quarter]} {
+            if {$direction > 0} {
+                set gap_box [list $x [dict get $stack_top $quarter] [expr {$x + $widest_sram}] $bottom]
+            } else {
+                set gap_box [list $x [expr {$bottom + $pair_height}] [expr {$x + $widest_sram}] \
+                    [dict get $stack_bottom $quarter]]
+            }
+            create_blockage -soft -region $gap_box
+            puts [format "macros: %s gap (%.2f, %.2f) to (%.2f, %.2f) kept clear of logic" $quarter {*}$gap_box]
+        }
         if {![dict exists $stack_bottom $quarter] || $bottom < [dict get $stack_bottom $quarter]} {
             dict set stack_bottom $quarter $bottom
         }
