@@ -170,9 +170,10 @@ Memory BIST
 #. Wait for ``bist_done`` to rise. From an idle datapath it rises at the
    2,577th rising edge of ``clk_core`` after ``bist_mode`` (18.81 us at
    137 MHz): two edges in the synchronizer and 2,575 cycles of BIST, derived in
-   the specification's section Memory BIST. If symbols are in flight, the run
-   is longer by the time that the current slot takes to drain. ``bist_fail``
-   is valid when ``bist_done`` is 1, and 1 means that at least one SRAM failed.
+   the specification's section Memory BIST. If symbols are in flight, it
+   rises up to 23 edges later, by the 2,600th edge (18.98 us). ``bist_fail``
+   is valid 12 ns after ``bist_done`` rises, and 1 means that at least one SRAM
+   failed.
 #. Read ``STATUS`` and ``BIST_FAIL_MAP`` over SPI while ``bist_mode`` is still
    1. ``STATUS`` bit 8 (BIST_DONE) and bit 9 (BIST_FAIL) repeat the two pads.
    ``BIST_FAIL_MAP`` names the failing SRAMs: bits 0 and 1 the FF SRAMs, bit

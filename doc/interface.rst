@@ -29,8 +29,10 @@ Port                Dir   Clock    Function
 ``out_seg_sync``    out   smp_clk  segment flag of the symbol
 ``out_fld_sync``    out   smp_clk  field-sync flag of the symbol
 ``out_lock``        out   smp_clk  lock flag of the symbol
-``bist_done``       out   --       memory BIST finished (0 while ``bist_mode`` is 0)
-``bist_fail``       out   --       memory BIST found a fault (0 while ``bist_mode`` is 0)
+``bist_done``       out   --       memory BIST finished, 0 from the second
+                                   ``clk_core`` edge after ``bist_mode`` falls
+``bist_fail``       out   --       memory BIST found a fault, gated like
+                                   ``bist_done``
 ``spi_sclk``        in    --       SPI clock, up to 20 MHz
 ``spi_cs_n``        in    --       SPI chip select, active low
 ``spi_mosi``        in    spi_sclk SPI data in, sampled on the rising edge
@@ -106,8 +108,11 @@ Registers
 
 All registers are 16 bits. ``RESET_CTRL`` lives in the SPI domain and is reset
 only by ``rst_n``; every other register is in the core domain and returns to its
-reset value on any core reset. Unused bits read 0, unmapped addresses read 0
-with VALID set, and writes to them are ignored.
+reset value on any core reset. ``DROP_COUNT`` and IN_OVERFLOW keep their values
+through ``CTRL.RESTART`` and the exit from memory BIST. Only a core reset clears
+``DROP_COUNT``, and only a core reset or ``STATUS_CLEAR`` clears IN_OVERFLOW.
+Unused bits read 0, unmapped addresses read 0 with VALID set, and writes to
+them are ignored.
 
 =========== ================= ==== ======== =====================================
 Address     Name              Type Reset    Bits
@@ -131,11 +136,22 @@ Address     Name              Type Reset    Bits
                                             *r*, 0 to 7
 0x000A      REGION_OFFSET1    RW   0x0000   [1:0] offset of region 8
 0x0010      STATUS            RO   0x0000   [0] LOCK, [1] SNAP_BUSY,
-                                            [2] CAPT_BUSY, [3] INIT_BUSY,
-                                            [4] RUNNING, [5] BIST_ACTIVE,
+                                            [2] CAPT_BUSY, [3] INIT_BUSY
+                                            (1 while the initialization
+                                            pass runs), [4] RUNNING (1 from
+                                            symbol 0 of a run until a
+                                            restart, a core reset or memory
+                                            BIST, and kept through a
+                                            sample-domain reset),
+                                            [5] BIST_ACTIVE (1 while memory
+                                            BIST runs, from the synchronized
+                                            rise of ``bist_mode`` until
+                                            ``bist_done`` rises or
+                                            ``bist_mode`` falls),
                                             [6] IN_OVERFLOW (sticky),
                                             [8] BIST_DONE, [9] BIST_FAIL
-0x0011      STATUS_CLEAR      W1C  --       [6] clears IN_OVERFLOW
+0x0011      STATUS_CLEAR      W1C  --       write [6] clears IN_OVERFLOW;
+                                            reads 0
 0x0012      SYMBOL_COUNT      RO   0x0000   symbols processed since the last
                                             restart, modulo 65536
 0x0013      DROP_COUNT        RO   0x0000   input pairs dropped at overflow,
@@ -241,21 +257,28 @@ SRAM                                    cycle 11 of the same slot, so both
                                         returns the word before or after the
                                         copy, either order is allowed
 snapshot armed during a snapshot        ignored; BUSY stays set for the first
-capture start during a capture          the capture starts again at the next
-                                        slot with CAPT_COUNT at 0
+capture start during a capture          the capture stops when the request
+                                        reaches the core and starts again at
+                                        the next slot; CAPT_COUNT reads 0 from
+                                        the request
 capture read during a capture           returns the SRAM word; words below
                                         CAPT_COUNT hold the current capture
 SPI write to a register the core uses   takes effect from the next slot that
                                         starts two or more cycles after the
-                                        write; ``CTRL.RESTART`` gives a defined
+                                        write, the thresholds as the
+                                        specification's section Step sizes
+                                        says; ``CTRL.RESTART`` gives a defined
                                         start with the new value
 host read with no input                 served in an idle cycle within 12
                                         cycles
 ``bist_mode`` in mid-traffic            the current slot ends, BIST runs, and
                                         on exit the core restarts at the next
                                         segment sync
-core register access during core reset  reads: data 0 with CORE_RESET; writes
-                                        dropped; ``RESET_CTRL`` is served
+SPI access during core reset            every read returns data 0 with
+                                        CORE_RESET, unmapped addresses
+                                        included, and every write is dropped,
+                                        except at ``RESET_CTRL``, which is
+                                        served
 SPI write followed at once by           the write takes effect exactly once,
 ``spi_cs_n`` high                       because the handshake registers are
                                         reset only by ``rst_n``

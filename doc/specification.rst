@@ -155,9 +155,13 @@ Position    Reference level
 4 to 514    +5 where PN511 bit *p* - 4 is 1, else -5
 =========== ==========================================
 
-The PN511 bits come from a 9-bit register *r* that starts at 0x100. Bit *i* is
-*r* & 1, and then *r* becomes (*r* >> 1) | (((*r* ^ (*r* >> 4)) & 1) << 8).
-The sequence repeats every 511 bits.
+The PN511 bits are those of ATSC A/53 Part 2 (RF/Transmission System
+Characteristics), section Data Field Sync, from the generator
+x\ :sup:`9` + x\ :sup:`7` + x\ :sup:`6` + x\ :sup:`4` + x\ :sup:`3` + x + 1 with
+the pre-load 010000000. Held with its output stage in bit 0, the 9-bit register
+*r* starts at 0x080. Bit *i* is *r* & 1, and then *r* becomes (*r* >> 1) |
+(parity(*r* & 0x0DB) << 8). The first 32 bits are 0000 0001 0111 1111 1100 1010
+1010 1110, and the sequence repeats every 511 bits.
 
 Adaptation
 ----------
@@ -233,8 +237,8 @@ to 31), and region 2 + *s* is FB slice *s*, so there are 2 + ``FB_TAPS``/32
 regions (six at 128 taps).
 
 Window *w* covers the errors of symbols 1024\ *w* to 1024\ *w* + 1023, training
-symbols included. At its end the metric *M*\ :sub:`w` = (sum of \|\ *e*\ \|) >> 4
-is compared with the thresholds (16 bits, unsigned):
+symbols included. Its metric *M*\ :sub:`w` = (sum of \|\ *e*\ \|) >> 4 is
+compared with the thresholds (16 bits, unsigned):
 
 ====================== ========
 Condition              Class
@@ -244,6 +248,11 @@ Condition              Class
 *M* >= ``THRESH2``     2
 otherwise              3 (tracking)
 ====================== ========
+
+The comparison takes place in cycle 22 of slot 1024\ *w* + 1023, when the
+window's last error is known, and so in slot 1024(*w* + 1) while the input
+runs. It uses the thresholds as they stand then, so a threshold written during
+that slot may apply to window *w* or not.
 
 The class of window *w* takes effect for the updates of slots
 *m* >= 1024(*w* + 1) + 8. Until then the class is 0. With ``CTRL.STEP_AUTO`` at
@@ -265,12 +274,15 @@ to its layout (see ECO 1).
 The lock flag is 1 when the two most recent complete windows both gave class 3,
 and it changes at the same slot as the class. It travels with the symbols
 through the output FIFO, so ``out_lock`` belongs to the symbol on ``out_soft``.
+``STEP_CLASS`` and ``STATUS.LOCK`` change at the start of slot
+1024(*w* + 1) + 8, so while the input is stopped before that slot they still
+show the class and lock of the slot before.
 
 Acquisition on multipath
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reference model acquires the heavy-multipath stream of the testbench's
-``workload`` run at the reset values in about 44,000 symbols (4.1 ms of line
+``workload`` run at the reset values in about 37,000 symbols (3.4 ms of line
 time). The stream carries random 8-VSB data with a field-sync segment in every
 second segment, shaped by a raised-cosine pulse (roll-off 0.1152) with a
 quadrature rail at a quarter of the in-phase level. It passes through six
@@ -304,45 +316,43 @@ Setting                 Registers                        Lock at symbol MER    M
                                                                         before after
                                                                         (dB)   (dB)
 ======================= ================================ ============== ====== =====
-Reset values            none                             44,040         8.4    26.6
-Reset values, seed 12   none                             47,112 (held   8.2    26.2
-                                                         from 54,280)
-Reset values, seed 13   none                             46,088         8.3    26.5
+Reset values            none                             36,872         8.5    26.9
+Reset values, seed 12   none                             46,088         8.4    26.5
+Reset values, seed 13   none                             49,160         8.4    26.6
 Adaptation off          ``CTRL`` 0x0000                  never          3.6    3.5
-Workload                ``THRESH0`` 0x0000               never          8.4    25.2
-Workload, 3,960 symbols ``THRESH0`` 0x0000               never          8.6    9.4
-Largest step,           ``CTRL`` 0x0009, ``STEP_FIXED``  never          -7.6   -9.4
+Workload                ``THRESH0`` 0x0000               never          8.5    25.7
+Workload, 3,960 symbols ``THRESH0`` 0x0000               never          8.5    10.1
+Largest step,           ``CTRL`` 0x0009, ``STEP_FIXED``  never          -7.6   -9.5
 release 1.0             0x0000
-Step shift 1,           ``CTRL`` 0x0009, ``STEP_FIXED``  never          6.7    -3.0
+Step shift 1,           ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.3    -0.8
 release 1.0             0x0001
-Step shift 2            ``CTRL`` 0x0009, ``STEP_FIXED``  30,728         8.4    25.3
+Step shift 2            ``CTRL`` 0x0009, ``STEP_FIXED``  29,704         8.5    25.4
                         0x0002
-Step shift 3            ``CTRL`` 0x0009, ``STEP_FIXED``  19,464         7.9    27.1
+Step shift 3            ``CTRL`` 0x0009, ``STEP_FIXED``  20,488         7.6    26.9
                         0x0003
-Step shift 4            ``CTRL`` 0x0009, ``STEP_FIXED``  32,776         6.7    27.4
+Step shift 4            ``CTRL`` 0x0009, ``STEP_FIXED``  30,728         6.5    27.1
                         0x0004
-Step shift 0,           ``CTRL`` 0x0009, ``STEP_FIXED``  30,728         8.4    25.3
+Step shift 0,           ``CTRL`` 0x0009, ``STEP_FIXED``  29,704         8.5    25.4
 release 1.1             0x0000
-Step shift 1,           ``CTRL`` 0x0009, ``STEP_FIXED``  30,728         8.4    25.3
+Step shift 1,           ``CTRL`` 0x0009, ``STEP_FIXED``  29,704         8.5    25.4
 release 1.1             0x0001
-Step table 0x1010,      ``STEP_TABLE`` 0x1010            30,728         8.4    25.3
+Step table 0x1010,      ``STEP_TABLE`` 0x1010            29,704         8.5    25.4
 release 1.1
-Training off            ``CTRL`` 0x0005                  never          6.1    6.4
-Leakage on              ``CTRL`` 0x000F                  never          8.6    14.9
-Leakage on, weakest     ``CTRL`` 0x000F, ``LEAK_SHIFT``  40,968         8.6    27.0
+Training off            ``CTRL`` 0x0005                  never          5.5    6.2
+Leakage on              ``CTRL`` 0x000F                  never          8.6    16.1
+Leakage on, weakest     ``CTRL`` 0x000F, ``LEAK_SHIFT``  36,872         8.6    27.1
                         0x000F
 ======================= ================================ ============== ====== =====
 
-At the reset values the lock flag stays at 1 from symbol 44,040 to the end of
-the run. The lock symbol moves by several thousand symbols with the noise
-samples alone. With seed 12 the metric stays near ``THRESH2`` for eight
-windows, so the flag comes and goes until symbol 54,280.
+At the reset values the lock flag stays at 1 from the lock symbol to the end of
+the run, with each of the three seeds. The lock symbol moves by several
+thousand symbols with the noise samples alone.
 
 The ``workload`` run writes ``THRESH0`` = 0, so every window gives class 0 and
 the lock flag can never be set, however small the error. The model with that
-setting reaches 25.2 dB without lock. The run's 3,960 symbols are also less
-than a tenth of the time to lock, and over them the metric falls only from
-2,253 to 1,300.
+setting reaches 25.7 dB without lock. The run's 3,960 symbols are also about
+a tenth of the time to lock, and over them the metric falls only from
+2,310 to 1,185.
 
 Applied as written, as in release 1.0, the largest step that the registers
 allow, a shift of 0 (``STEP_FIXED`` 0, or ``STEP_TABLE`` 0x0000 with
@@ -356,7 +366,7 @@ release 1.1 on the die applies those settings as shift 2 (rows marked release
 release.
 
 Without training the decisions are too often wrong for the taps to find the
-channel, and the metric (about 990, class 2) hides a MER of about 6 dB. With
+channel, and the metric (about 940, class 2) hides a MER of about 6 dB. With
 leakage at the reset ``LEAK_SHIFT`` of 4 the taps settle short of the
 solution, because at step shift *sh* the leak weighs as much as a regressor
 power of 2\ :sup:`sh + 6` (1,024 at shift 4) against about 23,500 for an FB
@@ -376,42 +386,46 @@ Setting                      Registers                        Lock at symbol MER
                                                                              before after
                                                                              (dB)   (dB)
 ============================ ================================ ============== ====== =====
-Reset values                 none                             82,952         7.7    25.4
-Reset values, seed 12        none                             82,952 (held   7.6    25.6
-                                                              from 87,048)
-Reset values, seed 13        none                             73,736         7.6    25.8
+Reset values                 none                             117,768        7.5    23.5
+Reset values, seed 12        none                             64,520         7.4    26.1
+Reset values, seed 13        none                             72,712         7.4    26.1
 Adaptation off               ``CTRL`` 0x0000                  never          3.6    3.5
-Workload                     ``THRESH0`` 0x0000               never          7.7    25.2
-Workload, 3,960 symbols      ``THRESH0`` 0x0000               never          7.7    8.9
-Largest step, no floor       ``CTRL`` 0x0009, ``STEP_FIXED``  never          -7.8   -9.9
+Workload                     ``THRESH0`` 0x0000               never          7.5    25.7
+Workload, 3,960 symbols      ``THRESH0`` 0x0000               never          7.5    8.8
+Largest step, no floor       ``CTRL`` 0x0009, ``STEP_FIXED``  never          -8.2   -9.9
                              0x0000
-Step shift 1, no floor       ``CTRL`` 0x0009, ``STEP_FIXED``  never          3.2    -8.6
+Step shift 1, no floor       ``CTRL`` 0x0009, ``STEP_FIXED``  never          5.2    -8.7
                              0x0001
-Step shift 2                 ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+Step shift 2                 ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.5    11.0
                              0x0002
-Step shift 3                 ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+Step shift 3                 ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.5    11.0
                              0x0003
-Step shift 4                 ``CTRL`` 0x0009, ``STEP_FIXED``  62,472         6.6    26.7
+Step shift 4                 ``CTRL`` 0x0009, ``STEP_FIXED``  55,304         6.5    27.1
                              0x0004
-Step shift 0, floor 3        ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+Step shift 0, floor 3        ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.5    11.0
                              0x0000
-Step shift 1, floor 3        ``CTRL`` 0x0009, ``STEP_FIXED``  40,968         7.7    25.6
+Step shift 1, floor 3        ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.5    11.0
                              0x0001
-Step table 0x1010, floor 3   ``STEP_TABLE`` 0x1010            40,968         7.7    25.6
-Training off                 ``CTRL`` 0x0005                  never          5.5    6.3
-Leakage on                   ``CTRL`` 0x000F                  never          7.7    13.0
-Leakage on, weakest          ``CTRL`` 0x000F, ``LEAK_SHIFT``  80,904         7.7    26.3
+Step table 0x1010, floor 3   ``STEP_TABLE`` 0x1010            never          7.5    11.0
+Training off                 ``CTRL`` 0x0005                  never          5.4    6.7
+Leakage on                   ``CTRL`` 0x000F                  never          7.5    12.0
+Leakage on, weakest          ``CTRL`` 0x000F, ``LEAK_SHIFT``  77,832         7.5    26.6
                              0x000F
-Workload, floor 2            ``THRESH0`` 0x0000               never          7.4    2.9
-Step shift 2, floor 2        ``CTRL`` 0x0009, ``STEP_FIXED``  never          7.4    6.4
+Workload, floor 2            ``THRESH0`` 0x0000               never          8.1    8.3
+Step shift 2, floor 2        ``CTRL`` 0x0009, ``STEP_FIXED``  never          8.1    6.9
                              0x0002
 ============================ ================================ ============== ====== =====
 
-At the reset values the model locks at symbol 82,952 (7.7 ms of line time),
-about twice as late as at 128 taps. Every setting that asks for a shift of 3 or
-less is applied as shift 3 and locks at symbol 40,968, so a fixed shift of 3 is
-again the fastest. The ``workload`` setting cannot lock, as at 128 taps, but
-with the floor of 3 it settles at 25.2 dB. You can reproduce the rows with
+At the reset values the model locks at symbol 117,768 (10.9 ms of line time)
+with seed 11, and at 64,520 and 72,712 with seeds 12 and 13, two to three times
+as late as at 128 taps. Every setting that asks for a shift of 3 or less is
+applied as shift 3, and on this stream a fixed shift of 3 does not settle: the
+metric stays near 1,100 (class 1) and the MER at 11 dB. A fixed shift of 4
+locks at symbol 55,304. The ``workload`` setting also updates at shift 3 in
+every slot, since class 0 asks for 2, and it settles at 25.7 dB without lock.
+It differs from the fixed shift of 3 only by the snapshot's eight slots without
+update, so at 192 taps shift 3 stands at the edge of stability on this channel.
+You can reproduce the rows with
 ``make FB_TAPS=192 convergence``, which takes about nine minutes with four jobs
 and writes them to ``build/192/convergence/convergence.rst``. When you run the
 script by hand, give it the folder as well (``python3 model/convergence.py
@@ -504,8 +518,17 @@ each of slot cycles 8 to 11. It clears the delay line, the decision history,
 the tap 1 register, the step statistics (class 0, lock 0), the symbol counter
 and the snapshot and capture state, and it sets the dither registers. Input
 pairs are discarded during the pass and until the first pair whose on-time
-sample carries ``smp_seg_sync``; that pair is symbol 0. ``out_valid`` stays low
-meanwhile. The capture SRAM is not written.
+sample carries ``smp_seg_sync``; that pair is symbol 0. The capture SRAM is not
+written.
+
+After ``CTRL.RESTART`` the symbols of slots that started before the restart took
+effect still leave on the outputs. The last such slot starts at most 6 core
+cycles after edge 40 of the write. Its symbol is written into the output FIFO
+in slot cycle 20, and the FIFO takes one more core cycle and up to four
+``smp_clk`` cycles to present it, so the last old symbol leaves up to 0.42 us
+after edge 40. Each symbol that was already waiting in the output FIFO, as
+after ``smp_clk`` has stopped, adds two ``smp_clk`` cycles. ``out_valid`` then
+stays low until symbol 0 leaves.
 
 Snapshot and capture
 --------------------
@@ -532,9 +555,16 @@ reaches the core. Word *w* (0 to 255) of the capture SRAM holds symbols
 6\ *w* to 6\ *w* + 5 of the capture, symbol *i* in bits 10\ *i* + 9 to 10\ *i*, and
 bits 63 to 60 are 0. ``CAPT_SYMBOL`` reads the symbol count of the first
 captured symbol, and ``CAPT_COUNT`` the number of complete words written. A
-start during a capture starts it again at the next slot, with the count at 0.
-The host may read any word at any time; words below ``CAPT_COUNT`` hold the
-current capture.
+start stops a capture in progress when the request reaches the core, and
+``CAPT_COUNT`` reads 0 from then on, until the new capture completes its first
+word, whether or not a slot runs meanwhile. The host may read any word at any
+time; words below ``CAPT_COUNT`` hold the current capture.
+
+The capture unit writes a word into the SRAM at the end of cycle 22 of the slot
+that carries its last symbol, two cycles after that symbol enters the output
+FIFO, or a cycle later if a host read of the capture SRAM meets the write. A
+core reset that comes before then cuts off the write, and the word keeps its
+old value.
 
 Memories
 --------
@@ -619,13 +649,16 @@ Memory BIST
 ``bist_mode`` is synchronized into ``clk_core``. When it rises, the sequencer
 ends the current slot and stays idle, input pairs are discarded, and every SRAM
 is held idle for one cycle before and after its ``A_BIST_EN`` changes, as the
-SRAM datasheet requires. The BIST controller then runs March C- over every SRAM
-at once (64 words for the coefficient SRAMs, 256 for the capture SRAM) with all-0
-and all-1 data backgrounds. Each collar compares its own SRAM's read data and
+SRAM datasheet requires. The symbols of slots that have started still leave on
+the outputs. The BIST controller then runs March C- over every SRAM at once (64
+words for the coefficient SRAMs, 256 for the capture SRAM) with all-0 and all-1
+data backgrounds. Each collar compares its own SRAM's read data and
 keeps a fail flag, so only controls and fail flags cross the die.
 ``bist_done`` rises when the test ends, and ``bist_fail`` is the OR of the fail
-flags. Both pads are 0 while ``bist_mode`` is 0, and the result stays readable
-in ``STATUS`` and ``BIST_FAIL_MAP`` until the next core reset or BIST run.
+flags. Both pads are gated by the synchronized ``bist_mode``, so they fall at
+the second ``clk_core`` edge after the pin falls and stay 0 until the next run
+ends. The result stays readable in ``STATUS`` and ``BIST_FAIL_MAP`` until the
+next core reset or BIST run.
 
 =================== ===========================================================
 March C- element    Operation, addresses ascending (up) or descending (down)
@@ -670,13 +703,20 @@ Synchronizer                2        from the pin, in front of the count above
 
 The drain's own guard count (four cycles) ends before the idle flag returns,
 so with an idle datapath the flag sets the drain. If ``bist_mode`` rises while
-symbols are in flight, the drain also waits for the current slot to end and
-for its symbol to reach the capture unit, and the run is longer by a number of
-cycles that depends on the slot phase.
+symbols are in flight, the last slot can start at the edge at which the hold
+reaches the sequencer. The idle flag then waits for the sequencer's drain
+count, 23 cycles from that start, and for the capture write of a word that the
+slot's symbol completes. The drain can therefore take 28 cycles, so the run is
+up to 23 cycles longer than with an idle datapath, and ``bist_done`` rises by
+the 2,600th edge from the pin. An SPI read of a coefficient or capture word
+during the drain can add up to 7 cycles.
 
 When ``bist_mode`` falls, the SRAMs leave BIST with the same guard cycles and
-the initialization pass runs, so the core restarts at the next segment sync. SPI
-reads of SRAM words during BIST are answered with the BIST status flag.
+the initialization pass runs, so the core restarts at the next segment sync. If
+``bist_mode`` rises again less than 52 cycles after it fell, the pass can stop.
+It then runs after the next exit, and until then ``STATUS`` keeps the snapshot
+and capture bits of before the first run. SPI reads of SRAM words during BIST
+are answered with the BIST status flag.
 
 Scan
 ----
@@ -1497,60 +1537,64 @@ showed that shift 2 no longer settles on the heavy-multipath channel:
 Setting                         Lock at symbol MER after
                                                (dB)
 =============================== ============== =========
-``THRESH0`` 0, shift 2 always   never          2.9
-``STEP_FIXED`` 2                never          6.4
-``STEP_FIXED`` 3                40,968         25.6
-``STEP_FIXED`` 4                62,472         26.7
+``THRESH0`` 0, shift 2 always   never          8.3
+``STEP_FIXED`` 2                never          6.9
+``STEP_FIXED`` 3                never          11.0
+``STEP_FIXED`` 4                55,304         27.1
 =============================== ============== =========
 
-The first two settings are the rows marked floor 2 in section Acquisition on
-multipath, with the same figures, and ``make FB_TAPS=192 convergence``
-reproduces all four. The floor at 128 taps stays 2, so release 1.2's logic does
-not change.
+The rows are those of section Acquisition on multipath (floor 2, and step
+shifts 3 and 4), and ``make FB_TAPS=192 convergence`` reproduces all four.
+With the PN511 of ATSC A/53 in the study's stream, a fixed shift of 3 does not
+settle either, while the ``workload`` setting settles at the same shift, so
+the floor of 3 keeps the die out of the shifts that diverge but does not by
+itself give a fixed step that settles on this channel. The floor at 128 taps
+stays 2, so release 1.2's logic does not change.
 
 The loop gain of one update at step shift *sh* is about *K* x 2\ :sup:`-sh`,
-where *K* = (8 x 41,012 + ``FB_TAPS``/4 x 23,539) / 2\ :sup:`20` adds up the
-regressor power of the updated quarter on the study's stream (41,012 for each
+where *K* = (8 x 40,889 + ``FB_TAPS``/4 x 23,539) / 2\ :sup:`20` adds up the
+regressor power of the updated quarter on the study's stream (40,889 for each
 complex FF tap and 23,539 for each FB tap):
 
 ======== ===== =============== ===============
 FB taps  *K*   Gain at shift 2 Gain at shift 3
 ======== ===== =============== ===============
-128      1.031 0.258           0.129
-160      1.211 0.303           0.151
-192      1.390 0.348           0.174
-224      1.570 0.393           0.196
+128      1.030 0.258           0.129
+160      1.210 0.302           0.151
+192      1.389 0.347           0.174
+224      1.569 0.392           0.196
 ======== ===== =============== ===============
 
 The FB share of *K* is 1.5 times larger at 192 taps than at 128, but *K* itself
-is only about 1.35 times larger. At shift 2 the gain at 192 taps (0.348) is
-still below the 0.516 of shift 1 at 128 taps, which section Acquisition on
-multipath calls near the edge of stability. The gain therefore shows the trend
-only, and the floor of 3 rests on the acquisition study.
+is only about 1.35 times larger. At shift 2 the gain at 192 taps (0.347) is
+still below the 0.515 of shift 1 at 128 taps, which section Acquisition on
+multipath calls near the edge of stability, and at shift 3 (0.174) it is below
+the 0.258 of shift 2 at 128 taps, which settles. The gain therefore shows the
+trend only, and the floor of 3 rests on the acquisition study.
 
 ``dfe_step_ctrl`` sets the floor to 3 above six regions, so the rule also gives
 3 at 160 and 224 taps. The project's cases, bench runs and layout exist at 192
 taps only. The model on the same stream gives the following at the other two
 lengths:
 
-======= ===== ========================== ========================= =========
-FB taps Floor Setting                    Lock at symbol            MER after
-                                                                   (dB)
-======= ===== ========================== ========================= =========
-160     2     ``STEP_FIXED`` 2           never                     10.5
-160     2     ``THRESH0`` 0 (workload)   never                     9.4
-160     3     ``STEP_FIXED`` 3           31,752                    26.4
-160     3     ``THRESH0`` 0 (workload)   never                     26.6
-224     2     ``STEP_FIXED`` 2           never                     5.9
-224     3     Reset values               71,688 (held from 78,856) 25.7
-224     3     ``THRESH0`` 0 (workload)   never                     25.2
-224     3     ``STEP_FIXED`` 3           112,648 (lost at the end) 23.9
-======= ===== ========================== ========================= =========
+======= ===== ========================== ============== =========
+FB taps Floor Setting                    Lock at symbol MER after
+                                                        (dB)
+======= ===== ========================== ============== =========
+160     2     ``STEP_FIXED`` 2           never          9.6
+160     2     ``THRESH0`` 0 (workload)   never          10.3
+160     3     ``STEP_FIXED`` 3           30,728         26.3
+160     3     ``THRESH0`` 0 (workload)   never          26.6
+224     2     ``STEP_FIXED`` 2           never          3.3
+224     3     Reset values               95,240         25.1
+224     3     ``THRESH0`` 0 (workload)   never          11.6
+224     3     ``STEP_FIXED`` 3           never          9.2
+======= ===== ========================== ============== =========
 
-At 224 taps lock at shift 3 is marginal. With ``STEP_FIXED`` 3 the metric
-stays between 470 and 516 from window 108 on, against a ``THRESH2`` of 512, so
-the class changes between 2 and 3 and the flag is lost again before the end of
-the run (last metric 500). You can reproduce a length *N* with ``python3
+At 224 taps shift 3 does not settle. With ``STEP_FIXED`` 3 the metric ends
+the run at 1,180 (class 1), and with the ``workload`` setting at 1,042. The
+reset values lock at symbol 95,240, once the step table's larger shifts of
+classes 1 to 3 take over. You can reproduce a length *N* with ``python3
 model/convergence.py --taps N --jobs 4 --out build/N/convergence``, and pick
 rows with ``--only`` and the setting names of the script (for example
 ``"step shift 3"`` and ``"step shift 2, floor 2"``).

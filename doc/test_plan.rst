@@ -57,6 +57,10 @@ File                        Contents
 ``stream_rail.hex``         four segments of training levels with a job for each
                             symbol phase, for the saturation run
 ``stream_impulse.hex``      zeros with 16 single-sample impulses
+``stream_clean.hex``        two segments of 8-VSB with no channel and no noise, each
+                            a field-sync segment, for training on a clean stream
+``stream_restart.hex``      six segments of the heavy-multipath stream with a
+                            segment sync every 208 pairs and no field sync
 ``RUN_lagN_program.hex``    the steps of the run, five words each
 ``RUN_lagN_data.hex``       coefficient windows and restart tables of the run
 ``RUN_lagN_expect.hex``     expected output symbols of every epoch of the run
@@ -140,8 +144,15 @@ were in the FIFO, so the model prepares a continuation for each possible
 count. The bench reads ``SYMBOL_COUNT`` while the sample domain is in reset
 and picks the matching one. A count outside the prepared set fails the run.
 
-Settings that change the adaptation are written only before symbol 0, in the
-same write as ``CTRL.RESTART``, or while ``smp_clk`` is stopped. With the clock
+Where the model cannot tell which slot a request reaches, it gives one
+candidate epoch for each slot that it may reach, all with the same first symbol
+and length, and the output must follow one of them to the end. A symbol that
+matches none fails the run, so a slot that takes part of a request fails it
+too. The ``edge_cases`` run uses this for ``CTRL`` written in traffic and for a
+restart whose sync pair meets the end of the initialization pass.
+
+Settings that change the adaptation are otherwise written only before symbol
+0, in the same write as ``CTRL.RESTART``, or while ``smp_clk`` is stopped. With the clock
 stopped the sample side of the die still holds the pairs of its input registers,
 which the core takes when the clock runs again. Every run therefore starts with a short
 calibration. It plays 12 pairs, stops ``smp_clk`` and reads ``SYMBOL_COUNT``,
@@ -165,7 +176,7 @@ capture.
 Runs
 ----
 
-There are eleven runs, and both lengths run all eleven from their own case
+There are twelve runs, and both lengths run all twelve from their own case
 files. Each is a few thousand symbols long, has its own watchdog
 and ends with ``BENCH PASS`` or ``BENCH FAIL``. Where a run does something
 different at 192 taps, its row says so. The IDs in the last column are
@@ -269,16 +280,16 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
    * - ``saturation``
      - The rail stream with ``STEP_FIXED`` at 0, which every region applies
        as the floor (shift 2 at 128 taps), and leakage off. By symbol 960 the
-       model saturates 53 times at +32767 (FF tap 6 in FF slice 0, FB tap 33
-       in FB slice 1) and 40 times at -32768 (FF tap 21 Q in FF slice 1, FB
-       tap 19 in FB slice 0).
+       model saturates 30 times at +32767 (FF tap 6 in FF slice 0, FB tap 33
+       in FB slice 1) and 36 times at -32768 (FF tap 21 Q in FF slice 1, FB
+       tap 19 in FB slice 0) by symbol 1,033.
        These four taps, and FF tap 9 still at unity, are read at their rails
        with the input stopped. Leakage is then switched on at leak shift 0
        for 600 symbols. At 192 taps the floor of 3 halves the step, so the
        rail stream is five segments long (2,575 symbols) and the input stops
-       at pair 1,815, after 105 and 63 saturations. The four taps leave their
-       rails now and then, and at pair 1,815 all four stand at their rails
-       for every count of held pairs. Leakage then runs for the same 600
+       at pair 1,792, after 123 and 76 saturations. The four taps leave their
+       rails now and then, and at pair 1,033 (pair 1,792 at 192 taps) all
+       four stand at their rails for every count of held pairs. Leakage then runs for the same 600
        symbols.
      - DR-11, ECO-R1
    * - ``impulse``
@@ -302,6 +313,32 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
        and four live taps are read exactly at each stop, the last of them in
        the highest FB SRAM.
      - ECO-R1, ECO-R10
+   * - ``edge_cases``
+     - Five sections, each from a restart. (1) 1,400 symbols of the clean
+       stream with a field sync in every segment, at the reset values: every
+       output must be the model's, and the generator refuses the case unless
+       every output, training symbols included, keeps its sent decision and
+       lies within 2 LSB of 32 times its level, which holds only with the
+       standard's PN511. (2) Restarts with the input stopped just before a
+       segment-sync sample: ``CTRL`` is written 0x010D at one ``clk_core``
+       phase and ``smp_clk`` starts again 100 to 163 ns after the write, in
+       ten steps of 7 ns. The sync pair either starts the run or comes before
+       the pass has ended and is discarded, so the output must follow one of
+       the two epochs, and at the delay where the pair arrives in the first
+       cycle after the pass it must be the run from that pair with a clear
+       delay line. (3) A complete capture, then ``CAPT_CTRL.START`` with the
+       input stopped, and again with the input stopped during the next
+       capture: ``CAPT_COUNT`` must read 0 and ``CAPT_CTRL`` 1 after 1,000
+       core cycles, and the new capture's words must be the model's. (4) Two
+       timed BIST runs with ``bist_mode`` low for 205 core cycles between
+       them: ``bist_done`` and ``bist_fail`` must stay 0 until ``bist_done``
+       rises at exactly the 2,577th edge of each run. (5) ``CTRL`` written in
+       traffic at five slot phases one core cycle apart, for the changes
+       0x0005 to 0x0000, 0x0007 to 0x0001 and 0x0003 to 0x0005, each from a
+       restart with ``STEP_FIXED`` 8. Every slot must take all of one write
+       or none of it, so the output must follow one of six epochs that apply
+       the new value from six consecutive slots.
+     - DR-01, DR-07, DR-10
 
 Every run starts from ``rst_n`` without any SRAM preload and compares the
 outputs from the first symbol, so every run also covers DR-01. Every run
@@ -337,13 +374,17 @@ pair at which the ``saturation`` run stops its input.
 Check                                               128 taps                 192 taps
 =================================================== ======================== ========================
 PN511 repeats after exactly 511 bits                passes                   passes
+PN511 begins 0000 0001 0111 1111 1100 1010 1010     passes                   passes
+1110, as ATSC A/53 Part 2 prints it
+Planted fault: a register that starts at 0x100 and  caught                   caught
+feeds back r ^ (r >> 4), 511 bits long
 Training reference is the segment sync and 511 PN   passes                   passes
 levels
 A coefficient at a rail with an update towards the  passes                   passes
 rail stays there, for three dither values
 Planted fault: wrap instead of saturation           caught                   caught
-The rail stream reaches both rails                  53 positive, 40          105 positive, 63
-                                                    negative by symbol 960   negative by symbol 1,815
+The rail stream reaches both rails                  30 positive, 36          123 positive, 76
+                                                    negative by symbol 1,033 negative by symbol 1,792
 Capture words pack six soft symbols each            passes                   passes
 Shifts below the floor (2 at 128 taps, 3 at 192),   passes                   passes
 fixed or from the table with offsets, are applied
@@ -351,7 +392,7 @@ as the floor, and the registers keep the written
 value
 Planted fault: no step floor                        caught                   caught
 Planted fault: floor of 2 at 192 taps               not run                  caught
-Mean square error against the sent levels on the    4,750 to 1,736 (4.4 dB)  5,637 to 2,003 (4.5 dB)
+Mean square error against the sent levels on the    5,290 to 1,095 (6.8 dB)  6,557 to 1,949 (5.3 dB)
 heavy-multipath stream with training, over 4,992
 symbols (at least 3 dB)
 The model reproduces the first 1,000 expected       passes                   passes
@@ -508,8 +549,8 @@ What is not checked
   compared in full.
 * A live read during traffic is checked against a window of slots, not one
   slot.
-* ``STATUS.INIT_BUSY`` and ``STATUS.RUNNING`` are not read, because the
-  specification does not fix their timing.
+* ``STATUS.INIT_BUSY`` and ``STATUS.RUNNING`` are masked wherever a test
+  compares ``STATUS``, so their timing is not checked.
 * ``LATE`` is never expected. A read that the core does not answer by edge 32
   fails the run.
 * Scan, the netlist BIST simulation, timing and the layout checks are outside
