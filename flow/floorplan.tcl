@@ -161,6 +161,18 @@ puts [format "floorplan: south_east stack with the notch band %.1f um" \
 # Take the core height from the area at the target utilization, or from the tallest SRAM stack
 set area_height [expr {$needed_l_area / (1.5 * $arm)}]
 set half_rows [expr {int(ceil(max($area_height / 2.0, $stack_height) / $row_height))}]
+
+# Keep a frozen outline's height, which the SRAM stacks must fit
+if {$frozen_core_height ne ""} {
+    set frozen_rows [expr {int(round($frozen_core_height / 2.0 / $row_height))}]
+    if {$frozen_rows * $row_height < $stack_height} {
+        error [format "floorplan: the SRAM stacks need %.1f um, more than the frozen half height of %.1f um" \
+            $stack_height [expr {$frozen_rows * $row_height}]]
+    }
+    puts [format "floorplan: frozen core height %.2f um, where the area at the target asks for %.2f um" \
+        [expr {2 * $frozen_rows * $row_height}] [expr {2 * $half_rows * $row_height}]]
+    set half_rows $frozen_rows
+}
 set half_height [expr {$half_rows * $row_height}]
 set core_width [expr {2 * $arm}]
 set core_height [expr {2 * $half_height}]

@@ -162,9 +162,10 @@ proc first_stage {inst} {
     regexp {_sync\.stage1(\\?\[|\$)} [$inst getName]
 }
 
-# Keep every chain from ending on a synchronizer's first stage, because its scan output would then
-# reach a pad from a register that may be metastable. The nearest earlier flop of the same clock
-# moves to the end.
+# Keep every clock's run of a chain from ending on a synchronizer's first stage. At the chain's end its
+# scan output would reach a pad from a register that may be metastable, and before a lockup latch the
+# stage would feed a second cell, which the crossing check refuses (layout repair-128b). The nearest
+# earlier flop of the same run moves in behind it.
 set clock_of [dict create]
 dict for {port insts} $flops {
     foreach inst $insts {
@@ -172,19 +173,27 @@ dict for {port insts} $flops {
     }
 }
 set chains [lmap members $chains {
-    set last [lindex $members end]
-    if {[first_stage $last]} {
-        for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-            set other [lindex $members $index]
-            if {[dict get $clock_of $other] eq [dict get $clock_of $last] && ![first_stage $other]} {
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set last [lindex $members $index]
+        set next [lindex $members [expr {$index + 1}]]
+        if {![first_stage $last] || ($next ne "" && [dict get $clock_of $next] eq [dict get $clock_of $last])} {
+            continue
+        }
+        for {set other_index [expr {$index - 1}]} {$other_index >= 0} {incr other_index -1} {
+            set other [lindex $members $other_index]
+            if {[dict get $clock_of $other] ne [dict get $clock_of $last]} {
+                set other_index -1
+                break
+            }
+            if {![first_stage $other]} {
                 break
             }
         }
-        if {$index < 0} {
-            error "scan: no flop can replace [$last getName] at the end of a chain"
+        if {$other_index < 0} {
+            error "scan: no flop can follow [$last getName] at the end of its clock's run"
         }
-        puts "scan: [$other getName] moves to the end of a chain, after [$last getName]"
-        set members [concat [lreplace $members $index $index] [list $other]]
+        puts "scan: [$other getName] moves behind [$last getName], at the end of its clock's run"
+        set members [linsert [lreplace $members $other_index $other_index] $index $other]
     }
     set members
 }]

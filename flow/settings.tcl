@@ -36,6 +36,10 @@ set growth_allowance [dict get {128 0.14 192 0.12} $fb_taps]
 # The routed utilization must land within half a point of the target at 192 taps, on either side. At
 # 128 taps the outline is release 1.0's, frozen, and the target is its upper bound.
 set utilization_band [dict get {128 {} 192 0.005} $fb_taps]
+# Core heights of the frozen outlines, release 1.0's at 128 taps and the closure's at 192. The repaired
+# RTL's area asked for two rows more at the target at both levels (layouts repair-128b and repair-192b),
+# which would have moved the pads.
+set frozen_core_height [dict get {128 1905.12 192 2313.36} $fb_taps]
 set arm_width 1000.0
 set corridor_min 200.0
 set channel_min 190.0
