@@ -697,21 +697,22 @@ random starts (seeds 1 to 3), as sign-off runs them for mutants and netlists.
 Run            Result   Symbols      Reads     Simulated time       Run time
                         compared
 ============== ======== ============ ========= ==================== =========
-``workload``   pass     3,971        125       386 us               1.4 s
-``throughput`` pass     46 and 1,229 21        280 us               0.9 s
-``fifo``       pass     2,874        12        357 us               1.2 s
-``reset_chip`` pass     1,589        26        185 us               0.7 s
-``reset_core`` pass     1,512        21        234 us               0.7 s
-``reset_smp``  pass     1,224        7         187 us               0.6 s
-``host``       pass     5,309        90        624 us               1.9 s
-``bist``       pass     1,655        15        292 us               0.7 s
-``saturation`` pass     1,571        7         179 us               0.6 s
+``workload``   pass     3,971        125       386 us               1.3 s
+``throughput`` pass     46 and 1,229 21        280 us               0.8 s
+``fifo``       pass     2,874        12        357 us               1.0 s
+``reset_chip`` pass     1,589        26        185 us               0.5 s
+``reset_core`` pass     1,512        21        234 us               0.6 s
+``reset_smp``  pass     1,224        7         187 us               0.5 s
+``host``       pass     5,309        90        624 us               1.6 s
+``bist``       pass     1,655        15        292 us               0.8 s
+``saturation`` pass     1,644        7         186 us               0.5 s
 ``impulse``    pass     1,499        2         156 us               0.4 s
 ``step_floor`` pass     1,411        25        228 us               0.6 s
+``edge_cases`` pass     14,134       26        1,591 us             5.2 s
 ============== ======== ============ ========= ==================== =========
 
-The eleven runs take 9.7 s of Verilator run time together on a loaded
-machine, and the build about 17 s. The ``throughput`` run measures 12.00 core cycles per symbol, and its
+The twelve runs take 13.8 s of Verilator run time together, and the build
+about 20 s. The ``throughput`` run measures 12.00 core cycles per symbol, and its
 second stretch ends with::
 
     tb: 277.404 us: 1300 pairs presented, 1205 processed, 94 dropped
@@ -727,7 +728,13 @@ Before, at ``FB_TAPS`` = 192    26 of 30, 1 equivalent     16 of 20, 1 set aside
 Bench at ``FB_TAPS`` = 128      26 of 30, 2 equivalent     15 of 20, 1 set aside
 Timed BIST in ``bist``          27 of 30, 2 equivalent     15 of 20, 1 set aside
 Step floor in the RTL           27 of 30, 2 equivalent     15 of 20, 1 set aside
+Repairs and ``edge_cases``      27 of 30, 2 equivalent     15 of 20, 1 set aside
 =============================== ========================== ==========================
+
+The row of the repairs comes from the 128-tap sign-off of layout repair-128b
+(run signoff-128b, 12.8 minutes for the mutant check at twelve jobs), whose
+RTL and bench are those of the present tree. Coverage in that run was 98.996%
+of lines (1,577 of 1,593) and 98.282% of branches (515 of 524).
 
 The last row comes from ``signoff run signoff/moorcroft_dfe.toml --only
 bench,mutants -j 4``, which took 11.5 minutes with the bench check at 34 s
@@ -792,10 +799,10 @@ Target                   Result         Figures
 Results at 192 taps
 ~~~~~~~~~~~~~~~~~~~
 
-The same eleven runs pass at 192 taps from ``tests/cases_192``, in Verilator at
+The same twelve runs pass at 192 taps from ``tests/cases_192``, in Verilator at
 a ``clk_core`` period of 7.299 ns. Their programs differ from those at 128 taps
 in the values that the length sets and in two runs that the floor of 3
-changes. The ``saturation`` run stops its input at pair 1,815 instead of 960,
+changes. The ``saturation`` run stops its input at pair 1,792 instead of 1,033,
 and the ``step_floor`` run writes ``STEP_FIXED`` 2 at pair 375 and 4 in place
 of 3 at pair 450, which adds a stop with a read back and four live reads.
 
@@ -803,25 +810,25 @@ of 3 at pair 450, which adds a stop with a read back and four live reads.
 Run            Result   Symbols      Reads     Simulated time       Run time
                         compared
 ============== ======== ============ ========= ==================== =========
-``workload``   pass     3,971        125       386 us               1.9 s
-``throughput`` pass     46 and 1,229 21        280 us               1.1 s
-``fifo``       pass     2,874        12        357 us               1.1 s
-``reset_chip`` pass     1,589        26        185 us               0.6 s
+``workload``   pass     3,971        125       386 us               1.5 s
+``throughput`` pass     46 and 1,229 21        280 us               0.9 s
+``fifo``       pass     2,874        12        357 us               1.4 s
+``reset_chip`` pass     1,589        26        185 us               0.5 s
 ``reset_core`` pass     1,512        21        234 us               0.7 s
-``reset_smp``  pass     1,224        7         187 us               0.6 s
-``host``       pass     5,309        90        624 us               1.9 s
-``bist``       pass     1,655        15        292 us               0.9 s
-``saturation`` pass     2,426        7         258 us               1.1 s
+``reset_smp``  pass     1,224        7         187 us               0.4 s
+``host``       pass     5,309        90        624 us               2.5 s
+``bist``       pass     1,655        15        292 us               1.1 s
+``saturation`` pass     2,403        7         256 us               0.8 s
 ``impulse``    pass     1,499        2         156 us               0.5 s
 ``step_floor`` pass     1,411        30        245 us               0.8 s
+``edge_cases`` pass     14,134       26        1,591 us             5.1 s
 ============== ======== ============ ========= ==================== =========
 
-The eleven runs take 11.1 s together, and ``make FB_TAPS=192 THREADS=4 bench``
-takes 31 s with the build. The bench of the present RTL fails the
-``workload`` and ``step_floor`` runs at symbol 5 of their first epoch against
-cases written by a model with the floor of 2 (``model soft -158`` against
-``die soft -159``). Sign-off's bench check (``signoff run
-signoff/moorcroft_dfe_192.toml --only lock,design,bench -j 4``) passes 16 of
+The twelve runs take 16.4 s together in Verilator's own count of wall time.
+The bench of the present RTL fails the ``workload`` and ``step_floor`` runs at
+symbol 5 of their first epoch against cases written by a model with the floor
+of 2 (``model soft -158`` against ``die soft -159``). Sign-off's bench check (``signoff run
+signoff/moorcroft_dfe_192.toml --only lock,design,bench -j 4``) passed 16 of
 16 items in 21 s, 6.2 s of it simulation, and records
 ``bench_core_cycles_per_symbol`` at 12.0. The ``throughput`` run measures 12.00
 core cycles per symbol, and the timed BIST of the ``bist`` run over the nine

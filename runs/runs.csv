@@ -148,3 +148,16 @@ record-4a7d059,2026-12-22,signoff,0.735,,0.060,0,0,1382578,"the same run at 192 
 fill-timing-192-c2594d4,2026-12-22,signoff,0.393,,0.060,,,,"make FB_TAPS=192 fill-timing THREADS=6 FILL_BARE_DIR=build/192/fill_timing/bare on the layout of c2594d4 (c2cb10f14d09, repair with a fifth of the slew limit kept): every timing check passes with the fill drawn in; setup +0.393 ns bare and +0.174 ns with fill, hold +0.060 and +0.064 ns"
 record-4a7d059-bars,2026-12-22,signoff,0.735,,0.060,0,0,1382578,"make FB_TAPS=192 release JOBS=12 in the same clone of 4a7d059 after its record run: SIGNOFF PASS on the release bars with 30 checks, the record check among them; the record run itself failed two own checks (record-4a7d059)"
 ci-d8ecd18,2026-12-22,ci,,,,,,,"CI on a clean clone of d8ecd18 with an empty home: 13 of 13 steps at 128 taps and 7 of 7 at 192, side by side, in 8.2 min"
+bench-variants-5190bf1,2026-12-23,bench,,,,,,,"the bench of 5190bf1 at 128 taps on the RTL before the repairs and on the RTL with all repairs but one, in turn: edge_cases fails in the section of each missing repair (clean-stream training at symbol 18, restart at symbol 15, BIST pads 2 cycles after bist_mode, CTRL at symbol 224, CAPT_COUNT 0x0100) and passes with every repair; every other run passes at both levels"
+convergence-repairs,2026-12-23,model,,,,,,,"make convergence at 128 and 192 taps and model/convergence.py at 160 and 224 taps with the PN511 of ATSC A/53: reset values lock at 36,872 (128 taps) and 117,768 (192); at 192 taps a fixed shift of 3 ends at 11.0 dB without lock and shift 4 locks at 55,304"
+repair-128a,2026-12-23,route,,,,,,,"make layouts THREADS=6 of 5190bf1 at 128 taps: the global router dropped four clock nets' non-default rule (GRT-0273) at the west end of the gap between FB SRAMs 2 and 3, which held 809 cells at a density of 0.46; the flow stopped"
+repair-192a,2026-12-23,eco,0.300,0,0.050,0,,,"the same at 192 taps: routed with every rule kept; repair after routing at +0.300 ns setup and +0.050 ns hold on sign-off's extraction; SRAM strips 1.677 nF of decap for a need of 1.640 nF"
+repair-128b,2026-12-23,eco,0.294,0,0.094,0,,,"af2a470 at 128 taps, the gaps between SRAM pairs soft blockages and decap allowed in them: routed with every rule kept; SRAM strips 1.418 nF, the target"
+signoff-128b,2026-12-23,signoff,0.401,,0.093,0,0,,"make signoff THREADS=6 JOBS=12 on repair-128b: SIGNOFF FAIL on crossings (scan_lockup_1_0 behind a synchronizer's first stage), frozen and goals (die 7.56 um taller) and record (power 154.84 mW, 17,586 excepted endpoints); the other 27 checks passed; mutants 27 of 30 and 15 of 20, lines 98.996%, branches 98.282%; stopped before 192 taps"
+repair-128c,2026-12-23,signoff,0.206,,0.056,0,,,"be26b50 at 128 taps, frozen core height and the scan reorder: sign-off's crossings, frozen and slack pass (signoff run --only parasitics,slack,crossings,frozen,goals)"
+repair-192c,2026-12-23,signoff,0.455,,0.049,0,,,"the same at 192 taps: crossings, frozen and slack pass"
+fill-128c,2026-12-23,signoff,-0.083,,,,,,"make fill-timing on repair-128c: with the fill setup misses by 0.083 ns at 8 endpoints, FF SRAM 1's BIST pattern register to A_BIST_DIN through 15 buffers and three hold cells"
+repair-128d,2026-12-23,eco,0.860,0,0.096,0,,,"0ae4c59 at 128 taps, BIST pattern registers at the middle of their SRAMs' pin edges: final DEF 56a04a79aa51; SRAM strips 1.418 nF (1.10 times the need)"
+repair-192d,2026-12-23,eco,0.768,0,0.053,0,,,"0ae4c59 at 192 taps: final DEF 89a0afee1a79; SRAM strips 1.742 nF (1.06 times the need of 1.640 nF)"
+fill-128d,2026-12-23,signoff,0.698,,0.092,,,,"make fill-timing THREADS=7 FILL_BARE_DIR=build/fill_timing/bare on repair-128d: passes, setup +0.860 ns bare and +0.698 ns with fill, hold +0.092 and +0.096 ns"
+fill-192d,2026-12-23,signoff,0.652,,0.055,,,,"the same on repair-192d: passes, setup +0.754 ns bare and +0.652 ns with fill, hold +0.055 and +0.060 ns"
