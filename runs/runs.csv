@@ -161,3 +161,5 @@ repair-128d,2026-12-23,eco,0.860,0,0.096,0,,,"0ae4c59 at 128 taps, BIST pattern 
 repair-192d,2026-12-23,eco,0.768,0,0.053,0,,,"0ae4c59 at 192 taps: final DEF 89a0afee1a79; SRAM strips 1.742 nF (1.06 times the need of 1.640 nF)"
 fill-128d,2026-12-23,signoff,0.698,,0.092,,,,"make fill-timing THREADS=7 FILL_BARE_DIR=build/fill_timing/bare on repair-128d: passes, setup +0.860 ns bare and +0.698 ns with fill, hold +0.092 and +0.096 ns"
 fill-192d,2026-12-23,signoff,0.652,,0.055,,,,"the same on repair-192d: passes, setup +0.754 ns bare and +0.652 ns with fill, hold +0.055 and +0.060 ns"
+power-128d,2026-12-23,signoff,,,,,,,"signoff run signoff/moorcroft_dfe.toml --only power on repair-128d: 156.50 mW; make sram-access-power on it: the 64x64's largest difference is 1.8302 mW at u_core.g_fb[2] against the configured 1.824 mW, which the check refused, so the entry is now 1.834 mW"
+power-192d,2026-12-23,signoff,,,,,,,"the same on repair-192d: 177.91 mW; the 64x64's largest difference is 1.8328 mW at u_core.g_fb[4], inside the check's window of the configured 1.841 mW; the 256x64's 0.0244 mW against 0.024"

@@ -83,11 +83,12 @@ workload = "test=workload"
 # workload's accesses. make sram-access-power counts every A_CLK and A_BIST_CLK rising edge of the
 # bench's workload run by its enable state (run sram-count-128, 0 to 386,470.712 ns), prices it at
 # the rise energies of the SRAMs' typical Liberty (typ_1p20V_25C), and sets the result against the
-# engine's figure for each instance (run power-before-128). Each entry is the largest difference of
-# its master, the 64x64's at u_core.g_fb[2].u_slice.u_sram.u_macro, and sign-off adds it to every
-# instance of that master. The count's check allows the figure 0.010 mW over the largest difference,
-# never under it.
-macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 1.824
+# engine's figure for each instance. Each entry is the largest difference of its master, and sign-off
+# adds it to every instance of that master. With the repaired RTL the workload's data moves the
+# engine's figure, and the 64x64's largest difference is 1.8302 mW at u_core.g_fb[2] (run
+# power-128d, layout repair-128d). The entry stands 0.004 mW over it, and the count's check allows the
+# figure 0.010 mW over the largest difference, never under it.
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 1.834
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.024
 
 # The kit's extra rules run on one core and take over an hour on a die of this

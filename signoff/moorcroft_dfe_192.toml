@@ -90,9 +90,9 @@ workload = "test=workload"
 # workload's accesses. make sram-access-power counts every A_CLK and A_BIST_CLK rising edge of the
 # bench's workload run by its enable state (run sram-count-192, 0 to 386,470.712 ns), prices it at
 # the rise energies of the SRAMs' typical Liberty (typ_1p20V_25C), and sets the result against the
-# engine's figure for each instance (run power-before-192). Each entry is the largest difference of
-# its master, the 64x64's at u_core.g_fb[2].u_slice.u_sram.u_macro (1.834 mW at u_core.g_fb[4] on the
-# final layout, run power-fix-192), and sign-off adds it to every instance of that master. The
+# engine's figure for each instance. Each entry is the largest difference of its master, and sign-off
+# adds it to every instance of that master. With the repaired RTL the 64x64's largest difference is
+# 1.8328 mW at u_core.g_fb[4] (run power-192d, layout repair-192d), 0.008 mW under the entry, and the
 # count's check allows the figure 0.010 mW over the largest difference, never under it.
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 1.841
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.024
