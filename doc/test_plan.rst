@@ -314,7 +314,7 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
        the highest FB SRAM.
      - ECO-R1, ECO-R10
    * - ``edge_cases``
-     - Five sections, each from a restart. (1) 1,400 symbols of the clean
+     - Six sections, each from a restart. (1) 1,400 symbols of the clean
        stream with a field sync in every segment, at the reset values: every
        output must be the model's, and the generator refuses the case unless
        every output, training symbols included, keeps its sent decision and
@@ -337,7 +337,9 @@ second review, ECO-R for the review of ECO 1 and R12 for release 1.2).
        0x0005 to 0x0000, 0x0007 to 0x0001 and 0x0003 to 0x0005, each from a
        restart with ``STEP_FIXED`` 8. Every slot must take all of one write
        or none of it, so the output must follow one of six epochs that apply
-       the new value from six consecutive slots.
+       the new value from six consecutive slots. (6) ``STEP_TABLE`` 0x8646,
+       whose class 0 entry of 6 lies above the floor and has both middle bits
+       set, for 300 symbols: the entry must apply as written.
      - DR-01, DR-07, DR-10
 
 Every run starts from ``rst_n`` without any SRAM preload and compares the
@@ -708,10 +710,10 @@ Run            Result   Symbols      Reads     Simulated time       Run time
 ``saturation`` pass     1,644        7         186 us               0.5 s
 ``impulse``    pass     1,499        2         156 us               0.4 s
 ``step_floor`` pass     1,411        25        228 us               0.6 s
-``edge_cases`` pass     14,134       26        1,591 us             5.2 s
+``edge_cases`` pass     14,459       27        1,625 us             5.3 s
 ============== ======== ============ ========= ==================== =========
 
-The twelve runs take 13.8 s of Verilator run time together, and the build
+The twelve runs take 13.9 s of Verilator run time together, and the build
 about 20 s. The ``throughput`` run measures 12.00 core cycles per symbol, and its
 second stretch ends with::
 
@@ -821,10 +823,10 @@ Run            Result   Symbols      Reads     Simulated time       Run time
 ``saturation`` pass     2,403        7         256 us               0.8 s
 ``impulse``    pass     1,499        2         156 us               0.5 s
 ``step_floor`` pass     1,411        30        245 us               0.8 s
-``edge_cases`` pass     14,134       26        1,591 us             5.1 s
+``edge_cases`` pass     14,459       27        1,625 us             5.2 s
 ============== ======== ============ ========= ==================== =========
 
-The twelve runs take 16.4 s together in Verilator's own count of wall time.
+The twelve runs take 16.5 s together in Verilator's own count of wall time.
 The bench of the present RTL fails the ``workload`` and ``step_floor`` runs at
 symbol 5 of their first epoch against cases written by a model with the floor
 of 2 (``model soft -158`` against ``die soft -159``). Sign-off's bench check (``signoff run

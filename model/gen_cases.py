@@ -1325,6 +1325,8 @@ CTRL_CHANGES = ((0x0005, 0x0000), (0x0007, 0x0001), (0x0003, 0x0005))
 CTRL_PHASES = range(4, 9)
 CTRL_WRITE_PAIR = 120
 CTRL_AFTER_PAIRS = 300
+TABLE_ABOVE_FLOOR = 0x8646
+TABLE_PAIRS = 300
 
 
 def restart_into(run, registers, stream_name, note):
@@ -1481,7 +1483,12 @@ def run_edge_cases(streams):
     first_ctrl = CTRL_CHANGES[0][0]
     restart_into(run, {**registers, "CTRL": first_ctrl}, "multipath", f"CTRL {first_ctrl:04X}")
     ctrl_phase(run, registers)
-    run.op("END", CTRL_AFTER_PAIRS - 40)
+
+    # A step table entry above the floor with both middle bits set is applied as written (shift 6)
+    restart_into(run, {"STEP_TABLE": TABLE_ABOVE_FLOOR}, "multipath", f"STEP_TABLE {TABLE_ABOVE_FLOOR:04X}")
+    run.read("STEP_TABLE", TABLE_ABOVE_FLOOR)
+    run.wait_pairs(TABLE_PAIRS)
+    run.end()
     return run
 
 

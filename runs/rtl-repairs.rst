@@ -47,6 +47,16 @@ shows at the seventh of ten delays. The ``CTRL`` section first failed at its
 tenth restart on every RTL, which was the bench's epoch table overflowing at 64
 epochs (it now holds 256, and the generator refuses a case that does not fit).
 
+CI on a clean clone of 5bd1488 failed sign-off's mutant check at 192 taps: 25
+of 30 caught against the bar of 26. The new survivor is bit 1 of the step
+table's entry stuck at 0 in ``dfe_step_ctrl``, which no run could see, because
+every table entry that a run used had that bit at 0 or lay at the floor. The
+``edge_cases`` run therefore ends with a sixth section, ``STEP_TABLE`` 0x8646
+for 300 symbols, whose class 0 entry of 6 applies as written. The bench built
+on the RTL with that mutant fails it (``epoch 130 symbol 10: model soft -204
+... die soft -203``), and the section passes on the present RTL at both
+levels.
+
 With the PN511 of the standard, the saturation run's rail stream reaches its
 rails at other symbols, so its input now stops at pair 1,033 (128 taps) and
 1,792 (192 taps), the first pairs where every read tap stands at its rail for
