@@ -8,144 +8,146 @@ and returns soft symbols and 3-bit decisions, one symbol every 12 core cycles.
 A 20 MHz SPI slave gives access to the settings, the taps and a capture of
 1,536 soft symbols. The mainline `moorcroft_dfe` has 128 feedback taps and
 seven SRAMs (releases 1.0 to 1.2). The derivative `moorcroft_dfe_192` has 192
-taps and nine SRAMs, and is release 2.0. Both dies have 77 pads around an
-L-shaped core whose northeast quarter is kept free for a receive ADC.
+taps and nine SRAMs (release 2.0). Both dies have 77 pads around an L-shaped
+core whose northeast quarter is kept free for a receive ADC. The tree holds
+both levels with five RTL repairs since releases 1.2 and 2.0, laid out again
+in their frozen outlines.
 
-<img src="doc/routed_192.png" alt="Routed die of release 2.0" width="360">
+<img src="doc/routed_192.png" alt="Routed die at 192 taps" width="360">
 
-*Release 2.0 routed, from the final layout of run release-2.0 (`make
+*The 192-tap level routed, from the final layout of run record-3f5b3a5 (`make
 FB_TAPS=192 picture-routed`). SRAMs are green, decap orange and the pad ring
 pink.*
 
-## Release 2.0 targets
+## Targets
 
-The 192-tap figures come from run record-4a7d059 and the 128-tap figures from
-run record-4a7d059-128, the same clean-clone run of commit 4a7d059 at 128 taps,
-unless a cell names another run. That run is not a clean pass (below). A
-dash means that no figure is given here. The records are
-[runs/release-2.0.rst](runs/release-2.0.rst) and [runs/runs.csv](runs/runs.csv).
+The figures come from run record-3f5b3a5 (192 taps) and record-3f5b3a5-128
+(128 taps), one `make signoff-record THREADS=6 JOBS=12` in a clean clone of
+commit 3f5b3a5 with an empty `build/`, unless a cell names another run. The
+records are [runs/rtl-repairs.rst](runs/rtl-repairs.rst) and
+[runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | 192 taps | 128 taps |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
-| Project checks | every one | **16 of 18**: power report (run name) and timing with fill (slew) failed | **17 of 18**: power report (run name) failed |
-| Setup, hold | every mode and corner | +0.735 ns (slow), +0.060 ns (fast) | +0.440 ns, +0.046 ns |
-| Setup, hold with metal fill | every mode and corner | +0.229 ns, +0.064 ns, **slew over at 5 pins** | +0.079 ns, +0.065 ns |
-| Core clock insertion | 3.5 ns | 2.988 ns | 2.264 ns |
-| Core clock skew | 0.6 ns, 0.35 ns at 192 taps | 0.287 ns | 0.332 ns |
-| Clock trunks under twice minimum width | none | 0 of 11,668 (release-2.0) | -- |
+| Project checks | every one | 18 of 18 | **17 of 18**: clock tree (trunk width) failed |
+| Setup, hold | every mode and corner | +0.754 ns (slow), +0.055 ns (fast) | +0.860 ns, +0.092 ns |
+| Setup, hold with metal fill | every mode and corner | +0.652 ns, +0.060 ns (fill-192d) | +0.698 ns, +0.096 ns |
+| Core clock insertion | 3.5 ns | 2.669 ns | 2.466 ns |
+| Core clock skew | 0.6 ns, 0.35 ns at 192 taps | 0.287 ns | 0.335 ns |
+| Clock trunks under twice minimum width | none | 0 of 11,459 segments | **2 of 9,533** |
 | Throughput | 12.0 cycles per symbol | 12.0 | 12.0 |
-| Logic cells | 130,000 | 63,935 (synth-192-02) | -- |
-| Utilization over the L | 54% | 54.2% | 52.7% |
-| Die area | 8,725,300 um2, frozen outline | 8,725,203 um2 (2,801.28 x 3,114.72 um) | release 1.0's outline |
-| Constraints (sdc) | 31 of 31 | 31 of 31 (release-2.0) | -- |
+| Logic cells | 130,000 | 64,196 | 51,787 |
+| Utilization over the L | 54% | 53.8% | 53.2% |
+| Die area | frozen outline | 8,725,203 um2 (2,801.28 x 3,114.72 um) | 7,581,600 um2, release 1.0's outline |
+| Constraints (sdc) | 31 of 31 | 31 of 31 | 31 of 31 |
 | Routing, antennas, grid | no violation | pass | pass |
-| Coverage, lines and branches | 90% | 98.98%, 98.27% (release-2.0) | -- |
-| Mutants | 85% and 70% | 26 of 30, 15 of 20 (release-2.0) | -- |
-| Equivalence, gate simulation | equal to the RTL, every run | pass, 22 of 22 (release-2.0) | -- |
-| Crossings | each listed with its scheme | 12 of 12 (release-2.0) | -- |
-| Scan chains | four, within 5% | 2,753, 2,753, 2,753 and 2,752 flops (release-2.0) | -- |
-| Memory BIST | every SRAM | done in 2,577 cycles (18.81 us), stuck bit found in each of 9 SRAMs (release-2.0) | -- |
-| Four-state run | no unknown after reset | pass on the RTL and final netlist (release-2.0) | -- |
-| Power at peak, SRAM accesses counted | -- | 179.5 mW, 71.5 mW of it in the pads (power-fix-192) | 154.7 mW (power-fix-128) |
-| IR drop at peak, VDD and VSS | 1.6% | 1.03%, 0.79% (power-fix-192) | 0.98%, 0.68% (power-fix-128) |
-| Current density at 1.25 times peak | 50% of the DC limit | 98.0% of that (power-fix-192) | 69.4% of that (power-fix-128) |
-| Droop per region | 60 mV | 51.8 to 59.4 mV (power-fix-192) | 46.0 to 56.6 mV (power-fix-128) |
-| Decap against each region's need | 1.1 times | **1.01** (SRAM strips) to 1.20 times (power-fix-192) | **1.08** (SRAM strips) to 1.49 times (power-fix-128) |
+| Coverage, lines and branches | 90% | 99.00%, 98.28% | 99.00%, 98.28% |
+| Mutants | 85% and 70% | 26 of 30, 15 of 20 | 27 of 30, 15 of 20 |
+| Equivalence, gate simulation | equal to the RTL, every run | pass, 24 of 24 | pass, 24 of 24 |
+| Crossings | each listed with its scheme | 12 of 12 | 12 of 12 |
+| Memory BIST | every SRAM | done in 2,577 cycles, stuck bit found in each SRAM | the same |
+| Power at peak, SRAM accesses counted | -- | 177.9 mW, 71.4 mW of it in the pads | 156.6 mW, 71.5 mW in the pads |
+| IR drop at peak, VDD and VSS | 1.6% | 1.09%, 0.77% | 1.10%, 0.70% |
+| Current density at 1.25 times peak | 50% of the DC limit | 80.1% of that | 64.8% of that |
+| Droop per region | 60 mV | 46.3 to 58.3 mV | 46.0 to 59.4 mV |
+| Decap against each region's need | 1.1 times | **1.03** (SRAM strips) to 1.38 times | **1.01** (north-west arm), **1.07** (SRAM strips) to 1.51 times |
 | DRC, LVS | no marker | pass | pass |
-| Kit's extra DRC rules | no marker | pass (extra-rules-05) | -- |
-| Hand-off views | read back | 13 of 13 (release-2.0) | -- |
 
 ## What is closed and what is open
 
-The five findings of the derivative's first full pass are closed at their
-cause. The utilization over the L is 54.1%, the timing passes with the fill
-drawn in, the core clock's skew is 0.283 ns, and the grid draws no TopVia2
-under the supply bond pads. At the SRAMs' counted access power the SRAM strips
-hold only 1.08 (128 taps) and 1.01 times (192 taps) their decap need, against
-the tenth over it that the plan keeps, although their droop passes; both are
-listed in `signoff/pending`.
+Both levels are signed off by sign-off's SIGNOFF PASS in one clean run of
+commit 3f5b3a5, with the five RTL repairs. Each repair has a section of the
+bench's `edge_cases` run that fails on the RTL without it; the bench variants
+and their failures are in [runs/rtl-repairs.rst](runs/rtl-repairs.rst):
 
-**OPEN: release 2.0 is not yet signed off as a whole**, because no single
-clean-checkout `make signoff-record` has passed every check. The latest one,
-on a clean clone of 4a7d059 (runs record-4a7d059 and record-4a7d059-128),
-gave SIGNOFF PASS at both levels with 29 checks each, and the release bars
-passed after it with 30 (record-4a7d059-bars), but two project checks failed: the power report at both levels, whose default run name was already
-taken in the run table, and the timing with fill at 192 taps, where the fill
-raised five SRAM pins' slew 15 ps over their limit. Both causes are mended
-(commits 4aca835 and c2594d4), so the next clean run must show them closed.
-In run release-2.0 the clock-tree test had failed on its own planted faults,
-which were resized afterwards; it passed in the run of 4a7d059.
+- The training reference is the PN511 of ATSC A/53 Part 2, section Data Field
+  Sync, in the sequencer, the model and the specification.
+- `bist_done` and `bist_fail` stay 0 from the start of a second BIST run until
+  it ends.
+- Every field of one `CTRL` write takes effect in the same slot, since the
+  step settings are sampled where the sequencer samples the other fields.
+- A run whose first pair meets the end of the initialization pass starts with
+  a clear delay line in every FF slice.
+- `CAPT_COUNT` reads 0 from a capture start request, with or without input.
 
-### Release 2.0 in one run
+The layouts needed four changes for the repaired netlist: the gap between two
+SRAM pairs of a stack is kept clear of logic, the outline keeps its frozen core
+height at both levels, no clock's run of a scan chain ends on a synchronizer's
+first stage, and each SRAM's BIST pattern register sits at the middle of its
+pin edge. The run record gives the failure that led to each.
 
-The record run of 4a7d059 and its failures are in
-[runs/release-2.0.rst](runs/release-2.0.rst), section Record run of 4a7d059.
-Releases 1.0, 1.1 and 1.2 were rebuilt from their own commits' trees on
-2026-12-22 to their recorded final DEFs (7152a02b7d31, c93ff542d493,
-4e936a135dd9; runs rebuild-1.x-s11). They are built from `git archive` of
-their commits, so the pad-name and hook commits, which changed `flow/` and
-`tools/` files, do not reach them.
+Open:
+
+- **The 128-tap layout's clock-tree check fails on its trunk width.** One
+  trunk net (`clknet_2_0_0__028_`) jogs two Metal3 tracks at (1,047.8, 756.0)
+  um in 0.2 um wide pieces, 0.13 and 0.81 um long, which the router writes as
+  tapered wire in mid-route. Routing that net again alone gives the same jog.
+  Every other item of the check passes, and the 192-tap trunks have no narrow
+  segment.
+- **Decap headroom.** The SRAM strips hold 1.07 times their need at 128 taps
+  and 1.03 times at 192, and the 128-tap north-west arm 1.01 times, against
+  the plan's 1.1; every region's droop passes 60 mV. They are listed in
+  `tb/pending`.
+- The release bars (`make FB_TAPS=192 release`) were not run on this tree.
+- The repaired dies read the `ID` of releases 1.2 and 2.0 (0xDF12 and 0xDF20),
+  so a host cannot tell them from the dies without the repairs.
+
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits' trees (`make
+release-1.0-rebuild` and the same for 1.1 and 1.2). Release 1.1's ECO 1 patch
+stage stands in the tree of commit 89c4b82, which `make release-1.1-rebuild`
+extracts and runs; the present layouts need no ECO patch.
 
 ### SRAM access power
 
 Sign-off's power engine weighs the SRAMs' per-access energies by their enable
-pins' separate duty cycles, and so gave each 64x64 SRAM about 2.43 mW on the
+pins' separate duty cycles, and so gives each 64x64 SRAM about 2.43 mW on the
 workload where its counted reads and writes take 4.25 mW. `make
-sram-access-power` now counts every SRAM clock edge of the workload by its
-enable state, prices it at the Liberty's typical energies, and checks that
-sign-off's configuration adds the difference per SRAM master (`macro_mw`,
-1.824 mW on each 64x64 at 128 taps and 1.841 mW at 192, 0.024 mW on the
-capture SRAM). This raises the die from 143.8 to 154.7 mW at 128 taps and
-from 164.5 to 179.5 mW at 192 (runs power-before and power-fix of each level).
-At that power the SRAM strips drooped over 60 mV, so they now take more decap
-with a narrower repair band; the figures above are from runs power-fix-128
-and power-fix-192, each sign-off's power and ir checks alone on the rebuilt
-layouts of commit c2d471a. The method, the known-answer test and the figures
-before and after are in the [power-integrity guide](doc/power_integrity.rst),
-sections SRAM access power and The grid at the counted power.
+sram-access-power` counts every SRAM clock edge of the workload by its enable
+state, prices it at the Liberty's typical energies, and checks that sign-off's
+configuration adds the difference per SRAM master (`macro_mw`, 1.834 mW on
+each 64x64 at 128 taps and 1.841 mW at 192, 0.024 mW on the capture SRAM).
+The method and the known-answer test are in the [power-integrity
+guide](doc/power_integrity.rst), section SRAM access power.
 
 ### Sign-off's clock skew figure
 
 Sign-off's `clock_skew_ns` is the largest spread of any clock's sink latencies
-in any mode and corner. In run signoff-192-sram (the derivative's whole
-sign-off on the layout of commit c2d471a) it is 0.700 ns, set by `smp_clk`,
-the sample clock, at the slow corner: its 413 sinks run from 2.610 ns (the
-output FIFO's soft-symbol registers) to 3.310 ns, and the four latest are the
-scan lockup latches `scan_lockup_0_0` to `scan_lockup_3_0` (3.300 to
-3.310 ns), where the chains pass from one clock to another. Without them the
-sample clock's registers spread over 0.113 ns. `clk_core` spreads over
-0.272 ns at the slow corner in the same run (0.283 ns by the clock-tree check
-over its sinks on sign-off's extraction), within the specification's 0.35 ns,
-which holds the core clock only. The sample clock runs at 46.468 ns, and what
-its spread could break is already judged: its output registers by sign-off's
-clocks check, whose port skew reads 0.071 ns in that run, and the lockup
-latches' half cycle by sign-off's hold and setup checks in shift, which pass. So the sample
-clock's own spread needs no bound of its own.
+in any mode and corner: 0.686 ns at 192 taps and 0.677 ns at 128 in
+record-3f5b3a5. Its source was traced in run signoff-192-sram, where it was
+`smp_clk`, the sample clock, up to the four scan lockup latches where the
+chains pass from one clock to another; without them the sample clock's
+registers spread over 0.113 ns. The specification's bound holds the core clock
+only, which the clock-tree check measures over its sinks on sign-off's
+extraction (0.287 and 0.335 ns above). The sample clock's output registers are
+judged by sign-off's port skew (0.048 and 0.073 ns), and the lockup latches'
+half cycle by its hold and setup checks in shift, which pass.
 
 ### Known weaknesses
 
-- The worst current density at 192 taps, 98.0% of the allowed on a VSS Metal1
-  rail in the hub's third row, sits on pieces of sign-off's current file whose
-  currents do not balance at their ends; the heaviest balanced rail piece is
-  at 40.2%. The project's check still judges every piece as given.
+- At 192 taps a fixed step shift of 3, the floor, does not settle on the
+  acquisition study's stream with the standard's PN511 (11.0 dB), while the
+  `workload` setting settles at the same shift; shift 3 stands at the edge of
+  stability there (specification, Step floor). The floor was not changed.
+- At 192 taps the reset values lock at symbol 117,768 of 119,808 with the
+  study's seed 11, and at 64,520 and 72,712 with seeds 12 and 13.
 - The SRAM access count prices the clock pins' energies only; the data and
-  address pins' internal power is left to the engine's figure, which the
-  correction replaces.
+  address pins' internal power is left to the engine's figure.
 - The droop is a first-order estimate, and no transient solution of the grid
   was run. The board must hold VDD within 3% at the pads (integration notes,
   Supplies).
 - The timing with fill treats the fill as grounded metal, and the Activ and
-  GatPoly fill is not extracted. The worst path with fill runs from a
-  collar's BIST pattern register to its SRAM's 64 `A_BIST_DIN` pins.
-- The rtl check rests 836 of 35,262 compare points (669 of 29,144 at 128
-  taps) on random cycles rather than a proof.
+  GatPoly fill is not extracted. The worst path with fill runs from a BIST
+  pattern register to its SRAM's 64 `A_BIST_DIN` pins.
+- The rtl check rests 826 of 35,484 compare points on random cycles rather
+  than a proof.
 - The mutant check counts the SRAM wrapper mutants as survivors, because its
   bench cannot fault an SRAM. `make bist-mutants` catches them.
+- The bench follows candidate epochs where the model cannot tell which slot a
+  request reaches, and at their ends it does not check how many symbols each
+  candidate was presented.
 - Sign-off treats the SRAMs, pads and bond pads as black boxes in DRC and LVS.
 - No cases or layout exist at 160 or 224 taps.
-- The 128-tap level keeps release 1.0's outline, and release 1.2 keeps the
-  TopVia2 arrays under its supply bond pads.
 
 ## Building and signing off
 
@@ -172,7 +174,7 @@ need no routed layout, and the SRAM access count's known-answer test. It passed 
 | `make signoff` | the layouts, then each level's whole sign-off and its project checks |
 | `make signoff-record` | the same, with the figures recorded in `runs/signoff.csv` |
 | `make signoff-level`, `make signoff-checks` | one level's sign-off and checks, or the checks alone |
-| `make FB_TAPS=192 release` | sign-off's release bars on release 2.0 |
+| `make FB_TAPS=192 release` | sign-off's release bars at 192 taps |
 | `make FB_TAPS=192 TARGET` | any target for the derivative, in `build/192/` |
 | `make cases`, `make bench` | the model's stimulus, and the bench in Verilator |
 | `make synth`, `make place`, `make route`, `make gds` | the flow stage by stage |
@@ -194,6 +196,7 @@ listed in `SIGNOFF_CHECKS` of the `Makefile`.
 - [Test plan](doc/test_plan.rst)
 - [Release notes](doc/release_notes.rst), releases 1.0 to 2.0
 - [Runs](runs/runs.csv), with the records of
+  [the RTL repairs](runs/rtl-repairs.rst),
   [release 2.0](runs/release-2.0.rst),
   [the derivative's first pass](runs/derivative-192.rst),
   [release 1.2](runs/release-1.2.rst),
