@@ -125,3 +125,29 @@ without update, settles at 25.7 dB, and a fixed shift of 4 locks at symbol
 55,304. The floor of 3 is unchanged, since a new floor is not one of the five
 repairs. The specification says what the tables show, and the README lists
 shift 3 at 192 taps as a weakness.
+
+Record run of 3f5b3a5
+---------------------
+
+A clean clone of 3f5b3a5 with an empty ``build/`` ran ``make signoff-record
+THREADS=6 JOBS=12`` (runs record-3f5b3a5 and record-3f5b3a5-128). Both final
+DEFs equal repair-128d's and repair-192d's (56a04a79aa51, 89a0afee1a79).
+
+=================== =============================== ===============================
+Item                192 taps                        128 taps
+=================== =============================== ===============================
+Sign-off            SIGNOFF PASS, 29 checks         SIGNOFF PASS, 29 checks
+Own checks          18 of 18                        17 of 18, clock-tree failed
+Setup, hold         +0.754 ns, +0.055 ns            +0.860 ns, +0.092 ns
+With fill           +0.652 ns, +0.060 ns            +0.698 ns, +0.096 ns
+Power, drop         177.91 mW, 1.09%                156.56 mW, 1.10%
+Droop, worst        58.3 mV (SRAM strips)           59.4 mV (north-west arm)
+=================== =============================== ===============================
+
+The 128-tap clock-tree check reads::
+
+    clock-tree: trunk width FAIL, 2 of 9533 segments of 773 ruled nets under twice the minimum width, first on clknet_2_0_0__028_ in Metal3, 0 ruled nets unrouted
+
+The two pieces are a tapered jog of two Metal3 tracks at (1,047.8, 756.0) um.
+Routing that net again alone in a scratch session gave the same jog, so the
+item stays open. The release bars were not run on this tree.
