@@ -1469,8 +1469,12 @@ keeps 413 sinks (409 flops and four lockup latches) and ``spi_sclk`` 90.
 At eight sinks per leaf the core clock needs at least 1,317 leaf buffers, and
 scaled from release 1.2's 1,071 leaves and 552 ruled trunk nets it has about
 1,304 leaves and 672 trunk nets. Every trunk net keeps the rule ``clock_trunk``
-at twice the minimum width and spacing (0.40 um wide and 0.42 um apart on Metal2
-to Metal4), and clock nets stay below Metal5.
+at twice the minimum width (0.40 um on Metal2 to Metal4) with each layer's own
+spacing, and clock nets stay below Metal5. Each TopMetal1 strap reaches the
+Metal1 rails through a via stack on every row, whose landings block Metal2 to
+Metal5 there. With double spacing, a trunk that jogs one track beside such a
+landing has no room at full width, and the router draws the jog at the minimum
+width.
 
 In release 1.2 the registers and SRAM pins lay between 2.086 and 2.405 ns from
 the pad on sign-off's extraction (0.319 ns, release 1.1 0.308 ns). The taller L
@@ -1785,9 +1789,8 @@ must keep at most 0.35 ns on sign-off's extraction, over every ``clk_core``
 sink with the SRAM pins and the lockup latch, with the insertion within 3.5 ns
 and the trunks at twice the minimum width.
 
-The metal fill kept 0.8 um from every wire. Beside the clock trunks' double
-spacing that put fill strips next to the clock wires, which added up to 61% to
-a clock net's capacitance and 0.19 ns of delay along a launch clock path at the
+The metal fill kept 0.8 um from every wire. That put fill strips next to the
+clock wires, which added up to 61% to a clock net's capacitance and 0.19 ns of delay along a launch clock path at the
 slow corner. The GDS stage now marks a band of 1.5 um around every clock wire
 on Metal1 to Metal5 with the kit's no-fill layers (``Metal1.nofill`` to
 ``Metal5.nofill``), and the fill keeps out of it.

@@ -92,9 +92,12 @@ foreach port {smp_clk spi_sclk} {
         $before [median_latency $port] $stages $core_latency]
 }
 
-# Rule the trunks at twice the minimum width and spacing, from the pad down to the last branch ahead
-# of the leaf buffers: every clock net whose loads are all buffers or inverters of the tree
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Rule the trunks at twice the minimum width, from the pad down to the last branch ahead of the leaf
+# buffers: every clock net whose loads are all buffers or inverters of the tree. The spacing stays the
+# layer's own. Each strap's via stack lands on Metal2 to Metal5 at every row's rail, and with double
+# spacing a trunk that had to jog one track beside such a landing found no room at full width, so the
+# router drew the jog at the minimum width (route-128r).
+create_ndr -name clock_trunk -width *2
 set trunks 0
 foreach port $clock_ports {
     foreach net [clock_nets $port] {

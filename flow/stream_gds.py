@@ -11,8 +11,8 @@ import pya
 SRAM_MASTERS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 # Signal metals, their no-fill datatype, and the band around clock wires that the metal fill keeps
-# clear. Fill at the fill script's 0.8 um beside the clock trunks' double spacing added 61% to some
-# clock nets and moved the trees' arrivals by up to 0.19 ns at the slow corner (route-192d).
+# clear. Fill at the fill script's 0.8 um from the clock trunks added 61% to some clock nets and
+# moved the trees' arrivals by up to 0.19 ns at the slow corner (route-192d).
 SIGNAL_METALS = [8, 10, 30, 50, 67]
 NOFILL = 23
 CLOCK_FILL_BAND = 1.5
