@@ -173,17 +173,18 @@ set sram_access_ns 3.07
 set droop_target_mv 60.0
 set static_drop_room_pct 2.0
 set sram_strip_margin 120.0
-# Since release 2.0 the SRAM strips' needs come from each level's peak-workload run with the SRAMs'
-# counted access power (the per-macro power of sign-off's configuration), power-after-128 and
-# power-after-192 (make droop on their layouts), and their targets are a tenth over them. The other
-# regions keep the needs of release 1.1's run at 128 taps and of route-192e at 192 taps, and their
-# targets, since the SRAMs' access power does not reach them.
+# At 192 taps the SRAM strips' need comes from the peak-workload run with the SRAMs' counted access
+# power (power-after-192), and the other regions' from route-192e. At 128 taps every need comes from
+# the peak-workload run of the layout of the repaired RTL (power-128r), where the north-west arm's
+# need rose from 0.193 to 0.223 nF. Targets are a tenth over the need, rounded up to the next 0.01 nF
+# for the repair after routing. A region keeps an earlier target where that is higher, and the SRAM
+# strips stay at what their rows hold.
 set decap_needed_nf [dict get {
-    128 {hub 0.285 north-west 0.205 south-east 0.127 sram 1.289}
+    128 {hub 0.285 north-west 0.223 south-east 0.093 sram 1.322}
     192 {hub 0.390 north-west 0.164 south-east 0.263 sram 1.640}
 } $fb_taps]
 set decap_target_nf [dict get {
-    128 {hub 0.314 north-west 0.226 south-east 0.140 sram 1.418}
+    128 {hub 0.320 north-west 0.250 south-east 0.140 sram 1.418}
     192 {hub 0.468 north-west 0.197 south-east 0.316 sram 1.804}
 } $fb_taps]
 # Sites left free at each end of a run for the repair after routing. In the SRAM strips, whose rows
