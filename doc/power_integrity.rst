@@ -333,30 +333,31 @@ Budget
 
 ``make decap-budget`` gives each region's need, the decap that brings its
 droop to 60 mV, from the level's sign-off run. The table below comes from run
-power-fix-128 at the counted SRAM power:
+record-041353a-128 of the 128-tap layout with the RTL repairs:
 
 .. include:: decap_budget.rst
 
-The flow places a tenth more than the need in each region, for the differences
-of a new placement, where the rows hold it, and stops if a region cannot hold
-its need. The needs of the hub and the arms are still those of release 1.1's
-run, which lie above the new run's; the SRAM strips' need is the new run's:
+The flow places a tenth more than the need in each region, where the rows
+hold it, and stops if a region cannot hold its need. At 128 taps the needs are
+those of run power-128r, on the first layout of the repaired RTL, and the
+targets are rounded up to the next 0.01 nF for the repair after routing. The
+south-east arm keeps the higher target of release 1.1's need:
 
 ============== ========= ========== ========== ============
 Region         Need      Target     Placed     Placed/need
 ============== ========= ========== ========== ============
-Hub            0.285 nF  0.314 nF   0.314 nF   1.10
-North-west arm 0.205 nF  0.226 nF   0.226 nF   1.10
-South-east arm 0.127 nF  0.140 nF   0.140 nF   1.10
-SRAM strips    1.289 nF  1.418 nF   1.386 nF   1.08
+Hub            0.285 nF  0.320 nF   0.320 nF   1.12
+North-west arm 0.223 nF  0.250 nF   0.250 nF   1.12
+South-east arm 0.093 nF  0.140 nF   0.140 nF   1.51
+SRAM strips    1.322 nF  1.418 nF   1.418 nF   1.07
 ============== ========= ========== ========== ============
 
 The SRAM strips need the most, because most of the core's charge is drawn
 there: the SRAMs draw over a quarter of it at the counted power, and more than
-half of the logic cells stand within 120 um of an SRAM. Their rows are full:
-with a band of one site beside each placed cell they took 1.386 nF of the
-1.418 nF target. In release 1.2, at the engine's power, the strips needed
-1.062 nF and took 1.168 nF with a band of two.
+half of the logic cells stand within 120 um of an SRAM. Their rows are full
+with a band of one site beside each placed cell, so their target stays at
+1.418 nF, 1.07 times the need. In release 1.2, at the engine's power, the
+strips needed 1.062 nF and took 1.168 nF with a band of two.
 
 Placement
 ~~~~~~~~~
@@ -392,9 +393,9 @@ same layout without its decap fails.
 Droop at the counted power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The droop check (``make droop``) on the 128-tap layout rebuilt with the
-strips' new decap, with the power of run power-fix-128, gives, with each decap
-cell counted in the region of its centre:
+The droop check (``make droop``) on the 128-tap layout of run
+record-041353a-128 gives, with each decap cell counted in the region of its
+centre:
 
 .. include:: decap_droop.rst
 

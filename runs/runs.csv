@@ -165,3 +165,9 @@ power-128d,2026-12-23,signoff,,,,,,,"signoff run signoff/moorcroft_dfe.toml --on
 power-192d,2026-12-23,signoff,,,,,,,"the same on repair-192d: 177.91 mW; the 64x64's largest difference is 1.8328 mW at u_core.g_fb[4], inside the check's window of the configured 1.841 mW; the 256x64's 0.0244 mW against 0.024"
 record-3f5b3a5-128,2026-12-23,signoff,0.860,,0.092,0,0,1124000,"make signoff-record THREADS=6 JOBS=12 in a clean clone of 3f5b3a5 with an empty build folder: final DEF 56a04a79aa51, SIGNOFF PASS with 29 checks; 17 of 18 own checks, clock-tree failed on two 0.2 um Metal3 pieces of trunk net clknet_2_0_0__028_; setup with fill +0.698 ns; 156.56 mW, drop 1.10%"
 record-3f5b3a5,2026-12-23,signoff,0.754,,0.055,0,0,1370400,"the same run at 192 taps: final DEF 89a0afee1a79, SIGNOFF PASS with 29 checks; 18 of 18 own checks; 177.91 mW, drop 1.09%"
+route-128q,2026-12-23,route,0.921,0.000,0.179,0,,,"routing stage of 5966663 on its clock tree with the 773 trunk nets routed ahead of the others: routed DEF 22a0e63e69da, equal to the flow's; trunk width 2 of 9,531 segments under twice the minimum, the same jog of clknet_2_0_0__028_"
+route-128r,2026-12-23,route,0.930,0.000,0.177,0,,,"tree and routing stages of 5966663 again with the rule clock_trunk at twice the width and the layers' own spacing: trunk width 0 of 9,501 segments under twice the minimum, skew 0.325 ns on the check's extraction"
+power-128r,2026-12-23,signoff,,,,,,,"signoff run --only power,ir on record-3f5b3a5-128's layout (56a04a79aa51): 156.56 mW, drop 1.10% and 0.70%; decap budget: needs hub 0.285, north-west 0.223, south-east 0.093, SRAM strips 1.322 nF"
+trunk-128a,2026-12-23,eco,0.890,0.000,0.072,0,,,"make layouts THREADS=6 of 041353a at 128 taps: final DEF c00fc9207cf7; make clock-tree: trunk width 0 of 9,503, skew 0.325 ns, insertion 2.502 ns; north-west arm 0.250 nF, hub 0.320 nF"
+trunk-192a,2026-12-23,eco,0.831,0.000,0.045,0,,,"the same at 192 taps: final DEF 624283cfe2d6; make clock-tree: trunk width 0 of 11,409, skew 0.317 ns, insertion 2.745 ns"
+power-128s,2026-12-23,signoff,,,,,,,"signoff run --only power,ir on trunk-128a: 156.55 mW; decap_droop.py: north-west arm 1.12 times its need, droop 54.8 mV; worst droop 56.7 mV in the SRAM strips"

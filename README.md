@@ -15,27 +15,28 @@ in their frozen outlines.
 
 <img src="doc/routed_192.png" alt="Routed die at 192 taps" width="360">
 
-*The 192-tap level routed, from the final layout of run record-3f5b3a5 (`make
+*The 192-tap level routed, from the final layout of run record-041353a (`make
 FB_TAPS=192 picture-routed`). SRAMs are green, decap orange and the pad ring
 pink.*
 
 ## Targets
 
-The figures come from run record-3f5b3a5 (192 taps) and record-3f5b3a5-128
+The figures come from run record-041353a (192 taps) and record-041353a-128
 (128 taps), one `make signoff-record THREADS=6 JOBS=12` in a clean clone of
-commit 3f5b3a5 with an empty `build/`, unless a cell names another run. The
-records are [runs/rtl-repairs.rst](runs/rtl-repairs.rst) and
+commit 041353a with an empty `build/`, unless a cell names another run. The
+records are [runs/trunk-width-128.rst](runs/trunk-width-128.rst),
+[runs/rtl-repairs.rst](runs/rtl-repairs.rst) and
 [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | 192 taps | 128 taps |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
-| Project checks | every one | 18 of 18 | **17 of 18**: clock tree (trunk width) failed |
-| Setup, hold | every mode and corner | +0.754 ns (slow), +0.055 ns (fast) | +0.860 ns, +0.092 ns |
-| Setup, hold with metal fill | every mode and corner | +0.652 ns, +0.060 ns (fill-192d) | +0.698 ns, +0.096 ns |
-| Core clock insertion | 3.5 ns | 2.669 ns | 2.466 ns |
-| Core clock skew | 0.6 ns, 0.35 ns at 192 taps | 0.287 ns | 0.335 ns |
-| Clock trunks under twice minimum width | none | 0 of 11,459 segments | **2 of 9,533** |
+| Project checks | every one | 18 of 18 | 18 of 18 |
+| Setup, hold | every mode and corner | +0.821 ns (slow), +0.067 ns (fast) | +0.890 ns, +0.096 ns |
+| Setup, hold with metal fill | every mode and corner | +0.707 ns, +0.077 ns | +0.699 ns, +0.099 ns |
+| Core clock insertion | 3.5 ns | 2.670 ns | 2.460 ns |
+| Core clock skew | 0.6 ns, 0.35 ns at 192 taps | 0.279 ns | 0.327 ns |
+| Clock trunks under twice minimum width | none | 0 of 11,409 segments | 0 of 9,503 |
 | Throughput | 12.0 cycles per symbol | 12.0 | 12.0 |
 | Logic cells | 130,000 | 64,196 | 51,787 |
 | Utilization over the L | 54% | 53.8% | 53.2% |
@@ -47,19 +48,20 @@ records are [runs/rtl-repairs.rst](runs/rtl-repairs.rst) and
 | Equivalence, gate simulation | equal to the RTL, every run | pass, 24 of 24 | pass, 24 of 24 |
 | Crossings | each listed with its scheme | 12 of 12 | 12 of 12 |
 | Memory BIST | every SRAM | done in 2,577 cycles, stuck bit found in each SRAM | the same |
-| Power at peak, SRAM accesses counted | -- | 177.9 mW, 71.4 mW of it in the pads | 156.6 mW, 71.5 mW in the pads |
+| Power at peak, SRAM accesses counted | -- | 177.9 mW, 71.4 mW of it in the pads | 156.5 mW, 71.5 mW in the pads |
 | IR drop at peak, VDD and VSS | 1.6% | 1.09%, 0.77% | 1.10%, 0.70% |
-| Current density at 1.25 times peak | 50% of the DC limit | 80.1% of that | 64.8% of that |
-| Droop per region | 60 mV | 46.3 to 58.3 mV | 46.0 to 59.4 mV |
-| Decap against each region's need | 1.1 times | **1.03** (SRAM strips) to 1.38 times | **1.01** (north-west arm), **1.07** (SRAM strips) to 1.51 times |
+| Current density at 1.25 times peak | 50% of the DC limit | 82.0% of that | 64.5% of that |
+| Droop per region | 60 mV | 46.3 to 58.3 mV | 45.9 to 56.7 mV |
+| Decap against each region's need | 1.1 times | **1.03** (SRAM strips) to 1.38 times | **1.07** (SRAM strips), 1.12 (hub and north-west arm) to 1.51 times |
 | DRC, LVS | no marker | pass | pass |
 
 ## What is closed and what is open
 
-Both levels are signed off by sign-off's SIGNOFF PASS in one clean run of
-commit 3f5b3a5, with the five RTL repairs. Each repair has a section of the
-bench's `edge_cases` run that fails on the RTL without it; the bench variants
-and their failures are in [runs/rtl-repairs.rst](runs/rtl-repairs.rst):
+Both levels are signed off: one clean run of commit 041353a gave SIGNOFF PASS
+at each level, and every project check passed at both, with the five RTL
+repairs. Each repair has a section of the bench's `edge_cases` run that fails
+on the RTL without it; the bench variants and their failures are in
+[runs/rtl-repairs.rst](runs/rtl-repairs.rst):
 
 - The training reference is the PN511 of ATSC A/53 Part 2, section Data Field
   Sync, in the sequencer, the model and the specification.
@@ -71,23 +73,19 @@ and their failures are in [runs/rtl-repairs.rst](runs/rtl-repairs.rst):
   a clear delay line in every FF slice.
 - `CAPT_COUNT` reads 0 from a capture start request, with or without input.
 
-The layouts needed four changes for the repaired netlist: the gap between two
+The layouts needed six changes for the repaired netlist: the gap between two
 SRAM pairs of a stack is kept clear of logic, the outline keeps its frozen core
 height at both levels, no clock's run of a scan chain ends on a synchronizer's
-first stage, and each SRAM's BIST pattern register sits at the middle of its
-pin edge. The run record gives the failure that led to each.
+first stage, each SRAM's BIST pattern register sits at the middle of its pin
+edge, the clock trunks keep twice the minimum width with each layer's own
+spacing, and the 128-tap decap follows the new netlist's needs. The run records
+give the failure that led to each.
 
 Open:
 
-- **The 128-tap layout's clock-tree check fails on its trunk width.** One
-  trunk net (`clknet_2_0_0__028_`) jogs two Metal3 tracks at (1,047.8, 756.0)
-  um in 0.2 um wide pieces, 0.13 and 0.81 um long, which the router writes as
-  tapered wire in mid-route. Routing that net again alone gives the same jog.
-  Every other item of the check passes, and the 192-tap trunks have no narrow
-  segment.
-- **Decap headroom.** The SRAM strips hold 1.07 times their need at 128 taps
-  and 1.03 times at 192, and the 128-tap north-west arm 1.01 times, against
-  the plan's 1.1; every region's droop passes 60 mV. They are listed in
+- **Decap headroom of the SRAM strips.** The strips hold 1.07 times their
+  need at 128 taps and 1.03 times at 192, against the plan's 1.1, because
+  their rows are full. Every region's droop passes 60 mV. Both are listed in
   `tb/pending`.
 - The release bars (`make FB_TAPS=192 release`) were not run on this tree.
 - The repaired dies read the `ID` of releases 1.2 and 2.0 (0xDF12 and 0xDF20),
@@ -113,18 +111,23 @@ guide](doc/power_integrity.rst), section SRAM access power.
 ### Sign-off's clock skew figure
 
 Sign-off's `clock_skew_ns` is the largest spread of any clock's sink latencies
-in any mode and corner: 0.686 ns at 192 taps and 0.677 ns at 128 in
-record-3f5b3a5. Its source was traced in run signoff-192-sram, where it was
+in any mode and corner: 0.677 ns at 192 taps and 0.675 ns at 128 in
+record-041353a. Its source was traced in run signoff-192-sram, where it was
 `smp_clk`, the sample clock, up to the four scan lockup latches where the
 chains pass from one clock to another; without them the sample clock's
 registers spread over 0.113 ns. The specification's bound holds the core clock
 only, which the clock-tree check measures over its sinks on sign-off's
-extraction (0.287 and 0.335 ns above). The sample clock's output registers are
-judged by sign-off's port skew (0.048 and 0.073 ns), and the lockup latches'
-half cycle by its hold and setup checks in shift, which pass.
+extraction (0.279 and 0.327 ns above). The sample clock's output registers are
+judged by sign-off's port skew (at most 0.047 ns at 192 taps and 0.032 ns at
+128 on the sample clock), and the lockup latches' half cycle by its hold and
+setup checks in shift, which pass.
 
 ### Known weaknesses
 
+- The clock trunks keep each layer's own spacing (0.21 um on Metal2 to Metal4)
+  rather than twice that, so that they can jog at full width beside the grid's
+  via stacks. Sign-off does not judge crosstalk, and no crosstalk analysis was
+  run.
 - At 192 taps a fixed step shift of 3, the floor, does not settle on the
   acquisition study's stream with the standard's PN511 (11.0 dB), while the
   `workload` setting settles at the same shift; shift 3 stands at the edge of
