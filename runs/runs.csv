@@ -171,3 +171,5 @@ power-128r,2026-12-23,signoff,,,,,,,"signoff run --only power,ir on record-3f5b3
 trunk-128a,2026-12-23,eco,0.890,0.000,0.072,0,,,"make layouts THREADS=6 of 041353a at 128 taps: final DEF c00fc9207cf7; make clock-tree: trunk width 0 of 9,503, skew 0.325 ns, insertion 2.502 ns; north-west arm 0.250 nF, hub 0.320 nF"
 trunk-192a,2026-12-23,eco,0.831,0.000,0.045,0,,,"the same at 192 taps: final DEF 624283cfe2d6; make clock-tree: trunk width 0 of 11,409, skew 0.317 ns, insertion 2.745 ns"
 power-128s,2026-12-23,signoff,,,,,,,"signoff run --only power,ir on trunk-128a: 156.55 mW; decap_droop.py: north-west arm 1.12 times its need, droop 54.8 mV; worst droop 56.7 mV in the SRAM strips"
+record-041353a-128,2026-12-23,signoff,0.890,,0.096,0,0,1123800,"make signoff-record THREADS=6 JOBS=12 in a clean clone of 041353a with an empty build folder: final DEF c00fc9207cf7, SIGNOFF PASS with 29 checks; 18 of 18 own checks, clock-tree trunk width 0 of 9,503, skew 0.327 ns; setup with fill +0.699 ns; 156.55 mW, drop 1.10%; north-west arm decap 1.12 times its need, droop 54.8 mV"
+record-041353a,2026-12-23,signoff,0.821,,0.067,0,0,1370400,"the same run at 192 taps: final DEF 624283cfe2d6, SIGNOFF PASS with 29 checks; 18 of 18 own checks, trunk width 0 of 11,409, skew 0.279 ns; setup with fill +0.707 ns; 177.89 mW, drop 1.09%"
