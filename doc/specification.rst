@@ -1803,3 +1803,15 @@ those 12 arrays out. Each bond pad still meets its pad cell's supply terminal
 on every metal by abutment, and the pad cell joins the core ring through its
 supply bar as before, so the supply path from the bond pad into the core is
 unchanged. Release 1.2 keeps its ring as it was signed off.
+
+The kit's VDD pad joins its TopMetal1 VDD rail to its TopMetal2 pin above it
+with a TopVia2 array of its own. The grid's strap from the core ring lands on
+that pin, and the grid draws no TopVia2 of its own there: an array at the
+grid's pitch over the pad's cuts would merge with them into cuts that break the
+kit's TopVia2 width and spacing rules (TV2.a, TV2.b). The grid script takes its
+TopVia2 arrays off every place where a pad-ring cell's supply pin has
+overlapping TopMetal1 and TopMetal2 shapes, and stops unless that takes exactly
+one array off each VDD pad. Sign-off's DRC takes the pad-ring cells and the
+SRAMs as black boxes and does not judge these rules inside them; ``make
+blackbox-drc`` runs the kit's main and maximal decks where our shapes enter
+those cells (test plan, section Checks outside the testbench).

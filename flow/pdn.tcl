@@ -131,6 +131,78 @@ if {$removed != 12} {
     error "pdn: expected a TopVia2 array under each of the 12 supply bond pads, found $removed"
 }
 
+# Take the grid's TopVia2 arrays off the joins that the pad-ring cells make themselves. Where one of a
+# cell's supply pins has TopMetal1 and TopMetal2 shapes that overlap, the cell joins the two layers
+# there with its own TopVia2 array: the VDD pad does so over its VDD rail, under its TopMetal2 pin. A
+# grid array drawn over it at the grid's pitch lands across the cell's cuts, and the merged cuts break
+# the kit's TopVia2 width and spacing rules (TV2.a, TV2.b). Sign-off takes the pads as black boxes and
+# does not see that; make blackbox-drc does. The grid's straps on each layer still meet the pin.
+set cell_joins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match PAD* [$master getType]]} {
+        continue
+    }
+    set transform [$inst getTransform]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set shapes [dict create TopMetal1 {} TopMetal2 {}]
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set layer [[$geometry getTechLayer] getName]
+                if {[dict exists $shapes $layer]} {
+                    set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+                    $transform apply $rect
+                    dict lappend shapes $layer [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+        foreach lower [dict get $shapes TopMetal1] {
+            foreach upper [dict get $shapes TopMetal2] {
+                set x1 [expr {max([lindex $lower 0], [lindex $upper 0])}]
+                set y1 [expr {max([lindex $lower 1], [lindex $upper 1])}]
+                set x2 [expr {min([lindex $lower 2], [lindex $upper 2])}]
+                set y2 [expr {min([lindex $lower 3], [lindex $upper 3])}]
+                if {$x1 < $x2 && $y1 < $y2} {
+                    lappend cell_joins [list [$inst getName] $x1 $y1 $x2 $y2]
+                }
+            }
+        }
+    }
+}
+set removed_from {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] || [set via [$shape getBlockVia]] eq "NULL"} {
+                continue
+            }
+            if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} {
+                continue
+            }
+            foreach join $cell_joins {
+                lassign $join inst_name x1 y1 x2 y2
+                if {[$shape xMin] < $x2 && $x1 < [$shape xMax] && [$shape yMin] < $y2 && $y1 < [$shape yMax]} {
+                    puts [format "pdn: TopVia2 array of %s at (%.2f, %.2f) taken off the cell join of %s" $net_name \
+                        [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] $inst_name]
+                    odb::dbSBox_destroy $shape
+                    lappend removed_from $inst_name
+                    break
+                }
+            }
+        }
+    }
+}
+set vdd_pads [lsort [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $vdd_pad_master ? [$inst getName] : [continue]}
+}]]
+puts "pdn: [llength $removed_from] TopVia2 arrays taken off [llength $cell_joins] joins in the pad-ring cells"
+if {[lsort $removed_from] ne $vdd_pads} {
+    error "pdn: expected one TopVia2 array on each VDD pad's join ($vdd_pads), found them on [lsort $removed_from]"
+}
+
 # Stop on any part of the grid that is not joined to the rest
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
