@@ -33,6 +33,7 @@ include scripts/fill_timing.mk
 include scripts/releases.mk
 include scripts/decap.mk
 include scripts/extra_rules.mk
+include scripts/blackbox_drc.mk
 include scripts/sram_power.mk
 
 .PHONY: all cases model-test bench signoff-ci early ci signoff signoff-checks signoff-record release results clean
@@ -84,7 +85,7 @@ SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-routed ring-check ring-check-test clock-tree clock-tree-test droop droop-test scan-sim bist-netlist bist-mutants xcheck \
-	current-density worst-paths views views-check power-report fill-timing sram-access-power
+	current-density worst-paths views views-check power-report fill-timing sram-access-power blackbox-drc blackbox-drc-test
 # The checks read sign-off's extraction, and the timing with fill compares with the whole run
 SIGNOFF_CHECK_VARIABLES = CLOCK_TREE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef POWER_RUN=$(POWER_RUN)
 FILL_BARE_DIR = $(SIGNOFF_DIR)

@@ -289,8 +289,13 @@ Known limits
   hour on one core for a die of this size. Sign-off ran the kit's main deck
   with density.
 * The SRAMs, the I/O cells, the bond pads, the corner cells and the pad fillers
-  are black boxes in DRC, so their insides are not checked. The markers where a
-  bond pad meets its I/O cell are inside them and are not counted.
+  are black boxes in sign-off's DRC, which checks our metal against theirs but
+  not against what lies inside them. ``make blackbox-drc`` runs the kit's main
+  and maximal decks where our shapes enter those cells, on Metal1 and the layers
+  above it, since all of our shapes inside them are there; the cells' front end
+  is not checked against our shapes outside their outlines. The markers where a
+  bond pad meets its I/O cell come from the kit's cells alone and are not
+  counted.
 * The power and every supply current rest on the typical corner, on activity
   from a simulation without cell delays and on the SRAMs' typical Liberty
   views. The SRAMs are timed with the kit's views at all three corners, but the

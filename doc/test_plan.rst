@@ -405,9 +405,9 @@ Planted fault: update with the error of *m* - 1     caught at symbol 6       cau
 Checks outside the testbench
 ----------------------------
 
-Seven more checks cover what neither ``tb`` nor sign-off looks at. Each has its
-own make target in ``scripts/checks.mk`` or ``scripts/clock.mk`` and writes its
-logs to ``build/checks/``. The benches run in the simulator in four states, with the
+The checks below cover what neither ``tb`` nor sign-off looks at. Each has its
+own make target in one of the ``scripts/*.mk`` files and writes its logs under
+``build/``. The benches run in the simulator in four states, with the
 kit's cell and SRAM models and every register and SRAM word unknown at the
 start. The netlist benches take ``build/flow/final.v`` once it exists, and the
 placed netlist until then.
@@ -494,6 +494,21 @@ Target                   Bench or script                   What it checks
 ``ring-check``,          ``scripts/ring_def.py``           The 422 pad ring cells stand where release
 ``ring-check-test``                                        1.1 has them. A layout with one VDD pad
                                                            moved by a site must fail.
+``blackbox-drc``        ``scripts/blackbox_drc.py``       Where our shapes enter a kit cell that
+                                                           sign-off's DRC takes as a black box (I/O
+                                                           cell, pad filler, corner, bond pad,
+                                                           SRAM), the kit's main and maximal decks
+                                                           give no marker that the kit cells alone
+                                                           do not give, within 2 um of the cell's
+                                                           outline. The windows are the box of our
+                                                           shapes inside each outline, grown by 10
+                                                           um, and hold Metal1 and the layers above
+                                                           it; the check fails if a shape of ours on
+                                                           another layer lies inside an outline.
+``blackbox-drc-test``    ``scripts/blackbox_drc.py``       The same check on one VDD pad's window,
+                                                           with a TopVia2 cut planted half a micron
+                                                           off one of the pad's own cuts, must fail
+                                                           on the kit's TopVia2 width rule (TV2.a).
 ``decap-cells``          ``scripts/decap_cells.spice``     The kit's models give each decap cell the
                                                            capacitance that the flow's settings use,
                                                            within 5%.
