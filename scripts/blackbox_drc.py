@@ -7,9 +7,10 @@
 # inside the instance's outline, grown by --margin. It runs the kit's main deck (ihp-sg13g2.drc, every
 # table) and its maximal deck (sg13g2_maximal.drc) on the windows, and both again on the same windows
 # with the black-box cells alone. A marker of the whole layout that the cells alone do not give, and
-# that touches an instance's outline grown by --judge, is a fault of ours. Markers at the windows' cut
-# edges, which lie --margin outside the outlines, are not judged, since the cut makes shapes that the
-# die does not have.
+# that touches an instance's outline grown by --judge, is a fault of ours. The cut makes shapes that
+# the die does not have: where it cuts the cells' shapes, both runs give the same markers, and it cuts
+# our shapes only --margin outside the outlines, where their markers are not judged. Only the back
+# end's layers go into the windows (BACK_END below).
 
 import argparse
 import concurrent.futures
@@ -120,7 +121,6 @@ def run_deck(name, gds, out_dir, threads, timeout):
     return report, None
 
 
-BOX = re.compile(r"^\(?(-?[\d.]+),(-?[\d.]+);(-?[\d.]+),(-?[\d.]+)\)?$")
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
 
 
