@@ -333,7 +333,7 @@ Budget
 
 ``make decap-budget`` gives each region's need, the decap that brings its
 droop to 60 mV, from the level's sign-off run. The table below comes from run
-record-041353a-128 of the 128-tap layout with the RTL repairs:
+record-47b0902-128 of the 128-tap layout with the RTL repairs:
 
 .. include:: decap_budget.rst
 
@@ -394,7 +394,7 @@ Droop at the counted power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The droop check (``make droop``) on the 128-tap layout of run
-record-041353a-128 gives, with each decap cell counted in the region of its
+record-47b0902-128 gives, with each decap cell counted in the region of its
 centre:
 
 .. include:: decap_droop.rst

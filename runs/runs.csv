@@ -173,3 +173,9 @@ trunk-192a,2026-12-23,eco,0.831,0.000,0.045,0,,,"the same at 192 taps: final DEF
 power-128s,2026-12-23,signoff,,,,,,,"signoff run --only power,ir on trunk-128a: 156.55 mW; decap_droop.py: north-west arm 1.12 times its need, droop 54.8 mV; worst droop 56.7 mV in the SRAM strips"
 record-041353a-128,2026-12-23,signoff,0.890,,0.096,0,0,1123800,"make signoff-record THREADS=6 JOBS=12 in a clean clone of 041353a with an empty build folder: final DEF c00fc9207cf7, SIGNOFF PASS with 29 checks; 18 of 18 own checks, clock-tree trunk width 0 of 9,503, skew 0.327 ns; setup with fill +0.699 ns; 156.55 mW, drop 1.10%; north-west arm decap 1.12 times its need, droop 54.8 mV"
 record-041353a,2026-12-23,signoff,0.821,,0.067,0,0,1370400,"the same run at 192 taps: final DEF 624283cfe2d6, SIGNOFF PASS with 29 checks; 18 of 18 own checks, trunk width 0 of 11,409, skew 0.279 ns; setup with fill +0.707 ns; 177.89 mW, drop 1.09%"
+blackbox-before-128,2026-12-24,drc,,,,,4236,,"scripts/blackbox_drc.py on 43bd6df's 128-tap GDS (final DEF c00fc9207cf7): the kit's main and maximal decks where our shapes enter the kit's black-box cells; TV2.a 1,176 and TV2.b 3,060 markers of ours at the six VDD pads, first at (283.060, 451.820) um; 13.4 min"
+blackbox-before-192,2026-12-24,drc,,,,,4228,,"the same on 43bd6df's 192-tap GDS (final DEF 624283cfe2d6): TV2.a 1,176 and TV2.b 3,052, first at (283.060, 483.820) um; 12.6 min"
+blackbox-after-128,2026-12-24,drc,,,,,0,,"the same on make layouts of bff8fe9, the grid without TopVia2 over the VDD pads' own joins (final DEF 4cbe9f28bc2e): no marker of ours near 429 black-box instances; 14.0 min"
+blackbox-after-192,2026-12-24,drc,,,,,0,,"the same at 192 taps (final DEF 083720c08ab9): no marker of ours near 379 black-box instances; 12.9 min"
+record-47b0902-128,2026-12-24,signoff,0.890,,0.096,0,0,1123800,"make signoff-record THREADS=6 JOBS=12 in a clean clone of 47b0902 with an empty build folder: final DEF 4cbe9f28bc2e, no grid TopVia2 over the VDD pads' joins; SIGNOFF PASS with 29 checks; 20 of 20 own checks, blackbox-drc passes; setup with fill +0.699 ns; 156.55 mW, drop 1.12% on VDD; current density 64.0%"
+record-47b0902,2026-12-24,signoff,0.821,,0.067,0,0,1370400,"the same run at 192 taps: final DEF 083720c08ab9, SIGNOFF PASS with 29 checks; 20 of 20 own checks, blackbox-drc passes; setup with fill +0.707 ns; 177.89 mW, drop 1.11% on VDD"

@@ -11,27 +11,29 @@ seven SRAMs (releases 1.0 to 1.2). The derivative `moorcroft_dfe_192` has 192
 taps and nine SRAMs (release 2.0). Both dies have 77 pads around an L-shaped
 core whose northeast quarter is kept free for a receive ADC. The tree holds
 both levels with five RTL repairs since releases 1.2 and 2.0, laid out again
-in their frozen outlines.
+in their frozen outlines, with a power grid that leaves the VDD pads' own
+TopVia2 joins to the pads.
 
 <img src="doc/routed_192.png" alt="Routed die at 192 taps" width="360">
 
-*The 192-tap level routed, from the final layout of run record-041353a (`make
+*The 192-tap level routed, from the final layout of run record-47b0902 (`make
 FB_TAPS=192 picture-routed`). SRAMs are green, decap orange and the pad ring
 pink.*
 
 ## Targets
 
-The figures come from run record-041353a (192 taps) and record-041353a-128
+The figures come from run record-47b0902 (192 taps) and record-47b0902-128
 (128 taps), one `make signoff-record THREADS=6 JOBS=12` in a clean clone of
-commit 041353a with an empty `build/`, unless a cell names another run. The
-records are [runs/trunk-width-128.rst](runs/trunk-width-128.rst),
+commit 47b0902 with an empty `build/`, unless a cell names another run. The
+records are [runs/vdd-pad-vias.rst](runs/vdd-pad-vias.rst),
+[runs/trunk-width-128.rst](runs/trunk-width-128.rst),
 [runs/rtl-repairs.rst](runs/rtl-repairs.rst) and
 [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | 192 taps | 128 taps |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
-| Project checks | every one | 18 of 18 | 18 of 18 |
+| Project checks | every one | 20 of 20 | 20 of 20 |
 | Setup, hold | every mode and corner | +0.821 ns (slow), +0.067 ns (fast) | +0.890 ns, +0.096 ns |
 | Setup, hold with metal fill | every mode and corner | +0.707 ns, +0.077 ns | +0.699 ns, +0.099 ns |
 | Core clock insertion | 3.5 ns | 2.670 ns | 2.460 ns |
@@ -49,15 +51,16 @@ records are [runs/trunk-width-128.rst](runs/trunk-width-128.rst),
 | Crossings | each listed with its scheme | 12 of 12 | 12 of 12 |
 | Memory BIST | every SRAM | done in 2,577 cycles, stuck bit found in each SRAM | the same |
 | Power at peak, SRAM accesses counted | -- | 177.9 mW, 71.4 mW of it in the pads | 156.5 mW, 71.5 mW in the pads |
-| IR drop at peak, VDD and VSS | 1.6% | 1.09%, 0.77% | 1.10%, 0.70% |
-| Current density at 1.25 times peak | 50% of the DC limit | 82.0% of that | 64.5% of that |
+| IR drop at peak, VDD and VSS | 1.6% | 1.11%, 0.77% | 1.12%, 0.70% |
+| Current density at 1.25 times peak | 50% of the DC limit | 82.0% of that | 64.0% of that |
 | Droop per region | 60 mV | 46.3 to 58.3 mV | 45.9 to 56.7 mV |
 | Decap against each region's need | 1.1 times | **1.03** (SRAM strips) to 1.38 times | **1.07** (SRAM strips), 1.12 (hub and north-west arm) to 1.51 times |
 | DRC, LVS | no marker | pass | pass |
+| DRC where our shapes enter the kit's cells (`make blackbox-drc`, back end only) | no marker | pass | pass |
 
 ## What is closed and what is open
 
-Both levels are signed off: one clean run of commit 041353a gave SIGNOFF PASS
+Both levels are signed off: one clean run of commit 47b0902 gave SIGNOFF PASS
 at each level, and every project check passed at both, with the five RTL
 repairs. Each repair has a section of the bench's `edge_cases` run that fails
 on the RTL without it; the bench variants and their failures are in
@@ -81,12 +84,30 @@ edge, the clock trunks keep twice the minimum width with each layer's own
 spacing, and the 128-tap decap follows the new netlist's needs. The run records
 give the failure that led to each.
 
+The grid draws no TopVia2 array over the kit's VDD pads, which join their
+TopMetal1 rail to their TopMetal2 pin with arrays of their own; a second array
+there would merge with the pads' cuts and break the kit's TopVia2 width and
+spacing rules (TV2.a, TV2.b). Sign-off's DRC takes the kit's pads as black
+boxes. The project check `make blackbox-drc` runs the kit's main and maximal
+decks where our shapes enter the kit's cells: it passes at both levels in
+record-47b0902, and it reports the TV2.a and TV2.b markers of all six VDD pads
+on layouts with the grid's arrays there
+([runs/vdd-pad-vias.rst](runs/vdd-pad-vias.rst)).
+
 Open:
 
 - **Decap headroom of the SRAM strips.** The strips hold 1.07 times their
   need at 128 taps and 1.03 times at 192, against the plan's 1.1, because
   their rows are full. Every region's droop passes 60 mV. Both are listed in
   `tb/pending`.
+- **DRC inside the kit's cells.** Sign-off's DRC takes the I/O cells, pad
+  fillers, corners, bond pads and SRAMs as black boxes and does not judge our
+  shapes against what lies inside them. `tb/pending` lists that as a `tool:`
+  row, and `make blackbox-drc` stands in. It checks the back-end layers
+  (Metal1 and above) only, since every shape of ours inside those cells lies
+  there; our front-end shapes within 10 um outside their outlines (140,737 at
+  128 taps, 170,830 at 192, fill and the cells near the SRAMs) are not checked
+  against the cells' front end by either.
 - The release bars (`make FB_TAPS=192 release`) were not run on this tree.
 - The repaired dies read the `ID` of releases 1.2 and 2.0 (0xDF12 and 0xDF20),
   so a host cannot tell them from the dies without the repairs.
@@ -112,7 +133,7 @@ guide](doc/power_integrity.rst), section SRAM access power.
 
 Sign-off's `clock_skew_ns` is the largest spread of any clock's sink latencies
 in any mode and corner: 0.677 ns at 192 taps and 0.675 ns at 128 in
-record-041353a. Its source was traced in run signoff-192-sram, where it was
+record-47b0902. Its source was traced in run signoff-192-sram, where it was
 `smp_clk`, the sample clock, up to the four scan lockup latches where the
 chains pass from one clock to another; without them the sample clock's
 registers spread over 0.113 ns. The specification's bound holds the core clock
@@ -150,6 +171,8 @@ setup checks in shift, which pass.
   request reaches, and at their ends it does not check how many symbols each
   candidate was presented.
 - Sign-off treats the SRAMs, pads and bond pads as black boxes in DRC and LVS.
+  `make blackbox-drc` covers their back end in DRC; nothing checks LVS inside
+  them.
 - No cases or layout exist at 160 or 224 taps.
 
 ## Building and signing off
@@ -183,6 +206,7 @@ need no routed layout, and the SRAM access count's known-answer test. It passed 
 | `make synth`, `make place`, `make route`, `make gds` | the flow stage by stage |
 | `make clock-tree`, `make droop`, `make scan-sim`, `make fill-timing` | project checks one at a time |
 | `make extra-rules` | sign-off's DRC with the kit's extra rules |
+| `make blackbox-drc` | the kit's main and maximal decks where our shapes enter the kit's cells |
 | `make release-1.0-rebuild` and the same for 1.1 and 1.2 | the older releases, held to their DEF checksums |
 | `make -k results` | every result from the committed files |
 
@@ -199,6 +223,8 @@ listed in `SIGNOFF_CHECKS` of the `Makefile`.
 - [Test plan](doc/test_plan.rst)
 - [Release notes](doc/release_notes.rst), releases 1.0 to 2.0
 - [Runs](runs/runs.csv), with the records of
+  [the TopVia2 over the VDD pads](runs/vdd-pad-vias.rst),
+  [the trunk width at 128 taps](runs/trunk-width-128.rst),
   [the RTL repairs](runs/rtl-repairs.rst),
   [release 2.0](runs/release-2.0.rst),
   [the derivative's first pass](runs/derivative-192.rst),
