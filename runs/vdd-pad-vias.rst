@@ -54,8 +54,9 @@ The windows hold Metal1 and the layers above it: every shape of ours inside an
 outline is on those layers (the check fails otherwise). With the cells' front
 end in the windows, one run of the main deck had taken 16 minutes and 19 GB
 without finishing, with four such runs side by side. Our
-front-end shapes within 10 um outside an outline (fill and the cells near the
-SRAMs, 140,737 at 128 taps) are not in the windows.
+front-end shapes within 10 um outside an outline (140,737 at 128 taps: 134,281
+in the standard cells beside the SRAMs and 6,456 of front-end fill, counted
+once for each outline they are near) are not in the windows.
 
 The layouts before the repair are those of 43bd6df, the same final DEFs as
 record-041353a; those after it are ``make layouts`` of bff8fe9. Each run used

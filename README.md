@@ -106,8 +106,9 @@ Open:
   row, and `make blackbox-drc` stands in. It checks the back-end layers
   (Metal1 and above) only, since every shape of ours inside those cells lies
   there; our front-end shapes within 10 um outside their outlines (140,737 at
-  128 taps, 170,830 at 192, fill and the cells near the SRAMs) are not checked
-  against the cells' front end by either.
+  128 taps, 170,830 at 192, most of them standard cells beside the SRAMs, the
+  rest front-end fill) are not checked against the cells' front end by
+  either.
 - The release bars (`make FB_TAPS=192 release`) were not run on this tree.
 - The repaired dies read the `ID` of releases 1.2 and 2.0 (0xDF12 and 0xDF20),
   so a host cannot tell them from the dies without the repairs.
