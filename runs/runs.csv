@@ -179,3 +179,4 @@ blackbox-after-128,2026-12-24,drc,,,,,0,,"the same on make layouts of bff8fe9, t
 blackbox-after-192,2026-12-24,drc,,,,,0,,"the same at 192 taps (final DEF 083720c08ab9): no marker of ours near 379 black-box instances; 12.9 min"
 record-47b0902-128,2026-12-24,signoff,0.890,,0.096,0,0,1123800,"make signoff-record THREADS=6 JOBS=12 in a clean clone of 47b0902 with an empty build folder: final DEF 4cbe9f28bc2e, no grid TopVia2 over the VDD pads' joins; SIGNOFF PASS with 29 checks; 20 of 20 own checks, blackbox-drc passes; setup with fill +0.699 ns; 156.55 mW, drop 1.12% on VDD; current density 64.0%"
 record-47b0902,2026-12-24,signoff,0.821,,0.067,0,0,1370400,"the same run at 192 taps: final DEF 083720c08ab9, SIGNOFF PASS with 29 checks; 20 of 20 own checks, blackbox-drc passes; setup with fill +0.707 ns; 177.89 mW, drop 1.11% on VDD"
+ci-36f068b,2026-12-24,ci,,,,,,,"CI (.ci/run) on a clean clone of 36f068b with an empty home: 13 of 13 steps at 128 taps and 7 of 7 at 192, side by side, in 11.3 min"

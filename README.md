@@ -192,8 +192,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs 13 steps at 128 taps and 7 at 192 side by side: the model self-test,
 sign-off's bench, coverage and mutant checks, synthesis, placement,
 equivalence, sign-off's early run and, at 128 taps, the project checks that
-need no routed layout, and the SRAM access count's known-answer test. It passed on a clean clone in 8.2 minutes
-(ci-d8ecd18).
+need no routed layout, and the SRAM access count's known-answer test. It passed on a clean clone in 11.3 minutes
+(ci-36f068b).
 
 | Command | What it does |
 |---|---|
