@@ -494,7 +494,7 @@ Target                   Bench or script                   What it checks
 ``ring-check``,          ``scripts/ring_def.py``           The 422 pad ring cells stand where release
 ``ring-check-test``                                        1.1 has them. A layout with one VDD pad
                                                            moved by a site must fail.
-``blackbox-drc``        ``scripts/blackbox_drc.py``       Where our shapes enter a kit cell that
+``blackbox-drc``         ``scripts/blackbox_drc.py``       Where our shapes enter a kit cell that
                                                            sign-off's DRC takes as a black box (I/O
                                                            cell, pad filler, corner, bond pad,
                                                            SRAM), the kit's main and maximal decks
